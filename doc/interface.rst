@@ -533,11 +533,13 @@ Candidates
 Edge rule
   This applies the local-maximum rule across quadrant edges, so that the
   four quadrants together behave as one histogram of 512 bins that wraps
-  from bin 511 to bin 0. A candidate at bin 0 of quadrant ``q`` with count
-  ``C`` is removed if ``E[(q-1) mod 4][1][c+d] >= C`` for some ``d`` in
-  -1, 0, 1. A candidate at bin 127 of quadrant ``q`` is removed if
-  ``E[(q+1) mod 4][0][c+d] > C`` for some ``d`` in -1, 0, 1. Rows outside
-  0 to 31 are skipped. Each removal is counted in the trailer.
+  from bin 511 to bin 0. The comparisons follow scan order, exactly as in
+  `Local maxima`. A candidate at bin 0 of quadrant ``q`` with count ``C``
+  is removed if, with ``E' = E[(q-1) mod 4][1]``, ``E'[c-1] >= C``,
+  ``E'[c] >= C`` or ``E'[c+1] > C``. A candidate at bin 127 of quadrant
+  ``q`` is removed if, with ``E' = E[(q+1) mod 4][0]``, ``E'[c-1] >= C``,
+  ``E'[c] > C`` or ``E'[c+1] > C``. Rows outside 0 to 31 are skipped. Each
+  removal is counted in the trailer.
 
 Slots
   The surviving candidates are taken in quadrant order 0 to 3 and in list
@@ -582,4 +584,6 @@ Throughput
 The block accepts one event every 512 cycles of ``core_clk`` when each
 superlayer has up to eight axial segments in each quadrant, or 267,000
 events a second at 137 MHz. It takes one segment word in every cycle
-within an event.
+within an event. Input paced at one word every other cycle also holds the
+rate when an event has 256 words in all, its end-of-event word included
+(255 segments), because such an event then arrives in exactly 512 cycles.
