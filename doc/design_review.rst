@@ -1,0 +1,190 @@
+Track finder design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it by hand: area and pin counts against the floorplan, budgets across the
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept. The
+first set (R1 to R11) was found against the plan. The second set (S1 to S6)
+was found against the revised design. Every fix is part of the
+specification and of *Track finder interfaces*.
+
+The review also confirmed, without a finding, the SRAM read path (about 1.1
+to 1.6 ns of slack at slow), a forwarding depth of three writes, that port B
+is never booked twice, the use of address bit 7 to separate fill and scan,
+single-clock scan chains without lock-up latches, the five reset copies
+releasing on one cycle, the 4.4 ns channel budget, and about 3 to 3.5 ns of
+clock insertion against 5.1 ns.
+
+Bench runs are named by their ``+test=`` argument on the top-level
+testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 35 17
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With a slope of one bin a row and eight segments of one superlayer in
+       each of quadrants 0, 1 and 2, quadrant 1 gets 24 segments and needs
+       512 read-modify-writes (640 port slots with the scan) in 512 cycles,
+       behind a 16-entry queue.
+     - high
+     - Queues split by home quadrant (own, lower, upper, eight each per
+       event, 48 entries). Each row is walked as two groups merged into word
+       masks, one read-modify-write per touched word, at most 256 an event.
+       Slope limited to 4 bins a row.
+     - workload (no drop flag, cycles per event at most 512), limits (a
+       ninth segment in one class)
+   * - R2
+     - A full queue drops the end-of-event entry. That fill never starts, no
+       trailer comes, the half is never freed and ``seg_ready`` stays low.
+     - high
+     - The end of event is a flag per half outside the queues and is never
+       dropped.
+     - limits (over-limit event, then ordinary events that must complete)
+   * - R3
+     - With ``trk_ready`` low for about 3,000 cycles the fitter and linker
+       stall, and the next events' peaks overflow the merger because the
+       peak bus has no back-pressure, while their trailers still free the
+       halves.
+     - high
+     - ``pk_ready`` per partition. The scan pauses when ``peak_tx`` is full
+       and the half stays busy, so ``seg_ready`` falls. Peaks go as two
+       7-bit beats to keep the channel narrow.
+     - stall
+   * - R4
+     - The banks power up random and only the scan clears words, so the first
+       two events after a core reset OR their hits onto old contents (about
+       1,300 of 4,096 bins per quadrant pass the threshold) and ``pk_valid``
+       is unknown in simulation.
+     - high
+     - Each partition writes zero to all 256 words after every core reset and
+       then sends a ready word. ``seg_ready`` stays low until all four have
+       arrived.
+     - core_reset, both_resets, gate-level runs from random starts, the
+       four-state reset check
+   * - R5
+     - Full events arriving at one word every other cycle keep the store of
+       event N busy until about cycle 1,207 while event N+2 needs it at
+       1,024, so the block runs at about 603 cycles an event.
+     - high
+     - A store is released when the linker starts its pass. The linker never
+       stalls within a pass and the writer writes at most one word a cycle,
+       so every write lands behind the read of its address.
+     - paced
+   * - R6
+     - A load at the next event boundary changes the slopes during event N's
+       fill and the windows, radii and weights during event N-1's link and
+       fit, so neither event has one configuration.
+     - high
+     - A load is applied only with the pipeline empty: input closed, last
+       trailer sent, partitions loaded, input reopened.
+     - commit
+   * - R7
+     - A ring reset after an even number of commits leaves the toggle
+       unchanged, so the core keeps the old set while the ring reads back
+       defaults. A short core reset during a handshake lets the core copy
+       against a stale acknowledge while the ring applies a held commit.
+     - high
+     - The ring flips the toggle once after its own reset. The core's
+       acknowledge synchroniser resets to 1 and a request rises only after
+       a real low. Minimum reset lengths follow the handshake's stages.
+     - ring_reset, core_reset, both_resets
+   * - R8
+     - Metal3 and Metal5 give 118 tracks in the 25 um channel, and the
+       trunk, repeater rows and via stacks leave 91 to 100, against about 90
+       nets at the channel's east end.
+     - high
+     - Narrower buses (broadcast 19, peaks 9 each, about 66 nets). The
+       ``bcast`` register sits at the channel's mouth so no net needs a
+       repeater, and the channel has no cell rows except the trunk's
+       buffers.
+     - top global route (no overflow in the channel), the floorplan check
+       (channel net count)
+   * - R9
+     - R90 stores face their pins east, away from the linker, and any
+       quarter turn runs their Metal4 supply stripes east to west, parallel
+       to the Metal5 straps, so the grid misses them.
+     - medium
+     - Stores placed R270, with a macro grid of vertical straps over each.
+     - the floorplan check (orientation), sign-off's grid check at the top
+   * - R10
+     - The columns start 1,620 um apart, so with a TopMetal1 pitch of 100,
+       150 or 200 um the top's straps miss the east column's pins by 20 to
+       140 um, and no layer is left to bridge them.
+     - medium
+     - A pitch that divides 1,620 um (90 or 180 um), and the block's offset
+       equal to the partition's plus the 20 um border.
+     - the floorplan check on both columns, sign-off's grid check at the
+       top
+   * - R11
+     - A deliberate 0.3 ns early SRAM clock tap leaves about 0.1 ns of the
+       0.7 ns skew limit for the tree's own spread (about 0.3 ns at this
+       size) and the balance against four partition views.
+     - medium
+     - SRAM clock pins balanced with their registers. SRAM hold (up to
+       1.03 ns at slow) repaired with about nine sg13g2_buf_1 per timed
+       input beside the pins, about 3% of a partition's cell area.
+     - the flat insertion and skew script, the hold-buffer area script at
+       each level
+   * - S1
+     - One quadrant sends more peaks than the merger's small queue holds and
+       its trailer stays queued behind them, so the merge can hang. Loading
+       slots on arrival also makes the result depend on which partition
+       finishes first.
+     - high
+     - The merger drains every beat into per-quadrant candidate lists of 16
+       and edge tables, and loads slots only after the fourth trailer, in
+       quadrant and list order.
+     - edges (eight tracks in one quadrant)
+   * - S2
+     - Claim: the clock insertion delay leaves no time for the track outputs
+       within 3.3 ns.
+     - none
+     - Not a fault. The port budgets count from the mean clock arrival at
+       the block's registers, and the chip's timing model of the block
+       carries the latency, so insertion is not spent out of the 3.3 ns. An
+       early branch for the output registers would break the rule that port
+       registers sit near the mean arrival, so none is used.
+     - sign-off's port-budget and clocks checks on the routed top, pending
+       until the first routed run
+   * - S3
+     - The z fit had no conversion from a stereo azimuth residual to z, so
+       its fields could not be produced.
+     - high
+     - Z scale registers per stereo superlayer (0x31 to 0x37), with
+       z = (d * zscale) >> 4 and d the stereo residual from the slot's
+       prediction.
+     - commit (non-default z scale), and the z fields of every run
+   * - S4
+     - A ridge that crosses a quadrant edge is a local maximum on both sides
+       and is reported as two tracks.
+     - medium
+     - Partitions send every edge bin at or above the threshold as an edge
+       entry with its count and a local-maximum mark. The merger applies the
+       local-maximum rule across the edges ("Edge rule"), so the four
+       quadrants behave as one wrapped histogram.
+     - edges (the diagonal ridge case)
+   * - S5
+     - A ring reset during the copy into the core can leave a mix of old and
+       reset bits in use.
+     - high
+     - The core holds its request four cycles after the copy and applies the
+       copy only if the acknowledge stayed high, else discards it and
+       repeats. RTL simulation resets every bit at one instant, so it cannot
+       show a torn copy. The case rests on the acknowledge falling
+       asynchronously with the ring reset and being seen within three core
+       cycles.
+     - ring_reset (a ring reset in each cycle of a handshake)
+   * - S6
+     - Leaving test mode with only a core reset leaves scan data in the
+       ring's register set, which the core then loads.
+     - medium
+     - The specification requires both resets when leaving test mode,
+       overlapping, each at least its minimum length.
+     - test_exit

@@ -1,0 +1,550 @@
+Track finder specification
+==========================
+
+``track_finder`` is the level-2 trigger's drift-chamber track finder and
+helix fitter. Segments come in from the segment receiver,
+every axial segment votes into a curvature-azimuth Hough histogram, the
+histogram's local maxima become track candidates, every stored segment is
+linked to the candidates, and each track leaves for the track serializer with
+a circle fit and a z fit. The block is built on IHP SG13G2 from the approved
+cell list and runs at 137 MHz (7.299 ns). It holds four copies of one hardened
+histogram partition (``hough_quadrant``) and the top's own logic, about 80,000
+instances and 18 two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) in
+all.
+
+The ports, word formats, register map, resets and the exact arithmetic are
+given in *Track finder interfaces*. Sections of that document are cited here
+by name and are not repeated.
+
+Event pipeline
+--------------
+
+Events overlap. The block accepts one event every 512 core cycles (267,000 a
+second) although one event takes roughly 1,000 cycles from its first segment
+to its last track. The rate must hold with up to eight axial segments per
+superlayer whose azimuth lies in each quadrant. A partition also fills the
+edge rows of its two neighbours' segments, so one bank can receive 24
+segments an event. Every stage below does at most 512 cycles of work an
+event, so none of them limits the rate.
+
+========  =================  ==============================================  ==================
+stage     unit               worst-case work for one event                   cycles
+========  =================  ==============================================  ==================
+accept    ``seg_input``      256 segment words and the end-of-event word     257
+fill      ``fill_engine``    32 rows, two groups a row, one read-modify-     256
+                             write per word a group touches
+scan      ``peak_scan``      4 words x 32 rows in all four banks at once     128 + pipeline
+merge     ``peak_merge``     edge rule and slot loading, one candidate a     about 70
+                             cycle, at most 4 x 16
+link      ``linker``         every stored word once against every slot       256
+fit       ``fitter``         circle and z fit, at most 64 cycles a slot      64 x ``TRACK_SLOTS``
+send      ``trk_output``     one word a track and one trailer                ``TRACK_SLOTS`` + 1
+========  =================  ==============================================  ==================
+
+The fill figure comes from the row walk. A row takes the own group and one
+neighbour group of up to eight segments each, and a group touches at most
+four of the row's 32-bin words, so a row costs at most eight
+read-modify-writes and 32 rows cost 256. The fit row sets the upper end of
+``TRACK_SLOTS`` (6 planned, 4 to 8 accepted): eight slots at 64 cycles are
+exactly 512. ``TRACK_SLOTS`` in ``tf_pkg`` also sets the linker's slots and
+the tracks per event. It is chosen once, after the first synthesis, to bring
+the block nearest 80,000 placed instances (estimated at 16,000 per partition
+and 16,000 at the top).
+
+The top accepts a new event only when a segment store is free and every
+partition has a free histogram half. A half is busy from the first broadcast
+word of its event until that partition's trailer for it. A store is released
+when the linker starts its pass over it. The linker then reads one word every
+cycle without stalling and the writer writes at most one, so every write of
+the next event lands behind the read of its address. Releasing it only at the
+end of the pass would run paced input at about 603 cycles an event.
+
+Bank port budget
+~~~~~~~~~~~~~~~~
+
+In a partition the fill of one event and the scan of the previous one share
+each bank's two ports, on different halves (address bit 7). The scan has
+priority.
+
+======  ======================  =====================  =============
+port    fill                    scan                   busy of 512
+======  ======================  =====================  =============
+A       256 reads               128 reads              384
+B       256 write-backs         128 clears             384
+======  ======================  =====================  =============
+
+The 128 spare cycles on each port absorb scan pauses while ``pk_ready`` is
+low. When the pauses take more than that, the half stays busy and
+``seg_ready`` falls, so the input slows down and nothing is lost.
+
+Histogram partition
+-------------------
+
+Quadrant q (from the tied input ``quad_id``) owns global bins 128q to
+128q + 127 in all 32 curvature rows. Its four banks ``u_bank0`` to
+``u_bank3`` hold one axial superlayer each (bank k for superlayer 2k). Address
+bit 7 is the event half, bits 6:2 the row and bits 1:0 the 32-bin word, so a
+bank holds exactly two events. Port A only reads and port B only writes whole
+words. The bit masks are tied high, the BIST pins inactive, and A_DLY and
+B_DLY are tied to 1. Every partition port is registered next to its pin.
+
+``bc_rx`` registers the broadcast, keeps the configuration items and queues
+each axial segment by its home quadrant (own, lower or upper neighbour) as
+"Bank queues" defines. The slope is at most 16 azimuth units a half row, or
+4 bins a row, so a segment reaches its own quadrant and at most one
+neighbour. A bank's queue has eight entries per class and event, two events
+deep, 48 entries of 12 bits. A ninth segment in a class is dropped and flagged
+in that event's trailer, because the broadcast has no back-pressure. The end
+of an event is a flag per half outside the queues and is never dropped.
+
+``fill_engine`` (``u_fill0`` to ``u_fill3``) waits for the event's end of
+event and then walks rows 0 to 31. It steps the position by twice the slope
+each row. Rows 0 to 15 take the own group and the lower neighbour's, rows 16
+to 31 the own group and the upper neighbour's. Each group is evaluated in one
+cycle and merged into at most four word masks. The read-modify-write loop is
+four cycles:
+
+1. the address register drives port A,
+2. the read data is registered beside the SRAM pins,
+3. the mask is ORed in and registered,
+4. that register drives port B.
+
+Up to three writes are in flight, and the SRAM gives no defined result when
+one port reads the word that the other is writing. Every read address is
+therefore compared with the three in-flight write addresses, and the youngest
+match replaces the read data beside the pins. A word touched by both groups
+of a row is read back to back with its own write-back in flight, so this path
+is used in every busy event.
+
+``peak_scan`` (``u_scan``) starts on a half once every fill of that event has
+written back. It reads the same address in all four banks, counts the four
+bits of each bin, keeps the counts of the two previous rows and applies the
+rule of "Local maxima" in three stages (bit count, neighbour compare, peak
+encode). It clears each word three cycles after reading it. Interior bins
+(1 to 126) give a peak word when they are a local maximum. Edge bins (0 and
+127) give an edge entry whenever their count reaches the threshold, with the
+count and a mark saying whether the bin is a local maximum inside the
+quadrant. The merger needs the unmarked entries too, to judge the
+neighbouring quadrant's candidates.
+
+``peak_tx`` (``u_peak_tx``) queues the words, sends each as two 7-bit beats
+on ``pk_*`` and sends the trailer after the last clear of the half. When its
+queue cannot take another word's peaks, the scan pauses, read and clear
+together, and the half stays busy.
+
+After every core reset the partition writes zero to all 256 words of its
+banks on port B (256 cycles) and then sends a ready word. This is needed
+because the SRAMs power up with random contents and a core reset can leave a
+half partly filled.
+
+Top
+---
+
+``seg_input`` registers the east-edge stream and writes each accepted word
+into ``u_store0`` or ``u_store1``, one store per event, alternately.
+``bcast`` drives the axial segments and the end-of-event words onto the
+broadcast bus through one register stage, which is placed at the channel's
+mouth. ``event_ctl`` keeps the state of the halves and stores and holds
+``seg_ready`` low after a core reset until all four ready words have arrived
+and the first configuration load has been sent.
+
+``peak_merge`` takes every beat from every partition as it comes. It keeps a
+candidate list of 16 entries and an edge table (32 rows by two sides) per
+quadrant, as "Candidates" defines, so a quadrant with many peaks never holds
+its own trailer back. Only after the fourth trailer of an event does it apply
+the edge rule and load the slots, in quadrant order and then list order. The
+result is therefore the same whichever partition finishes first. The edge
+rule carries the local-maximum test across the quadrant edges, so the four
+quadrants behave as one histogram of 512 bins that wraps from bin 511 to bin
+0. The comparisons are given in "Edge rule".
+
+The ``linker`` reads the event's store on port A, one word a cycle. Each slot
+gets its predicted azimuth at every superlayer when it is loaded, so the work
+per cycle is a subtraction, an absolute value and a window compare per slot,
+and a keep-the-smallest update per slot and superlayer. The segment fields
+fan out to every slot, so they are registered once and may be duplicated by
+synthesis.
+
+The ``fitter`` works on its own copy of each linked record, so the linker can
+move on. The circle fit uses the axial residuals directly. The z fit
+converts each stereo residual d to z with the superlayer's z scale,
+z = (d * zscale) >> 4, where ``zscale`` is a ring register (0x31 to 0x37,
+odd superlayers only). Both fits share one sequential divider for 1/det. The
+16 x 16 multipliers are pipelined in three stages. ``trk_output`` sends each
+event's tracks and then its trailer through a valid/ready skid buffer.
+
+Register ring and configuration loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ring_node`` runs on ``ring_clk``, forwards every ring byte with one cycle
+of latency and holds the staging and committed register sets. ``cfg_xfer``
+moves the committed set into the core by a four-phase request and acknowledge
+through two-flop synchronisers, as "Configuration loads" describes. A load is
+applied only while the block is empty, so every event is processed with
+exactly one configuration. Commits are rare run-control events, and the
+event slots lost while the pipeline drains do not matter.
+
+A ring reset during the copy clears the committed set while the core is
+sampling it, and the core could take a mix of old and reset bits. The ring
+reset also clears the acknowledge asynchronously, and the core's
+synchroniser shows the fall within three core cycles (up to one cycle to the
+next edge, then two flops). The core therefore keeps its request up for four
+cycles after the copy and applies the copy only if the acknowledge stayed high
+all that time. Otherwise it discards the copy and starts again.
+
+Status (event count and drop counters) crosses the other way as a word
+captured on a synchronised toggle, so the ring side never reads a torn word.
+
+Clocks, resets and modes
+------------------------
+
+============  ==================================  ==========  ==========  ===========  ==========
+clock         source                              ``func``    ``shift``   setup        hold
+                                                                          uncertainty  uncertainty
+============  ==================================  ==========  ==========  ===========  ==========
+``core_clk``  chip clock pad, southwest corner    7.299 ns    40 ns       0.22 ns      0.05 ns
+``ring_clk``  north edge                          40 ns       40 ns       1.0 ns       0.05 ns
+============  ==================================  ==========  ==========  ===========  ==========
+
+The two clocks are asynchronous. Every crossing goes through ``sync_2ff``,
+except the committed set and the status word, which are sampled only while
+the handshake holds them stable. Crossings are bounded by a maximum delay
+rather than cut.
+
+========  =============  ===========  ==========================================
+mode      ``test_mode``  ``scan_en``  use
+========  =============  ===========  ==========================================
+func      0              0            normal operation
+shift     1              1            scan shift, both clocks at 25 MHz
+========  =============  ===========  ==========================================
+
+Full scan uses the kit's scan flops with reset (sg13g2_sdfrbpq_1 and
+sg13g2_sdfrbp_1). In shift, ``test_mode`` takes every reset synchroniser and
+the partitions' reset register out of the path, and ``scan_en`` drives the SCE pin of every clock
+gate (sg13g2_slgcp_1 behind ``clock_gate``). There are four core chains and
+one ring chain. Each core chain runs through the top and the four partitions
+in turn (top, NE, NW, SW, SE, top), so each partition has four chain
+segments. Chains never mix the two clocks, so no lock-up latch is needed, and
+the approved list has none.
+
+Both resets are asserted asynchronously and released through a two-flop
+synchroniser in their own domain (``u_core_rst_sync`` and
+``u_ring_rst_sync``). The top's synchronised core reset is registered once
+more at each partition's pin, so the top and the four partitions leave reset
+on the same cycle. Minimum lengths, what a reset of one domain does alone and
+the rule for leaving test mode are in "Resets". Leaving test mode takes both
+resets, overlapping, because scan shifting also fills the ring's register
+set, which a core reset does not touch.
+
+Approved cell list
+------------------
+
+The production run is qualified only for a subset of the library.
+``flow/cells/approved_cells.tcl`` derives that subset from a Liberty file
+given as its argument and writes the approved list and the don't-use list.
+It classifies every cell from its Liberty description and removes the
+following kinds:
+
+* four-input gates (and4, nand4, nor4, or4, a22oi),
+* 4:1 muxes (mux4),
+* five-input AOIs (a221oi),
+* tri-state cells and the bus keeper (ebufn, einvn, sighold),
+* delay cells (dlygate4sd),
+* latches other than clock gates (dlhq, dlhr, dlhrq, dllr, dllrq),
+* drive-16 cells (buf_16, inv_16).
+
+The script only removes cells. It never adds a name, so the list can never
+hold a cell that the installed kit lacks, and a later kit's new cell of an
+excluded kind is removed by its kind rather than by a name in a table. A cell
+that it cannot classify stops it with an error instead of being guessed. On
+the kit's slow Liberty it keeps 57 of 84 cells. The chip's other blocks reuse
+the same script. Every synthesized, scan-inserted, routed and ECO netlist is
+checked against the list.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+A partition is a 1,600 x 1,000 um rectangle with its port edge on the long
+south side. The size follows from the banks and a cell estimate, with cell
+areas from the kit's Liberty and the bank outline from the SRAM's LEF.
+
+===================================  ================================  ============
+item                                 estimate                          area (um2)
+===================================  ================================  ============
+banks                                4 x 702.83 x 136.97 um            385,000
+scan flops with reset                5,000 x 64 um2                    320,000
+other cells                          13,000 x 10 um2                   130,000
+total                                                                  835,000
+===================================  ================================  ============
+
+Over 1.6 mm2 that gives 52%, counted as cells and macros over the core, as
+the floorplan check measures it. The queues alone are 2,304 of the flops
+(48 entries x 12 bits x 4 banks). The other cells average about 10 um2
+because most are two- and three-input gates of 7.3 to 9.1 um2, with some
+XORs and muxes of 14.5 and 18.1 um2.
+
+The banks form a 2x2 group. Two banks side by side take 1,405.7 of the
+1,600 um, which leaves about 194 um for the gap between the inner pair and
+the halos. The outer pair sits flush with the north edge in R0, pins facing
+south (inward). The inner pair is MX, pins facing north across a middle band
+that holds the four fill engines, bit-sliced along the pins, and the scan
+unit in the middle. Between the inner pair and the port edge lies a strip
+for ``bc_rx``, the queues and ``peak_tx``, reached through the gap between
+the inner banks. The pins are grouped towards the east end of the port edge
+(the top's side) in interface order, with ``core_clk`` at the edge's middle.
+
+Block
+~~~~~
+
+The four partitions form a 2x2 array in the west inside a 20 um border,
+which the top keeps for the clock and reset entry and its grid. The north row
+is placed R0 and the south row MX, so every partition's port edge faces the
+horizontal channel. Mirroring about the x axis leaves the x positions of the
+partitions' vertical straps unchanged, which the grid relies on.
+
+=============  ==========================================  ===========
+direction      parts                                       um
+=============  ==========================================  ===========
+width          20 + 1,600 + 20 + 1,600 + 700 + 20          3,960
+height         20 + 1,000 + 25 + 1,000 + 20                2,065
+=============  ==========================================  ===========
+
+The vertical channel between the columns is 20 um and the horizontal one
+between the rows 25 um. The block is 8.2 mm2 with an aspect ratio of 1.9.
+
+The top's region is the east 700 um (700 x 2,025 um inside the border). Its
+two stores stand R270 along the east edge, each 137 um wide and 703 um tall,
+with their pins facing west towards the linker. ``seg_input`` and
+``trk_output`` sit at the east edge by their pins, ``peak_merge`` and the
+``bcast`` register at the channel's mouth, the linker beside the store pins,
+the fitter between the linker and the output, and ``ring_node`` and
+``cfg_xfer`` at the north edge. If the top's 16,000 instances have the
+partition's mix of flops and gates, they take about 400,000 um2, and with
+the stores (193,000 um2) the region starts at about 42%. This is an estimate
+until the first synthesis of the top.
+
+=================================  =====================  ================================
+port group                         side                   note
+=================================  =====================  ================================
+``core_clk``, ``core_rst_n``       southwest corner       chip clock pad
+``seg_*``, ``trk_*``               east                   near ``seg_input``, ``trk_output``
+``ring_*``                         north                  near ``ring_node``
+``test_mode``, ``scan_*``          south
+=================================  =====================  ================================
+
+Horizontal channel
+~~~~~~~~~~~~~~~~~~
+
+The channel carries at most about 66 nets at any cut:
+
+==========================  ======================================  ======
+group                       nets                                    count
+==========================  ======================================  ======
+broadcast                   valid 1 + kind 2 + data 16              19
+peak buses                  4 x (valid 1 + ready 1 + data 7)        36
+scan chains                 in and out of four chains               8
+control                     reset, ``test_mode``, ``scan_en``       3
+total                                                               66
+==========================  ======================================  ======
+
+Metal3 and Metal5 both run horizontally at a pitch of 0.42 um (from the kit's
+technology LEF), so 25 um holds 59 tracks on each, 118 in all. The clock
+trunk on Metal5 at double width and spacing takes about three of them, and
+every TopMetal1 via stack takes a few more where it lands, which leaves
+roughly 90 to 100 usable tracks. The 66 nets fill about 70% of those. The
+channel holds no cell rows other than the clock trunk's buffers at the taps.
+
+The ``bcast`` output register and ``peak_merge`` sit at the channel's mouth
+and the partitions' pins are grouped towards it, so no channel net is longer
+than about 1.9 mm (from x = 3,240 um to the west column's pins near
+x = 1,400 um). Such a net needs no repeater (see `Port budgets`_).
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, runs up the west border to the
+horizontal channel and along it as a trunk on Metal5 at double width and
+spacing. The trunk taps each column's two partitions at their ``core_clk``
+pins and ends in two local trees in the top's region. The partitions'
+latency comes from their timing views, and the top's tree is balanced
+against it.
+
+The insertion delay, from the ``core_clk`` port to every flop and SRAM clock
+pin, is estimated at about 3.5 ns at the slow corner, within the limit of
+5.1 ns. The estimate is built up as follows.
+
+* Double-width Metal5 has about 0.34 ohm/um and 0.09 fF/um. A 500 um
+  stage driven by sg13g2_buf_8 (45 fF of wire and 8 fF of input) takes
+  about 0.17 ns at slow, or 0.34 ns a millimetre. The wire's own RC delay
+  is only about 6 ps.
+* The longest branch runs 1.03 mm up the border, 3.2 mm along the channel
+  and up to 1.7 mm inside the top's region, about 6 mm in all, or 2.0 ns.
+* A local tree of four levels adds about 0.8 ns, giving 2.8 ns.
+* The partition branches are shorter (about 3.5 mm of trunk and 1.4 ns
+  inside the partition, 2.6 ns) and are balanced up to the longest one.
+* The 5% late derate and slew degradation on the long wires bring the total
+  to about 3.5 ns.
+
+The skew limit is 0.7 ns over every flop and SRAM clock pin, measured flat.
+A tree of this size spreads by about 0.3 ns on its own, and the balance
+between the trunk's taps and the four partition views costs up to about
+0.2 ns, so about 0.2 ns is left. The SRAM clock pins are therefore balanced
+with their registers. A deliberately early SRAM tap of 0.3 ns would use up
+this margin and more, which is why the SRAM hold is repaired with buffers
+instead (see `SRAM hold`_).
+
+Power grid
+----------
+
+The block's supplies are vertical TopMetal1 straps at one pitch and offset
+across the whole block. Each partition draws its TopMetal1 straps at the same
+pitch and offset from its own origin, so the top's straps lie on the
+partition's pins, and the chip's TopMetal2 grid lands on the top's straps.
+The two partition columns start 1,620 um apart (1,600 um partition and
+20 um channel). Straps at one pitch and offset meet both columns only if the
+pitch divides 1,620 um, so we use 90 or 180 um. The block's offset is the
+partition's plus the 20 um border. For example, with a 180 um pitch and a
+partition offset of 50 um, the block's straps are at 70, 250, 430 um and so
+on, and the east column's straps at 1,640 + 50 + 180n = 70 + 180 (n + 9) fall
+on them.
+
+Below TopMetal1, Metal5 straps run horizontally, over the partition SRAMs
+too, where they cross the SRAMs' Metal4 VDD!, VDDARRAY! and VSS! pins. The
+R270 stores have those stripes running east to west, parallel to Metal5, so
+each store gets a macro grid of vertical straps across it, at least two over
+its 137 um width.
+
+The specification allows 3% static drop per rail. The partition's grid hangs
+from the top's straps, so the two drops add. We split the limit as 1.5% in
+each partition and 1.5% at the top.
+
+Timing budgets
+--------------
+
+Every budget below is at the slow corner (1.08 V, 125 C) with 5% OCV and the
+0.22 ns setup uncertainty, unless stated otherwise.
+
+SRAM read
+~~~~~~~~~
+
+The read data of a bank goes straight into a register beside its pins, with
+no logic in front of it. From the SRAM's slow Liberty, A_CLK to A_DOUT is
+5.31 ns (rise, 0.11 ns clock slew, 5 fF load).
+
+====================================================  ==========
+item                                                  ns
+====================================================  ==========
+period                                                7.299
+setup uncertainty                                     -0.22
+clock to output with 5% late derate (5.31 x 1.05)     -5.58
+capture register setup (sg13g2_sdfrbpq_1)             -0.32
+slack before wire and local clock skew                1.18
+====================================================  ==========
+
+About 1.2 ns is left, enough for the short wire to the register and the
+local skew between the SRAM clock pin and its register. Any logic in front
+of the register would eat this quickly, so the forwarding mux sits after it.
+
+SRAM hold
+~~~~~~~~~
+
+The SRAMs need long hold times on their inputs. The values below are from
+the SRAM's Liberty at 0.11 ns clock and data slew.
+
+===================  ============  ============  ============
+pins                 slow (ns)     fast (ns)     setup, slow
+===================  ============  ============  ============
+A_ADDR, B_ADDR       0.85          0.34          -0.73
+B_DIN                0.98          0.35          -0.86
+MEN, REN, WEN        0.38          0.18          0.32
+===================  ============  ============  ============
+
+At the smallest slews in the table B_DIN needs 1.03 ns at slow, so we plan
+for that. A launching flop gives about 0.32 ns of clock to output at slow
+with the early derate. The shortfall is 1.03 + 0.05 - 0.32 = 0.76 ns, and an
+sg13g2_buf_1 driving another adds about 0.09 ns, so each timed input needs
+about nine buffers beside its pin. A bank has 52 timed inputs (8 + 8
+address, 32 data, four enables). At nine buffers each, a partition gets
+4 x 52 x 9 = 1,872 buffers of 7.26 um2, or 13,600 um2, about 3% of its cell
+area against the 10% limit. The top's two stores add 936 buffers
+(6,800 um2). The slow corner sets the count. At fast the same chain gives
+about 0.5 ns against a need of at most 0.45 ns, and the negative setup times
+leave room for the extra delay on these paths.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port budgets are counted from the mean clock arrival at the block's own
+registers, and the chip's timing model of the block carries the insertion
+delay. The insertion delay is therefore not spent out of the port budgets,
+as long as the port registers sit near the mean arrival. An early clock
+branch for the output registers would break that condition and is not used.
+
+===========================  ==========  ==============  =========================
+path                         outside     inside          design
+===========================  ==========  ==============  =========================
+segment input, block         2.9 ns      4.18 ns         register at the pin
+track output, block          3.3 ns      3.78 ns         register at the pin
+ring input and output        18 ns       21.0 ns         register at the pin
+partition input and output   4.4 ns      2.68 ns         register at the pin
+===========================  ==========  ==============  =========================
+
+The inside figure is what is left of the period after the uncertainty and
+the outside budget (for example 7.299 - 0.22 - 2.9 = 4.18 ns, and for the
+ring 40 - 1.0 - 18 = 21.0 ns).
+
+The partition's 4.4 ns is 60% of the period, left to the top for the
+channel wires. On the top's side, a net of 1.9 mm needs about 0.35 ns of
+clock to output, 0.35 ns for an sg13g2_buf_8 and 0.1 to 0.5 ns of wire RC
+(Metal5 or Metal3), about 1.3 ns with derates. Adding the full 0.7 ns of skew
+still leaves about 2.4 ns of the 4.4 ns, so no repeater is needed.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+==========================  ======================================================
+path                        budget
+==========================  ======================================================
+fill modify and forward     register to register beside the pins, two mux levels
+                            and an OR
+broadcast and peak buses    one cycle from a top register to a partition register
+scan count and compare      three stages (bit count, neighbour compare, encode)
+linker compare              two stages on precomputed predictions
+fitter multiply             16 x 16 in three stages
+==========================  ======================================================
+
+Without four-input cells the counts and compares are deeper than usual, so
+none of these stages can be merged. Placed timing at the slow corner, with scan
+flops, clock gates, OCV and uncertainty, must come within 5% of the period
+(a WNS no worse than -0.365 ns) before the trial netlist is done.
+
+Levels and sign-off
+-------------------
+
+=============  ==================  ================================  ==============
+level          module              configuration                     modes
+=============  ==================  ================================  ==============
+partition      ``hough_quadrant``  signoff/hough_quadrant.toml       func, shift
+top            ``track_finder``    signoff/track_finder.toml         func, shift
+=============  ==================  ================================  ==============
+
+The partition is hardened once and placed four times. Its signals route on
+Metal1 to Metal5 and its grid uses Metal5 and TopMetal1. The top routes up to
+TopMetal1, and TopMetal2 belongs to the chip.
+
+Sign-off at both levels covers setup and hold at slow and fast with 5% OCV,
+the port budgets, electrical limits, the grid and its static drop, DRC and
+LVS. The top's bench prints ``FIGURE cycles_per_event N`` from its sustained
+workload, which must not exceed 512. The project's own scripts measure what
+sign-off does not: flat timing across the levels, insertion delay and skew
+over every flop and SRAM clock pin, hold-buffer area at each level, the
+approved cell list in every netlist, scan shift through every chain and the
+four-state reset check.
+
+Every figure in this document that depends on a run not yet made is an
+estimate derived as shown, including the instance counts, utilization,
+insertion delay and skew, and hold-buffer count. All of them are re-derived
+from the first synthesis and the first routed run.

@@ -1,0 +1,222 @@
+Track finder verification plan
+==============================
+
+The block is verified against a bit-exact reference model through its ports
+only. A self-checking top-level testbench drives generated events into
+``track_finder``, compares every output word with the model's, and runs the
+same cases on RTL and on netlists. The arithmetic that the model, the RTL
+and the testbench share is "Processing" in *Track finder interfaces*. The
+testbench is written from that document by someone other than the RTL's
+author.
+
+Reference model
+---------------
+
+``model/track_model.py`` implements "Processing" exactly, in Python 3 with
+the standard library only. It takes a list of events (each a list of 32-bit
+segment words) and a configuration, and returns each event's track words and
+trailer word, including the overflow, drop and edge-rule counts. The model
+has no notion of time, so it also serves as the judge for runs whose
+configuration changes between events. It is written from the document alone
+and is not derived from the RTL.
+
+Vector generator
+----------------
+
+``tests/gen_cases.py`` builds each run's inputs and expected outputs into
+``tests/cases/`` from fixed seeds, in files that ``$readmemh`` reads: input
+words with event boundaries, expected output words, and ring writes. Tracks
+are made by choosing a curvature row and bin and placing a segment in every
+superlayer at the predicted azimuth plus a small residual inside the window,
+so peaks, links and both fits are exercised. Random noise segments are added,
+and the cases include fits that are invalid, negative or saturated. For the
+commit and ring_reset runs each event's expected words are given under both
+configurations. The files stay small, a few hundred kB in all.
+
+Testbench runs
+--------------
+
+The testbench is ``tb/track_finder_tb.sv`` (top ``track_finder_tb``), with
+the design instantiated once as ``dut``. It runs ``core_clk`` at
+``+period_ns`` and ``ring_clk`` at 40 ns with an unrelated phase, and keeps
+``test_mode``, ``scan_en`` and ``scan_in`` low except in test_exit. Every
+run has a watchdog, ends by checking that nothing is left in flight and that
+the number of output words matches the model, and prints ``BENCH PASS`` as
+its last line only if every check passed. The eleven runs together must take
+under 40 seconds, because gate-level and mutant runs repeat them many times.
+
+workload
+  Sustained full rate with eight axial segments per superlayer in every
+  quadrant, placed near the quadrant edges at the largest slope (16), plus
+  random stereo segments. No drop flag may be set. The run prints
+  ``FIGURE cycles_per_event N``, measured from accepted events per cycle at
+  the input over the sustained part, and N must be at most 512. It is also
+  the activity for power.
+
+paced
+  One input word every other cycle with full-size events. A full-size event
+  here is 256 words including its end-of-event word, so that the input
+  itself arrives at exactly 512 cycles an event. Cycles per event must stay
+  at most 512.
+
+backpressure
+  Random gaps on ``seg_valid`` and random ``trk_ready``. Every word is
+  checked, and ``trk_data`` must hold while ``trk_valid`` waits.
+
+stall
+  ``trk_ready`` is held low for 3,000 cycles in mid-traffic and then
+  released. Every track of every event must come out, in order.
+
+limits
+  Empty events, 256-segment events, events with more than 256 words (the
+  excess counted in the trailer), and a ninth segment in one bank class (the
+  bank's overflow bit). Each is followed by ordinary events, which must
+  complete.
+
+edges
+  Peaks on quadrant edges, a wrap from bin 511 to bin 0, more candidates than
+  slots (count 4 displacing count 3), and eight separate tracks in one
+  quadrant, which puts at least sixteen peak beats ahead of that quadrant's
+  trailer. It also includes a ridge of count-3 bins running diagonally across
+  an edge (quadrant 1 row c-1 bin 1, quadrant 1 row c bin 0, quadrant 0 row
+  c+1 bin 127), which must give exactly one track.
+
+commit
+  Register writes and a commit over the ring in mid-traffic, with new
+  slopes, windows, weights and a non-default z scale, and a read-back of the
+  registers. Every event must match the model under exactly one
+  configuration, the old one for a prefix of the events and the new one from
+  then on.
+
+core_reset
+  A core reset alone at its minimum length in mid-traffic, with
+  ``seg_valid`` held high from the first cycle after the reset ends. The
+  word must not be taken before ``seg_ready`` rises. Later events must match
+  the model with event numbers starting again at 0, under the committed
+  configuration, which the reset must not touch.
+
+ring_reset
+  A ring reset alone after an even number of commits, after which the core
+  must use the reset values. Then a ring reset at its minimum length is
+  placed in each cycle of a configuration handshake in turn, by repeating the
+  commit and the reset with a shifting offset. Every event must match either
+  the committed set or the reset values, never a mix, and the run must end
+  on the reset values. A frame sent in the first cycle that the node takes
+  bytes after the reset must be served.
+
+both_resets
+  Both resets together at their minimum lengths, from a state with traffic
+  run and a non-default committed set, and a core reset placed in each cycle
+  of a handshake. Everything must restart cleanly.
+
+test_exit
+  ``test_mode`` and ``scan_en`` high with random ``scan_in`` for some
+  hundreds of cycles with both clocks at 25 MHz, then both low, then both
+  resets together at their minimum lengths. The block must then process
+  events that match the model under the reset values. On RTL there are no
+  chains yet, so the run only shows its full effect on a scan-inserted
+  netlist, where shifting randomises the state.
+
+Gate-level runs
+---------------
+
+Sign-off runs every testbench run on the synthesized netlist and on the
+final routed netlist, from three random start states and from all ones,
+with scan inputs held low and ``scan_en`` at 0. The random starts also fill
+the SRAMs, so they cover the power-up case of R4 in *Track finder design
+review*. The bench runs in Verilator as sign-off builds it, so it must keep
+working there.
+
+Equivalence of the netlists with the RTL is proved by sign-off at each
+level, and in CI on the last netlist of the flow through global placement,
+with ``scan_en`` held at 0 and the scan ports left out of the comparison.
+
+Own scripts
+-----------
+
+The project's own scripts cover what sign-off does not check. Each one is
+run once on a bad input to see it fail, and a script that cannot run, finds
+a report section missing or cannot parse a line fails as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - script
+     - what it checks
+     - bad input that must fail it
+   * - scan shift
+     - In shift mode on the routed netlist, a pattern is shifted through
+       every chain (four core chains and the ring chain). Each chain's
+       length must match the count of its flops and the pattern must come
+       out intact.
+     - a netlist copy with one chain link cut
+   * - four-state reset
+     - A short simulation in the simulator's four-state mode, from all
+       unknown, applies both resets. No control output (``seg_ready``,
+       ``trk_valid``, ``ring_out_valid``, and ``pk_valid`` of each
+       partition) may be unknown after reset.
+     - a copy with one control flop's reset removed
+   * - flat timing
+     - The top's routed netlist with each partition's own netlist and
+       parasitics read by instance, timed at slow and fast in both modes,
+       which shows the paths that the partitions' timing views hide.
+     - the same run with the period tightened until a path fails
+   * - insertion and skew
+     - Flat clock arrival at every flop and SRAM clock pin of the whole
+       block, held to the specification's insertion and skew limits.
+     - a layout with one SRAM clock pin tapped early
+   * - hold-buffer area
+     - Area of the buffers added for hold against the cell area, at each
+       level, held to the specification's limit.
+     - a netlist with hold buffers added beyond the limit
+   * - cell list
+     - Every synthesized, scan-inserted, routed and ECO netlist holds only
+       approved cells and the named macros.
+     - a netlist with a forbidden cell, and a Liberty with an extra excluded
+       kind
+   * - floorplan
+     - In CI, the placed design and the flow's settings against the
+       floorplan and scan targets: utilization, keep-outs, pin sides, macro
+       orientation, chains, routing layers, and the channel's net count.
+     - a floorplan with one store turned R90
+
+A miss that is not yet fixed stands in ``signoff/pending`` with its figure,
+under a key of the script's own.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over all runs together from RTL
+freeze on, and draws mutants from the first landing whose testbench passes.
+A survivor is answered with a better test, not an exclusion. Where a test
+cannot reach a line, an exclusion is written with its reason. Note that an
+output counts in every cycle for the mutants, valid or not, so the bench
+checks that ``trk_data`` holds while ``trk_valid`` waits.
+
+Not covered by simulation
+-------------------------
+
+The following are argued from the design or checked by other means.
+
+* A torn multi-bit capture in the configuration copy. RTL simulation resets
+  every bit at one instant, so it cannot show a ring reset landing in the
+  middle of a copy. The protection rests on the acknowledge falling
+  asynchronously with the ring reset and being seen within three core
+  cycles, which is less than the four cycles that the core holds its
+  request after the copy.
+* Metastability in the synchronisers. Simulation settles every flop at
+  once. Sign-off's crossings check covers the structure, and the bench's
+  unrelated clock phases vary only the order of events.
+* Glitches on the crossings. The equivalence proof runs with its control
+  rule off, so it does not check them.
+* A read of the word that the other SRAM port is writing. The kit's
+  behavioural model returns the stored word there, where the silicon's
+  result is undefined. The bench therefore catches a missing forward only
+  through the hits that it loses, and cannot show that no read ever depends
+  on a colliding access. The forwarding depth of three writes is argued in
+  the specification.
+* Capture mode (``test_mode`` high, ``scan_en`` low). It is not a sign-off
+  mode, so capture timing and fault coverage are not checked.
+* Hold into the SRAMs, static IR drop and the clock tree's skew, which are
+  timing and layout checks rather than simulation.
