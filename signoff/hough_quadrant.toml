@@ -1,0 +1,35 @@
+# Histogram partition, hardened once and placed four times by the top
+include = "signoff/hough_quadrant.limits.toml"
+design = "designs/hough_quadrant.json"
+
+[files]
+synth = "build/hough_quadrant/synth/hough_quadrant.v"
+def = "build/hough_quadrant/final/hough_quadrant.def"
+gds = "build/hough_quadrant/final/hough_quadrant.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hough_quadrant.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hough_quadrant.sdc"]
+
+# The top keeps 60% of the period for the channel wires
+[[timing.port]]
+name = ["bc_*", "pk_*", "quad_id*"]
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[power]
+workload = "test=workload"
