@@ -1,0 +1,45 @@
+# Tool binding: synthesis gatesyn, place and route laypnr, simulation Poppy,
+# equivalence eqcheck. The rest of the build names only the variables below.
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET_S ?= 1200
+
+# Versions, folded into every stage's input hash
+TOOL_VERSIONS := $(shell for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do $$tool --version 2>/dev/null | head -1; done | tr '\n' ' ')
+
+# Synthesis of one level
+# $(call synthesize,TOP,RTL files,SDC,netlist,black boxes,resets,log)
+synthesize = env SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUTPUT='$(4)' \
+    SYNTH_BLACKBOX='$(5)' SYNTH_RESETS='$(6)' SYNTH_STAGES='$(dir $(4))stages' \
+    SYNTH_LIBERTY='$(LIB_SLOW)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEF='$(SC_LEF) $(MACRO_LEFS)' \
+    SYNTH_DONT_USE='$(DONT_USE_LIST)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+    $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(7) 2>&1 \
+    && $(TOOLS_DIR)/check_log.sh $(7) || { tail -30 $(7); false; }
+
+# One layout session on a flow script; the log is checked afterwards
+# $(call place_and_route,script,log)
+place_and_route = { $(LAYPNR) -exit -no_init -no_splash -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null 2>&1 \
+    || { tail -30 $(2); false; }; } && $(TOOLS_DIR)/check_log.sh $(2)
+
+# Equivalence of a layout netlist with the RTL
+# $(call prove_equivalent,TOP,RTL files,netlist,work folder,synthesis stages,log)
+prove_equivalent = env EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_NETLIST='$(3)' EQ_WORK='$(4)' EQ_STAGES='$(5)' \
+    EQ_LIBERTY='$(LIB_SLOW)' EQ_THREADS='$(EQUIVALENCE_THREADS)' EQ_BUDGET_S='$(EQUIVALENCE_BUDGET_S)' \
+    GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
+    $(TOOLS_DIR)/equivalence.sh > $(6) 2>&1 \
+    || { tail -30 $(6); false; }
+
+# Four-state simulation with cells from their Verilog models and no specify blocks
+# $(call own_simulate,argument files,top,seed,log)
+SIM_THREADS ?= 2
+own_simulate = $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+    $(foreach file,$(1),-f $(file)) --top $(2) --seed $(3) > $(4) 2>&1
