@@ -1,0 +1,63 @@
+# Track finder build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD := build
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# Kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL := $(KIT)/sg13g2_stdcell
+SRAM := $(KIT)/sg13g2_sram
+SRAM_CELL := RM_IHPSG13_2P_256x32_c2_bm_bist
+MACRO_CELLS := 'RM_IHPSG13_*'
+
+# Sign-off reads the flow platform's copies of the kit's technology and cell
+# LEFs, whose via rules are named otherwise, so the layout is built on the
+# same files to keep its DEF readable there.
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export MACRO_LEFS := $(SRAM)/lef/$(SRAM_CELL).lef
+export LIB_SLOW := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export LIB_TYP := $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+export LIB_FAST := $(STDCELL)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM)/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+
+# Approved cells
+CELLS_BUILD := $(BUILD)/cells
+APPROVED_LIST := $(CELLS_BUILD)/approved_cells.txt
+DONT_USE_LIST := $(CELLS_BUILD)/dont_use_cells.txt
+export DONT_USE_LIST
+
+$(APPROVED_LIST) $(DONT_USE_LIST) &: flow/cells/approved_cells.tcl $(firstword $(LIB_SLOW))
+	tclsh flow/cells/approved_cells.tcl $(firstword $(LIB_SLOW)) $(CELLS_BUILD)
+
+cells: $(APPROVED_LIST)
+.PHONY: cells
+
+include flow/hough_quadrant/partition.mk
+-include flow/track_finder.mk
+
+# Own checks, each shown to fail on a bad input
+include tests/cases/flow/tests.mk
+include scripts/own_checks.mk
+
+help:
+	@echo "cells                       approved cell list and don't-use list"
+	@echo "hough_quadrant-synth        partition netlist"
+	@echo "hough_quadrant-STAGE        partition through floorplan, pdn, global_place or place"
+	@echo "hough_quadrant-views        partition LEF and Liberty for slow, typ and fast"
+	@echo "hough_quadrant-picture      picture of the placed partition"
+	@echo "hough_quadrant-check-cells  approved cell check on every partition netlist"
+	@echo "hough_quadrant-equivalence  global placement netlist against the RTL"
+	@echo "check-floorplan             floorplan and scan targets (HQ_CHECK_STAGE, default place)"
+	@echo "ci-flow                     partition through global placement, its checks and the proof"
+	@echo "test-flow                   the flow's checks on good and bad inputs"
+.PHONY: help
+
+FORCE:
+.PHONY: FORCE

@@ -1,0 +1,124 @@
+# Partition flow
+
+HQ := hough_quadrant
+HQ_BUILD := $(BUILD)/$(HQ)
+HQ_FLOW := flow/$(HQ)
+HQ_SDC := constraints/$(HQ).sdc
+
+HQ_TOP_RTL ?= rtl/$(HQ).sv
+HQ_RTL := rtl/tf_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_2p_256x32.sv \
+    $(filter-out rtl/$(HQ).sv,$(sort $(wildcard rtl/bc_rx*.sv rtl/fill_*.sv rtl/peak_scan*.sv \
+    rtl/peak_tx*.sv rtl/quad_*.sv))) $(HQ_TOP_RTL)
+
+HQ_NETLIST := $(HQ_BUILD)/synth/$(HQ).v
+HQ_COMMON := flow/lib/flow.tcl $(HQ_FLOW)/settings/design.tcl $(HQ_SDC) $(DONT_USE_LIST)
+
+$(HQ_BUILD)/%: export FLOW_BUILD = $(abspath $(HQ_BUILD))
+$(HQ_BUILD)/%: export SDC = $(abspath $(HQ_SDC))
+$(HQ_BUILD)/%: export NETLIST = $(abspath $(HQ_NETLIST))
+
+# Input stamps
+# A stamp holds the hashes of the files that a stage reads and is rewritten
+# only when they change, so a stage is redone when its inputs' content
+# changes and not when their dates do.
+# $(call stamp,stamp file,input files,words)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | sed 's/ .*\// /'; echo '$(3)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+# Synthesis
+
+$(HQ_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
+	$(call stamp,$@,$(HQ_RTL) $(HQ_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(HQ_RTL))
+
+$(HQ_NETLIST): $(HQ_BUILD)/synth.inputs
+	@mkdir -p $(dir $@)
+	@echo "synthesis: $(HQ)"
+	@start=$$(date +%s); \
+	$(call synthesize,$(HQ),$(HQ_RTL),$(HQ_SDC),$@,,core_rst_n,$(HQ_BUILD)/synth/synth.log) \
+	&& echo "synth $$(( $$(date +%s) - start )) s" >> $(HQ_BUILD)/stage_times.txt
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $@ $(MACRO_CELLS)
+
+# Layout stages
+# $(call layout_stage,stage,upstream file,extra inputs)
+define layout_stage
+$(HQ_BUILD)/$(1).inputs: FORCE $(DONT_USE_LIST) $(2)
+	$$(call stamp,$$@,$(2) $(HQ_FLOW)/$(1).tcl $(HQ_COMMON) $(3),$$(TOOL_VERSIONS))
+
+$(HQ_BUILD)/$(1).odb: $(HQ_BUILD)/$(1).inputs
+	@echo "layout: $(HQ) $(1)"
+	@start=$$$$(date +%s); \
+	$$(call place_and_route,$(HQ_FLOW)/$(1).tcl,$(HQ_BUILD)/$(1).log) \
+	&& echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(HQ_BUILD)/stage_times.txt
+	@tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(HQ_BUILD)/$(1).v $(MACRO_CELLS)
+
+$(HQ)-$(1): $(HQ_BUILD)/$(1).odb
+.PHONY: $(HQ)-$(1)
+endef
+
+$(eval $(call layout_stage,floorplan,$(HQ_NETLIST),$(HQ_FLOW)/settings/floorplan.tcl flow/scan/scan.tcl))
+$(eval $(call layout_stage,pdn,$(HQ_BUILD)/floorplan.odb,$(HQ_FLOW)/settings/floorplan.tcl $(HQ_FLOW)/settings/power.tcl))
+$(eval $(call layout_stage,global_place,$(HQ_BUILD)/pdn.odb,$(HQ_FLOW)/settings/place.tcl flow/scan/scan.tcl))
+$(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_FLOW)/settings/place.tcl))
+
+$(HQ)-synth: $(HQ_NETLIST)
+.PHONY: $(HQ)-synth
+
+# Views for the top, one session a corner
+HQ_VIEWS := $(HQ_BUILD)/views
+HQ_VIEW_SOURCE ?= place
+
+$(HQ_VIEWS)/$(HQ).lef: $(HQ_BUILD)/$(HQ_VIEW_SOURCE).odb $(HQ_FLOW)/views.tcl $(HQ_SDC)
+	@mkdir -p $(HQ_VIEWS)
+	grep -v set_driving_cell $(HQ_SDC) > $(HQ_VIEWS)/$(HQ)_views.sdc
+	for corner in slow typ fast; do \
+	    export VIEW_CORNER=$$corner VIEW_SOURCE=$(HQ_VIEW_SOURCE) VIEW_SDC=$(abspath $(HQ_VIEWS))/$(HQ)_views.sdc; \
+	    $(call place_and_route,$(HQ_FLOW)/views.tcl,$(HQ_VIEWS)/views_$$corner.log) || exit 1; \
+	done
+
+$(HQ)-views: $(HQ_VIEWS)/$(HQ).lef
+.PHONY: $(HQ)-views
+
+# Checks on the partition
+# Every stage checks its own netlist as well; this target repeats them all.
+$(HQ)-check-cells: $(HQ_BUILD)/place.odb
+	for netlist in $(HQ_NETLIST) $(foreach stage,floorplan pdn global_place place,$(HQ_BUILD)/$(stage).v); do \
+	    tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$netlist $(MACRO_CELLS) || exit 1; \
+	done
+.PHONY: $(HQ)-check-cells
+
+# Floorplan and scan targets on one stage's database
+HQ_CHECK_STAGE ?= place
+check-floorplan: $(HQ_BUILD)/$(HQ_CHECK_STAGE).odb
+	export FLOW_BUILD=$(abspath $(HQ_BUILD)) CHECK_STAGE=$(HQ_CHECK_STAGE); \
+	$(call place_and_route,scripts/check_floorplan.tcl,$(HQ_BUILD)/check_floorplan_$(HQ_CHECK_STAGE).log) \
+	    && grep '^check_floorplan: PASS' $(HQ_BUILD)/check_floorplan_$(HQ_CHECK_STAGE).log
+.PHONY: check-floorplan
+
+# Equivalence of the global placement netlist with the RTL
+$(HQ_BUILD)/equivalence/proved: $(HQ_BUILD)/global_place.odb $(HQ_RTL) tools/equivalence.sh tools/without_scan_out.tcl
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(HQ_BUILD)/global_place.v $(MACRO_CELLS)
+	$(call prove_equivalent,$(HQ),$(HQ_RTL),$(HQ_BUILD)/global_place.v,$(HQ_BUILD)/equivalence,$(HQ_BUILD)/synth/stages,$(HQ_BUILD)/equivalence.log)
+	tail -1 $(HQ_BUILD)/equivalence.log
+	touch $@
+
+$(HQ)-equivalence: $(HQ_BUILD)/equivalence/proved
+.PHONY: $(HQ)-equivalence
+
+# CI: the partition through global placement, its checks and the proof
+ci-flow:
+	$(MAKE) --no-print-directory $(HQ)-global_place
+	$(MAKE) --no-print-directory check-floorplan HQ_CHECK_STAGE=global_place
+	$(MAKE) --no-print-directory $(HQ)-equivalence
+.PHONY: ci-flow
+
+# Layout picture of the placed partition
+$(HQ_BUILD)/placed.png: $(HQ_BUILD)/place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(HQ_BUILD)/place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_init flow/lib/picture.tcl > $(HQ_BUILD)/picture.log 2>&1 \
+	    || { tail -5 $(HQ_BUILD)/picture.log; exit 1; }
+
+$(HQ)-picture: $(HQ_BUILD)/placed.png
+.PHONY: $(HQ)-picture

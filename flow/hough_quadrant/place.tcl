@@ -1,0 +1,26 @@
+# Partition placement: design repair, scan enable tree, detailed placement
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] settings design.tcl]
+source [file join [file dirname [info script]] settings place.tcl]
+
+load_stage global_place
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+estimate_parasitics -placement
+
+# Design repair
+# Case analysis holds test_mode and scan_en, and repair leaves such nets
+# alone, so it is lifted while repair builds their buffer trees.
+unset_case_analysis [get_ports [list test_mode $scan_enable_port]]
+repair_design
+read_sdc [flow_env SDC]
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+check_stage_constraints place
+check_macros
+check_supplies
+save_stage place

@@ -1,0 +1,3 @@
+# Partition placement settings
+
+set place_density 0.62

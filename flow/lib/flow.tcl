@@ -1,0 +1,184 @@
+# Procs shared by the partition and top flows
+
+proc flow_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "flow: $name is not set"
+    }
+    return $::env($name)
+}
+
+proc flow_stage_path {stage suffix} {
+    return [file join [flow_env FLOW_BUILD] $stage.$suffix]
+}
+
+proc flow_report_path {name} {
+    set directory [file join [flow_env FLOW_BUILD] reports]
+    file mkdir $directory
+    return [file join $directory $name]
+}
+
+# Liberty of one corner: slow, typ or fast
+proc read_libraries {corner} {
+    set variable LIB_[string toupper $corner]
+    foreach liberty [flow_env $variable] {
+        read_liberty $liberty
+    }
+}
+
+proc read_physical_libraries {} {
+    read_lef [flow_env TECH_LEF]
+    foreach lef [concat [flow_env SC_LEF] [flow_env MACRO_LEFS]] {
+        read_lef $lef
+    }
+}
+
+# Every step that adds or resizes cells keeps to the approved list
+proc apply_dont_use {} {
+    set handle [open [flow_env DONT_USE_LIST] r]
+    set cells [lsearch -all -inline -not [split [read $handle] \n] ""]
+    close $handle
+    if {[llength $cells] == 0} {
+        error "flow: the don't-use list is empty"
+    }
+    set_dont_use $cells
+}
+
+proc read_parasitics_model {} {
+    source [file join [flow_env PLATFORM_DIR] setRC.tcl]
+}
+
+proc load_stage {stage {corner slow}} {
+    read_physical_libraries
+    read_libraries $corner
+    read_db [flow_stage_path $stage odb]
+    read_sdc [flow_env SDC]
+    read_parasitics_model
+    apply_dont_use
+}
+
+proc save_stage {stage} {
+    write_db [flow_stage_path $stage odb]
+    write_def [flow_stage_path $stage def]
+    write_verilog [flow_stage_path $stage v]
+}
+
+# Slow-corner setup and the design rule checks, one file a stage
+proc report_stage {stage} {
+    set path [flow_report_path $stage.timing.rpt]
+    report_tns -digits 3 > $path
+    report_wns -digits 3 >> $path
+    report_worst_slack -max -digits 3 >> $path
+    report_worst_slack -min -digits 3 >> $path
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $path
+    report_checks -path_delay min -group_path_count 3 -digits 3 >> $path
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $path
+    report_design_area >> $path
+    puts "$stage: wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
+}
+
+proc macro_instances {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {first second} {
+    string compare [$first getName] [$second getName]
+}
+
+# Stage checks
+# Each returns only when its check passed and stops the session otherwise.
+
+proc check_stage_constraints {stage} {
+    set path [flow_report_path $stage.check_setup.rpt]
+    check_setup -verbose > $path
+    set handle [open $path r]
+    set text [string trim [read $handle]]
+    close $handle
+    if {$text ne ""} {
+        puts $text
+        error "$stage: the constraints leave gaps, see $path"
+    }
+    puts "$stage: constraints complete"
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set name [$macro getName]
+        if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$macro getPlacementStatus], not fixed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend faults "$name lies outside the die"
+        }
+        lassign [$macro getOrigin] x y
+        set grid [[ord::get_db_tech] getManufacturingGrid]
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {$other eq $macro || [string compare [$other getName] $name] <= 0} {
+                continue
+            }
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+                && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        error "macros: [join $faults {; }]"
+    }
+    puts "macros: [llength $macros] placed legally"
+}
+
+# The global connection rules are applied first, so cells that repair or
+# the tree added are judged by the rules. Before detailed placement the
+# cells are off their rows, so only the grid itself is checked then.
+proc check_supplies {{legal 1} {nets {VDD VSS}}} {
+    global_connect
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND}} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getName] ni $nets} {
+                    lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {[llength $open] > 0} {
+        error "supplies: [llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
+    foreach net $nets {
+        set path [flow_report_path grid_$net.rpt]
+        file delete $path
+        if {$legal} {
+            check_power_grid -net $net -error_file $path
+        } else {
+            check_power_grid -net $net -error_file $path -floorplanning
+        }
+        if {[file exists $path]} {
+            error "supplies: $net grid is not connected, see $path"
+        }
+    }
+    puts "supplies: every supply pin on [join $nets { or }] and the grid connected"
+}
