@@ -1,0 +1,110 @@
+# Top flow: synthesis with the partition as a black box, floorplan, grid, placement, checks
+
+TF := track_finder
+TF_BUILD := $(BUILD)/$(TF)
+TF_FLOW := flow/$(TF)
+TF_SDC := constraints/$(TF).sdc
+
+TF_TOP_RTL ?= rtl/$(TF).sv
+TF_COMMON_RTL := rtl/tf_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/sram_2p_256x32.sv
+TF_RTL := $(TF_COMMON_RTL) \
+    $(filter-out $(HQ_RTL) rtl/$(TF).sv,$(sort $(wildcard rtl/*.sv))) rtl/$(HQ).sv $(TF_TOP_RTL)
+TF_NETLIST := $(TF_BUILD)/synth/$(TF).v
+
+# The partition's placed views, written by its own flow
+TF_VIEWS ?= $(HQ_BUILD)/views
+TF_MACRO_LEFS := $(MACRO_LEFS) $(TF_VIEWS)/$(HQ).lef
+TF_LIB_SLOW := $(LIB_SLOW) $(TF_VIEWS)/$(HQ)_slow.lib
+TF_LIB_TYP := $(LIB_TYP) $(TF_VIEWS)/$(HQ)_typ.lib
+TF_LIB_FAST := $(LIB_FAST) $(TF_VIEWS)/$(HQ)_fast.lib
+TF_COMMON := flow/lib/flow.tcl $(TF_FLOW)/settings/design.tcl $(TF_SDC) $(DONT_USE_LIST) \
+    $(TF_VIEWS)/$(HQ).lef $(TF_VIEWS)/$(HQ)_slow.lib
+
+$(TF_BUILD)/%: export FLOW_BUILD = $(abspath $(TF_BUILD))
+$(TF_BUILD)/%: export SDC = $(abspath $(TF_SDC))
+$(TF_BUILD)/%: export NETLIST = $(abspath $(TF_NETLIST))
+$(TF_BUILD)/%: export MACRO_LEFS = $(TF_MACRO_LEFS)
+$(TF_BUILD)/%: export LIB_SLOW = $(TF_LIB_SLOW)
+$(TF_BUILD)/%: export LIB_TYP = $(TF_LIB_TYP)
+$(TF_BUILD)/%: export LIB_FAST = $(TF_LIB_FAST)
+
+# Synthesis
+
+$(TF_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
+	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL))
+
+$(TF_NETLIST): $(TF_BUILD)/synth.inputs
+	@mkdir -p $(dir $@)
+	@echo "synthesis: $(TF)"
+	@start=$$(date +%s); \
+	$(call synthesize,$(TF),$(TF_RTL),$(TF_SDC),$@,$(HQ),core_rst_n ring_rst_n,$(TF_BUILD)/synth/synth.log) || exit 1; \
+	echo "synth $$(( $$(date +%s) - start )) s" >> $(TF_BUILD)/stage_times.txt
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $@ $(MACRO_CELLS) $(HQ)
+
+# Layout stages
+# $(call top_stage,stage,upstream file,extra inputs)
+define top_stage
+$(TF_BUILD)/$(1).inputs: FORCE $(DONT_USE_LIST) $(2)
+	$$(call stamp,$$@,$(2) $(TF_FLOW)/$(1).tcl $(TF_COMMON) $(3),$$(TOOL_VERSIONS))
+
+$(TF_BUILD)/$(1).odb: $(TF_BUILD)/$(1).inputs
+	@echo "layout: $(TF) $(1)"
+	@start=$$$$(date +%s); \
+	$$(call place_and_route,$(TF_FLOW)/$(1).tcl,$(TF_BUILD)/$(1).log) || exit 1; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TF_BUILD)/stage_times.txt
+
+$(TF)-$(1): $(TF_BUILD)/$(1).odb
+.PHONY: $(TF)-$(1)
+endef
+
+$(eval $(call top_stage,floorplan,$(TF_NETLIST),$(TF_FLOW)/settings/floorplan.tcl flow/scan/scan.tcl))
+$(eval $(call top_stage,pdn,$(TF_BUILD)/floorplan.odb,$(TF_FLOW)/settings/power.tcl))
+$(eval $(call top_stage,global_place,$(TF_BUILD)/pdn.odb,$(TF_FLOW)/settings/place.tcl flow/scan/scan.tcl flow/lib/top_scan.tcl))
+$(eval $(call top_stage,place,$(TF_BUILD)/global_place.odb,$(TF_FLOW)/settings/place.tcl))
+
+$(TF)-synth: $(TF_NETLIST)
+.PHONY: $(TF)-synth
+
+# Checks on the top
+# The floorplan rules run on the placed top, and once on a copy with a store turned the wrong way, which
+# they must reject.
+$(TF_BUILD)/check_floorplan.log: $(TF_BUILD)/place.odb $(TF_FLOW)/check_floorplan.tcl $(TF_FLOW)/settings/floorplan.tcl
+	$(call place_and_route,$(TF_FLOW)/check_floorplan.tcl,$@)
+
+$(TF)-check-floorplan: $(TF_BUILD)/check_floorplan.log
+.PHONY: $(TF)-check-floorplan
+
+$(TF)-test-checks: export FLOW_BUILD = $(abspath $(TF_BUILD))
+$(TF)-test-checks: export MACRO_LEFS = $(TF_MACRO_LEFS)
+$(TF)-test-checks: $(TF_BUILD)/place.odb
+	@mkdir -p $(TF_BUILD)/bad
+	$(call place_and_route,$(TF_FLOW)/turn_store.tcl,$(TF_BUILD)/bad/turn_store.log)
+	if ( export FLOW_BUILD=$(abspath $(TF_BUILD))/bad; $(call place_and_route,$(TF_FLOW)/check_floorplan.tcl,$(TF_BUILD)/bad/check_floorplan.log) ) \
+	    > /dev/null 2>&1; then echo "check_floorplan passed a store turned R90"; exit 1; fi
+	grep -q "not R270" $(TF_BUILD)/bad/check_floorplan.log
+	@echo "check_floorplan rejects a store turned R90"
+.PHONY: $(TF)-test-checks
+
+$(TF)-cells: $(TF_BUILD)/place.odb
+	for netlist in $(TF_NETLIST) $(TF_BUILD)/floorplan.v $(TF_BUILD)/global_place.v $(TF_BUILD)/place.v; do \
+	    tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$netlist $(MACRO_CELLS) $(HQ) || exit 1; \
+	done
+.PHONY: $(TF)-cells
+
+# Early sign-off on the placed top: constraints, exceptions and taps in every mode
+$(TF)-early: $(TF_BUILD)/place.odb
+	signoff run signoff/$(TF).toml --early $(TF_BUILD)/place.def
+.PHONY: $(TF)-early
+
+# Picture of the placed top
+OPENROAD ?= openroad
+$(TF_BUILD)/placed.png: $(TF_BUILD)/place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(TF_BUILD)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > $(TF_BUILD)/picture.log 2>&1 \
+	    || { tail -20 $(TF_BUILD)/picture.log; exit 1; }
+
+$(TF)-picture: $(TF_BUILD)/placed.png
+.PHONY: $(TF)-picture
+
+# Clock tree, ready for the next stage
+$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/floorplan.tcl flow/lib/top_corners.tcl))

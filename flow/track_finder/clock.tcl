@@ -1,0 +1,388 @@
+# Top clock tree: trunk from the southwest corner along the horizontal channel, partition taps, two local
+# trees balanced to the partitions' latency, stores on the register tree, ring_clk tree, then repair
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib top_corners.tcl]
+source [file join [file dirname [info script]] settings design.tcl]
+source [file join [file dirname [info script]] settings floorplan.tcl]
+source [file join [file dirname [info script]] settings clock.tcl]
+
+load_stage_corners place
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+proc micron_box {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
+}
+
+proc pin_name {iterm} {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+# Clock buffers placed by hand
+# A buffer goes on the site nearest to (x, y) in the row that holds y, takes that row's orientation, and is
+# fixed when asked, so that the placer and the tree builder leave it where it is.
+proc clock_buffer {name master x y status} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    set width [[$inst getMaster] getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x + $width > [$box xMax]} continue
+        set site [[$row getSite] getWidth]
+        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$box yMin]
+        $inst setPlacementStatus $status
+        return $inst
+    }
+    error "clock: no row holds $name at ([microns $x], [microns $y])"
+}
+
+# The channel's placement blockage is opened exactly under a buffer fixed in the channel.
+proc open_blockage_under {inst} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if {[$area xMax] <= [$box xMin] || [$area xMin] >= [$box xMax]
+            || [$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} continue
+        set left [expr {max([$box xMin], [$area xMin])}]
+        set right [expr {min([$box xMax], [$area xMax])}]
+        set pieces [list \
+            [list [$area xMin] [$area yMin] $left [$area yMax]] \
+            [list $right [$area yMin] [$area xMax] [$area yMax]] \
+            [list $left [$area yMin] $right [$box yMin]] \
+            [list $left [$box yMax] $right [$area yMax]]]
+        odb::dbBlockage_destroy $blockage
+        foreach piece $pieces {
+            lassign $piece x1 y1 x2 y2
+            if {$x2 > $x1 && $y2 > $y1} {
+                odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+            }
+        }
+    }
+}
+
+proc clock_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc drive {inst net} {
+    [$inst findITerm X] connect $net
+}
+
+proc feed {inst net} {
+    [$inst findITerm A] connect $net
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set north_row_bottom [lindex [micron_box [$block findInst u_quad0]] 1]
+set south_row_top [lindex [micron_box [$block findInst u_quad3]] 3]
+set channel_y [expr {($north_row_bottom + $south_row_top) / 2}]
+
+# Sinks of the port net
+# The partitions' clock pins go to the taps, the top's registers and clock gates to the local trees, and the
+# stores' clock pins wait until the register tree stands.
+set partition_pins {}
+set store_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq $partition_master} {
+        lappend partition_pins $iterm
+    } elseif {[$master getName] eq $store_master} {
+        lappend store_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+if {[llength $partition_pins] != 4 || [llength $store_pins] != 4} {
+    error "clock: core_clk reaches [llength $partition_pins] partition pins and [llength $store_pins] store pins"
+}
+foreach iterm [concat $partition_pins $store_pins $register_pins] {
+    $iterm disconnect
+}
+
+# Root and west border
+set root [clock_buffer clock_root $trunk_buffer $root_x 0.0 FIRM]
+feed $root $clock_net
+set riser [clock_net clock_riser]
+drive $root $riser
+set turn [clock_buffer clock_turn $trunk_buffer $root_x $channel_y FIRM]
+feed $turn $riser
+
+# Channel trunk and partition taps
+# Repeaters stand on the trunk's row under each column's clock pins and halfway between the columns, so no
+# stretch of the 3.3 mm trunk is longer than about 820 um. Each partition pin gets a tap of its own in the
+# channel row beside it and is fed from the trunk net at its column, because a partition view without its
+# own tree presents every register of the partition at its core_clk pin.
+set columns {}
+foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend columns [microns $x] $iterm
+}
+set column_x [lsort -real [dict keys $columns]]
+set repeater_x {}
+foreach x $column_x {
+    if {[llength $repeater_x] > 0} {
+        lappend repeater_x [expr {([lindex $repeater_x end] + $x) / 2}]
+    }
+    lappend repeater_x $x
+}
+set mouth_x [expr {[lindex [micron_box [$block findInst u_quad0]] 2] + $mouth_offset}]
+
+set trunk_nets [list $riser]
+set net [clock_net clock_trunk_0]
+drive $turn $net
+lappend trunk_nets $net
+set tap_nets {}
+set taps {}
+set index 0
+foreach x $repeater_x {
+    incr index
+    set repeater [clock_buffer clock_trunk_repeater_$index $trunk_buffer $x $channel_y FIRM]
+    open_blockage_under $repeater
+    feed $repeater $net
+    set net [clock_net clock_trunk_$index]
+    drive $repeater $net
+    lappend trunk_nets $net
+    if {![dict exists $columns $x]} continue
+    foreach iterm [dict get $columns $x] {
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set y [expr {[microns $pin_y] > $channel_y ? $north_row_bottom - 0.5 * $row_height - $tap_row_clearance
+                                                   : $south_row_top + 0.5 * $row_height + $tap_row_clearance}]
+        set name clock_tap_[[$iterm getInst] getName]
+        set tap [clock_buffer $name $trunk_buffer [expr {$x - 4 * $site_width}] $y FIRM]
+        open_blockage_under $tap
+        feed $tap $net
+        set tap_net [clock_net $name]
+        drive $tap $tap_net
+        $iterm connect $tap_net
+        lappend tap_nets $tap_net
+        lappend taps $tap
+    }
+}
+
+# Mouth and local roots
+set mouth [clock_buffer clock_mouth $trunk_buffer $mouth_x $channel_y FIRM]
+feed $mouth $net
+set mouth_net [clock_net clock_mouth]
+drive $mouth $mouth_net
+lappend trunk_nets $mouth_net
+set trunk_nets [concat $trunk_nets $tap_nets]
+
+# Each local root stands at the centroid of its half of the top's sinks, split at the channel.
+set sides [dict create north {} south {}]
+foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] ok x y
+    dict lappend sides [expr {[microns $y] >= $channel_y ? "north" : "south"}] $iterm
+}
+set local_nets {}
+dict for {side pins} $sides {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set count [llength $pins]
+    set local [clock_buffer clock_local_$side $local_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] PLACED]
+    feed $local $mouth_net
+    set net [clock_net clock_local_$side]
+    drive $local $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    dict set local_nets $side $net
+    puts "clock: local root $side at ([format %.0f [expr {$sum_x / $count}]], [format %.0f [expr {$sum_y / $count}]]) for $count sinks"
+}
+
+# Trunk rule
+# Double width and spacing on Metal5 keep the 3.3 mm trunk's delay and coupling low.
+create_ndr -name clock_trunk -width [list $trunk_layer [expr {2 * $trunk_wire_width}]] \
+    -spacing [list $trunk_layer [expr {2 * $trunk_wire_spacing}]]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
+
+# Local trees and the ring_clk tree
+# With -clk_nets the tree builder leaves every net that is not listed unbuffered, and balances a gate's
+# branch only when the branch already stands. The gated nets are therefore built first, and the two local
+# nets and the ring_clk port net second, with the gates and their trees as sinks.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} {
+            lappend gated_nets [$gated getName]
+        }
+    }
+}
+set root_nets [concat [lmap net [dict values $local_nets] { $net getName }] \
+    [list [[[$block findBTerm ring_clk] getNet] getName]]]
+puts "clock: [llength $gated_nets] gated nets, then [llength $root_nets] root nets"
+foreach nets [list $gated_nets $root_nets] {
+    clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf $local_buffer \
+        -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
+        -distance_between_buffers $tree_buffer_distance -max_skew $tree_max_skew -apply_ndr none
+}
+
+# Stores on the register tree
+# Each store clock pin joins the leaf net of the nearest register that has room under the fanout limit,
+# so that the store is clocked with its registers and not on a macro tree of its own.
+proc leaf_with_room {iterm limit} {
+    lassign [$iterm getAvgXY] ok x y
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        lassign [$inst getLocation] inst_x inst_y
+        lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $net]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set net [lindex $candidate 1]
+        if {[llength [$net getITerms]] - 1 < $limit} {
+            return $net
+        }
+    }
+    error "clock: no leaf net with room near [pin_name $iterm]"
+}
+foreach iterm $store_pins {
+    set leaf [leaf_with_room $iterm $tree_fanout_limit]
+    $iterm connect $leaf
+    puts "clock: [pin_name $iterm] on [$leaf getName]"
+}
+
+# Balance against the partitions
+# A partition register is clocked at the pin's arrival plus the view's own tree delay. The earlier side
+# gets buffer stages at its root until the two means are within the tolerance.
+set ::clock_tree_built 1
+read_sdc [flow_env SDC]
+estimate_parasitics -placement
+
+proc view_tree_delay {path} {
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    if {![regexp {max_clock_tree_path;.*?values\("([-0-9.]+)"\)} $text -> delay]} {
+        error "clock: $path gives no max_clock_tree_path"
+    }
+    return $delay
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]
+    }
+    expr {$sum / max(1, [llength $iterms])}
+}
+
+set partition_view [lsearch -inline [flow_env LIB_SLOW] *${partition_master}_slow.lib]
+set view_delay [view_tree_delay $partition_view]
+
+proc top_core_pins {} {
+    set pins {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[string match $::clock_gate_pattern [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        foreach clock [get_property $pin clocks] {
+            if {[get_full_name $clock] eq "core_clk"} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return $pins
+}
+
+proc mean_of {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    expr {$sum / max(1, [llength $pins])}
+}
+
+# A tap is padded ahead of its input, by a buffer beside it in the same row.
+proc pad_tap {tap master name} {
+    set block [ord::get_db_block]
+    set input [$tap findITerm A]
+    set trunk_net [$input getNet]
+    lassign [$tap getLocation] x y
+    set pad [clock_buffer $name $master [microns [expr {$x + [[$tap getMaster] getWidth]}]] [microns $y] FIRM]
+    open_blockage_under $pad
+    $input disconnect
+    [$pad findITerm A] connect $trunk_net
+    set net [clock_net $name]
+    [$pad findITerm X] connect $net
+    $input connect $net
+    set_dont_touch [get_nets $name]
+    return $pad
+}
+
+set register_names [top_core_pins]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set partition_latency [expr {[mean_arrival $partition_pins] + $view_delay}]
+    set top_latency [mean_of $register_names]
+    set gap [expr {$partition_latency - $top_latency}]
+    puts "clock: round $round, partitions [format %.3f $partition_latency] ns, top registers [format %.3f $top_latency] ns"
+    if {abs($gap) <= $balance_tolerance} break
+    if {$gap > 0} {
+        foreach net [dict values $local_nets] {
+            insert_buffer -net [$net getName] -buffer_cell $balance_buffer -buffer_name clock_balance_top_$round \
+                -net_name clock_balance_top_$round
+        }
+    } else {
+        set taps [lmap tap $taps { pad_tap $tap $balance_buffer clock_balance_[$tap getName]_$round }]
+    }
+}
+
+# Repair with the tree in place
+# Hold into the SRAMs needs the extra margin, and the buffers land beside their pins.
+read_sdc [flow_env SDC]
+estimate_parasitics -placement
+report_corners clock_tree
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [concat $register_names [lmap iterm $store_pins { pin_name $iterm }]] {
+    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+}
+foreach iterm $partition_pins {
+    lappend arrivals [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] + $view_delay}]
+}
+set insertion [tcl::mathfunc::max {*}$arrivals]
+set skew [expr {$insertion - [tcl::mathfunc::min {*}$arrivals]}]
+set verdict [expr {$insertion <= $insertion_target && $skew <= $skew_target ? "met" : "missed"}]
+set line [format "clock: core_clk insertion %.3f ns (target %.1f), skew %.3f ns (target %.1f) over %d pins, %s" \
+    $insertion $insertion_target $skew $skew_target [llength $arrivals] $verdict]
+puts $line
+set handle [open [flow_report_path clock.insertion.rpt] w]
+puts $handle $line
+close $handle
+report_clock_skew > [flow_report_path clock.skew.rpt]
+report_clock_latency > [flow_report_path clock.latency.rpt]
+report_stage clock
+report_corners clock
+check_stage_constraints clock
+check_macros
+check_supplies
+save_stage clock
