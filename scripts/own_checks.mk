@@ -1,0 +1,253 @@
+# The project's own checks, for the targets that the sign-off command does not measure
+
+OWN_BUILD := $(BUILD)/own_checks
+OWN_THREADS := 2
+SIM_THREADS := $(OWN_THREADS)
+OWN_TOP := track_finder
+OWN_PARTITION := hough_quadrant
+OWN_PARTITION_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
+OWN_LEVELS := $(OWN_PARTITION) $(OWN_TOP)
+OWN_SDC := constraints/$(OWN_TOP).sdc
+
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+own_make = $(MAKE) --no-print-directory -f $(OWN_MAKEFILE)
+
+$(OWN_BUILD)/%: PNR_THREADS := $(OWN_THREADS)
+
+# Makes every target even after one fails, then fails if any did
+# $(call own_run_all,targets,result files)
+own_run_all = status=0; \
+    for target in $(1); do $(own_make) $$target || status=1; done; \
+    $(if $(2),echo "---"; cat $(2) 2>/dev/null | grep -E ': (PASS|FAIL|REPORTED)' || echo "no result written";) \
+    exit $$status
+
+# Layouts
+# The checks read the sign-off layout of each level and the flow's final DEF. With OWN_SOURCE=placed
+# they read a stand-in that own-stand-in makes from each level's database of OWN_STAND_IN_STAGE, with
+# parasitics estimated from placement, so that every check can be run before the levels are routed.
+OWN_SOURCE ?= signoff
+ifeq ($(OWN_SOURCE),placed)
+OWN_LAYOUT_ROOT := $(OWN_BUILD)/stand_in
+own_def = $(OWN_LAYOUT_ROOT)/$(1)/layout/final.def
+else
+OWN_LAYOUT_ROOT := $(BUILD)/signoff
+own_def = $(BUILD)/$(1)/final/$(1).def
+endif
+OWN_RESULTS := $(OWN_BUILD)/$(OWN_SOURCE)
+own_netlist = $(OWN_LAYOUT_ROOT)/$(1)/layout/final.v
+own_spef = $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(2).spef
+
+OWN_MACRO_LEFS_$(OWN_PARTITION) := $(MACRO_LEFS)
+OWN_MACRO_LEFS_$(OWN_TOP) := $(MACRO_LEFS) $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION).lef
+OWN_LIB_slow := $(LIB_SLOW)
+OWN_LIB_fast := $(LIB_FAST)
+
+OWN_STAND_IN_STAGE ?= place
+
+own-stand-in: PNR_THREADS := $(OWN_THREADS)
+own-stand-in:
+	@for level in $(OWN_LEVELS); do \
+	    mkdir -p $(OWN_BUILD)/stand_in/$$level; \
+	    if [ ! -s $(BUILD)/$$level/$(OWN_STAND_IN_STAGE).odb ]; then echo "own-stand-in: no $(BUILD)/$$level/$(OWN_STAND_IN_STAGE).odb"; exit 1; fi; \
+	    macro_lefs="$(MACRO_LEFS)"; libraries="$(LIB_SLOW)"; \
+	    if [ $$level = $(OWN_TOP) ]; then \
+	        macro_lefs="$$macro_lefs $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION).lef"; \
+	        libraries="$$libraries $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION)_slow.lib"; \
+	    fi; \
+	    export MACRO_LEFS="$$macro_lefs" LIB_SLOW="$$libraries" STAND_IN_ODB=$(BUILD)/$$level/$(OWN_STAND_IN_STAGE).odb \
+	        STAND_IN_DIR=$(OWN_BUILD)/stand_in/$$level; \
+	    $(call place_and_route,tests/cases/scripts/placed_parasitics.tcl,$(OWN_BUILD)/stand_in/$$level/stand_in.log) || exit 1; \
+	done
+	@echo "own-stand-in: placed layouts of $(OWN_LEVELS) under $(OWN_BUILD)/stand_in"
+.PHONY: own-stand-in
+
+# Flat timing and clock
+# One session a mode and corner; the stem of a result is MODE_CORNER.
+OWN_CLOCK_LATENCY_MAX := 5.1
+OWN_CLOCK_SKEW_MAX := 0.7
+
+# $(call own_flat_session,mode,corner,checks,sdc files,top netlist,result)
+own_flat_session = export FLAT_TOP=$(OWN_TOP) FLAT_PARTITION=$(OWN_PARTITION) FLAT_INSTANCES='$(OWN_PARTITION_INSTANCES)' \
+    FLAT_TOP_NETLIST=$(5) FLAT_PARTITION_NETLIST=$(call own_netlist,$(OWN_PARTITION)) \
+    FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(2)) FLAT_PARTITION_SPEF=$(call own_spef,$(OWN_PARTITION),$(2)) \
+    FLAT_LIBERTY='$(OWN_LIB_$(2))' FLAT_SDC='$(4)' FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS=$(3) \
+    FLAT_CLOCK=core_clk FLAT_OTHER_CLOCKS=ring_clk FLAT_LATENCY_MAX=$(OWN_CLOCK_LATENCY_MAX) FLAT_SKEW_MAX=$(OWN_CLOCK_SKEW_MAX) \
+    FLAT_RESULT=$(6); \
+    $(call place_and_route,scripts/flat_timing.tcl,$(6:.txt=.log))
+
+OWN_FLAT_RESULTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(OWN_RESULTS)/flat/$(mode)_$(corner).txt))
+OWN_CLOCK_RESULTS := $(OWN_RESULTS)/clock/func_slow.txt $(OWN_RESULTS)/clock/func_fast.txt
+
+$(OWN_RESULTS)/flat/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call own_flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),slack,$(OWN_SDC),$(call own_netlist,$(OWN_TOP)),$@)
+
+$(OWN_RESULTS)/clock/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call own_flat_session,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),clock,$(OWN_SDC),$(call own_netlist,$(OWN_TOP)),$@)
+
+own-flat-timing:
+	@$(call own_run_all,$(OWN_FLAT_RESULTS),$(OWN_FLAT_RESULTS))
+
+own-clock:
+	@$(call own_run_all,$(OWN_CLOCK_RESULTS),$(OWN_CLOCK_RESULTS))
+
+# Hold buffers and utilization
+# Hold repair names its buffers hold followed by a number.
+OWN_HOLD_PATTERNS := hold*
+OWN_HOLD_SHARE_MAX := 0.10
+
+# The partition starts at 52% and the floorplan allows it 62% once placed. The top has no target of
+# its own and is held only below 100%.
+OWN_UTILIZATION_MIN_$(OWN_PARTITION) := 0.50
+OWN_UTILIZATION_MAX_$(OWN_PARTITION) := 0.62
+OWN_UTILIZATION_MIN_$(OWN_TOP) := 0.0
+OWN_UTILIZATION_MAX_$(OWN_TOP) := 1.0
+
+# $(call own_layout_session,script,level,layout,result)
+own_layout_session = export CHECK_LEVEL=$(2) CHECK_LAYOUT=$(3) CHECK_RESULT=$(4) MACRO_LEFS='$(OWN_MACRO_LEFS_$(2))' \
+    HOLD_BUFFER_PATTERNS='$(OWN_HOLD_PATTERNS)' HOLD_BUFFER_SHARE_MAX=$(OWN_HOLD_SHARE_MAX) \
+    UTILIZATION_MIN=$(OWN_UTILIZATION_MIN_$(2)) UTILIZATION_MAX=$(OWN_UTILIZATION_MAX_$(2)); \
+    $(call place_and_route,$(1),$(4:.txt=.log))
+
+OWN_HOLD_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/hold_buffers/$(level).txt)
+OWN_UTILIZATION_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/utilization/$(level).txt)
+
+$(OWN_RESULTS)/hold_buffers/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call own_layout_session,scripts/hold_buffers.tcl,$*,$(call own_def,$*),$@)
+
+$(OWN_RESULTS)/utilization/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call own_layout_session,scripts/utilization.tcl,$*,$(call own_def,$*),$@)
+
+own-hold-buffers:
+	@$(call own_run_all,$(OWN_HOLD_RESULTS),$(OWN_HOLD_RESULTS))
+
+own-utilization:
+	@$(call own_run_all,$(OWN_UTILIZATION_RESULTS),$(OWN_UTILIZATION_RESULTS))
+
+# Scan shift
+# Cells come from the Liberty functions, whose flops update after every clock edge of the step has
+# settled, so the buffers of a clock tree cannot race the data. The clock gate has no function there
+# and has a model of its own.
+OWN_SCAN_SEED ?= 1
+OWN_CELL_MODELS := $(OWN_BUILD)/models/cells.v
+OWN_SRAM_MODELS := $(SRAM)/verilog/$(SRAM_CELL).v $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+OWN_SCAN_LIBERTY := $(foreach liberty,$(LIB_TYP),--liberty $(liberty))
+OWN_SCAN_NETLISTS_$(OWN_PARTITION) = $(call own_netlist,$(OWN_PARTITION))
+OWN_SCAN_NETLISTS_$(OWN_TOP) = $(call own_netlist,$(OWN_PARTITION)) $(call own_netlist,$(OWN_TOP))
+
+$(OWN_CELL_MODELS): $(firstword $(LIB_TYP))
+	@mkdir -p $(dir $@)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(dir $@)/models.log 2>&1 \
+	    || { tail -20 $(dir $@)/models.log; exit 1; }
+
+# $(call own_scan_shift,level,netlists,result folder)
+define own_scan_shift
+	@mkdir -p $(3)
+	@rm -f $(3)/$(1).log
+	python3 scripts/scan_shift/trace_chains.py --top $(1) $(OWN_SCAN_LIBERTY) \
+	    --lengths $(3)/$(1).chains.tsv --plusargs $(3)/$(1).plusargs $(2) | tee $(3)/$(1).trace.txt; \
+	    exit $${PIPESTATUS[0]}
+	@printf '%s\n' +define+FUNCTIONAL $(OWN_CELL_MODELS) scripts/scan_shift/sg13g2_slgcp_1.v $(OWN_SRAM_MODELS) \
+	    $(2) scripts/scan_shift/scan_chain_check.sv scripts/scan_shift/$(1)_scan_tb.sv > $(3)/$(1).f
+	@$(call own_simulate,$(3)/$(1).f $(3)/$(1).plusargs,$(1)_scan_tb,$(OWN_SCAN_SEED),$(3)/$(1).sim.log) \
+	    || { tail -20 $(3)/$(1).sim.log; exit 1; }
+	@grep -q "scan_shift: PASS" $(3)/$(1).sim.log || { tail -20 $(3)/$(1).sim.log; exit 1; }
+	@grep "scan_shift:" $(3)/$(1).sim.log
+endef
+
+OWN_SCAN_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/scan_shift/$(level).done)
+
+$(OWN_RESULTS)/scan_shift/%.done: $(OWN_CELL_MODELS) FORCE
+	@rm -f $@
+	$(call own_scan_shift,$*,$(OWN_SCAN_NETLISTS_$*),$(dir $@))
+	@grep -h "scan_shift: PASS" $(dir $@)/$*.sim.log | sed 's/^/$* /' > $@
+
+own-scan-shift:
+	@$(call own_run_all,$(OWN_SCAN_RESULTS),$(OWN_RESULTS)/scan_shift/*.trace.txt $(OWN_SCAN_RESULTS))
+
+# Four-state reset check
+# It runs on the RTL and on the synthesized netlists of both levels, with the kit's cell models.
+OWN_RESET_SEEDS ?= 1 2 3
+OWN_RESET_BUILD := $(OWN_BUILD)/reset_xcheck
+OWN_RESET_BENCH := scripts/reset_xcheck/reset_xcheck_tb.sv
+OWN_RESET_MODELS := $(OWN_SRAM_MODELS) $(STDCELL)/verilog/sg13g2_udp.v $(STDCELL)/verilog/sg13g2_stdcell.v
+OWN_RESET_NETLISTS := $(BUILD)/$(OWN_PARTITION)/synth/$(OWN_PARTITION).v $(BUILD)/$(OWN_TOP)/synth/$(OWN_TOP).v
+
+# $(call own_reset_run,file list,log)
+define own_reset_run
+	@$(call own_simulate,$(1),reset_xcheck_tb,$(seed),$(2).seed$(seed)) \
+	    || { tail -20 $(2).seed$(seed); exit 1; }
+	@grep -q "reset_xcheck: PASS" $(2).seed$(seed) || { tail -20 $(2).seed$(seed); exit 1; }
+	@echo "seed $(seed): $$(grep 'reset_xcheck: PASS' $(2).seed$(seed))"
+
+endef
+
+$(OWN_RESET_BUILD)/%.done: FORCE
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	python3 scripts/reset_xcheck/file_list.py --design designs/$(OWN_TOP).json \
+	    $(if $(filter netlist,$*),$(foreach netlist,$(OWN_RESET_NETLISTS),--netlist $(netlist))) \
+	    $(foreach model,$(OWN_RESET_MODELS),--model $(model)) --bench $(OWN_RESET_BENCH) --output $(dir $@)/$*.f
+	$(foreach seed,$(OWN_RESET_SEEDS),$(call own_reset_run,$(dir $@)/$*.f,$(dir $@)/$*.log))
+	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)" | tee $@
+
+own-reset-xcheck:
+	@$(call own_run_all,$(OWN_RESET_BUILD)/rtl.done $(OWN_RESET_BUILD)/netlist.done,$(OWN_RESET_BUILD)/*.done)
+
+# All checks
+own-checks:
+	@$(call own_run_all,own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck,)
+
+own-checks-placed: own-stand-in
+	@$(own_make) own-checks OWN_SOURCE=placed
+
+.PHONY: own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck
+.PHONY: own-checks own-checks-placed
+
+# Bad inputs
+# Each check runs once on a faulty copy of the placed stand-in or on a small netlist of its own, and
+# must fail with the message named here.
+OWN_CASES := tests/cases/scripts
+OWN_BAD := $(OWN_BUILD)/bad
+OWN_STAND_IN := $(OWN_BUILD)/stand_in
+
+# $(call own_expect_failure,name,command,expected message,log)
+define own_expect_failure
+	@if ( $(2) ) > $(4) 2>&1; then echo "$(1): passed a bad input, see $(4)"; exit 1; fi
+	@grep -q -e "$(3)" $(4) || { echo "$(1): failed without \"$(3)\", see $(4)"; tail -20 $(4); exit 1; }
+	@echo "$(1): rejects the bad input as expected ($(3))"
+endef
+
+test-own-checks: $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_BAD)
+	@test -s $(OWN_STAND_IN)/$(OWN_TOP)/layout/final.v || { echo "run make own-stand-in first"; exit 1; }
+	$(call own_expect_failure,flat timing,$(call own_flat_session,func,slow,slack,$(OWN_SDC) $(OWN_CASES)/flat_timing/large_uncertainty.sdc,$(OWN_STAND_IN)/$(OWN_TOP)/layout/final.v,$(OWN_BAD)/flat_uncertainty.txt),flat timing func slow: FAIL$(comma) setup,$(OWN_BAD)/flat_uncertainty.out)
+	$(call own_expect_failure,flat timing,$(call own_flat_session,func,slow,slack,$(OWN_SDC),$(OWN_BAD)/absent.v,$(OWN_BAD)/flat_absent.txt),FAIL$(comma) missing or empty,$(OWN_BAD)/flat_absent.out)
+	python3 $(OWN_CASES)/layout/unclocked_store.py $(OWN_STAND_IN)/$(OWN_TOP)/layout/final.v $(OWN_BAD)/unclocked_store.v u_store0.u_macro
+	$(call own_expect_failure,clock,$(call own_flat_session,func,slow,clock,$(OWN_SDC),$(OWN_BAD)/unclocked_store.v,$(OWN_BAD)/clock_unclocked.txt),2 clock pins without core_clk$(comma) such as u_store0.u_macro/A_CLK,$(OWN_BAD)/clock_unclocked.out)
+	python3 $(OWN_CASES)/layout/mutate_def.py hold $(OWN_STAND_IN)/$(OWN_PARTITION)/layout/final.def $(OWN_BAD)/hold.def
+	$(call own_expect_failure,hold buffers,$(call own_layout_session,scripts/hold_buffers.tcl,$(OWN_PARTITION),$(OWN_BAD)/hold.def,$(OWN_BAD)/hold.txt),hold buffers $(OWN_PARTITION): FAIL,$(OWN_BAD)/hold.out)
+	python3 $(OWN_CASES)/layout/mutate_def.py rows $(OWN_STAND_IN)/$(OWN_PARTITION)/layout/final.def $(OWN_BAD)/rows.def
+	$(call own_expect_failure,utilization,$(call own_layout_session,scripts/utilization.tcl,$(OWN_PARTITION),$(OWN_BAD)/rows.def,$(OWN_BAD)/rows.txt),utilization $(OWN_PARTITION): FAIL,$(OWN_BAD)/rows.out)
+	$(call own_expect_failure,scan shift,$(own_make) own-scan-bad,chain 2 never returns the pattern,$(OWN_BAD)/scan.out)
+	$(call own_expect_failure,reset check,$(own_make) own-reset-bad,seg_ready is unknown,$(OWN_BAD)/reset.out)
+	@echo "test-own-checks: every check rejects its bad input"
+test-own-checks own-scan-bad: OWN_LAYOUT_ROOT := $(OWN_STAND_IN)
+.PHONY: test-own-checks
+
+# A partition netlist of four short chains whose chain 2 has a flop with SCE tied low
+own-scan-bad: $(OWN_CELL_MODELS)
+	$(call own_scan_shift,$(OWN_PARTITION),$(OWN_CASES)/scan_shift/hough_quadrant_enable_low.v,$(OWN_BAD)/scan)
+
+# A top whose seg_ready register has no reset
+own-reset-bad:
+	@mkdir -p $(OWN_BAD)/reset
+	python3 scripts/reset_xcheck/file_list.py --design none --netlist $(OWN_CASES)/reset_xcheck/track_finder_unreset.sv \
+	    $(foreach model,$(OWN_RESET_MODELS),--model $(model)) --bench $(OWN_RESET_BENCH) --output $(OWN_BAD)/reset/unreset.f
+	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/unreset.f,$(OWN_BAD)/reset/unreset.log))
+.PHONY: own-scan-bad own-reset-bad
+
+comma := ,

@@ -1,0 +1,14 @@
+// Clock gate model for the shift simulation; the Liberty-derived models leave this cell out
+module sg13g2_slgcp_1 (GCLK, GATE, CLK, SCE);
+  output GCLK;
+  input  GATE;
+  input  CLK;
+  input  SCE;
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK) enable_latched <= GATE | SCE;
+
+  assign GCLK = CLK & enable_latched;
+endmodule
