@@ -332,7 +332,9 @@ Both resets are asserted asynchronously and released through a two-flop
 synchroniser in their own domain. The top's synchronised core reset is
 registered once more at each partition's pin, so the top and the four
 partitions leave reset on the same cycle. The minimum lengths cover these
-stages and the ring-side synchroniser that must see the core's request fall.
+stages with one cycle to spare. The load handshake needs no longer reset,
+because after a core reset the request stays low until the core has seen
+the acknowledge low, so the ring side always sees the request fall.
 
 After a core reset alone, ``seg_ready`` and ``trk_valid`` are low. Each
 partition writes zero to all 256 words of its four banks (256 cycles), then
@@ -382,6 +384,9 @@ Where requests meet
    * - two commits before a load
      - the load copies the committed set as it stands, so the second
        commit wins
+   * - register writes after a held commit
+     - a held commit copies the staging set as it stands when the commit
+       is applied, so writes that arrive before then are included
    * - peak words against a full merger
      - ``pk_ready`` falls and the partition's scan pauses with its half
        busy, so ``seg_ready`` falls; no peak is lost

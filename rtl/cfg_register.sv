@@ -1,0 +1,31 @@
+// Register behind its own clock gate, loaded in every cycle in which load is high
+module cfg_register #(
+  parameter int WIDTH = 8,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             load,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic gated_clk;
+
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q <= RESET_VALUE;
+    end else begin
+      q <= d;
+    end
+  end
+
+endmodule
