@@ -229,9 +229,16 @@ def merge_candidates(result, config):
                 other_row = row + delta
                 if other_row < 0 or other_row >= ROWS:
                     continue
-                if local_bin == 0 and edge_table[(quadrant - 1) % 4][1][other_row] >= value:
-                    removed = True
-                if local_bin == QUADRANT_BINS - 1 and edge_table[(quadrant + 1) % 4][0][other_row] > value:
+                # A tie removes the candidate only where the neighbour comes first in scan order
+                if local_bin == 0:
+                    neighbour = edge_table[(quadrant - 1) % 4][1][other_row]
+                    tie_removes = delta <= 0
+                elif local_bin == QUADRANT_BINS - 1:
+                    neighbour = edge_table[(quadrant + 1) % 4][0][other_row]
+                    tie_removes = delta < 0
+                else:
+                    continue
+                if neighbour > value or (tie_removes and neighbour == value):
                     removed = True
             if removed:
                 result.edge_removed += 1

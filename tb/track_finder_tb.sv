@@ -19,8 +19,8 @@
 // edges: link candidates exactly at the window and one unit beyond it, ties in distance, duplicate
 // peaks across every quadrant edge with equal and unequal counts, lone peaks on edge bins, wrap from
 // bin 511 to 0, a diagonal ridge of count-3 bins across the edge between quadrants 0 and 1, more peaks
-// than slots, and eight tracks in one quadrant. The edge rule keeps a bin-127 candidate when its
-// neighbour across the edge only ties, so the ridge gives two tracks, one at each end.
+// than slots, and eight tracks in one quadrant. The edge rule compares across the edge in scan order,
+// so the ridge gives exactly one track, as one wrapped histogram would.
 //
 // commit: commits one set while idle, then writes and commits another in mid-traffic, with random gaps
 // on seg_valid and trk_ready. Every event must

@@ -197,6 +197,9 @@ def ridge_event(rng, config, row):
         result = model.process_event(segments + [model.END_WORD], config)
         high = {key: value for key, value in result.counts.items() if value >= 3}
         if high == {key: 3 for key in ridge}:
+            # One wrapped histogram has exactly one maximum on this ridge, at its first bin in scan order
+            if len(result.slots) != 1:
+                sys.exit(f"gen_cases: the ridge at row {row} gives {len(result.slots)} tracks, not one")
             return finish(rng, segments, shuffle=False)
     sys.exit("gen_cases: no ridge found")
 
