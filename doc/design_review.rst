@@ -188,3 +188,16 @@ testbench.
      - The specification requires both resets when leaving test mode,
        overlapping, each at least its minimum length.
      - test_exit
+   * - S7
+     - Eight axial segments per superlayer and quadrant with the same
+       azimuths on all four axial superlayers near an edge make up to 314
+       peak and edge words in one quadrant, or 628 beats, which the peak link
+       cannot carry in 512 cycles.
+     - medium
+     - No change to the link. The rate is stated for at most about 250
+       words a quadrant an event; denser events slow the input and lose
+       nothing, because the scan pauses and the half stays busy. Widening
+       the link would cost channel tracks that R8 counts.
+     - a scratch run of the model on such events (704 cycles an event);
+       stall and edges show that back-pressure on the peak link loses
+       nothing

@@ -592,3 +592,11 @@ events a second at 137 MHz. It takes one segment word in every cycle
 within an event. Input paced at one word every other cycle also holds the
 rate when an event has 256 words in all, its end-of-event word included
 (255 segments), because such an event then arrives in exactly 512 cycles.
+
+The peak link limits the rate too. Each peak or edge word takes two beats,
+so the rate holds only while each quadrant reports at most about 250 words
+an event. Segments within the load above can still make more, when many of
+their lines coincide (for example the same azimuths on all four axial
+superlayers near an edge, which gave up to 314 words a quadrant). Such
+events slow the input with nothing lost, because the scan pauses and the
+half stays busy until its words have left.
