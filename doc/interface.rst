@@ -487,6 +487,11 @@ four beats. A partition sends a ready word once after each reset, once its
 banks are clear, and then for each event its peak and edge words in scan
 order followed by one trailer. The trailer leaves after the last clear
 write of that event's half.
+The half is free again once its trailer has been sent, and the top sends
+a new event to that half only after it has received the trailer.
+``pk_data`` is 0 in cycles without a beat. Configuration items are taken
+at any time, and items 5 to 15 are ignored. The top sends nothing before a
+partition's ready word.
 
 Processing
 ----------
