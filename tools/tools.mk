@@ -43,3 +43,9 @@ prove_equivalent = env EQ_TOP='$(1)' EQ_RTL='$(2)' EQ_NETLIST='$(3)' EQ_WORK='$(
 SIM_THREADS ?= 2
 own_simulate = $(POPPY) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
     $(foreach file,$(1),-f $(file)) --top $(2) --seed $(3) > $(4) 2>&1
+
+# The four tools must be on PATH before any stage runs
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+.PHONY: tools-present
