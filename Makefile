@@ -46,7 +46,30 @@ include flow/hough_quadrant/partition.mk
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
 
+# Continuous integration: function at both levels, the partition through
+# global placement with its checks and equivalence, early sign-off of both
+# levels, the top's floorplan check, and the checks' own bad inputs
+CI := $(BUILD)/ci
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+ci: ci-function ci-flow ci-early test-flow
+.PHONY: ci
+
+ci-function:
+	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
+	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
+.PHONY: ci-function
+
+ci-early: $(HQ_BUILD)/global_place.odb
+	$(MAKE) --no-print-directory track_finder-place
+	$(MAKE) --no-print-directory track_finder-check-floorplan
+	$(SIGNOFF) run signoff/hough_quadrant.toml --early $(HQ_BUILD)/global_place.def -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant.early
+	$(SIGNOFF) run signoff/track_finder.toml --early $(BUILD)/track_finder/place.def -j $(SIGNOFF_CORES) --out $(CI)/track_finder.early
+.PHONY: ci-early
+
 help:
+	@echo "ci                        everything continuous integration runs"
 	@echo "cells                       approved cell list and don't-use list"
 	@echo "hough_quadrant-synth        partition netlist"
 	@echo "hough_quadrant-STAGE        partition through floorplan, pdn, global_place or place"

@@ -18,12 +18,34 @@ sdc = ["constraints/hough_quadrant.sdc"]
 name = "shift"
 sdc = ["constraints/hough_quadrant.sdc"]
 
+# Drivers and loads of the top's port registers; the clock comes from the top's tree
+[[timing.port]]
+name = "core_clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 15
+
 # The top keeps 60% of the period for the channel wires
 [[timing.port]]
-name = ["bc_*", "pk_*", "quad_id*"]
+name = ["bc_*", "pk_*", "quad_id*", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
+
+# Scan data ports, and every port while shifting at 25 MHz
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
