@@ -1,4 +1,4 @@
-# Top flow: synthesis with the partition as a black box, floorplan, grid, placement, checks
+# Top flow: synthesis with the partition as a black box, then layout stages from the floorplan to the GDS
 
 TF := track_finder
 TF_BUILD := $(BUILD)/$(TF)
@@ -76,13 +76,17 @@ $(TF)-check-floorplan: $(TF_BUILD)/check_floorplan.log
 
 $(TF)-test-checks: export FLOW_BUILD = $(abspath $(TF_BUILD))
 $(TF)-test-checks: export MACRO_LEFS = $(TF_MACRO_LEFS)
-$(TF)-test-checks: $(TF_BUILD)/place.odb
+$(TF)-test-checks: $(TF_BUILD)/place.odb $(TF_BUILD)/global_place.odb
 	@mkdir -p $(TF_BUILD)/bad
 	$(call place_and_route,$(TF_FLOW)/turn_store.tcl,$(TF_BUILD)/bad/turn_store.log)
 	if ( export FLOW_BUILD=$(abspath $(TF_BUILD))/bad; $(call place_and_route,$(TF_FLOW)/check_floorplan.tcl,$(TF_BUILD)/bad/check_floorplan.log) ) \
 	    > /dev/null 2>&1; then echo "check_floorplan passed a store turned R90"; exit 1; fi
 	grep -q "not R270" $(TF_BUILD)/bad/check_floorplan.log
 	@echo "check_floorplan rejects a store turned R90"
+	if $(call place_and_route,$(TF_FLOW)/break_scan.tcl,$(TF_BUILD)/bad/break_scan.log) > /dev/null 2>&1; then \
+	    echo "the scan trace passed a ring_clk flop in core chain 0"; exit 1; fi
+	grep -q "chain 0 holds .* of ring_clk" $(TF_BUILD)/bad/break_scan.log
+	@echo "the scan trace rejects a chain that mixes the clocks"
 .PHONY: $(TF)-test-checks
 
 $(TF)-cells: $(TF_BUILD)/place.odb
@@ -106,5 +110,49 @@ $(TF_BUILD)/placed.png: $(TF_BUILD)/place.odb flow/lib/picture.tcl
 $(TF)-picture: $(TF_BUILD)/placed.png
 .PHONY: $(TF)-picture
 
-# Clock tree, ready for the next stage
-$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/floorplan.tcl flow/lib/top_corners.tcl))
+# Clock tree and repair at both corners
+$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl))
+
+# Routing
+TF_ROUTE_INPUTS := $(TF_FLOW)/settings/route.tcl $(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl
+$(eval $(call top_stage,global_route,$(TF_BUILD)/clock.odb,$(TF_ROUTE_INPUTS)))
+$(eval $(call top_stage,route,$(TF_BUILD)/global_route.odb,$(TF_ROUTE_INPUTS)))
+$(eval $(call top_stage,final,$(TF_BUILD)/route.odb,$(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl))
+
+# GDS merge
+# Until the partition's own GDS exists, its abstract view stands in for it, and the note beside the GDS
+# says so.
+TF_GDS := $(TF_BUILD)/final/$(TF).gds
+TF_PARTITION_GDS := $(HQ_BUILD)/final/$(HQ).gds
+TF_CELL_GDS := $(STDCELL)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_CELL).gds
+KLAYOUT ?= klayout
+
+$(TF_GDS): $(TF_BUILD)/final.odb $(TF_FLOW)/merge_gds.py $(wildcard $(TF_PARTITION_GDS))
+	@rm -f $@ $@.note
+	if [ -f $(TF_PARTITION_GDS) ]; then gds="$(TF_CELL_GDS) $(TF_PARTITION_GDS)"; abstract=""; \
+	else gds="$(TF_CELL_GDS)"; abstract="$(HQ)"; \
+	    echo "stand-in: $(TF_PARTITION_GDS) is missing, so $(HQ) is only its abstract view here" > $@.note; fi; \
+	$(KLAYOUT) -b -r $(TF_FLOW)/merge_gds.py -rd def_file=$(TF_BUILD)/final/$(TF).def \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(SC_LEF) $(TF_MACRO_LEFS)" \
+	    -rd gds_files="$$gds" -rd abstract_cells="$$abstract" -rd output=$@ > $(TF_BUILD)/merge_gds.log 2>&1 \
+	    || { tail -20 $(TF_BUILD)/merge_gds.log; exit 1; }
+	@tail -1 $(TF_BUILD)/merge_gds.log
+	@if [ -f $@.note ]; then cat $@.note; fi
+
+$(TF)-gds: $(TF_GDS)
+.PHONY: $(TF)-gds
+
+# Picture of the routed top
+$(TF_BUILD)/routed.png: $(TF_BUILD)/final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(TF_BUILD)/final/$(TF).def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit -no_init -no_splash flow/lib/picture.tcl > $(TF_BUILD)/routed_picture.log 2>&1 \
+	    || { tail -20 $(TF_BUILD)/routed_picture.log; exit 1; }
+
+$(TF)-routed-picture: $(TF_BUILD)/routed.png
+.PHONY: $(TF)-routed-picture
+
+# Sign-off timing on the routed top
+$(TF)-signoff-timing: $(TF_GDS)
+	signoff run signoff/$(TF).toml --only slack,clocks,electrical,sdc,constrained,exceptions -j 4 \
+	    --out $(TF_BUILD)/signoff_timing
+.PHONY: $(TF)-signoff-timing

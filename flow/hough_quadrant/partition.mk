@@ -62,15 +62,42 @@ $(eval $(call layout_stage,floorplan,$(HQ_NETLIST),$(HQ_FLOW)/settings/floorplan
 $(eval $(call layout_stage,pdn,$(HQ_BUILD)/floorplan.odb,$(HQ_FLOW)/settings/floorplan.tcl $(HQ_FLOW)/settings/power.tcl))
 $(eval $(call layout_stage,global_place,$(HQ_BUILD)/pdn.odb,$(HQ_FLOW)/settings/place.tcl flow/scan/scan.tcl))
 $(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_FLOW)/settings/place.tcl))
+$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_FLOW)/settings/clock.tcl))
+$(eval $(call layout_stage,repair,$(HQ_BUILD)/clock.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/repair.tcl))
+HQ_ROUTE_SETTINGS := $(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/repair.tcl $(HQ_FLOW)/settings/route.tcl
+$(eval $(call layout_stage,global_route,$(HQ_BUILD)/repair.odb,$(HQ_ROUTE_SETTINGS)))
+$(eval $(call layout_stage,fill,$(HQ_BUILD)/global_route.odb,$(HQ_FLOW)/settings/route.tcl))
+$(eval $(call layout_stage,route,$(HQ_BUILD)/fill.odb,$(HQ_FLOW)/settings/route.tcl))
+$(eval $(call layout_stage,final,$(HQ_BUILD)/route.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/final.tcl))
+
+# GDS merge
+# The kit's layouts of the cells and banks replace their LEF views.
+HQ_FINAL := $(HQ_BUILD)/final
+HQ_GDS := $(HQ_FINAL)/$(HQ).gds
+HQ_CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(SRAM_CELL).gds
+KLAYOUT ?= klayout
+
+$(HQ_GDS): $(HQ_BUILD)/final.odb $(HQ_FLOW)/merge_gds.py
+	@rm -f $@
+	$(KLAYOUT) -b -r $(HQ_FLOW)/merge_gds.py -rd def_file=$(HQ_FINAL)/$(HQ).def \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	    -rd gds_files="$(HQ_CELL_GDS)" -rd output=$(abspath $@) > $(HQ_BUILD)/merge_gds.log 2>&1 \
+	    || { tail -20 $(HQ_BUILD)/merge_gds.log; exit 1; }
+	@tail -1 $(HQ_BUILD)/merge_gds.log
+
+$(HQ)-gds: $(HQ_GDS)
+.PHONY: $(HQ)-gds
 
 $(HQ)-synth: $(HQ_NETLIST)
 .PHONY: $(HQ)-synth
 
 # Views for the top, one session a corner
 HQ_VIEWS := $(HQ_BUILD)/views
-HQ_VIEW_SOURCE ?= place
+HQ_VIEW_SOURCE ?= final
 
-$(HQ_VIEWS)/$(HQ).lef: $(HQ_BUILD)/$(HQ_VIEW_SOURCE).odb $(HQ_FLOW)/views.tcl $(HQ_SDC)
+HQ_VIEW_FILES := $(HQ_VIEWS)/$(HQ).lef $(foreach corner,slow typ fast,$(HQ_VIEWS)/$(HQ)_$(corner).lib)
+
+$(HQ_VIEW_FILES) &: $(HQ_BUILD)/$(HQ_VIEW_SOURCE).odb $(HQ_FLOW)/views.tcl $(HQ_SDC) flow/lib/flow.tcl $(HQ_FLOW)/settings/design.tcl
 	@mkdir -p $(HQ_VIEWS)
 	grep -v set_driving_cell $(HQ_SDC) > $(HQ_VIEWS)/$(HQ)_views.sdc
 	for corner in slow typ fast; do \
@@ -78,7 +105,7 @@ $(HQ_VIEWS)/$(HQ).lef: $(HQ_BUILD)/$(HQ_VIEW_SOURCE).odb $(HQ_FLOW)/views.tcl $(
 	    $(call place_and_route,$(HQ_FLOW)/views.tcl,$(HQ_VIEWS)/views_$$corner.log) || exit 1; \
 	done
 
-$(HQ)-views: $(HQ_VIEWS)/$(HQ).lef
+$(HQ)-views: $(HQ_VIEW_FILES)
 .PHONY: $(HQ)-views
 
 # Checks on the partition
@@ -122,3 +149,12 @@ $(HQ_BUILD)/placed.png: $(HQ_BUILD)/place.odb flow/lib/picture.tcl
 
 $(HQ)-picture: $(HQ_BUILD)/placed.png
 .PHONY: $(HQ)-picture
+
+# Layout picture of the routed partition
+$(HQ_BUILD)/routed.png: $(HQ_BUILD)/final.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(HQ_FINAL)/$(HQ).def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    timeout 300 openroad -gui -no_init flow/lib/picture.tcl > $(HQ_BUILD)/routed_picture.log 2>&1 \
+	    || { tail -5 $(HQ_BUILD)/routed_picture.log; exit 1; }
+
+$(HQ)-routed-picture: $(HQ_BUILD)/routed.png
+.PHONY: $(HQ)-routed-picture

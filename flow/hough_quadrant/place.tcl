@@ -8,6 +8,12 @@ load_stage global_place
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
+# Input buffers
+# Sign-off wants a buffer between every switching input and its logic.
+# The scan inputs would otherwise reach the scan mux of their chain's first
+# flop directly.
+buffer_ports -inputs
+
 # Design repair
 # Case analysis holds test_mode and scan_en, and repair leaves such nets
 # alone, so it is lifted while repair builds their buffer trees.

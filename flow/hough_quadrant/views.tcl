@@ -11,12 +11,20 @@ file mkdir $views
 # Each corner is written in a session of its own. With several corners
 # loaded, every model takes the slow corner's clock-to-output, which would
 # hide hold misses at the top.
+# A routed source is timed on its extracted parasitics for this corner,
+# with the tree in place; a placed one on estimates and an ideal clock.
+set routed [expr {$source_stage eq "final"}]
+set ::clock_tree_built $routed
 read_physical_libraries
 read_libraries $corner
 read_db [flow_stage_path $source_stage odb]
 read_sdc [flow_env VIEW_SDC]
 read_parasitics_model
-estimate_parasitics -placement
+if {$routed} {
+    read_spef [file join [flow_env FLOW_BUILD] final ${design}_$corner.spef]
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
 

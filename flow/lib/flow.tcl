@@ -47,9 +47,19 @@ proc read_parasitics_model {} {
     source [file join [flow_env PLATFORM_DIR] setRC.tcl]
 }
 
+# One corner, or several in one session (such as {slow fast} for repair)
 proc load_stage {stage {corner slow}} {
     read_physical_libraries
-    read_libraries $corner
+    if {[llength $corner] > 1} {
+        define_corners {*}$corner
+        foreach name $corner {
+            foreach liberty [flow_env LIB_[string toupper $name]] {
+                read_liberty -corner $name $liberty
+            }
+        }
+    } else {
+        read_libraries $corner
+    }
     read_db [flow_stage_path $stage odb]
     read_sdc [flow_env SDC]
     read_parasitics_model
@@ -74,6 +84,64 @@ proc report_stage {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 >> $path
     report_design_area >> $path
     puts "$stage: wns [format %.3f [sta::worst_slack -max]] ns, tns [format %.3f [sta::total_negative_slack -max]] ns"
+}
+
+# Setup and hold at every corner of the session, one line each
+proc report_corner_slacks {stage} {
+    set handle [open [flow_report_path $stage.corners.rpt] w]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set line [format "%s: %s setup wns %.3f ns tns %.3f ns, hold wns %.3f ns tns %.3f ns" $stage $corner \
+            [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+            [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+        puts $line
+        puts $handle $line
+    }
+    close $handle
+}
+
+# Late rising arrival of a clock at a pin, at one corner
+proc late_clock_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "clock: no rising arrival of $clock at [get_full_name $pin] at $corner"
+    }
+    return $late
+}
+
+# Insertion and skew of one clock at one corner, over every register and
+# macro clock pin; clock gates are no sinks and are left out.
+proc report_clock_sinks {stage clock corner insertion_target skew_target gate_pattern} {
+    set arrivals {}
+    set macro_arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match $gate_pattern [get_property $cell ref_name]]} continue
+        if {$clock ni [lmap object [get_property $pin clocks] { get_full_name $object }]} continue
+        set arrival [late_clock_arrival $pin $clock $corner]
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+            lappend macro_arrivals $arrival
+        }
+        lappend arrivals $arrival
+    }
+    if {[llength $arrivals] == 0} {
+        error "clock: $clock reaches no register"
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set skew [expr {$latest - $earliest}]
+    set verdict [expr {$latest <= $insertion_target && $skew <= $skew_target ? "met" : "missed"}]
+    set line [format "%s: %s at %s insertion %.3f ns (target %.2f), skew %.3f ns (target %.2f) over %d pins, %s" \
+        $stage $clock $corner $latest $insertion_target $skew $skew_target [llength $arrivals] $verdict]
+    if {[llength $macro_arrivals] > 0} {
+        append line [format ", macro pins %.3f to %.3f ns" \
+            [tcl::mathfunc::min {*}$macro_arrivals] [tcl::mathfunc::max {*}$macro_arrivals]]
+    }
+    puts $line
+    set handle [open [flow_report_path $stage.insertion.rpt] w]
+    puts $handle $line
+    close $handle
 }
 
 proc macro_instances {pattern} {

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings floorplan.tcl]
+source [file join [file dirname [info script]] settings clock.tcl]
 
 set stage place
 if {[info exists ::env(CHECK_STAGE)]} {
@@ -113,9 +114,56 @@ foreach {pin height} $corner_pins {
 
 # Channel nets
 # A net joined to a partition pin runs in the channel from its westernmost pin to its easternmost one, or
-# to the channel's mouth. The count is taken at every partition pin and must stay at or under the limit.
-set channel_net_limit 66
+# to the channel's mouth. The count is taken at every partition pin and must stay within the channel's
+# usable horizontal tracks: those of the horizontal signal layers inside the channel, less the most that
+# the supply via stacks under one TopMetal1 strap cover, less the clock trunk's share of its layer.
+proc channel_tracks {block bottom top trunk_layer trunk_tracks} {
+    set tech [ord::get_db_tech]
+    set low [[$tech findLayer $::min_signal_layer] getRoutingLevel]
+    set high [[$tech findLayer $::max_signal_layer] getRoutingLevel]
+    set usable 0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+        if {[$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} continue
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} continue
+        set half [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+        set tracks {}
+        foreach y [$grid getGridY] {
+            if {$y - [$layer getWidth] / 2 >= $bottom && $y + [$layer getWidth] / 2 <= $top} { lappend tracks $y }
+        }
+        set blocked_at {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} continue
+            foreach swire [$net getSWires] {
+                foreach wire [$swire getWires] {
+                    if {![$wire isVia]} continue
+                    set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+                    if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} continue
+                    if {[$wire yMax] <= $bottom || [$wire yMin] >= $top} continue
+                    set column [expr {([$wire xMin] + [$wire xMax]) / 2 / 1000}]
+                    foreach y $tracks {
+                        if {$y + $half > [$wire yMin] && $y - $half < [$wire yMax]} {
+                            dict set blocked_at $column $y 1
+                        }
+                    }
+                }
+            }
+        }
+        set worst 0
+        dict for {column hits} $blocked_at {
+            set worst [expr {max($worst, [dict size $hits])}]
+        }
+        set count [expr {[llength $tracks] - $worst - ([$layer getName] eq $trunk_layer ? $trunk_tracks : 0)}]
+        puts "check_floorplan: [$layer getName] has [llength $tracks] tracks in the channel, $worst under a via stack"
+        incr usable $count
+    }
+    return $usable
+}
 if {[dict size $boxes] == 4} {
+    set trunk_tracks [expr {int(ceil(2 * ($trunk_wire_width + $trunk_wire_spacing) / 0.42))}]
+    set channel_net_limit [channel_tracks $block [$south_west yMax] [$north_west yMin] $trunk_layer $trunk_tracks]
+    puts "check_floorplan: the channel has $channel_net_limit usable horizontal tracks"
     set mouth [microns [$north_east xMax]]
     set spans {}
     set cuts {}

@@ -3,6 +3,7 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
+source [file join [file dirname [info script]] .. lib top_layout.tcl]
 source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings floorplan.tcl]
 source [file join [file dirname [info script]] settings clock.tcl]
@@ -10,67 +11,6 @@ source [file join [file dirname [info script]] settings clock.tcl]
 load_stage_corners place
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
 set block [ord::get_db_block]
-set die [$block getDieArea]
-
-proc microns {value} {
-    ord::dbu_to_microns $value
-}
-
-proc micron_box {inst} {
-    set box [$inst getBBox]
-    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }
-}
-
-proc pin_name {iterm} {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-}
-
-# Clock buffers placed by hand
-# A buffer goes on the site nearest to (x, y) in the row that holds y, takes that row's orientation, and is
-# fixed when asked, so that the placer and the tree builder leave it where it is.
-proc clock_buffer {name master x y status} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set x [ord::microns_to_dbu $x]
-    set y [ord::microns_to_dbu $y]
-    set width [[$inst getMaster] getWidth]
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x + $width > [$box xMax]} continue
-        set site [[$row getSite] getWidth]
-        set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus $status
-        return $inst
-    }
-    error "clock: no row holds $name at ([microns $x], [microns $y])"
-}
-
-# The channel's placement blockage is opened exactly under a buffer fixed in the channel.
-proc open_blockage_under {inst} {
-    set block [ord::get_db_block]
-    set box [$inst getBBox]
-    foreach blockage [$block getBlockages] {
-        set area [$blockage getBBox]
-        if {[$area xMax] <= [$box xMin] || [$area xMin] >= [$box xMax]
-            || [$area yMax] <= [$box yMin] || [$area yMin] >= [$box yMax]} continue
-        set left [expr {max([$box xMin], [$area xMin])}]
-        set right [expr {min([$box xMax], [$area xMax])}]
-        set pieces [list \
-            [list [$area xMin] [$area yMin] $left [$area yMax]] \
-            [list $right [$area yMin] [$area xMax] [$area yMax]] \
-            [list $left [$area yMin] $right [$box yMin]] \
-            [list $left [$box yMax] $right [$area yMax]]]
-        odb::dbBlockage_destroy $blockage
-        foreach piece $pieces {
-            lassign $piece x1 y1 x2 y2
-            if {$x2 > $x1 && $y2 > $y1} {
-                odb::dbBlockage_create $block $x1 $y1 $x2 $y2
-            }
-        }
-    }
-}
 
 proc clock_net {name} {
     odb::dbNet_create [ord::get_db_block] $name
@@ -114,11 +54,11 @@ foreach iterm [concat $partition_pins $store_pins $register_pins] {
 }
 
 # Root and west border
-set root [clock_buffer clock_root $trunk_buffer $root_x 0.0 FIRM]
+set root [row_cell clock_root $trunk_buffer $root_x 0.0 FIRM]
 feed $root $clock_net
 set riser [clock_net clock_riser]
 drive $root $riser
-set turn [clock_buffer clock_turn $trunk_buffer $root_x $channel_y FIRM]
+set turn [row_cell clock_turn $trunk_buffer $root_x $channel_y FIRM]
 feed $turn $riser
 
 # Channel trunk and partition taps
@@ -150,7 +90,7 @@ set taps {}
 set index 0
 foreach x $repeater_x {
     incr index
-    set repeater [clock_buffer clock_trunk_repeater_$index $trunk_buffer $x $channel_y FIRM]
+    set repeater [row_cell clock_trunk_repeater_$index $trunk_buffer $x $channel_y FIRM]
     open_blockage_under $repeater
     feed $repeater $net
     set net [clock_net clock_trunk_$index]
@@ -162,7 +102,7 @@ foreach x $repeater_x {
         set y [expr {[microns $pin_y] > $channel_y ? $north_row_bottom - 0.5 * $row_height - $tap_row_clearance
                                                    : $south_row_top + 0.5 * $row_height + $tap_row_clearance}]
         set name clock_tap_[[$iterm getInst] getName]
-        set tap [clock_buffer $name $trunk_buffer [expr {$x - 4 * $site_width}] $y FIRM]
+        set tap [row_cell $name $trunk_buffer [expr {$x - 4 * $site_width}] $y FIRM]
         open_blockage_under $tap
         feed $tap $net
         set tap_net [clock_net $name]
@@ -174,7 +114,7 @@ foreach x $repeater_x {
 }
 
 # Mouth and local roots
-set mouth [clock_buffer clock_mouth $trunk_buffer $mouth_x $channel_y FIRM]
+set mouth [row_cell clock_mouth $trunk_buffer $mouth_x $channel_y FIRM]
 feed $mouth $net
 set mouth_net [clock_net clock_mouth]
 drive $mouth $mouth_net
@@ -197,7 +137,7 @@ dict for {side pins} $sides {
         set sum_y [expr {$sum_y + [microns $y]}]
     }
     set count [llength $pins]
-    set local [clock_buffer clock_local_$side $local_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] PLACED]
+    set local [row_cell clock_local_$side $local_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] PLACED]
     feed $local $mouth_net
     set net [clock_net clock_local_$side]
     drive $local $net
@@ -274,47 +214,8 @@ set ::clock_tree_built 1
 read_sdc [flow_env SDC]
 estimate_parasitics -placement
 
-proc view_tree_delay {path} {
-    set handle [open $path r]
-    set text [read $handle]
-    close $handle
-    if {![regexp {max_clock_tree_path;.*?values\("([-0-9.]+)"\)} $text -> delay]} {
-        error "clock: $path gives no max_clock_tree_path"
-    }
-    return $delay
-}
-
-proc mean_arrival {iterms} {
-    set sum 0.0
-    foreach iterm $iterms {
-        set sum [expr {$sum + [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]
-    }
-    expr {$sum / max(1, [llength $iterms])}
-}
-
-set partition_view [lsearch -inline [flow_env LIB_SLOW] *${partition_master}_slow.lib]
-set view_delay [view_tree_delay $partition_view]
-
-proc top_core_pins {} {
-    set pins {}
-    foreach pin [get_pins -hierarchical */CLK] {
-        if {[string match $::clock_gate_pattern [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        foreach clock [get_property $pin clocks] {
-            if {[get_full_name $clock] eq "core_clk"} {
-                lappend pins [get_full_name $pin]
-            }
-        }
-    }
-    return $pins
-}
-
-proc mean_of {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$sum / max(1, [llength $pins])}
-}
+set view_delay [partition_tree_delay $partition_master]
+set partition_names [lmap iterm $partition_pins { pin_name $iterm }]
 
 # A tap is padded ahead of its input, by a buffer beside it in the same row.
 proc pad_tap {tap master name} {
@@ -322,22 +223,23 @@ proc pad_tap {tap master name} {
     set input [$tap findITerm A]
     set trunk_net [$input getNet]
     lassign [$tap getLocation] x y
-    set pad [clock_buffer $name $master [microns [expr {$x + [[$tap getMaster] getWidth]}]] [microns $y] FIRM]
+    set pad [row_cell $name $master [microns [expr {$x + [[$tap getMaster] getWidth]}]] [microns $y] FIRM]
     open_blockage_under $pad
+    unset_dont_touch [get_nets [$trunk_net getName]]
     $input disconnect
     [$pad findITerm A] connect $trunk_net
     set net [clock_net $name]
     [$pad findITerm X] connect $net
     $input connect $net
-    set_dont_touch [get_nets $name]
+    set_dont_touch [get_nets [list [$trunk_net getName] $name]]
     return $pad
 }
 
-set register_names [top_core_pins]
+set register_names [top_core_register_pins $clock_gate_pattern]
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set partition_latency [expr {[mean_arrival $partition_pins] + $view_delay}]
-    set top_latency [mean_of $register_names]
+    set partition_latency [expr {[mean_arrival $partition_names] + $view_delay}]
+    set top_latency [mean_arrival $register_names]
     set gap [expr {$partition_latency - $top_latency}]
     puts "clock: round $round, partitions [format %.3f $partition_latency] ns, top registers [format %.3f $top_latency] ns"
     if {abs($gap) <= $balance_tolerance} break
@@ -362,22 +264,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-set arrivals {}
-foreach pin [concat $register_names [lmap iterm $store_pins { pin_name $iterm }]] {
-    lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
-}
-foreach iterm $partition_pins {
-    lappend arrivals [expr {[get_property [get_pins [pin_name $iterm]] arrival_max_rise] + $view_delay}]
-}
-set insertion [tcl::mathfunc::max {*}$arrivals]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$arrivals]}]
-set verdict [expr {$insertion <= $insertion_target && $skew <= $skew_target ? "met" : "missed"}]
-set line [format "clock: core_clk insertion %.3f ns (target %.1f), skew %.3f ns (target %.1f) over %d pins, %s" \
-    $insertion $insertion_target $skew $skew_target [llength $arrivals] $verdict]
-puts $line
-set handle [open [flow_report_path clock.insertion.rpt] w]
-puts $handle $line
-close $handle
+report_core_insertion clock $partition_master $clock_gate_pattern $insertion_target $skew_target
 report_clock_skew > [flow_report_path clock.skew.rpt]
 report_clock_latency > [flow_report_path clock.latency.rpt]
 report_stage clock

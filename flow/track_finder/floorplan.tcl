@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings floorplan.tcl]
 source [file join [file dirname [info script]] .. scan scan.tcl]
+source [file join [file dirname [info script]] .. lib top_layout.tcl]
 
 read_physical_libraries
 read_libraries slow
@@ -83,10 +84,21 @@ dict for {number inst} $stores {
 cut_rows -halo_width_x $store_halo -halo_width_y $store_halo -row_min_width $row_min_width
 
 # Channel blockage
-# The horizontal channel holds only the clock trunk's buffers, which the clock script places by hand.
+# The horizontal channel holds the clock trunk's buffers, which the clock script places by hand, and the
+# antenna diodes at the partition pins. The blockage is soft, so that global placement keeps the top's logic
+# out while a repeater that repair puts on a channel net stays in the channel. Under a hard blockage the
+# legaliser moved such repeaters into the borders, and their nets then crossed the partitions on TopMetal1.
 set south_row_top [expr {[dict get $row_y south] + $partition_height}]
 set array_right [expr {[dict get $column_x east] + $partition_width}]
-create_blockage -region [list $border $south_row_top $array_right [dict get $row_y north]]
+create_blockage -region [list $border $south_row_top $array_right [dict get $row_y north]] -soft
+
+# Border blockages
+# The north and south borders beside the partitions are kept for the clock root, the reset's repeaters and
+# the grid. Soft blockages keep the top's logic out of them during global placement, while repair may
+# still put repeaters there.
+set north_border_bottom [expr {[dict get $row_y north] + $partition_height}]
+create_blockage -region [list 0 0 $array_right $border] -soft
+create_blockage -region [list 0 $north_border_bottom $array_right $die_height] -soft
 
 # Pins
 # Segments enter below the stores and tracks leave above them, the ring sits on the north edge over
@@ -102,7 +114,22 @@ set_io_pin_constraint -pin_names $test_pins -region bottom:$top_left-$top_right
 foreach {pin height} $corner_pins {
     place_pin -pin_name $pin -layer $horizontal_pin_layer -location [list 0 $height] -force_to_die_boundary
 }
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2
+
+# A pin on the south or north edge under a TopMetal1 strap would short to the via stack where the strap meets
+# the edge row's rail, so the straps' columns, with the partition's pitch and offset, are left free.
+set vdd_straps [strap_edges $partition VDD TopMetal1]
+set vss_straps [strap_edges $partition VSS TopMetal1]
+set strap_pitch [expr {[lindex $vdd_straps 1 0] - [lindex $vdd_straps 0 0]}]
+set excluded {}
+foreach edges [list [lindex $vdd_straps 0] [lindex $vss_straps 0]] {
+    lassign $edges left right
+    for {set x [expr {$left + $border}]} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+        set from [expr {$x - $pin_strap_clearance}]
+        set to [expr {$x + ($right - $left) + $pin_strap_clearance}]
+        lappend excluded -exclude bottom:$from-$to -exclude top:$from-$to
+    }
+}
+place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -min_distance 2 {*}$excluded
 
 # Scan flops
 swap_scan_flops $scan_enable_port

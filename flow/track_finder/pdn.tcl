@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings power.tcl]
+source [file join [file dirname [info script]] .. lib top_layout.tcl]
 
 load_stage floorplan
 
@@ -18,18 +19,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Partition straps
 # The top's TopMetal1 straps must lie on the partition's own TopMetal1 pins, so their pitch, width and
 # offset are read from the partition's view and moved by the partition's position in the block.
-proc strap_edges {master net layer} {
-    set edges {}
-    foreach mpin [[$master findMTerm $net] getMPins] {
-        foreach box [$mpin getGeometry] {
-            if {[[$box getTechLayer] getName] eq $layer && [$box yMin] == 0 && [$box yMax] == [$master getHeight]} {
-                lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-            }
-        }
-    }
-    return [lsort -unique -real -index 0 $edges]
-}
-
 set partition [[ord::get_db] findMaster $partition_master]
 set vdd_straps [strap_edges $partition VDD $grid_top_layer]
 set vss_straps [strap_edges $partition VSS $grid_top_layer]

@@ -27,7 +27,7 @@ set clock_gate_pattern *slgcp*
 # Balance between the local trees and the partitions
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.1
-set balance_rounds 12
+set balance_rounds 24
 
 # Repair
 set hold_margin 0.1

@@ -31,3 +31,6 @@ set test_pins {test_mode scan_en scan_in[*] scan_out[*]}
 set corner_pins {core_clk 6.0 core_rst_n 12.0}
 set horizontal_pin_layer Metal3
 set vertical_pin_layer Metal4
+
+# Pins keep this far from the sides of a TopMetal1 strap.
+set pin_strap_clearance 2.0
