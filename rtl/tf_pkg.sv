@@ -1,7 +1,7 @@
 package tf_pkg;
 
   // Track slots; sets the linker, the fitter queue and the tracks per event
-  localparam int TRACK_SLOTS = 6;
+  localparam int TRACK_SLOTS = 4;
 
   localparam int SEGMENTS_MAX = 256;
   localparam int ROWS = 32;
