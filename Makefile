@@ -62,6 +62,7 @@ ci-function:
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
+	$(MAKE) --no-print-directory $(HQ)-views HQ_VIEW_SOURCE=place
 	$(MAKE) --no-print-directory track_finder-place
 	$(MAKE) --no-print-directory track_finder-check-floorplan
 	$(SIGNOFF) run signoff/hough_quadrant.toml --early $(HQ_BUILD)/global_place.def -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant.early
