@@ -49,3 +49,6 @@ tools-present:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
 	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 .PHONY: tools-present
+
+# The router's tree builder spends skew on timing unless its own skew bound is given
+TREE_BUILDER_OPTIONS_TOP ?= -max_skew 0.3
