@@ -89,8 +89,9 @@ $(TF)-test-checks: $(TF_BUILD)/place.odb $(TF_BUILD)/global_place.odb
 	@echo "the scan trace rejects a chain that mixes the clocks"
 .PHONY: $(TF)-test-checks
 
-$(TF)-cells: $(TF_BUILD)/place.odb
-	for netlist in $(TF_NETLIST) $(TF_BUILD)/floorplan.v $(TF_BUILD)/global_place.v $(TF_BUILD)/place.v; do \
+$(TF)-cells: $(TF_BUILD)/final.odb
+	for netlist in $(TF_NETLIST) $(TF_BUILD)/floorplan.v $(TF_BUILD)/global_place.v $(TF_BUILD)/place.v \
+	        $(TF_BUILD)/clock.v $(TF_BUILD)/global_route.v $(TF_BUILD)/route.v $(TF_BUILD)/final/$(TF).v; do \
 	    tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$netlist $(MACRO_CELLS) $(HQ) || exit 1; \
 	done
 .PHONY: $(TF)-cells
@@ -111,6 +112,7 @@ $(TF)-picture: $(TF_BUILD)/placed.png
 .PHONY: $(TF)-picture
 
 # Clock tree and repair at both corners
+$(TF_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_TOP)
 $(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl))
 
 # Routing

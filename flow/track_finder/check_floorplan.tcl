@@ -160,6 +160,7 @@ proc channel_tracks {block bottom top trunk_layer trunk_tracks} {
     }
     return $usable
 }
+
 if {[dict size $boxes] == 4} {
     set trunk_tracks [expr {int(ceil(2 * ($trunk_wire_width + $trunk_wire_spacing) / 0.42))}]
     set channel_net_limit [channel_tracks $block [$south_west yMax] [$north_west yMin] $trunk_layer $trunk_tracks]

@@ -64,8 +64,8 @@ feed $turn $riser
 # Channel trunk and partition taps
 # Repeaters stand on the trunk's row under each column's clock pins and halfway between the columns, so no
 # stretch of the 3.3 mm trunk is longer than about 820 um. Each partition pin gets a tap of its own in the
-# channel row beside it and is fed from the trunk net at its column, because a partition view without its
-# own tree presents every register of the partition at its core_clk pin.
+# channel row beside it, fed from the trunk net at its column. A view written before the partition's own
+# tree shows all of its registers at core_clk (5.2 pF), which one buffer per column cannot drive.
 set columns {}
 foreach iterm $partition_pins {
     lassign [$iterm getAvgXY] ok x y
@@ -172,11 +172,16 @@ foreach inst [$block getInsts] {
 }
 set root_nets [concat [lmap net [dict values $local_nets] { $net getName }] \
     [list [[[$block findBTerm ring_clk] getNet] getName]]]
-puts "clock: [llength $gated_nets] gated nets, then [llength $root_nets] root nets"
+# The router's own options for the tree builder, such as its skew bound, come from the build.
+set tree_options {}
+if {[info exists ::env(TREE_BUILDER_OPTIONS)]} {
+    set tree_options $::env(TREE_BUILDER_OPTIONS)
+}
+puts "clock: [llength $gated_nets] gated nets, then [llength $root_nets] root nets, options {$tree_options}"
 foreach nets [list $gated_nets $root_nets] {
     clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf $local_buffer \
         -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
-        -distance_between_buffers $tree_buffer_distance -max_skew $tree_max_skew -apply_ndr none
+        -distance_between_buffers $tree_buffer_distance -apply_ndr none {*}$tree_options
 }
 
 # Stores on the register tree

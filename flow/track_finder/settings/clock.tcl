@@ -21,7 +21,6 @@ set tree_fanout_limit 8
 set tree_cluster_size 8
 set tree_cluster_diameter 60
 set tree_buffer_distance 160
-set tree_max_skew 0.3
 set clock_gate_pattern *slgcp*
 
 # Balance between the local trees and the partitions
