@@ -69,7 +69,29 @@ ci-early: $(HQ_BUILD)/global_place.odb
 	$(SIGNOFF) run signoff/track_finder.toml --early $(BUILD)/track_finder/place.def -j $(SIGNOFF_CORES) --out $(CI)/track_finder.early
 .PHONY: ci-early
 
+# Sign-off of every level from a clean checkout: the partition to GDS and
+# its views from the routed database, its sign-off run, then the top, then
+# the project's own checks across the hierarchy. Every step runs even after
+# one fails, and the target fails if any did.
+SIGNOFF_STEPS := signoff-partition signoff-top own-checks
+
+signoff:
+	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+.PHONY: signoff
+
+signoff-partition:
+	$(MAKE) --no-print-directory $(HQ)-gds
+	$(MAKE) --no-print-directory $(HQ)-views
+	$(SIGNOFF) run signoff/hough_quadrant.toml -j $(SIGNOFF_CORES)
+.PHONY: signoff-partition
+
+signoff-top:
+	$(MAKE) --no-print-directory track_finder-gds
+	$(SIGNOFF) run signoff/track_finder.toml -j $(SIGNOFF_CORES)
+.PHONY: signoff-top
+
 help:
+	@echo "signoff                   every level to GDS, sign-off runs, own checks"
 	@echo "ci                        everything continuous integration runs"
 	@echo "cells                       approved cell list and don't-use list"
 	@echo "hough_quadrant-synth        partition netlist"
