@@ -3,15 +3,24 @@
 # Variables (klayout -rd): def_file, map_file, lef_files, gds_files, output, and optionally abstract_cells,
 # whose LEF view stays in place where no GDS of theirs is given yet.
 
+import os
 import re
 import sys
 import pya
+
+# The DEF reader looks for relative LEF paths beside the DEF, and for a LEF it cannot find it makes an empty
+# macro without failing. A mirrored instance of an empty macro is then placed one macro height off.
+lef_paths = [os.path.abspath(path) for path in lef_files.split()]
+absent = [path for path in lef_paths if not os.path.isfile(path)]
+if absent:
+    print("merge_gds: LEF missing: " + ", ".join(absent))
+    sys.exit(1)
 
 layout = pya.Layout()
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = map_file
-config.lef_files = lef_files.split()
+config.lef_files = lef_paths
 config.produce_cell_outlines = False
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -46,6 +55,22 @@ keep = set(top.called_cells()) | {top.cell_index()}
 for index in [cell.cell_index() for cell in layout.each_cell()]:
     if index not in keep:
         layout.delete_cell(index)
+
+# Every cell and macro must land inside the die that the DEF gives
+with open(def_file) as handle:
+    die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", handle.read(), re.MULTILINE)
+units = round(1 / layout.dbu)
+with open(def_file) as handle:
+    def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", handle.read(), re.MULTILINE).group(1))
+scale = units / def_units
+die_box = pya.Box(*(round(int(value) * scale) for value in die.groups()))
+# A tolerance of 0.5 um covers kit layouts that reach slightly past their LEF outline. Vias are left out:
+# the grid's edge vias reach 0.63 um past the die.
+inside = die_box.enlarged(500, 500)
+outside = [layout.cell(inst.cell_index).name for inst in top.each_inst() if layout.cell(inst.cell_index).name in drawn and not layout.cell(inst.cell_index).name.startswith("VIA_") and not (inside.contains(inst.bbox().p1) and inside.contains(inst.bbox().p2))]
+if outside:
+    print("merge_gds: instances outside the die: " + ", ".join(sorted(set(outside))))
+    sys.exit(1)
 
 layout.write(output)
 abstract = sorted((used & macros) & kept - drawn)
