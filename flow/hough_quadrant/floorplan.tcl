@@ -49,8 +49,8 @@ lassign $outer_banks outer_west outer_east
 lassign $inner_banks inner_west inner_east
 place_macro -macro_name $outer_west -location [list $west_x $outer_y] -orientation R0 -exact
 place_macro -macro_name $outer_east -location [list $east_x $outer_y] -orientation R0 -exact
-place_macro -macro_name $inner_west -location [list $west_x $inner_y] -orientation MX -exact
-place_macro -macro_name $inner_east -location [list $east_x $inner_y] -orientation MX -exact
+place_macro -macro_name $inner_west -location [list [expr {$west_x + $inner_bank_inset}] $inner_y] -orientation MX -exact
+place_macro -macro_name $inner_east -location [list [expr {$east_x - $inner_bank_inset}] $inner_y] -orientation MX -exact
 foreach bank $banks {
     $bank setPlacementStatus FIRM
 }

@@ -62,13 +62,15 @@ $(eval $(call layout_stage,floorplan,$(HQ_NETLIST),$(HQ_FLOW)/settings/floorplan
 $(eval $(call layout_stage,pdn,$(HQ_BUILD)/floorplan.odb,$(HQ_FLOW)/settings/floorplan.tcl $(HQ_FLOW)/settings/power.tcl))
 $(eval $(call layout_stage,global_place,$(HQ_BUILD)/pdn.odb,$(HQ_FLOW)/settings/place.tcl flow/scan/scan.tcl))
 $(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_FLOW)/settings/place.tcl))
-$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_FLOW)/settings/clock.tcl))
+$(HQ_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_PARTITION)
+$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_FLOW)/settings/clock.tcl tools/tools.mk))
 $(eval $(call layout_stage,repair,$(HQ_BUILD)/clock.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/repair.tcl))
 HQ_ROUTE_SETTINGS := $(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/repair.tcl $(HQ_FLOW)/settings/route.tcl
 $(eval $(call layout_stage,global_route,$(HQ_BUILD)/repair.odb,$(HQ_ROUTE_SETTINGS)))
 $(eval $(call layout_stage,fill,$(HQ_BUILD)/global_route.odb,$(HQ_FLOW)/settings/route.tcl))
 $(eval $(call layout_stage,route,$(HQ_BUILD)/fill.odb,$(HQ_FLOW)/settings/route.tcl))
-$(eval $(call layout_stage,final,$(HQ_BUILD)/route.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/final.tcl))
+$(eval $(call layout_stage,eco,$(HQ_BUILD)/route.odb,$(HQ_ROUTE_SETTINGS) $(HQ_FLOW)/settings/final.tcl $(HQ_FLOW)/settings/eco.tcl))
+$(eval $(call layout_stage,final,$(HQ_BUILD)/eco.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/final.tcl))
 
 # GDS merge
 # The kit's layouts of the cells and banks replace their LEF views.
@@ -110,8 +112,9 @@ $(HQ)-views: $(HQ_VIEW_FILES)
 
 # Checks on the partition
 # Every stage checks its own netlist as well; this target repeats them all.
-$(HQ)-check-cells: $(HQ_BUILD)/place.odb
-	for netlist in $(HQ_NETLIST) $(foreach stage,floorplan pdn global_place place,$(HQ_BUILD)/$(stage).v); do \
+HQ_STAGES := floorplan pdn global_place place clock repair global_route fill route eco final
+$(HQ)-check-cells: $(HQ_BUILD)/final.odb
+	for netlist in $(HQ_NETLIST) $(foreach stage,$(HQ_STAGES),$(HQ_BUILD)/$(stage).v); do \
 	    tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$netlist $(MACRO_CELLS) || exit 1; \
 	done
 .PHONY: $(HQ)-check-cells

@@ -144,6 +144,28 @@ proc report_clock_sinks {stage clock corner insertion_target skew_target gate_pa
     close $handle
 }
 
+# Extracts the routed wires and reads one SPEF a loaded corner, each with
+# the capacitance scaled by its corner's factor in scales
+proc read_extracted_parasitics {rules folder name scales} {
+    extract_parasitics -ext_model_file $rules
+    set nominal [file join $folder $name.spef]
+    write_spef $nominal
+    set handle [open $nominal r]
+    set text [read $handle]
+    close $handle
+    dict for {corner scale} $scales {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "parasitics: no capacitance unit in $nominal"
+        }
+        set handle [open [file join $folder ${name}_$corner.spef] w]
+        puts -nonewline $handle $scaled
+        close $handle
+    }
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        read_spef -corner $corner [file join $folder ${name}_$corner.spef]
+    }
+}
+
 proc macro_instances {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

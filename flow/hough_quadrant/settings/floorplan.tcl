@@ -15,6 +15,12 @@ set outer_banks {u_bank0.u_macro u_bank1.u_macro}
 set inner_banks {u_bank2.u_macro u_bank3.u_macro}
 set port_strip_height 200.0
 
+# The inner banks stand one halo (rounded up to whole sites) in from the
+# core's side edges. The gaps beside them then hold no rows and serve as
+# routing channels from the east end of the port strip into the middle
+# band. Flush with the core, those gaps were under 3 um wide and overflowed.
+set inner_bank_inset 8.16
+
 # Keep-outs around the banks; the pin side gets less so that the forwarding
 # and hold buffers can sit beside the pins.
 set halo_pin_side 4.0
