@@ -32,3 +32,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 workload = "test=workload"
+
+# The kit's extra DRC rules take over an hour on a die of this size; a
+# release of over 10,000 cells leaves them out too. The partition's runs
+# keep them.
+[decks]
+extra_rules = false
