@@ -12,8 +12,10 @@ load_stage_corners place
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
 set block [ord::get_db_block]
 
+# A net never takes the name of the buffer that drives it: in the netlist a
+# wire and a cell of one name collide.
 proc clock_net {name} {
-    odb::dbNet_create [ord::get_db_block] $name
+    odb::dbNet_create [ord::get_db_block] ${name}_net
 }
 
 proc drive {inst net} {
@@ -87,6 +89,7 @@ drive $turn $net
 lappend trunk_nets $net
 set tap_nets {}
 set taps {}
+set tap_partitions {}
 set index 0
 foreach x $repeater_x {
     incr index
@@ -110,6 +113,7 @@ foreach x $repeater_x {
         $iterm connect $tap_net
         lappend tap_nets $tap_net
         lappend taps $tap
+        lappend tap_partitions [[$iterm getInst] getName]
     }
 }
 
@@ -236,7 +240,7 @@ proc pad_tap {tap master name} {
     set net [clock_net $name]
     [$pad findITerm X] connect $net
     $input connect $net
-    set_dont_touch [get_nets [list [$trunk_net getName] $name]]
+    set_dont_touch [get_nets [list [$trunk_net getName] [$net getName]]]
     return $pad
 }
 
@@ -249,12 +253,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     puts "clock: round $round, partitions [format %.3f $partition_latency] ns, top registers [format %.3f $top_latency] ns"
     if {abs($gap) <= $balance_tolerance} break
     if {$gap > 0} {
-        foreach net [dict values $local_nets] {
-            insert_buffer -net [$net getName] -buffer_cell $balance_buffer -buffer_name clock_balance_top_$round \
-                -net_name clock_balance_top_$round
+        dict for {side net} $local_nets {
+            insert_buffer -net [$net getName] -buffer_cell $balance_buffer -buffer_name clock_balance_${side}_$round \
+                -net_name clock_balance_${side}_${round}_net
         }
     } else {
-        set taps [lmap tap $taps { pad_tap $tap $balance_buffer clock_balance_[$tap getName]_$round }]
+        set taps [lmap tap $taps partition $tap_partitions { pad_tap $tap $balance_buffer clock_pad_${partition}_$round }]
     }
 }
 
