@@ -189,7 +189,7 @@ foreach nets [list $gated_nets $root_nets] {
 }
 
 # Stores on the register tree
-# Each store clock pin joins the leaf net of the nearest register that has room under the fanout limit,
+# Each store clock pin joins the leaf net of the nearest ungated register that has room under the fanout limit,
 # so that the store is clocked with its registers and not on a macro tree of its own.
 proc leaf_with_room {iterm limit} {
     lassign [$iterm getAvgXY] ok x y
@@ -199,6 +199,8 @@ proc leaf_with_room {iterm limit} {
         if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} continue
         set net [$clock_pin getNet]
         if {$net eq "NULL"} continue
+        # Only leaves of the two local trees: a leaf behind a clock gate stops whenever its gate does.
+        if {![string match *clock_local_* [$net getName]]} continue
         lassign [$inst getLocation] inst_x inst_y
         lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $net]
     }
