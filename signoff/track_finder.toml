@@ -26,9 +26,9 @@ sdc = ["constraints/track_finder.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_quad0/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the first partition's scan inputs then come from the top's own chain segments instead of the scan_in port"
 
 [power]
 workload = "test=workload"
@@ -38,3 +38,27 @@ workload = "test=workload"
 # keep them.
 [decks]
 extra_rules = false
+
+# Crossings between core_clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_xfer.acknowledge", "u_cfg_xfer.request", "u_cfg_xfer.status_taken", "u_cfg_xfer.status_toggle", "u_ring_node.commit_toggle"]
+reason = "single-bit handshake levels and toggles, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_committed.*"]
+to = ["u_cfg_xfer.u_holding.*"]
+reason = "the core copies the committed set only once the synchronised acknowledge is high, and the ring holds commits while the request is up, so the word is stable when it is sampled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_xfer.u_status_hold.q"]
+to = ["u_cfg_xfer.u_status_ring.q"]
+reason = "the ring copies the status word when the synchronised toggle changes, and the core changes the word only after the echo of that toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through each domain's two-flop reset synchroniser"
