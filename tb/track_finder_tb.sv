@@ -20,7 +20,9 @@
 // peaks across every quadrant edge with equal and unequal counts, lone peaks on edge bins, wrap from
 // bin 511 to 0, a diagonal ridge of count-3 bins across the edge between quadrants 0 and 1, more peaks
 // than slots, and eight tracks in one quadrant. The edge rule compares across the edge in scan order,
-// so the ridge gives exactly one track, as one wrapped histogram would.
+// so the ridge gives exactly one track, as one wrapped histogram would. Then edge candidates that lose
+// only to row c+1 across the edge, a maximum on bin 127 with a count of 4 on bin 0 of the next row,
+// and fill reads of bank 2 that forward the write-back of three cycles before.
 //
 // commit: commits one set while idle, then writes and commits another in mid-traffic, with random gaps
 // on seg_valid and trk_ready. Every event must
@@ -28,8 +30,11 @@
 // registers, unmapped addresses and frames for other nodes are checked on the ring.
 //
 // core_reset: two core resets of 4 cycles in mid-traffic, each with seg_valid high from the first
-// cycle after it. seg_ready must stay low through the bank clear, event numbers restart at 0, and
-// the set committed before them stays in use.
+// cycle after it. seg_ready must stay low through the bank clear and the load behind it, event
+// numbers restart at 0, and the set committed before them stays in use. Its stereo radii and weights
+// give z fits with det of 2, 3 and 5. The last four events fill every bank queue class of quadrant 0
+// to exactly eight entries in both halves, with a count-4 track behind every entry of the lower and
+// upper classes, then of the own class.
 //
 // ring_reset: a ring reset after two commits (the core must go back to the reset values), a read
 // frame in the first cycle the node takes bytes, then a commit followed by a 4-cycle ring reset at
@@ -902,16 +907,22 @@ module track_finder_tb;
     check_status();
   endtask
 
+  // The load after a core reset waits for the ready words, so seg_ready cannot rise before the
+  // reset stages (3), the bank clear (256), the two ready beats, the request's synchroniser (at
+  // least a ring period), the acknowledge's (2), the four check cycles and the five items.
   task automatic wait_clear_after_reset();
     int low;
+    int least;
     low = 0;
+    least = 3 + 256 + 2 + 2 + 4 + 5 + int'($ceil(2.0 * ring_half / core_period));
     while (seg_ready !== 1'b1 && low < 20000) begin
       @(negedge core_clk);
       low++;
     end
     $display("%s: seg_ready rose %0d cycles after the core reset", test_name, low);
-    if (low < 256) begin
-      fail($sformatf("seg_ready rose %0d cycles after a core reset, before the banks can be clear", low));
+    if (low < least) begin
+      fail($sformatf("seg_ready rose %0d cycles after a core reset, before the banks can be clear and loaded (%0d)",
+                     low, least));
     end
   endtask
 

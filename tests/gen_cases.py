@@ -59,13 +59,15 @@ COMMIT_NEW = config_from(
     zscale=[16, 0x7F, 16, 0x90, 16, 0xC0, 16, 0x08],
 )
 
-# Axial windows of 0 to 2 and a zero axial weight, so that some circle fits fail
+# Axial windows of 0 to 2 and a zero axial weight, so that some circle fits fail. Stereo radii
+# 48, 49 and 49 with weights 1, 2 and 3 give z fits with det of 2, 3 and 5, the smallest bit lengths.
 NARROW = config_from(
     DEFAULT,
     threshold=4,
-    slope=[6, 3, 2, 7, 14, 11, 10, 16],
+    radius=[24, 48, 72, 49, 120, 49, 168, 192],
+    slope=[12, 3, 10, 7, 14, 11, 16, 16],
     window=[1, 100, 2, 100, 30, 100, 0, 100],
-    weight=[4, 4, 0, 12, 4, 4, 12, 12],
+    weight=[4, 1, 0, 2, 4, 3, 12, 0],
     zscale=[16, 0xF0, 16, 40, 16, 0xE8, 16, 20],
 )
 
@@ -302,6 +304,13 @@ def edge_events(rng, config, slots):
             segments += track_segments(rng, config, row, 128 * quadrant + 8 + 14 * index)
         events.append(finish(rng, segments))
 
+    # a loss to row c+1 across a low and a high edge, a right neighbour in the next row's word, and
+    # a fill read that forwards the write-back of three cycles before
+    events.append(next_row_event(rng, config, 1, high=False))
+    events.append(next_row_event(rng, config, 2, high=True))
+    events.append(right_edge_event(rng, config, slots))
+    events.append(forward_event(rng, config))
+
     # ordinary events after the edge cases
     for _ in range(3):
         events.append(random_event(rng, config, rng.randint(1, 4), rng.randint(5, 40)))
@@ -379,6 +388,178 @@ def limit_events(rng, config):
     events.append(ordinary())
     events.append(ordinary())
     return events
+
+
+# Queue and scan cases
+
+def model_words(result, config, slots):
+    """Output words of an event from its counts onwards, as the model's process_event forms them."""
+    survivors = model.merge_candidates(result, config)
+    model.load_slots(result, survivors, slots)
+    tracks = [model.fit_slot(result, config, index, slot) for index, slot in enumerate(result.slots)]
+    return [track["word"] for track in tracks] + [
+        model.trailer_word(0, len(tracks), result.extra, result.bank_overflow, result.list_overflow,
+                           result.no_slot, result.edge_removed)]
+
+
+def fill_without(event, config, slots, skip):
+    """The event's words when queue entry skip = (quadrant, bank, class, position) is never filled."""
+    result = model.Result()
+    segments = [word for word in event if not word >> 31]
+    result.accepted = segments[:model.SEGMENTS_MAX]
+    result.extra = len(segments) - len(result.accepted)
+    bits = [set() for _ in range(4)]
+    occupancy = {}
+    for word in result.accepted:
+        fields = model.segment_fields(word)
+        if fields["quality"] == 0 or fields["superlayer"] % 2:
+            continue
+        bank = fields["superlayer"] // 2
+        azimuth = fields["azimuth"]
+        slope = config.slope[2 * bank]
+        for quadrant in range(4):
+            klass = model.bank_class(quadrant, azimuth, slope)
+            if klass is None:
+                continue
+            key = (quadrant, bank, klass)
+            position = occupancy.get(key, 0)
+            occupancy[key] = position + 1
+            if position >= model.CLASS_DEPTH:
+                result.bank_overflow[quadrant] = 1
+                continue
+            if key + (position,) == skip:
+                continue
+            for row in range(model.ROWS):
+                global_bin = ((azimuth - (2 * row - 31) * slope) % 4096) >> 3
+                if global_bin >> 7 == quadrant:
+                    bits[bank].add((row, global_bin))
+    for bank in range(4):
+        for key in bits[bank]:
+            result.counts[key] = result.counts.get(key, 0) + 1
+    return model_words(result, config, slots), occupancy
+
+
+def queue_event(rng, config, slots, tracked):
+    """Every bank and class of quadrant 0 holds exactly eight segments. The classes in tracked carry
+    eight count-4 tracks peaking in quadrant 0, so that losing any one of their entries changes the
+    output; the other classes carry single segments."""
+    row_range = {model.CLASS_LOWER: range(0, 8), model.CLASS_UPPER: range(24, 32),
+                 model.CLASS_OWN: range(4, 28)}
+    bin_range = {model.CLASS_LOWER: range(1, 40), model.CLASS_UPPER: range(88, 127),
+                 model.CLASS_OWN: range(20, 108)}
+    for _ in range(2000):
+        segments = []
+        peaks = []
+        for klass in tracked:
+            for _ in range(400):
+                if len([peak for peak in peaks if peak[0] == klass]) == 8:
+                    break
+                row = rng.choice(list(row_range[klass]))
+                global_bin = rng.choice(list(bin_range[klass]))
+                track = track_segments(rng, config, row, global_bin, stereo=())
+                if any(model.bank_class(0, model.segment_fields(word)["azimuth"],
+                                        config.slope[model.segment_fields(word)["superlayer"]]) != klass
+                       for word in track):
+                    continue
+                if any(abs(row - other[1]) < 3 and abs(global_bin - other[2]) < 6 for other in peaks):
+                    continue
+                peaks.append((klass, row, global_bin))
+                segments += track
+        for klass in (model.CLASS_OWN, model.CLASS_LOWER, model.CLASS_UPPER):
+            if klass in tracked:
+                continue
+            for layer in (0, 2, 4, 6):
+                reach = 31 * config.slope[layer]
+                placed = 0
+                while placed < 8:
+                    if klass == model.CLASS_OWN:
+                        azimuth = rng.randrange(reach, 1024 - reach)
+                    elif klass == model.CLASS_LOWER:
+                        azimuth = 4096 - 1 - rng.randrange(reach)
+                    else:
+                        azimuth = 1024 + rng.randrange(reach)
+                    segments.append(model.segment_word(layer, azimuth, rng.randint(1, 15)))
+                    placed += 1
+        event = finish(rng, segments)
+        result = model.process_event(event, config, 0, slots)
+        if any(result.bank_overflow) or any(result.list_overflow):
+            continue
+        if len(result.candidates[0]) != 8 * len(tracked):
+            continue
+        words, occupancy = fill_without(event, config, slots, None)
+        if words != result.words:
+            sys.exit("gen_cases: the queue check no longer follows the model's fill")
+        if any(occupancy.get((0, bank, klass), 0) != 8 for bank in range(4) for klass in range(3)):
+            continue
+        if all(fill_without(event, config, slots, (0, bank, klass, position))[0] != result.words
+               for klass in tracked for bank in range(4) for position in range(8)):
+            return event
+    sys.exit("gen_cases: no queue event found")
+
+
+def edge_entries(result, quadrant, side):
+    """Count per row of a quadrant's edge entries on one side, 0 where none was sent."""
+    table = [0] * model.ROWS
+    for word in result.peak_words[quadrant]:
+        if word >> 11 == 0b110 and (word >> 5) & 1 == side:
+            table[(word >> 6) & 0x1F] = 4 if (word >> 4) & 1 else 3
+    return table
+
+
+def next_row_event(rng, config, quadrant, high):
+    """A count-3 edge candidate at row c whose only loss is to a count-4 entry at row c+1 across the
+    edge. Rows with bit 1 of c+1 set are used, so that a wrong row c+1 lookup shows."""
+    for _ in range(20000):
+        row = rng.choice([r for r in range(1, 30) if (r + 1) & 2])
+        local = 127 if high else 0
+        neighbour = (quadrant + 1) % 4 if high else (quadrant - 1) % 4
+        global_bin = 128 * quadrant + local
+        other_bin = (128 * neighbour + (0 if high else 127)) % 512
+        segments = track_segments(rng, config, row, global_bin, [0, 2, 4], stereo=())
+        segments += track_segments(rng, config, row + 1, other_bin, stereo=())
+        event = finish(rng, segments)
+        result = model.process_event(event, config)
+        if (quadrant, row, local, 3) not in result.candidates[quadrant]:
+            continue
+        table = edge_entries(result, neighbour, 0 if high else 1)
+        if table[row + 1] == 4 and table[row - 1] == 0 and table[row] == 0:
+            return event
+    sys.exit("gen_cases: no row c+1 edge event found")
+
+
+def right_edge_event(rng, config, slots):
+    """A count-3 maximum at (c, 127) of quadrant 0 with a count of 4 at (c+1, 0), the next word in
+    scan order, which must not count as its right neighbour."""
+    for _ in range(20000):
+        row = rng.randrange(2, 29)
+        segments = track_segments(rng, config, row, 127, [0, 2, 4], stereo=())
+        segments += track_segments(rng, config, row + 1, 0, stereo=())
+        event = finish(rng, segments)
+        result = model.process_event(event, config, 0, slots)
+        if result.counts.get((row + 1, 0)) == 4 and (0, row, 127, 3) in result.candidates[0]:
+            return event
+    sys.exit("gen_cases: no right edge event found")
+
+
+def forward_event(rng, config):
+    """Bank 2 rows whose own group touches words 0, 1 and 2 and whose lower group touches word 0,
+    so that the re-read of word 0 takes the write-back of three cycles before. A count-3 track of
+    the other banks sits on bin 17 of word 0, which that write-back must leave clear."""
+    slope = config.slope[4]
+    row = 6
+    offset = (2 * row - 31) * slope
+    for _ in range(20000):
+        segments = []
+        own_bins = [rng.randrange(-offset // 8 + 1, 32), rng.randrange(36, 60), rng.randrange(68, 92)]
+        for local_bin in own_bins:
+            segments.append(model.segment_word(4, 8 * local_bin + rng.randrange(8) + offset, 5))
+        segments.append(model.segment_word(4, 8 * rng.randrange(2, 12) + rng.randrange(8) + offset, 5))
+        segments += track_segments(rng, config, row, 17, [0, 2, 6], stereo=())
+        event = finish(rng, segments)
+        result = model.process_event(event, config)
+        if (0, row, 17, 3) in result.candidates[0] and len(result.candidates[0]) == 1:
+            return event
+    sys.exit("gen_cases: no forwarding event found")
 
 
 # Writing the files
@@ -524,6 +705,10 @@ def build(slots):
     for _ in range(16):
         case.add(random_event(rng, NARROW, rng.randint(1, 5), rng.randint(20, 120), count3=0.2),
                  NARROW)
+    # full bank queues after the last reset, each kind twice so that both halves see it
+    for tracked in ((model.CLASS_LOWER, model.CLASS_UPPER), (model.CLASS_OWN,)):
+        for _ in range(2):
+            case.add(queue_event(rng, NARROW, slots, tracked), NARROW)
     cases.append(case)
 
     # ring reset: two commits then a reset, then a sweep of commit and reset offsets
