@@ -46,7 +46,7 @@ include flow/hough_quadrant/partition.mk
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
 
-# Continuous integration: function at both levels, the partition through
+# Continuous integration: function and coverage at both levels, the partition through
 # global placement with its checks and equivalence, early sign-off of both
 # levels, the top's floorplan check, and the checks' own bad inputs
 CI := $(BUILD)/ci
@@ -57,8 +57,8 @@ ci: ci-function ci-flow ci-early test-flow
 .PHONY: ci
 
 ci-function:
-	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
-	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
+	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
+	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
@@ -90,7 +90,16 @@ signoff-top:
 	$(SIGNOFF) run signoff/track_finder.toml -j $(SIGNOFF_CORES)
 .PHONY: signoff-top
 
+# README pictures, drawn from the merged GDS and the routed partition
+pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png flow/lib/gds_picture.py
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/gds_picture.py \
+	    -rd gds=$(BUILD)/track_finder/final/track_finder.gds -rd png=doc/images/track_finder.png -rd width=1200
+	convert $(HQ_BUILD)/routed.png -resize 800x -colors 48 -strip doc/images/hough_quadrant.png
+.PHONY: pictures
+
 help:
+	@echo "pictures                  README pictures from the merged GDS and the routed partition"
 	@echo "signoff                   every level to GDS, sign-off runs, own checks"
 	@echo "ci                        everything continuous integration runs"
 	@echo "cells                       approved cell list and don't-use list"
