@@ -1,0 +1,14 @@
+name,figure,value
+hough_quadrant,bench_cycles_per_event,367
+hough_quadrant,cell_area_um2,500845
+hough_quadrant,core_area_um2,1.57966e+06
+hough_quadrant,die_area_um2,1.6e+06
+hough_quadrant,excepted_endpoints,0
+hough_quadrant,exceptions,4
+hough_quadrant,hold_slack_ns,0.079516
+hough_quadrant,period_ns,7.299
+hough_quadrant,power_mw,23.2887
+hough_quadrant,setup_slack_ns,1.11385
+hough_quadrant,synth_cells,17352
+hough_quadrant,timed_endpoints,31944
+hough_quadrant,wire_length_um,1.45442e+06
