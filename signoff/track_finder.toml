@@ -25,10 +25,10 @@ name = "shift"
 sdc = ["constraints/track_finder.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_quad0/scan_in*"]
+hold = { scan_en = 0, "u_quad0/scan_in[0]" = 0, "u_quad0/scan_in[1]" = 0, "u_quad0/scan_in[2]" = 0, "u_quad0/scan_in[3]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the first partition's scan inputs then come from the top's own chain segments instead of the scan_in port"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the first partition's scan inputs then come from the top's own chain segments instead of the scan_in port, and with scan_en at 0 the partition reads none of them"
 
 [power]
 workload = "test=workload"
