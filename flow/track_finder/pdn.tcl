@@ -72,7 +72,8 @@ dict for {bottom pairs} $row_boxes {
     lappend keep_clear [odb::dbObstruction_create $block $metal5 [$die xMin] $bottom $right $top]
 }
 
-define_pdn_grid -name block -voltage_domains CORE
+# The block's supply pins are its TopMetal1 straps, where the chip's TopMetal2 grid lands
+define_pdn_grid -name block -voltage_domains CORE -pins $grid_top_layer
 add_pdn_stripe -grid block -layer Metal1 -width $grid_rail_width -followpins
 add_pdn_stripe -grid block -layer Metal5 -width $grid_metal5_width -pitch $grid_metal5_pitch \
     -offset $grid_metal5_offset -spacing [expr {$grid_metal5_pitch / 2 - $grid_metal5_width}] -starts_with POWER

@@ -18,7 +18,9 @@ set partition_sites {
 
 # The two stores stand on the east edge, centred on the channel, with this gap between them
 set store_gap 30.0
-set store_halo 2.0
+# The halo keeps the rows 4 um from a store, as in the partition; at 2 um the cells' n-wells came
+# within 1.8 um of the store's (rule NW.b1)
+set store_halo 4.0
 
 # Row pieces narrower than this are dropped (the west border and the vertical channel).
 set row_min_width 25.0
