@@ -1,0 +1,101 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Setup
+WNS is at the slow corner with 5% OCV and 0.22 ns uncertainty, hold WNS the
+worst of slow and fast. Area is standard-cell area without fill. The
+records beside this table give causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - setup WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - both
+     - synthesis
+     - +0.02 (estimate)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 364,827 (partition)
+     - first_synthesis.rst
+   * - trial placement
+     - partition
+     - placement
+     - +1.093
+     - 0
+     - -0.576 (before the tree)
+     - not routed
+     - not run
+     - 439,500 with scan
+     - first_synthesis.rst
+   * - trial placement, six slots
+     - top
+     - placement
+     - +0.804
+     - 0
+     - -0.553 (before the tree)
+     - not routed
+     - not run
+     - 620,777 movable
+     - top_route.rst
+   * - banks flush
+     - partition
+     - global route (stopped)
+     - +1.088
+     - 0
+     - +0.030
+     - 19 edges
+     - not run
+     -
+     - partition_route.rst
+   * - banks inset
+     - partition
+     - GDS, full sign-off
+     - +1.114
+     - 0
+     - +0.080
+     - 0
+     - clean
+     - 500,845
+     - partition_route.rst
+   * - first clock stage
+     - top
+     - clock (failed, DPL-0033)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     -
+     - top_route.rst
+   * - first global route
+     - top
+     - global route
+     - +0.889
+     - 0
+     - +0.100
+     - 84
+     - not run
+     -
+     - top_route.rst
+   * - first full sign-off
+     - top
+     - GDS, full sign-off
+     - +0.990
+     - 0
+     - +0.059
+     - 0
+     - stopped
+     -
+     - top_route.rst
