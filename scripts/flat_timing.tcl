@@ -166,10 +166,7 @@ if {"clock" in $checks} {
             $clock $label $verdict $latest $latency_max $skew $skew_max [llength $arrivals] $macro_pins]
         set handle [open [file rootname $result_path].sinks.tsv w]
         puts $handle "arrival_ns\tpin"
-        foreach entry [lrange $ordered 0 9] {
-            puts $handle [format "%.3f\t%s" {*}$entry]
-        }
-        foreach entry [lrange $ordered end-9 end] {
+        foreach entry $ordered {
             puts $handle [format "%.3f\t%s" {*}$entry]
         }
         close $handle

@@ -246,13 +246,39 @@ proc pad_tap {tap master name} {
     return $pad
 }
 
+# Balance in two steps. The east column's taps sit further along the trunk than the west column's, so
+# first every tap is padded up to the latest partition. The top's registers then fall in two groups about
+# 0.5 ns apart, those behind clock gates later, so the top is balanced on the middle of its range
+# rather than its mean; a mean balance left 0.87 ns of flat skew over all sinks.
 set register_names [top_core_register_pins $clock_gate_pattern]
+proc arrival_range {pins} {
+    set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
 for {set round 0} {$round < $balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set partition_latency [expr {[mean_arrival $partition_names] + $view_delay}]
-    set top_latency [mean_arrival $register_names]
-    set gap [expr {$partition_latency - $top_latency}]
-    puts "clock: round $round, partitions [format %.3f $partition_latency] ns, top registers [format %.3f $top_latency] ns"
+    set tap_arrivals [lmap partition $tap_partitions { get_property [get_pins $partition/core_clk] arrival_max_rise }]
+    set latest [tcl::mathfunc::max {*}$tap_arrivals]
+    set padded 0
+    set next_taps {}
+    foreach tap $taps partition $tap_partitions arrival $tap_arrivals {
+        if {$latest - $arrival > $balance_tolerance} {
+            set tap [pad_tap $tap $balance_buffer clock_pad_${partition}_$round]
+            set padded 1
+        }
+        lappend next_taps $tap
+    }
+    set taps $next_taps
+    if {$padded} {
+        puts "clock: round $round, taps padded up to [format %.3f $latest] ns"
+        continue
+    }
+    set partition_latency [expr {$latest + $view_delay}]
+    lassign [arrival_range $register_names] top_earliest top_latest
+    set top_middle [expr {($top_earliest + $top_latest) / 2}]
+    set gap [expr {$partition_latency - $top_middle}]
+    puts [format "clock: round %d, partitions %.3f ns, top registers %.3f to %.3f ns" \
+        $round $partition_latency $top_earliest $top_latest]
     if {abs($gap) <= $balance_tolerance} break
     if {$gap > 0} {
         dict for {side net} $local_nets {

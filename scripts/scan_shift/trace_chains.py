@@ -300,14 +300,15 @@ def trace(modules, top, liberty, in_port, out_port):
             if len(outputs) != 1:
                 continue
             out_pin, out_net = next(iter(outputs.items()))
-            function = liberty[cell][out_pin][1]
+            # Liberty writes an inverter as "!(A)" and a buffer as "A"; parentheses and spaces carry nothing here
+            function = re.sub(r"[()\s]", "", liberty[cell][out_pin][1])
             input_pins = [name for name, (direction, _) in liberty[cell].items() if direction == "input"]
-            if len(input_pins) != 1 or function not in (pin, f"!{pin}", f"({pin})", f"(!{pin})"):
+            if len(input_pins) != 1 or function not in (pin, f"!{pin}"):
                 continue
             if out_net in seen:
                 raise NetlistError(f"loop through {path}")
             seen.add(out_net)
-            found.extend(next_stage(out_net, inverted ^ function.startswith(("!", "(!")), seen))
+            found.extend(next_stage(out_net, inverted ^ function.startswith("!"), seen))
         return found
 
     chains = []
