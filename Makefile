@@ -48,12 +48,19 @@ include scripts/own_checks.mk
 
 # Continuous integration: function and coverage at both levels, the partition through
 # global placement with its checks and equivalence, early sign-off of both
-# levels, the top's floorplan check, and the checks' own bad inputs
+# levels, the top's floorplan check, and every check of ours against its bad inputs
 CI := $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-ci: ci-function ci-flow ci-early test-flow
+ci: ci-function ci-flow ci-early test-flow ci-own-checks
+.PHONY: ci
+
+# The own checks against their bad inputs, on placed stand-ins of both levels
+ci-own-checks: ci-early
+	$(MAKE) --no-print-directory own-stand-in
+	$(MAKE) --no-print-directory test-own-checks
+.PHONY: ci-own-checks
 .PHONY: ci
 
 ci-function:

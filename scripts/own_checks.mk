@@ -35,14 +35,10 @@ own_def = $(BUILD)/$(1)/final/$(1).def
 endif
 OWN_RESULTS := $(OWN_BUILD)/$(OWN_SOURCE)
 own_netlist = $(OWN_LAYOUT_ROOT)/$(1)/layout/final.v
-# Sign-off names its parasitics after the kit's corners
-ifeq ($(OWN_SOURCE),placed)
-own_spef = $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(2).spef
-else
+# Sign-off names its parasitics after the kit's corners, the placed stand-in after the corner's role
 OWN_SPEF_slow := slow_1p08V_125C
 OWN_SPEF_fast := fast_1p32V_m40C
-own_spef = $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(OWN_SPEF_$(2)).spef
-endif
+own_spef = $(firstword $(wildcard $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(OWN_SPEF_$(2)).spef) $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(2).spef)
 
 OWN_MACRO_LEFS_$(OWN_PARTITION) := $(MACRO_LEFS)
 OWN_MACRO_LEFS_$(OWN_TOP) := $(MACRO_LEFS) $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION).lef
