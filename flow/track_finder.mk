@@ -158,3 +158,20 @@ $(TF)-signoff-timing: $(TF_GDS)
 	signoff run signoff/$(TF).toml --only slack,clocks,electrical,sdc,constrained,exceptions -j 4 \
 	    --out $(TF_BUILD)/signoff_timing
 .PHONY: $(TF)-signoff-timing
+
+# Block views for chip integration, one session a corner, from an SDC
+# without the driving cells that name the slow library
+TF_VIEW_DIR := $(TF_BUILD)/views
+TF_VIEW_FILES := $(TF_VIEW_DIR)/$(TF).lef $(foreach corner,slow typ fast,$(TF_VIEW_DIR)/$(TF)_$(corner).lib)
+
+$(TF_VIEW_FILES) &: $(TF_BUILD)/final.odb $(TF_FLOW)/views.tcl $(TF_SDC)
+	@mkdir -p $(TF_VIEW_DIR)
+	grep -v set_driving_cell $(TF_SDC) > $(TF_VIEW_DIR)/$(TF)_views.sdc
+	for corner in slow typ fast; do \
+	    export VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(TF_VIEW_DIR))/$(TF)_views.sdc; \
+	    $(call place_and_route,$(TF_FLOW)/views.tcl,$(TF_VIEW_DIR)/views_$$corner.log) || exit 1; \
+	done
+
+$(TF)-views: $(TF_VIEW_FILES)
+.PHONY: $(TF)-views
+

@@ -1,0 +1,24 @@
+# Block views for chip integration: LEF abstract and one Liberty model per corner
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] settings design.tcl]
+
+set corner [flow_env VIEW_CORNER]
+set final [file join [flow_env FLOW_BUILD] final]
+set views [file join [flow_env FLOW_BUILD] views]
+file mkdir $views
+
+# One corner a session, so that each model keeps its own corner's
+# clock-to-output instead of the slow one.
+set ::clock_tree_built 1
+read_physical_libraries
+read_libraries $corner
+read_db [file join $final $design.odb]
+read_sdc [flow_env VIEW_SDC]
+read_parasitics_model
+read_spef [file join $final $design.spef]
+
+write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib]
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers [file join $views $design.lef]
+}
