@@ -6,8 +6,8 @@ with a single supply pair, two asynchronous clocks and two asynchronous
 resets. It sits between the segment receiver on its east edge and the track
 serializer on the same edge, and it is one node of the chip's register ring
 on its north edge. Its ports and their behaviour are defined in *Track
-finder interfaces*. Values marked "to be filled from the signed-off run"
-depend on a run that has not been made yet.
+finder interfaces*. The measured values below come from the sign-off runs
+named in the README.
 
 Deliverables
 ------------
@@ -50,8 +50,9 @@ ports                                            side                 note
 ===============================================  ===================  ====================================
 
 The outline is derived in "Floorplan" of *Track finder specification*. The
-exact outline, pin positions and pin layers are to be filled from the
-signed-off run's LEF.
+block's LEF (``make handoff``) gives the exact pin positions. The signal
+pins on the east and west edges are on Metal3 and Metal5, and those on the
+north and south edges on Metal4.
 
 Sign-off assumes that the clocks are driven by sg13g2_buf_8, that every
 other input is driven by sg13g2_buf_2, and that every output drives 15 fF.
@@ -64,16 +65,18 @@ The block has one supply pair, VDD and VSS. The SRAMs' array supply
 (VDDARRAY!) is joined to VDD inside the block. The supplies are brought out
 as vertical TopMetal1 straps across the whole block, at one pitch and offset.
 The pitch divides 1,620 um (90 or 180 um), and the offset is the partition's
-plus the 20 um border. The pitch and offset are to be filled from the
-signed-off run.
+plus the 20 um border. The routed block has 4 um straps at a pitch of
+90 um for each net, with VSS and VDD alternating every 45 um.
 
 The block routes no signal on TopMetal2, which belongs to the chip. The
 chip's horizontal TopMetal2 grid must cross the block's straps and be joined
 to them at every crossing. The block's static drop limit is 3% per rail,
 shared as 1.5% in each partition and 1.5% at the top, and is counted from
 the points where the chip's grid feeds the straps. The drop in the chip's
-own grid comes on top of that. The feed points used in sign-off are to be
-filled from the signed-off run.
+own grid comes on top of that. Sign-off fed each rail over all of its
+TopMetal1 strap pins (45 for VDD, 47 for VSS) and measured 0.09% at the top
+and 0.04% in a partition. The real landing points of the chip's grid were
+not modelled.
 
 Clocks
 ------
@@ -81,8 +84,10 @@ Clocks
 ``core_clk`` (137 MHz, 7.299 ns) enters at the southwest corner, and the
 block's own tree distributes it from there. The block's Liberty model
 carries the insertion delay from the ``core_clk`` pin to the block's
-registers, estimated at about 3.5 ns at the slow corner within a limit of
-5.1 ns. The values per corner are to be filled from the signed-off run.
+registers. Measured flat over every flop and SRAM clock pin, insertion
+is 3.927 ns at the slow corner (limit 5.1 ns) and 1.643 ns at the fast one,
+with 0.621 ns and 0.246 ns of skew. The mean arrival at the top's own
+registers, which the port budgets count from, is 3.39 ns at slow.
 
 The port budgets are counted from the mean clock arrival at the block's
 registers, not from the pin. A segment word may arrive at the block's pins
@@ -114,8 +119,8 @@ not enough, because scan shifting also fills the ring's register set.
 
 The block has five scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` on
 ``core_clk`` and bit 4 on ``ring_clk``, all shifted at 25 MHz with
-``test_mode`` and ``scan_en`` high. The chain lengths are to be filled from
-the signed-off run. The SRAMs' BIST pins are tied inactive inside the block,
+``test_mode`` and ``scan_en`` high. The core chains hold 6,565, 6,564,
+6,564 and 6,560 flops and the ring chain 534. The SRAMs' BIST pins are tied inactive inside the block,
 which provides no memory test of its own. Memory test is the chip's.
 
 Register ring
