@@ -51,8 +51,9 @@ ports                                            side                 note
 
 The outline is derived in "Floorplan" of *Track finder specification*. The
 block's LEF (``make handoff``) gives the exact pin positions. The signal
-pins on the east and west edges are on Metal3 and Metal5, and those on the
-north and south edges on Metal4.
+pins on the east edge are on Metal3 and Metal5, ``core_clk`` and
+``core_rst_n`` at the southwest corner on Metal3, and those on the north and
+south edges on Metal4.
 
 Sign-off assumes that the clocks are driven by sg13g2_buf_8, that every
 other input is driven by sg13g2_buf_2, and that every output drives 15 fF.
