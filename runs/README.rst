@@ -89,13 +89,43 @@ records beside this table give causes and fixes.
      - not run
      -
      - top_route.rst
-   * - first full sign-off
+   * - full sign-off, run 2
      - top
-     - GDS, full sign-off
+     - GDS, full sign-off (FAIL)
      - +0.990
      - 0
      - +0.059
      - 0
      - stopped
      -
-     - top_route.rst
+     - top_signoff.rst
+   * - full sign-off, run 3
+     - top
+     - GDS, full sign-off (FAIL)
+     - +0.956
+     - 0
+     - +0.104
+     - 0
+     - 188 (NW.b1)
+     - 652,590
+     - top_signoff.rst
+   * - full sign-off, run 4
+     - top
+     - GDS, SIGNOFF PASS
+     - +0.984
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 671,324
+     - top_signoff.rst
+   * - full sign-off, run 5
+     - top
+     - GDS, SIGNOFF PASS
+     - +0.910
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 670,791
+     - top_signoff.rst
