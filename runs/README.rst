@@ -92,9 +92,9 @@ records beside this table give causes and fixes.
    * - full sign-off, run 2
      - top
      - GDS, full sign-off (FAIL)
-     - +0.990
-     - 0
-     - +0.059
+     - not kept
+     - not kept
+     - not kept
      - 0
      - stopped
      -
