@@ -119,7 +119,8 @@ $(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_FLOW)/settings/clock.tc
 TF_ROUTE_INPUTS := $(TF_FLOW)/settings/route.tcl $(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl
 $(eval $(call top_stage,global_route,$(TF_BUILD)/clock.odb,$(TF_ROUTE_INPUTS)))
 $(eval $(call top_stage,route,$(TF_BUILD)/global_route.odb,$(TF_ROUTE_INPUTS)))
-$(eval $(call top_stage,final,$(TF_BUILD)/route.odb,$(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl))
+$(eval $(call top_stage,eco,$(TF_BUILD)/route.odb,$(TF_ROUTE_INPUTS) $(TF_FLOW)/settings/eco.tcl))
+$(eval $(call top_stage,final,$(TF_BUILD)/eco.odb,$(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl))
 
 # GDS merge
 # Until the partition's own GDS exists, its abstract view stands in for it, and the note beside the GDS

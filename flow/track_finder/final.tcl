@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings clock.tcl]
 
 set ::clock_tree_built 1
-load_stage_corners route
+load_stage_corners eco
 
 # The DEF and netlist are written ahead of extraction, which drops the router's patches.
 set final [file join [flow_env FLOW_BUILD] final]

@@ -1,0 +1,73 @@
+# Top timing ECO on the routed database, made only where extracted timing misses
+
+source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib top_corners.tcl]
+source [file join [file dirname [info script]] settings design.tcl]
+source [file join [file dirname [info script]] settings clock.tcl]
+source [file join [file dirname [info script]] settings route.tcl]
+source [file join [file dirname [info script]] settings eco.tcl]
+
+set ::clock_tree_built 1
+load_stage_corners route
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
+
+extract_parasitics -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
+set folder [file join [flow_env FLOW_BUILD] eco]
+file mkdir $folder
+set spef [file join $folder route.spef]
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+report_corners eco_before
+
+set misses {}
+foreach corner {slow fast} {
+    if {[sta::worst_slack -corner $corner -max] < $eco_setup_margin} {
+        lappend misses "setup at $corner"
+    }
+    if {[sta::worst_slack -corner $corner -min] < $eco_hold_margin} {
+        lappend misses "hold at $corner"
+    }
+}
+
+# Extraction dropped the router's patches from this session, so a database
+# that needs no ECO is passed on as the router wrote it. The copies get the
+# current time, which make compares with the stage's input stamp.
+if {[llength $misses] == 0} {
+    puts "eco: extracted timing meets the margins at both corners, the routed database passes unchanged"
+    foreach suffix {v def odb} {
+        file copy -force [flow_stage_path route $suffix] [flow_stage_path eco $suffix]
+        file mtime [flow_stage_path eco $suffix] [clock seconds]
+    }
+} else {
+    puts "eco: repairing [join $misses {, }]"
+
+    # Repair on the extracted parasitics
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    check_placement -verbose
+
+    # Route the changed nets and fill again
+    set drc_report [flow_report_path eco.drc.rpt]
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+        -output_drc $drc_report
+    set violations [detailed_route -check_only -output_drc $drc_report]
+    if {$violations > 0} {
+        error "eco: $violations router violations left, see $drc_report"
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set antennas [check_antennas -report_file [flow_report_path eco.antenna.rpt]]
+    if {$antennas > 0} {
+        error "eco: $antennas antenna violations left"
+    }
+    check_macros
+    check_supplies
+    save_stage eco
+}
