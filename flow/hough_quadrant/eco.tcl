@@ -38,32 +38,7 @@ if {[llength $misses] == 0} {
 } else {
     puts "eco: repairing [join $misses {, }]"
 
-    # Repair on the extracted parasitics
-    remove_fillers
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
-    global_route -end_incremental
-    check_placement -verbose
-
-    # Route the changed nets and fill again
-    set drc_report [flow_report_path eco.drc.rpt]
-    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-        -output_drc $drc_report
-    set violations [detailed_route -check_only -output_drc $drc_report]
-    if {$violations > 0} {
-        error "eco: $violations router violations left, see $drc_report"
-    }
-    filler_placement $fill_cells
-    global_connect
-    check_placement -verbose
-    set antennas [check_antennas -report_file [flow_report_path eco.antenna.rpt]]
-    if {$antennas > 0} {
-        error "eco: $antennas antenna violations left"
-    }
-    check_macros
-    check_supplies
+    repair_routed_timing $eco_setup_margin $hold_margin $min_signal_layer $max_signal_layer $fill_cells
 
     # The result is written ahead of the second extraction and copied to the
     # stage's files once its timing is reported.

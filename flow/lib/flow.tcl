@@ -272,3 +272,31 @@ proc check_supplies {{legal 1} {nets {VDD VSS}}} {
     }
     puts "supplies: every supply pin on [join $nets { or }] and the grid connected"
 }
+
+# Timing ECO on a routed database: repair on the parasitics already read,
+# then route the changed nets, fill again and check
+proc repair_routed_timing {setup_margin hold_margin bottom_layer top_layer fill_cells} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    check_placement -verbose
+
+    set drc_report [flow_report_path eco.drc.rpt]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $drc_report
+    set violations [detailed_route -check_only -output_drc $drc_report]
+    if {$violations > 0} {
+        error "eco: $violations router violations left, see $drc_report"
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    set antennas [check_antennas -report_file [flow_report_path eco.antenna.rpt]]
+    if {$antennas > 0} {
+        error "eco: $antennas antenna violations left"
+    }
+    check_macros
+    check_supplies
+}
