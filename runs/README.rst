@@ -69,6 +69,16 @@ records beside this table give causes and fixes.
      - clean
      - 500,845
      - partition_route.rst
+   * - full sign-off on the final bench
+     - partition
+     - GDS, SIGNOFF PASS
+     - +1.114
+     - 0
+     - +0.080
+     - 0
+     - clean
+     - 500,845
+     - signoff_hough_quadrant.txt
    * - first clock stage
      - top
      - clock (failed, DPL-0033)
