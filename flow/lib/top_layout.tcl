@@ -1,4 +1,4 @@
-# Top layout helpers shared by the clock and routing stages
+# Top layout procs used by the clock and routing stages
 
 proc microns {value} {
     ord::dbu_to_microns $value
