@@ -42,14 +42,6 @@ proc partition_tree_delay {master} {
     return $delay
 }
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    expr {$sum / max(1, [llength $pins])}
-}
-
 # Clock pins of the top's own core_clk registers, clock gates left out
 proc top_core_register_pins {gate_pattern} {
     set pins {}

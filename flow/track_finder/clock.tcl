@@ -226,7 +226,6 @@ read_sdc [flow_env SDC]
 estimate_parasitics -placement
 
 set view_delay [partition_tree_delay $partition_master]
-set partition_names [lmap iterm $partition_pins { pin_name $iterm }]
 
 # A tap is padded ahead of its input, by a buffer beside it in the same row.
 proc pad_tap {tap master name} {

@@ -58,18 +58,22 @@ for index in [cell.cell_index() for cell in layout.each_cell()]:
 
 # Every cell and macro must land inside the die that the DEF gives
 with open(def_file) as handle:
-    die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", handle.read(), re.MULTILINE)
-units = round(1 / layout.dbu)
-with open(def_file) as handle:
-    def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", handle.read(), re.MULTILINE).group(1))
-scale = units / def_units
+    def_text = handle.read()
+die = re.search(r"^DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text, re.MULTILINE)
+def_units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", def_text, re.MULTILINE).group(1))
+scale = round(1 / layout.dbu) / def_units
 die_box = pya.Box(*(round(int(value) * scale) for value in die.groups()))
 # A tolerance of 0.5 um covers kit layouts that reach slightly past their LEF outline. Vias are left out:
 # the grid's edge vias reach 0.63 um past the die.
 inside = die_box.enlarged(500, 500)
-outside = [layout.cell(inst.cell_index).name for inst in top.each_inst() if layout.cell(inst.cell_index).name in drawn and not layout.cell(inst.cell_index).name.startswith("VIA_") and not (inside.contains(inst.bbox().p1) and inside.contains(inst.bbox().p2))]
+outside = set()
+for inst in top.each_inst():
+    name = layout.cell(inst.cell_index).name
+    box = inst.bbox()
+    if name in drawn and not name.startswith("VIA_") and not (inside.contains(box.p1) and inside.contains(box.p2)):
+        outside.add(name)
 if outside:
-    print("merge_gds: instances outside the die: " + ", ".join(sorted(set(outside))))
+    print("merge_gds: instances outside the die: " + ", ".join(sorted(outside)))
     sys.exit(1)
 
 layout.write(output)
