@@ -25,3 +25,8 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# outline at RTL freeze: 1,600 x 1,000 um, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1600000

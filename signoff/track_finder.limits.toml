@@ -82,3 +82,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 512
+
+# outline at RTL freeze: 3,960 x 2,065 um, the 2x2 partition array in the west
+[[goal]]
+figure = "die_area_um2"
+max = 8177400
