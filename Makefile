@@ -82,6 +82,10 @@ ci-early: $(HQ_BUILD)/global_place.odb
 # one fails, and the target fails if any did.
 SIGNOFF_STEPS := signoff-partition signoff-top own-checks
 
+# RELEASE=1 runs both levels against the release bars, with nothing left open
+RELEASE ?= 0
+SIGNOFF_RUN_FLAGS := -j $(SIGNOFF_CORES)$(if $(filter 1,$(RELEASE)), --release)
+
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
 .PHONY: signoff
@@ -89,12 +93,12 @@ signoff:
 signoff-partition:
 	$(MAKE) --no-print-directory $(HQ)-gds
 	$(MAKE) --no-print-directory $(HQ)-views
-	$(SIGNOFF) run signoff/hough_quadrant.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/hough_quadrant.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-partition
 
 signoff-top:
 	$(MAKE) --no-print-directory track_finder-gds
-	$(SIGNOFF) run signoff/track_finder.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/track_finder.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-top
 
 # Hand-off views for chip integration: the block's GDS, LEF, Liberty per
@@ -124,7 +128,7 @@ pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png fl
 help:
 	@echo "handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration"
 	@echo "pictures                  README pictures from the merged GDS and the routed partition"
-	@echo "signoff                   every level to GDS, sign-off runs, own checks"
+	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
 	@echo "ci                        everything continuous integration runs"
 	@echo "cells                       approved cell list and don't-use list"
 	@echo "hough_quadrant-synth        partition netlist"
