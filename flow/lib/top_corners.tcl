@@ -30,14 +30,14 @@ proc report_corners {stage} {
 
 # Clock latency figures of core_clk at the slow corner
 
-proc partition_tree_delay {master} {
+proc partition_tree_delay {master {type max}} {
     set path [lsearch -inline [flow_env LIB_SLOW] *${master}_slow.lib]
     set handle [open $path r]
     set text [read $handle]
     close $handle
     # The first entry of the table is taken, at the sharpest clock edge, which a tap beside the pin gives.
-    if {![regexp {max_clock_tree_path;.*?values\("([-0-9.]+)[,"]} $text -> delay]} {
-        error "clock: $path gives no max_clock_tree_path"
+    if {![regexp "${type}_clock_tree_path;.*?values\\(\"(\[-0-9.\]+)\[,\"\]" $text -> delay]} {
+        error "clock: $path gives no ${type}_clock_tree_path"
     }
     return $delay
 }

@@ -1,5 +1,5 @@
-# Top clock tree: trunk from the southwest corner along the horizontal channel, partition taps, two local
-# trees balanced to the partitions' latency, stores on the register tree, ring_clk tree, then repair
+# Top clock tree: trunk from the southwest corner along the horizontal channel, partition taps, one local
+# tree balanced to the partitions' latency, stores on the register tree, ring_clk tree, then repair
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
@@ -125,32 +125,28 @@ drive $mouth $mouth_net
 lappend trunk_nets $mouth_net
 set trunk_nets [concat $trunk_nets $tap_nets]
 
-# Each local root stands at the centroid of its half of the top's sinks, split at the channel.
-set sides [dict create north {} south {}]
+# One local root at the centroid of the top's sinks, so that the tree builder balances them all in one tree.
+# Two roots split at the channel were each balanced only to their own deepest gated branch, and the
+# linker, which straddles the channel, came out 0.45 ns later in the north than in the south.
+set sum_x 0.0
+set sum_y 0.0
 foreach iterm $register_pins {
     lassign [$iterm getAvgXY] ok x y
-    dict lappend sides [expr {[microns $y] >= $channel_y ? "north" : "south"}] $iterm
+    set sum_x [expr {$sum_x + [microns $x]}]
+    set sum_y [expr {$sum_y + [microns $y]}]
 }
-set local_nets {}
-dict for {side pins} $sides {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $pins {
-        lassign [$iterm getAvgXY] ok x y
-        set sum_x [expr {$sum_x + [microns $x]}]
-        set sum_y [expr {$sum_y + [microns $y]}]
-    }
-    set count [llength $pins]
-    set local [row_cell clock_local_$side $local_buffer [expr {$sum_x / $count}] [expr {$sum_y / $count}] PLACED]
-    feed $local $mouth_net
-    set net [clock_net clock_local_$side]
-    drive $local $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    dict set local_nets $side $net
-    puts "clock: local root $side at ([format %.0f [expr {$sum_x / $count}]], [format %.0f [expr {$sum_y / $count}]]) for $count sinks"
+set count [llength $register_pins]
+set local_x [expr {$sum_x / $count}]
+set local_y [expr {$sum_y / $count}]
+set local [row_cell clock_local_top $local_buffer $local_x $local_y PLACED]
+feed $local $mouth_net
+set net [clock_net clock_local_top]
+drive $local $net
+foreach iterm $register_pins {
+    $iterm connect $net
 }
+set local_nets [dict create top $net]
+puts "clock: local root at ([format %.0f $local_x], [format %.0f $local_y]) for $count sinks"
 
 # Trunk rule
 # Double width and spacing on Metal5 keep the 3.3 mm trunk's delay and coupling low.
@@ -161,10 +157,10 @@ foreach net $trunk_nets {
 }
 set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
 
-# Local trees and the ring_clk tree
+# Local tree and the ring_clk tree
 # With -clk_nets the tree builder leaves every net that is not listed unbuffered, and balances a gate's
-# branch only when the branch already stands. The gated nets are therefore built first, and the two local
-# nets and the ring_clk port net second, with the gates and their trees as sinks.
+# branch only when the branch already stands. The gated nets are therefore built first, and the local
+# net and the ring_clk port net second, with the gates and their trees as sinks.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[string match $clock_gate_pattern [[$inst getMaster] getName]]} {
@@ -199,7 +195,7 @@ proc leaf_with_room {iterm limit} {
         if {$clock_pin eq "NULL" || ![[$inst getMaster] isSequential]} continue
         set net [$clock_pin getNet]
         if {$net eq "NULL"} continue
-        # Only leaves of the two local trees: a leaf behind a clock gate stops whenever its gate does.
+        # Only leaves of the local tree: a leaf behind a clock gate stops whenever its gate does.
         if {![string match *clock_local_* [$net getName]]} continue
         lassign [$inst getLocation] inst_x inst_y
         lappend candidates [list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $net]
@@ -220,12 +216,19 @@ foreach iterm $store_pins {
 
 # Balance against the partitions
 # A partition register is clocked at the pin's arrival plus the view's own tree delay. The earlier side
-# gets buffer stages at its root until the two means are within the tolerance.
+# gets buffer stages at its root until the middles of the two ranges are within the tolerance.
+# Arrivals come from a global route of the whole top. The placement estimate put the taps about 0.8 ns
+# and the top's registers about 1.1 ns later than extraction did, and the east taps later than the west
+# ones where the routed trunk has them earlier, so a balance on it padded the wrong taps.
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
-estimate_parasitics -placement
+proc estimate_clock_arrivals {} {
+    global_route
+    estimate_parasitics -global_routing
+}
 
 set view_delay [partition_tree_delay $partition_master]
+set view_delay_min [partition_tree_delay $partition_master min]
 
 # A tap is padded ahead of its input, by a buffer beside it in the same row.
 proc pad_tap {tap master name} {
@@ -246,16 +249,16 @@ proc pad_tap {tap master name} {
 }
 
 # Balance in two steps. The east column's taps sit further along the trunk than the west column's, so
-# first every tap is padded up to the latest partition. The top's registers then fall in two groups about
-# 0.5 ns apart, those behind clock gates later, so the top is balanced on the middle of its range
-# rather than its mean; a mean balance left 0.87 ns of flat skew over all sinks.
+# first every tap is padded up to the latest partition. Then the middle of the top's range is brought to
+# the middle of the partitions' range, from the earliest tap through the view's shortest tree path to
+# the latest tap through its longest.
 set register_names [top_core_register_pins $clock_gate_pattern]
 proc arrival_range {pins} {
     set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
     list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
+    estimate_clock_arrivals
     set tap_arrivals [lmap partition $tap_partitions { get_property [get_pins $partition/core_clk] arrival_max_rise }]
     set latest [tcl::mathfunc::max {*}$tap_arrivals]
     set padded 0
@@ -272,12 +275,12 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         puts "clock: round $round, taps padded up to [format %.3f $latest] ns"
         continue
     }
-    set partition_latency [expr {$latest + $view_delay}]
+    set partition_earliest [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $view_delay_min}]
+    set partition_latest [expr {$latest + $view_delay}]
     lassign [arrival_range $register_names] top_earliest top_latest
-    set top_middle [expr {($top_earliest + $top_latest) / 2}]
-    set gap [expr {$partition_latency - $top_middle}]
-    puts [format "clock: round %d, partitions %.3f ns, top registers %.3f to %.3f ns" \
-        $round $partition_latency $top_earliest $top_latest]
+    set gap [expr {($partition_earliest + $partition_latest - $top_earliest - $top_latest) / 2}]
+    puts [format "clock: round %d, partitions %.3f to %.3f ns, top registers %.3f to %.3f ns" \
+        $round $partition_earliest $partition_latest $top_earliest $top_latest]
     if {abs($gap) <= $balance_tolerance} break
     if {$gap > 0} {
         dict for {side net} $local_nets {
