@@ -105,6 +105,38 @@ if {"slack" in $checks} {
     }
 }
 
+# Walks the clock net back through buffers to a port, a partition pin or a clock gate
+proc behind_clock_gate {pin gate_pattern} {
+    set net [get_nets -of_objects $pin]
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set key [get_full_name $net]
+        if {[info exists ::gated_net($key)]} {
+            return $::gated_net($key)
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set result -1
+        if {[llength $driver] != 1} {
+            set result 0
+        } else {
+            set cell [get_cells -of_objects $driver]
+            if {[string match $gate_pattern [get_property $cell ref_name]]} {
+                set result 1
+            } else {
+                set input [get_pins -quiet [get_full_name $cell]/A]
+                if {[llength $input] != 1} {
+                    set result 0
+                }
+            }
+        }
+        if {$result >= 0} {
+            set ::gated_net($key) $result
+            return $result
+        }
+        set net [get_nets -of_objects $input]
+    }
+    error "flat timing: the clock of [get_full_name $pin] is more than 100 buffers deep"
+}
+
 # Clock insertion and skew
 # Every rising-edge flop and SRAM clock pin that the ring clock does not reach is a sink of the
 # core clock, so a pin that the core clock misses fails rather than drops out of the count.
@@ -171,6 +203,31 @@ if {"clock" in $checks} {
         }
         close $handle
         lappend lines "clock $clock $label: earliest $earliest_pin, latest $latest_pin"
+
+        # Arrival by sink group: each partition, the top's stores, and the top's registers behind a
+        # clock gate or not. The group is reported, not judged.
+        set gate_pattern [setting FLAT_GATE_PATTERN]
+        set groups [dict create]
+        foreach entry $ordered {
+            lassign $entry arrival pin_name
+            set pin [get_pins $pin_name]
+            set owner [lindex [split $pin_name /] 0]
+            if {$owner in $partition_instances} {
+                set group $owner
+            } elseif {[get_property [get_cells -of_objects $pin] is_memory]} {
+                set group "top stores"
+            } elseif {[behind_clock_gate $pin $gate_pattern]} {
+                set group "top gated"
+            } else {
+                set group "top ungated"
+            }
+            dict lappend groups $group $arrival
+        }
+        foreach group [lsort [dict keys $groups]] {
+            set values [dict get $groups $group]
+            lappend lines [format "clock %s %s: group %s, %d sinks, %.3f to %.3f ns" $clock $label $group \
+                [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
     }
 }
 

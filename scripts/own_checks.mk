@@ -74,7 +74,7 @@ own_flat_session = export FLAT_TOP=$(OWN_TOP) FLAT_PARTITION=$(OWN_PARTITION) FL
     FLAT_TOP_NETLIST=$(5) FLAT_PARTITION_NETLIST=$(call own_netlist,$(OWN_PARTITION)) \
     FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(2)) FLAT_PARTITION_SPEF=$(call own_spef,$(OWN_PARTITION),$(2)) \
     FLAT_LIBERTY='$(OWN_LIB_$(2))' FLAT_SDC='$(4)' FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CHECKS=$(3) \
-    FLAT_CLOCK=core_clk FLAT_OTHER_CLOCKS=ring_clk FLAT_LATENCY_MAX=$(OWN_CLOCK_LATENCY_MAX) FLAT_SKEW_MAX=$(OWN_CLOCK_SKEW_MAX) \
+    FLAT_CLOCK=core_clk FLAT_OTHER_CLOCKS=ring_clk FLAT_GATE_PATTERN='*slgcp*' FLAT_LATENCY_MAX=$(OWN_CLOCK_LATENCY_MAX) FLAT_SKEW_MAX=$(OWN_CLOCK_SKEW_MAX) \
     FLAT_RESULT=$(6); \
     $(call place_and_route,scripts/flat_timing.tcl,$(6:.txt=.log))
 
