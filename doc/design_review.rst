@@ -195,9 +195,9 @@ testbench.
        cannot carry in 512 cycles.
      - medium
      - No change to the link. The rate is stated for at most about 250
-       words a quadrant an event; denser events slow the input and lose
+       words a quadrant an event. Denser events slow the input and lose
        nothing, because the scan pauses and the half stays busy. Widening
        the link would cost channel tracks that R8 counts.
-     - a scratch run of the model on such events (704 cycles an event);
-       stall and edges show that back-pressure on the peak link loses
-       nothing
+     - a scratch run of the model on such events (704 cycles an event),
+       and stall and edges, which show that back-pressure on the peak link
+       loses nothing

@@ -1,13 +1,18 @@
 Track finder integration notes
 ==============================
 
-The chip sees the track finder as one hard block of about 3,960 x 2,065 um
-with a single supply pair, two asynchronous clocks and two asynchronous
-resets. It sits between the segment receiver on its east edge and the track
-serializer on the same edge, and it is one node of the chip's register ring
-on its north edge. Its ports and their behaviour are defined in *Track
-finder interfaces*. The measured values below come from the sign-off runs
-named in the README.
+The chip sees the track finder as one hard block of 3,960 x 2,065 um with a
+single supply pair, two asynchronous clocks and two asynchronous resets. It
+sits between the segment receiver on its east edge and the track serializer
+on the same edge, and it is one node of the chip's register ring on its
+north edge. Its ports and their behaviour are defined in *Track finder
+interfaces*, which is binding wherever these notes repeat it.
+
+The block signed off (SIGNOFF PASS) on commit ``c7b29a8``, in run 5 of *Top
+level: from the first full sign-off to SIGNOFF PASS*, with the partition's
+own sign-off on commit ``380f951`` behind it. The hand-off views were
+written from the same layouts, and our own checks (``make own-checks``) ran
+on them. Each figure below says which of these gave it.
 
 Deliverables
 ------------
@@ -38,26 +43,245 @@ the kit provides.
 Outline and pins
 ----------------
 
-===============================================  ===================  ====================================
-ports                                            side                 note
-===============================================  ===================  ====================================
-``core_clk``, ``core_rst_n``                     southwest corner     from the chip's clock pad and reset
-``seg_valid``, ``seg_ready``, ``seg_data``       east                 from the segment receiver
-``trk_valid``, ``trk_ready``, ``trk_data``       east                 to the track serializer
-``ring_*``                                       north                register ring
-``test_mode``, ``scan_en``, ``scan_in``,         south                test control
-``scan_out``
-===============================================  ===================  ====================================
+The outline is derived in "Floorplan" of *Track finder specification*.
+Every signal pin is a single shape at the die edge, 0.2 um wide and
+0.72 um deep, on Metal3 on the east and west edges and on Metal4 on the
+north and south edges. The pins are grouped beside the logic that they
+serve. The two clock pins are given in `Clocks`_.
 
-The outline is derived in "Floorplan" of *Track finder specification*. The
-block's LEF (``make handoff``) gives the exact pin positions. The signal
-pins on the east edge are on Metal3 and Metal5, ``core_clk`` and
-``core_rst_n`` at the southwest corner on Metal3, and those on the north and
-south edges on Metal4.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - side
+     - layer
+     - position (um)
+   * - ``core_rst_n``
+     - west, at the southwest corner
+     - Metal3
+     - y = 12.2
+   * - ``seg_valid``, ``seg_ready``, ``seg_data``
+     - east, below the segment stores
+     - Metal3
+     - y = 224 to 294
+   * - ``trk_valid``, ``trk_ready``, ``trk_data``
+     - east, above the segment stores
+     - Metal3
+     - y = 1,772 to 1,908
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north, over ``ring_node``
+     - Metal4
+     - x = 3,295 to 3,432
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, under the top's region
+     - Metal4
+     - x = 3,280 to 3,902
+
+The positions are taken from the block's LEF, which ``make handoff`` wrote
+from the layout of commit ``c7b29a8`` and which gives every pin exactly. For some pins the LEF also lists antenna areas on the
+layers above (Metal4 and Metal5 for ``trk_data[19]``, for example), but
+every pin shape is on the layer in the table.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period in func
+     - period in shift
+     - setup and hold uncertainty
+   * - ``core_clk``
+     - west edge at the southwest corner, y = 5.9 um, Metal3
+     - 7.299 ns (137 MHz)
+     - 40 ns
+     - 0.22 ns and 0.05 ns
+   * - ``ring_clk``
+     - north edge, x = 3,381 um, Metal4
+     - 40 ns (25 MHz)
+     - 40 ns
+     - 1.0 ns and 0.05 ns
+
+The two clocks are asynchronous. The block's own tree takes ``core_clk``
+from its pin up the west border on Metal4 and along the horizontal channel
+as a Metal5 trunk, which taps each partition and ends in two local trees in
+the top's region. ``ring_clk`` clocks only ``ring_node``, the ring side of
+``cfg_xfer`` and the ring's reset synchroniser (534 flops).
+
+The port budgets count from the mean clock arrival at the block's
+registers (see `Port budgets`_). The chip's tree must therefore reach the
+``core_clk`` pin earlier than the registers of the segment receiver and the
+track serializer, by the block's latency, which is 3.39 ns at the slow
+corner. The block's Liberty model carries the latency as a minimum and a
+maximum clock tree path, tabulated against the transition at the pin.
+
+.. list-table:: Clock latency from the pin
+   :header-rows: 1
+
+   * - figure
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+     - run
+   * - ``core_clk``, mean arrival at the block's registers
+     - 3.388
+     - 2.128
+     - 1.423
+     - top sign-off, ``c7b29a8``
+   * - ``core_clk``, model's clock tree path, minimum to maximum
+     - 3.033 to 3.747
+     - 1.943 to 2.338
+     - 1.308 to 1.567
+     - hand-off Liberty model, ``c7b29a8``
+   * - ``core_clk``, flat insertion over every flop and SRAM clock pin
+     - 3.927
+     - not measured
+     - 1.643
+     - own clock check, ``c7b29a8``
+   * - ``core_clk``, flat skew over the same pins
+     - 0.621
+     - not measured
+     - 0.246
+     - own clock check, ``c7b29a8``
+   * - ``ring_clk``, mean arrival at the ring's registers
+     - 1.949
+     - 1.215
+     - 0.811
+     - top sign-off, ``c7b29a8``
+   * - ``ring_clk``, model's clock tree path, minimum to maximum
+     - 1.848 to 2.005
+     - 1.179 to 1.287
+     - 0.800 to 0.871
+     - hand-off Liberty model, ``c7b29a8``
+
+The model's figures are for a rising edge with 0.1 ns of transition at the
+pin. At the slow corner every ``core_clk`` port register lies within
+0.267 ns of the mean arrival (0.5 ns allowed by sign-off). The flat
+insertion and skew are held to the specification's 5.1 ns and 0.7 ns.
+
+Port budgets
+------------
+
+A port budget is the part of the period that the chip may take outside the
+block, counted from the mean clock arrival at the block's registers rather
+than from the pin. A segment word may arrive at the block's pins up to
+2.9 ns after that arrival, and a track word is valid at the pins 3.3 ns
+before the next such arrival. For example, with the tree balanced as above, the
+segment receiver's launching register is clocked 3.39 ns after the edge at
+the block's pin (slow corner), and the receiver has 2.9 ns of the period
+for its clock to output and the wire. The figures are from the block's
+constraints and the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - func
+     - shift
+   * - ``seg_valid``, ``seg_data``, ``trk_ready``
+     - in
+     - 2.9 ns
+     - 12 ns
+   * - ``seg_ready``, ``trk_valid``, ``trk_data``
+     - out
+     - 3.3 ns
+     - 12 ns
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 18 ns
+     - 12 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 18 ns
+     - 12 ns
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - 2.19 ns
+     - 12 ns
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - in, out
+     - 12 ns
+     - 12 ns
+   * - ``test_mode``, ``scan_en``
+     - in
+     - held at 0
+     - 12 ns, held at 1
+   * - ``core_rst_n``
+     - in
+     - 2.19 ns from the clock edge at the pin
+     - 12 ns
+   * - ``ring_rst_n``
+     - in
+     - 12 ns from the clock edge at the pin
+     - 12 ns
+
+The minimum delay outside the block is 0 for every port in both modes. In
+shift every port gets 30% of the 40 ns period, and the scan ports get 30%
+of their own clock's period in func too. The resets are the exception to the
+mean arrival. They are asserted asynchronously and released through the
+block's synchronisers, so in func their paths are bounded by one period of
+their own clock instead of being timed to an edge, and have no hold check.
+The bound ignores the clock's latency inside the block, so the reset
+budgets count from the clock edge at the pin.
 
 Sign-off assumes that the clocks are driven by sg13g2_buf_8, that every
 other input is driven by sg13g2_buf_2, and that every output drives 15 fF.
 A stronger load or a weaker driver on the chip must be timed again.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchroniser in their own domain inside the block, so the chip
+needs no synchroniser of its own and may assert either reset alone. The
+top's synchronised core reset is registered once more at each partition's
+pin, so the top and the four partitions leave reset on the same cycle. The
+table summarizes "Resets" of *Track finder interfaces*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - while asserted
+     - after release
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles (29.2 ns at 137 MHz)
+     - ``seg_ready`` and ``trk_valid`` are low, and events in flight are
+       lost.
+     - Each partition writes zero to all 256 words of its banks (256
+       cycles) and sends a ready word. The top then loads the committed
+       set, sends it to the partitions and raises ``seg_ready``. The first
+       event is numbered 0.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (160 ns at 25 MHz)
+     - ``ring_out_valid`` is low, and bytes that arrive are lost.
+     - The node takes bytes from the third rising ``ring_clk`` edge after
+       ``ring_rst_n`` rises. The core keeps its current set and loads the
+       reset values at the next event boundary, as after a commit.
+
+A reset controller that holds both resets low for at least 160 ns meets
+both lengths. After a core reset the segment receiver must wait for
+``seg_ready``, which stays low for at least the 256 cycles of the bank
+clear.
+
+Register ring
+-------------
+
+The block is one node of the chip's byte-wide register ring and passes
+every byte on with one ``ring_clk`` cycle of latency. It is addressed by hop
+count. The ring master puts into the header the number of nodes that lie
+between itself and the block. Every node ahead of the block decreases the
+count by one, and the block serves the frame that reaches it with a count of
+0 and the served bit clear. For example, if the block is the third node
+after the master, the master sends a hop count of 2. The frame formats,
+register map and commit rules are in "Register ring" of *Track finder
+interfaces*. A commit reaches the core only at an event boundary with the
+pipeline empty, so the chip's run control should expect ``seg_ready`` to
+fall briefly after each commit.
 
 Supplies and grid
 -----------------
@@ -79,65 +303,84 @@ TopMetal1 strap pins (45 for VDD, 47 for VSS) and measured 0.09% at the top
 and 0.04% in a partition. The real landing points of the chip's grid were
 not modelled.
 
-Clocks
-------
+Metal fill and density
+----------------------
 
-``core_clk`` (137 MHz, 7.299 ns) enters at the southwest corner, and the
-block's own tree distributes it from there. The block's Liberty model
-carries the insertion delay from the ``core_clk`` pin to the block's
-registers. Measured flat over every flop and SRAM clock pin, insertion
-is 3.927 ns at the slow corner (limit 5.1 ns) and 1.643 ns at the fast one,
-with 0.621 ns and 0.246 ns of skew. The mean arrival at the top's own
-registers, which the port budgets count from, is 3.39 ns at slow.
+The block is delivered without metal fill. Its rows are closed with the
+kit's plain filler cells, but its GDS holds no fill shapes on any layer.
+The chip adds metal fill at assembly and runs the kit's density rules
+there, over the block's area too. The block's own sign-off did not run the
+density rules at either level, so the block's density has not been checked.
+The DRC reports of the partition on commit ``380f951`` and of the top on
+commit ``c7b29a8`` both say so. The top's sign-off also left out the kit's
+extra DRC rules, which take over an hour on a die of this size. The
+partition's sign-off ran them.
 
-The port budgets are counted from the mean clock arrival at the block's
-registers, not from the pin. A segment word may arrive at the block's pins
-up to 2.9 ns after that arrival, and a track word is valid at the pins
-3.3 ns before the next such arrival. For example, if the model gives a latency of
-3.5 ns and the chip's tree clocks the segment receiver's launching register
-3.5 ns after the clock at the block's pin, the receiver has 2.9 ns of the
-period for its clock to output and the wire. The chip's tree must balance
-the neighbouring blocks against the model's latency for this to hold.
+Scan chains and test mode
+-------------------------
 
-``ring_clk`` (25 MHz, 40 ns) enters on the north edge and is asynchronous to
-``core_clk``. The ring ports allow 18 ns outside the block in each direction.
+The block has full scan with five chains, each on one clock. In shift,
+``test_mode`` and ``scan_en`` are both 1 and both clocks run at 25 MHz.
+``test_mode`` takes every reset synchroniser and the partitions' reset
+register out of the path, so the tester drives ``core_rst_n`` and
+``ring_rst_n`` directly, and ``scan_en`` holds every clock gate open. No
+chain mixes the two clocks, so the chains need no lock-up latch.
 
-Resets and test mode
---------------------
+.. list-table::
+   :header-rows: 1
 
-Both resets are active low, asserted asynchronously and released through
-synchronisers inside the block, so the chip needs no synchroniser of its
-own. Each can be asserted alone. Their minimum lengths and what each does
-are given in "Resets" of *Track finder interfaces*. After a core reset the
-block clears its histogram banks for about 256 cycles and keeps
-``seg_ready`` low until it has done so and loaded its configuration, so the
-segment receiver must wait for ``seg_ready``.
+   * - chain
+     - ports
+     - clock
+     - flops
+     - order from ``scan_in`` to ``scan_out``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``core_clk``
+     - 6,565
+     - 693 top flops, ``u_quad0`` (NE), ``u_quad1`` (NW), ``u_quad2``
+       (SW), ``u_quad3`` (SE), 692 top flops
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``core_clk``
+     - 6,564
+     - 692 top flops, the four partitions in the same order, 692 top flops
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``core_clk``
+     - 6,564
+     - as chain 1
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``core_clk``
+     - 6,560
+     - as chain 1
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``ring_clk``
+     - 534
+     - the top's ``ring_clk`` flops only
+
+Each partition holds one segment of every core chain, 1,295 flops of
+chains 0 to 2 and 1,294 of chain 3. The lengths are those that our own
+checks traced on the layouts of commit ``c7b29a8``, and our scan shift
+simulation shifted a pattern through all five chains of the routed netlist
+at these lengths. The split of the top's flops ahead of and behind the
+partitions is as the stitching reports it. Within a segment the flops are stitched in placement
+order, along a serpentine over bands of two rows, so the order changes with
+every layout. Test patterns must be generated from the delivered netlist.
+
+Shift is the only test mode that sign-off times. Capture (``test_mode`` 1,
+``scan_en`` 0) is not timed, and no fault coverage has been measured. The SRAMs' BIST pins
+are tied inactive inside the block, which provides no memory test of its
+own. Memory test is the chip's.
 
 Leaving test mode needs both resets. After ``test_mode`` falls, the chip's
 reset controller must assert ``core_rst_n`` and ``ring_rst_n`` so that they
 overlap in time, each for at least its minimum length. A core reset alone is
-not enough, because scan shifting also fills the ring's register set.
-
-The block has five scan chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` on
-``core_clk`` and bit 4 on ``ring_clk``, all shifted at 25 MHz with
-``test_mode`` and ``scan_en`` high. The core chains hold 6,565, 6,564,
-6,564 and 6,560 flops and the ring chain 534. The SRAMs' BIST pins are tied inactive inside the block,
-which provides no memory test of its own. Memory test is the chip's.
-
-Register ring
--------------
-
-The block is one node of the chip's byte-wide register ring and passes
-every byte on with one ``ring_clk`` cycle of latency. It is addressed by hop
-count. The ring master puts into the header the number of nodes that lie
-between itself and the block. Every node ahead of the block decreases the
-count by one, and the block serves the frame that reaches it with a count of
-0 and the served bit clear. For example, if the block is the third node
-after the master, the master sends a hop count of 2. The frame formats,
-register map and commit rules are in "Register ring" of *Track finder
-interfaces*. A commit reaches the core only at an event boundary with the
-pipeline empty, so the chip's run control should expect ``seg_ready`` to
-fall briefly after each commit.
+not enough, because scan shifting also fills the ring's register set, which
+a core reset does not touch. The block then starts as from power up, with
+reset values in the register set.
 
 Reusing the cell list
 ---------------------

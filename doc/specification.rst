@@ -8,9 +8,10 @@ histogram's local maxima become track candidates, every stored segment is
 linked to the candidates, and each track leaves for the track serializer with
 a circle fit and a z fit. The block is built on IHP SG13G2 from the approved
 cell list and runs at 137 MHz (7.299 ns). It holds four copies of one hardened
-histogram partition (``hough_quadrant``) and the top's own logic, about 80,000
-instances and 18 two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) in
-all.
+histogram partition (``hough_quadrant``) and the top's own logic, with 18
+two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) in all. The
+requirement is about 80,000 placed instances, and the signed-off block has
+132,253 (see `Size`_).
 
 The ports, word formats, register map, resets and the exact arithmetic are
 given in *Track finder interfaces*. Sections of that document are cited here
@@ -47,9 +48,9 @@ four of the row's 32-bin words, so a row costs at most eight
 read-modify-writes and 32 rows cost 256. The fit row sets the upper end of
 ``TRACK_SLOTS`` (6 planned, 4 to 8 accepted): eight slots at 64 cycles are
 exactly 512. ``TRACK_SLOTS`` in ``tf_pkg`` also sets the linker's slots and
-the tracks per event. It is chosen once, after the first synthesis, to bring
-the block nearest 80,000 placed instances (estimated at 16,000 per partition
-and 16,000 at the top).
+the tracks per event. It was set once, after the first synthesis, to bring
+the block nearest 80,000 placed instances, and that synthesis set it to 4,
+the smallest accepted count (see `Size`_).
 
 The top accepts a new event only when a segment store is free and every
 partition has a free histogram half. A half is busy from the first broadcast
@@ -261,6 +262,38 @@ the kit's slow Liberty it keeps 57 of 84 cells. The chip's other blocks reuse
 the same script. Every synthesized, scan-inserted, routed and ECO netlist is
 checked against the list.
 
+Size
+----
+
+The planned size is now the measured one. With ``TRACK_SLOTS`` = 4 the
+block has about 24,500 placed instances in each partition and 34,000 at the
+top, against a first estimate of 16,000 a level. The top's count holds only
+its own cells, with the four partitions and the two stores as macros.
+
+==============  ==============  ===============  ==============================
+level           first estimate  first synthesis  signed-off layout
+==============  ==============  ===============  ==============================
+each partition  16,000          17,356           24,539
+top             16,000          23,207           34,097
+block           80,000                           132,253 (4 x 24,539 + 34,097)
+==============  ==============  ===============  ==============================
+
+The synthesis figures are from the run record *First synthesis and the
+track slot count*. The layout figures are the utilization lines of our own
+checks on the layouts of commit ``c7b29a8``, and the sign-off placement
+reports give the same counts. The requirement stands as it was, and the
+block is about 65% over it.
+
+The estimate missed mostly in the partitions. The four fill engines came to
+about 2,800 cells each and the broadcast queues to 2,304 flip-flops, so a
+partition synthesizes at 17,356 cells and its trial placement already held
+21,379 instances, about 34% over. The slot count cannot make up for that,
+because each slot costs only about 800 cells at the top. The rest of the
+growth from synthesis to the routed layout is the cells that the layout
+flow adds: tie cells, the clock trees, repair buffers and hold buffers
+(1,517 in a partition and 4,771 at the top). Nothing was cut or added to
+move the figure.
+
 Floorplan
 ---------
 
@@ -281,7 +314,10 @@ total                                                                  835,000
 ===================================  ================================  ============
 
 Over 1.6 mm2 that gives 52%, counted as cells and macros over the core, as
-the floorplan check measures it. The queues alone are 2,304 of the flops
+the floorplan check measures it. The routed partition has 500,845 um2 of
+cells against the 450,000 um2 estimated here, and with the banks it fills
+56.1% of its core (own checks, commit ``c7b29a8``), within the 62% that the
+floorplan allows once placed. The queues alone are 2,304 of the flops
 (48 entries x 12 bits x 4 banks). The other cells average about 10 um2
 because most are two- and three-input gates of 7.3 to 9.1 um2, with some
 XORs and muxes of 14.5 and 18.1 um2.
@@ -321,10 +357,11 @@ with their pins facing west towards the linker. ``seg_input`` and
 ``trk_output`` sit at the east edge by their pins, ``peak_merge`` and the
 ``bcast`` register at the channel's mouth, the linker beside the store pins,
 the fitter between the linker and the output, and ``ring_node`` and
-``cfg_xfer`` at the north edge. If the top's 16,000 instances have the
-partition's mix of flops and gates, they take about 400,000 um2, and with
-the stores (193,000 um2) the region starts at about 42%. This is an estimate
-until the first synthesis of the top.
+``cfg_xfer`` at the north edge. The region was sized for the first
+estimate of 16,000 instances, which with the partition's mix of flops and
+gates take about 400,000 um2, and with the stores (193,000 um2) start the
+region at about 42%. The routed top has about twice that count (see `Size`_),
+with 670,791 um2 of cells, in the same outline.
 
 =================================  =====================  ================================
 port group                         side                   note
@@ -544,7 +581,8 @@ over every flop and SRAM clock pin, hold-buffer area at each level, the
 approved cell list in every netlist, scan shift through every chain and the
 four-state reset check.
 
-Every figure in this document that depends on a run not yet made is an
-estimate derived as shown, including the instance counts, utilization,
-insertion delay and skew, and hold-buffer count. All of them are re-derived
-from the first synthesis and the first routed run.
+The instance counts in `Size`_ and the partition's routed utilization are
+measured. The other figures here that depend on a layout, such as the
+insertion delay and skew and the hold-buffer count, are the plan's
+estimates, derived as shown. The README's table of targets gives their
+measured values.
