@@ -82,9 +82,11 @@ ci-early: $(HQ_BUILD)/global_place.odb
 # one fails, and the target fails if any did.
 SIGNOFF_STEPS := signoff-partition signoff-top own-checks
 
-# RELEASE=1 runs both levels against the release bars, with nothing left open
+# RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
+# run's main figures into runs/signoff.csv, which the record check compares later runs with.
 RELEASE ?= 0
-SIGNOFF_RUN_FLAGS := -j $(SIGNOFF_CORES)$(if $(filter 1,$(RELEASE)), --release)
+RECORD ?= 0
+SIGNOFF_RUN_FLAGS := -j $(SIGNOFF_CORES)$(if $(filter 1,$(RELEASE)), --release)$(if $(filter 1,$(RECORD)), --record)
 
 signoff:
 	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
