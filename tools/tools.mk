@@ -55,3 +55,12 @@ tools-present:
 # the typical one with fewer levels than the builder's default.
 TREE_BUILDER_OPTIONS_TOP ?= -max_skew 0.3
 TREE_BUILDER_OPTIONS_PARTITION ?= -max_skew 0.15 -max_slew 0.2
+
+# A stricter log check for sessions that read files we hand over: fails on any warning or error
+# after the first line that begins with the marker, or when no line does. Some warnings about
+# objects that match nothing (a clock that does not exist, an exception with no path) escape
+# check_log.sh.
+# $(call check_log_after,log,marker)
+check_log_after = awk -v marker='$(2)' 'index($$0, marker) == 1 { seen = 1 } \
+    seen && /^\[(WARNING|ERROR) / { print FILENAME ": " $$0; found = 1 } \
+    END { if (!seen) print FILENAME ": no line begins with " marker; exit !seen || found }' $(1)
