@@ -22,6 +22,8 @@ MACRO_CELLS := 'RM_IHPSG13_*'
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+# The kit's own technology LEF gives every cut layer its resistance for extraction.
+export KIT_TECH_LEF := $(STDCELL)/lef/sg13g2_tech.lef
 export MACRO_LEFS := $(SRAM)/lef/$(SRAM_CELL).lef
 export LIB_SLOW := $(STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM)/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 export LIB_TYP := $(STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib

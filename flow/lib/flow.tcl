@@ -144,9 +144,49 @@ proc report_clock_sinks {stage clock corner insertion_target skew_target gate_pa
     close $handle
 }
 
+# The flow platform's technology LEF gives a resistance to Via1 alone, so the
+# other cuts would be extracted at zero ohms. The kit's own technology LEF
+# gives every cut layer its resistance, and these are set on the database
+# before extraction, as sign-off does.
+proc set_kit_cut_resistances {} {
+    set path [flow_env KIT_TECH_LEF]
+    set handle [open $path r]
+    set lines [split [read $handle] \n]
+    close $handle
+    set layer ""
+    set type ""
+    set cut_resistance [dict create]
+    foreach line $lines {
+        regsub {#.*} $line "" line
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set type ""
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+        }
+        regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+        if {$layer ne "" && $type eq "CUT" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+            dict set cut_resistance $layer $ohms
+        }
+    }
+    if {[dict size $cut_resistance] == 0} {
+        error "parasitics: $path gives no cut layer a resistance"
+    }
+    set tech [ord::get_db_tech]
+    dict for {name ohms} $cut_resistance {
+        set cut [$tech findLayer $name]
+        if {$cut eq "NULL"} {
+            error "parasitics: the layout has no layer $name"
+        }
+        $cut setResistance $ohms
+    }
+    puts "parasitics: cut resistances [join [lmap {name ohms} $cut_resistance {string cat $name " " $ohms}] {, }] ohm"
+}
+
 # Extracts the routed wires and reads one SPEF a loaded corner, each with
 # the capacitance scaled by its corner's factor in scales
 proc read_extracted_parasitics {rules folder name scales} {
+    set_kit_cut_resistances
     extract_parasitics -ext_model_file $rules
     set nominal [file join $folder $name.spef]
     write_spef $nominal

@@ -6,19 +6,15 @@ source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings clock.tcl]
 source [file join [file dirname [info script]] settings route.tcl]
 source [file join [file dirname [info script]] settings eco.tcl]
+source [file join [file dirname [info script]] settings final.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners route
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
 
-extract_parasitics -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
 set folder [file join [flow_env FLOW_BUILD] eco]
 file mkdir $folder
-set spef [file join $folder route.spef]
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_extracted_parasitics $extraction_rules $folder route $capacitance_scale
 report_corners eco_before
 
 set misses {}

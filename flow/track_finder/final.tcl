@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
 source [file join [file dirname [info script]] settings design.tcl]
 source [file join [file dirname [info script]] settings clock.tcl]
+source [file join [file dirname [info script]] settings final.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners eco
@@ -17,12 +18,7 @@ write_db [file join $final $design.odb]
 write_db [flow_stage_path final odb]
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file [file join [flow_env PLATFORM_DIR] rcx_patterns.rules]
-set spef [file join $final $design.spef]
-write_spef $spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-}
+read_extracted_parasitics $extraction_rules $final $design $capacitance_scale
 report_stage final
 report_corners final
 report_core_insertion final $partition_master $clock_gate_pattern $insertion_target $skew_target
