@@ -47,6 +47,7 @@ include flow/hough_quadrant/partition.mk
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
+include scripts/feed_points.mk
 
 # Continuous integration: function and coverage at both levels, the partition through
 # global placement with its checks and equivalence, early sign-off of both
@@ -102,6 +103,7 @@ signoff-partition:
 
 signoff-top:
 	$(MAKE) --no-print-directory track_finder-gds
+	$(MAKE) --no-print-directory feed-points-check test-feed-points-check
 	$(SIGNOFF) run signoff/track_finder.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-top
 

@@ -1,5 +1,5 @@
 # Track finder block: the top with four hardened histogram partitions
-include = "signoff/track_finder.limits.toml"
+include = ["signoff/track_finder.limits.toml", "signoff/track_finder.feed_points.toml"]
 design = "designs/track_finder.json"
 
 [files]
@@ -30,6 +30,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the first partition's scan inputs then come from the top's own chain segments instead of the scan_in port, and with scan_en at 0 the partition reads none of them"
 
+# The rails are fed where the chip's TopMetal2 straps cross the block's TopMetal1 straps. The
+# included list holds those points, and make feed-points writes it again from the routed top.
 [power]
 workload = "test=workload"
 
