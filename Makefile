@@ -107,21 +107,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/track_finder.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-top
 
-# Hand-off views for chip integration: the block's GDS, LEF, Liberty per
-# corner, netlist, SPEF and SDC, the partition's abstract and models, and the
-# cell-list script with the list it derives
-HANDOFF := $(BUILD)/handoff
-
-handoff: track_finder-gds track_finder-views $(HQ)-views $(APPROVED_LIST)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/track_finder $(HANDOFF)/hough_quadrant $(HANDOFF)/cells
-	cp $(BUILD)/track_finder/final/track_finder.gds $(BUILD)/track_finder/final/track_finder.v \
-	    $(BUILD)/track_finder/final/track_finder.spef $(BUILD)/track_finder/views/track_finder.lef \
-	    $(BUILD)/track_finder/views/track_finder_*.lib constraints/track_finder.sdc $(HANDOFF)/track_finder/
-	cp $(HQ_BUILD)/views/$(HQ).lef $(HQ_BUILD)/views/$(HQ)_*.lib $(HQ_BUILD)/final/$(HQ).gds $(HANDOFF)/hough_quadrant/
-	cp flow/cells/approved_cells.tcl flow/cells/check_netlist.tcl $(APPROVED_LIST) $(DONT_USE_LIST) $(HANDOFF)/cells/
-	@ls -R $(HANDOFF)
-.PHONY: handoff
+include flow/handoff.mk
 
 # README pictures, drawn from the merged GDS and the routed partition
 pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png flow/lib/gds_picture.py

@@ -160,19 +160,57 @@ $(TF)-signoff-timing: $(TF_GDS)
 	    --out $(TF_BUILD)/signoff_timing
 .PHONY: $(TF)-signoff-timing
 
-# Block views for chip integration, one session a corner, from an SDC
-# without the driving cells that name the slow library
+# Parasitics for chip integration
+# The kit's only rule sets with corners (min and max) were made with another extractor and give 2.5
+# times the capacitance of the nominal rules on this layout, so there are no real corner rules on the
+# basis that the flow and sign-off use. Each corner is therefore the one nominal extraction, with the
+# kit's via resistances and the capacitance unit scaled by the spread of those other rule sets, as
+# sign-off does. Their spread in resistance (about 10%) is left out, so the corners stand for max and
+# min capacitance only.
 TF_VIEW_DIR := $(TF_BUILD)/views
-TF_VIEW_FILES := $(TF_VIEW_DIR)/$(TF).lef $(foreach corner,slow typ fast,$(TF_VIEW_DIR)/$(TF)_$(corner).lib)
+TF_SPEF_NOMINAL := $(TF_BUILD)/final/$(TF).spef
+TF_SPEF_CORNERS := slow typ fast
+TF_SPEFS := $(foreach corner,$(TF_SPEF_CORNERS),$(TF_VIEW_DIR)/$(TF)_$(corner).spef)
+TF_SPEF_SCALE_slow := 1.12
+TF_SPEF_SCALE_typ := 1
+TF_SPEF_SCALE_fast := 0.88
 
-$(TF_VIEW_FILES) &: $(TF_BUILD)/final.odb $(TF_FLOW)/views.tcl $(TF_SDC)
+# The final stage writes the nominal extraction beside the routed database.
+$(TF_SPEF_NOMINAL): $(TF_BUILD)/final.odb ;
+
+# $(call corner_spef,nominal SPEF,corner SPEF,capacitance scale,what the corner stands for)
+corner_spef = sed -e '1a // $(TF) $(4): nominal extraction with via resistances from the kit, capacitance unit scaled by $(3), resistance nominal. Written by flow/track_finder.mk.' \
+    -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(3) PF/' $(1) > $(2).part \
+    && grep -q '^\*C_UNIT $(3) PF$$' $(2).part && mv $(2).part $(2)
+
+# Slow corner: capacitance 12% over nominal (max C), resistance nominal
+$(TF_VIEW_DIR)/$(TF)_slow.spef: $(TF_SPEF_NOMINAL)
+	$(call corner_spef,$<,$@,$(TF_SPEF_SCALE_slow),slow corner for max C)
+
+# Typical corner: the nominal extraction as it is
+$(TF_VIEW_DIR)/$(TF)_typ.spef: $(TF_SPEF_NOMINAL)
+	$(call corner_spef,$<,$@,$(TF_SPEF_SCALE_typ),typical corner for nominal RC)
+
+# Fast corner: capacitance 12% under nominal (min C), resistance nominal
+$(TF_VIEW_DIR)/$(TF)_fast.spef: $(TF_SPEF_NOMINAL)
+	$(call corner_spef,$<,$@,$(TF_SPEF_SCALE_fast),fast corner for min C)
+
+# Block views for chip integration, one session a mode and corner, from an SDC
+# without the driving cells that name the slow library. Each model is timed
+# on its corner's parasitics. Shift has models at slow and fast only.
+TF_VIEW_SESSIONS := func:slow func:typ func:fast shift:slow shift:fast
+TF_VIEW_FILES := $(TF_VIEW_DIR)/$(TF).lef $(foreach corner,slow typ fast,$(TF_VIEW_DIR)/$(TF)_$(corner).lib) \
+    $(foreach corner,slow fast,$(TF_VIEW_DIR)/$(TF)_shift_$(corner).lib)
+
+$(TF_VIEW_FILES) &: $(TF_BUILD)/final.odb $(TF_FLOW)/views.tcl $(TF_SDC) $(TF_SPEFS) $(HQ_VIEW_FILES)
 	@mkdir -p $(TF_VIEW_DIR)
 	grep -v set_driving_cell $(TF_SDC) > $(TF_VIEW_DIR)/$(TF)_views.sdc
-	for corner in slow typ fast; do \
-	    export VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(TF_VIEW_DIR))/$(TF)_views.sdc; \
-	    $(call place_and_route,$(TF_FLOW)/views.tcl,$(TF_VIEW_DIR)/views_$$corner.log) || exit 1; \
+	for session in $(TF_VIEW_SESSIONS); do \
+	    mode=$${session%:*}; corner=$${session#*:}; \
+	    export VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(TF_VIEW_DIR))/$(TF)_views.sdc \
+	        VIEW_SPEF=$(abspath $(TF_VIEW_DIR))/$(TF)_$$corner.spef; \
+	    $(call place_and_route,$(TF_FLOW)/views.tcl,$(TF_VIEW_DIR)/views_$${mode}_$$corner.log) || exit 1; \
 	done
 
 $(TF)-views: $(TF_VIEW_FILES)
 .PHONY: $(TF)-views
-

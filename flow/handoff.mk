@@ -1,0 +1,139 @@
+# Hand-off to chip integration: the block's views, the partition's abstract and the cell-list script
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP := $(HANDOFF)/$(TF)
+HANDOFF_PARTITION := $(HANDOFF)/$(HQ)
+HANDOFF_CELLS := $(HANDOFF)/cells
+HANDOFF_WORK := $(TF_BUILD)/handoff
+HANDOFF_PARTITION_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
+
+# Mode constraints
+# The block's SDC with its port budgets turned into plain numbers, one file a mode
+TF_MODES := func shift
+TF_MODE_SDCS := $(foreach mode,$(TF_MODES),$(TF_VIEW_DIR)/$(TF)_$(mode).sdc)
+
+$(TF_MODE_SDCS): $(TF_VIEW_DIR)/$(TF)_%.sdc: $(TF_BUILD)/final.odb $(TF_SDC) flow/handoff/mode_sdc.tcl flow/lib/flow.tcl \
+        $(TF_VIEW_DIR)/$(TF)_slow.spef $(TF_VIEW_DIR)/$(TF)_fast.spef $(HQ_VIEW_FILES)
+	export SDC_DESIGN=$(TF) SDC_MODE=$* SDC_SOURCE=$(abspath $(TF_SDC)) SDC_ODB=$(abspath $(TF_BUILD))/final/$(TF).odb \
+	    SDC_OUTPUT=$(abspath $@) SPEF_SLOW=$(abspath $(TF_VIEW_DIR))/$(TF)_slow.spef \
+	    SPEF_FAST=$(abspath $(TF_VIEW_DIR))/$(TF)_fast.spef; \
+	$(call place_and_route,flow/handoff/mode_sdc.tcl,$(TF_VIEW_DIR)/sdc_$*.log)
+
+# Read-back checks
+# The router's timer reads the views back: the pins of every LEF and Liberty view and of the
+# netlist must agree in name and direction, each mode's SDC must read cleanly and leave nothing
+# unconstrained on the block's slow model and on the netlist, and every SPEF must annotate the
+# netlist. Any warning while the constraints are read fails the check.
+HANDOFF_BLOCK_MODELS := $(foreach corner,slow typ fast,$(TF)_$(corner)) $(foreach corner,slow fast,$(TF)_shift_$(corner))
+HANDOFF_PARTITION_MODELS := $(foreach corner,slow typ fast,$(HQ)_$(corner))
+
+# $(call handoff_session,step,work folder,log name,variables)
+handoff_session = ( export CHECK_STEP=$(1) CHECK_WORK=$(abspath $(2)) CHECK_TOP=$(TF) CHECK_PARTITION=$(HQ) $(4); \
+    $(call place_and_route,flow/handoff/check_views.tcl,$(2)/$(3).log) )
+
+# $(call check_handoff,block folder,partition folder,work folder,summary)
+check_handoff = rm -rf $(3) && mkdir -p $(3) \
+    && $(call handoff_session,lef,$(3),lef,CHECK_BLOCK_LEF=$(1)/$(TF).lef CHECK_PARTITION_LEF=$(2)/$(HQ).lef) \
+    && $(foreach model,$(HANDOFF_BLOCK_MODELS),$(call handoff_session,liberty,$(3),liberty_$(model),CHECK_LIBERTY=$(1)/$(model).lib CHECK_CELL=$(TF)) && ) \
+    $(foreach model,$(HANDOFF_PARTITION_MODELS),$(call handoff_session,liberty,$(3),liberty_$(model),CHECK_LIBERTY=$(2)/$(model).lib CHECK_CELL=$(HQ)) && ) \
+    $(call handoff_session,model,$(3),model_func,CHECK_MODEL=$(1)/$(TF)_slow.lib CHECK_SDC=$(1)/$(TF)_func.sdc \
+        CHECK_CELL_LIBS='$(LIB_SLOW)') \
+    && $(call handoff_session,model,$(3),model_shift,CHECK_MODEL=$(1)/$(TF)_shift_slow.lib CHECK_SDC=$(1)/$(TF)_shift.sdc \
+        CHECK_CELL_LIBS='$(LIB_SLOW)') \
+    && $(foreach mode,$(TF_MODES),$(call handoff_session,netlist,$(3),netlist_$(mode),CHECK_NETLIST=$(1)/$(TF).v \
+        CHECK_CELL_LIBS='$(LIB_SLOW)' CHECK_PARTITION_MODEL=$(2)/$(HQ)_slow.lib \
+        CHECK_PARTITION_INSTANCES='$(HANDOFF_PARTITION_INSTANCES)' CHECK_SPEFS='$(TF_SPEF_CORNERS:%=$(1)/$(TF)_%.spef)' \
+        CHECK_TIMED_SPEF=$(1)/$(TF)_slow.spef CHECK_SDC=$(1)/$(TF)_$(mode).sdc) && ) \
+    $(foreach log,model_func model_shift $(TF_MODES:%=netlist_%),$(call check_log_after,$(3)/$(log).log,check_views: reading) && ) \
+    python3 flow/handoff/check_views.py --work $(3) --top $(TF) --partition $(HQ) --block-dir $(1) --partition-dir $(2) \
+        --block-models $(HANDOFF_BLOCK_MODELS) --partition-models $(HANDOFF_PARTITION_MODELS) \
+        --sdc $(TF_MODES:%=$(1)/$(TF)_%.sdc) --spef $(foreach corner,$(TF_SPEF_CORNERS),$(1)/$(TF)_$(corner).spef=$(TF_SPEF_SCALE_$(corner))) \
+        --summary $(4) \
+    && grep -h '^check_views: .*worst setup' $(3)/model_*.log $(3)/netlist_*.log >> $(4) \
+    && grep -h '^check_views: .*annotates' $(3)/netlist_func.log >> $(4)
+
+# Hand-off folder
+# Every view is copied from where the flow wrote it, the netlist with a line that names its writer.
+# A top GDS that holds only the partition's abstract stops the hand-off. The partition's views are
+# made before anything of the top, because the top's stage stamps hash them without depending on
+# them, and a stamp taken while they are missing would send the top back to its floorplan.
+TF_GDS_NOTE := $(TF_GDS).note
+
+HANDOFF_DESCRIPTIONS := \
+    --describe '$(TF)/$(TF).gds=GDS of the block with the partitions merged in (flow/$(TF)/merge_gds.py)' \
+    --describe '$(TF)/$(TF).lef=LEF abstract: outline, pins, TopMetal1 supply straps, obstructions (router, flow/$(TF)/views.tcl)' \
+    --describe '$(TF)/$(TF)_shift_*.lib=Liberty model in shift mode with the clock latency (router, flow/$(TF)/views.tcl)' \
+    --describe '$(TF)/$(TF)_*.lib=Liberty model in func mode with the clock latency (router, flow/$(TF)/views.tcl)' \
+    --describe '$(TF)/$(TF).v=routed netlist with the partitions as instances (router, flow/$(TF)/final.tcl)' \
+    --describe '$(TF)/$(TF)_slow.spef=parasitics for slow: nominal extraction with capacitance x$(TF_SPEF_SCALE_slow) (router, flow/track_finder/final.tcl)' \
+    --describe '$(TF)/$(TF)_typ.spef=parasitics for typical: nominal extraction (router, flow/track_finder/final.tcl)' \
+    --describe '$(TF)/$(TF)_fast.spef=parasitics for fast: nominal extraction with capacitance x$(TF_SPEF_SCALE_fast) (router, flow/track_finder/final.tcl)' \
+    --describe '$(TF)/$(TF)_*.sdc=constraints of one mode in plain numbers (router, flow/handoff/mode_sdc.tcl)' \
+    --describe '$(HQ)/$(HQ).lef=partition LEF abstract (router, flow/$(HQ)/views.tcl)' \
+    --describe '$(HQ)/$(HQ)_*.lib=partition Liberty model (router, flow/$(HQ)/views.tcl)' \
+    --describe '$(HQ)/$(HQ).gds=partition GDS (flow/$(HQ)/merge_gds.py)' \
+    --describe 'cells/*.tcl=cell-list script and netlist check (tclsh)' \
+    --describe 'cells/approved_cells.txt=approved cells of the kit (flow/cells/approved_cells.tcl)' \
+    --describe 'cells/dont_use_cells.txt=cells left out, for synthesis and repair (flow/cells/approved_cells.tcl)' \
+    --describe 'cells/cell_kinds.tsv=every cell with its kind and verdict (flow/cells/approved_cells.tcl)' \
+    --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl and check_views.py)'
+
+handoff: $(APPROVED_LIST) $(HQ_GDS) $(HQ_VIEW_FILES) $(TF_GDS) $(TF_VIEW_FILES) $(TF_SPEFS) $(TF_MODE_SDCS) \
+        flow/handoff/check_views.tcl flow/handoff/check_views.py flow/handoff/listing.py
+	@if [ -e $(TF_GDS_NOTE) ]; then cat $(TF_GDS_NOTE); exit 1; fi
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_CELLS)
+	cp $(TF_GDS) $(TF_VIEW_DIR)/$(TF).lef $(HANDOFF_BLOCK_MODELS:%=$(TF_VIEW_DIR)/%.lib) $(TF_SPEFS) $(TF_MODE_SDCS) $(HANDOFF_TOP)/
+	{ echo "// $(TF) routed netlist, partitions as instances, written by the router (flow/$(TF)/final.tcl)"; \
+	    cat $(TF_BUILD)/final/$(TF).v; } > $(HANDOFF_TOP)/$(TF).v
+	cp $(HQ_VIEW_FILES) $(HQ_GDS) $(HANDOFF_PARTITION)/
+	cp -p flow/cells/approved_cells.tcl flow/cells/check_netlist.tcl $(APPROVED_LIST) $(DONT_USE_LIST) \
+	    $(CELLS_BUILD)/cell_kinds.tsv $(HANDOFF_CELLS)/
+	$(call check_handoff,$(HANDOFF_TOP),$(HANDOFF_PARTITION),$(HANDOFF_WORK)/check,$(HANDOFF)/checks.txt)
+	python3 flow/handoff/listing.py $(HANDOFF) --output $(HANDOFF)/contents.txt $(HANDOFF_DESCRIPTIONS)
+.PHONY: handoff
+
+# The check on bad inputs
+# A copy of the hand-off with one LEF pin removed must fail the pin comparison. Copies whose func SDC
+# names a port or a clock that the block lacks, or holds an exception that no path takes, must fail
+# the reading, and one whose func SDC lost an output's load must fail the text check.
+HANDOFF_TEST := $(TF_BUILD)/handoff_test
+HANDOFF_CASES := tests/cases/handoff
+
+handoff_comma := ,
+
+# $(call handoff_copy,case folder)
+handoff_copy = rm -rf $(1) && mkdir -p $(1)/$(TF) && ln -s $(abspath $(HANDOFF_TOP))/* $(1)/$(TF)/
+
+# $(call handoff_expect_failure,name,command,expected message,log)
+define handoff_expect_failure
+	@if ( $(2) ) > $(4) 2>&1; then echo "test-handoff: the check passed $(1), see $(4)"; exit 1; fi
+	@grep -q -F -e '$(3)' $(4) || { echo "test-handoff: the check failed on $(1) without \"$(3)\", see $(4)"; tail -20 $(4); exit 1; }
+	@echo "test-handoff: the check rejects $(1) ($(3))"
+endef
+
+# $(call handoff_bad_sdc,case,constraint appended to the func SDC)
+handoff_bad_sdc = $(call handoff_copy,$(HANDOFF_TEST)/$(1)) && rm $(HANDOFF_TEST)/$(1)/$(TF)/$(TF)_func.sdc \
+    && cat $(HANDOFF_TOP)/$(TF)_func.sdc $(2) > $(HANDOFF_TEST)/$(1)/$(TF)/$(TF)_func.sdc
+
+# $(call handoff_check_case,case)
+handoff_check_case = $(call check_handoff,$(HANDOFF_TEST)/$(1)/$(TF),$(HANDOFF_PARTITION),$(HANDOFF_TEST)/$(1)/check,$(HANDOFF_TEST)/$(1)/checks.txt)
+
+test-handoff: handoff
+	$(call handoff_copy,$(HANDOFF_TEST)/lef)
+	rm $(HANDOFF_TEST)/lef/$(TF)/$(TF).lef
+	sed -f $(HANDOFF_CASES)/drop_pin.sed $(HANDOFF_TOP)/$(TF).lef > $(HANDOFF_TEST)/lef/$(TF)/$(TF).lef
+	! cmp -s $(HANDOFF_TOP)/$(TF).lef $(HANDOFF_TEST)/lef/$(TF)/$(TF).lef
+	$(call handoff_expect_failure,a LEF without seg_data[3],$(call handoff_check_case,lef),seg_data[3] (input) is in $(TF).v but not in $(TF).lef,$(HANDOFF_TEST)/lef.out)
+	$(call handoff_bad_sdc,port,$(HANDOFF_CASES)/unmatched_port.sdc)
+	$(call handoff_expect_failure,an SDC that names the port trk_valid_out,$(call handoff_check_case,port),trk_valid_out,$(HANDOFF_TEST)/port.out)
+	$(call handoff_bad_sdc,clock,$(HANDOFF_CASES)/unknown_clock.sdc)
+	$(call handoff_expect_failure,an SDC that names the clock ring_clock,$(call handoff_check_case,clock),ring_clock,$(HANDOFF_TEST)/clock.out)
+	$(call handoff_bad_sdc,exception,$(HANDOFF_CASES)/pathless_exception.sdc)
+	$(call handoff_expect_failure,an SDC with an exception that no path takes,$(call handoff_check_case,exception),model_func.log: ,$(HANDOFF_TEST)/exception.out)
+	$(call handoff_copy,$(HANDOFF_TEST)/load)
+	rm $(HANDOFF_TEST)/load/$(TF)/$(TF)_func.sdc
+	sed -f $(HANDOFF_CASES)/drop_load.sed $(HANDOFF_TOP)/$(TF)_func.sdc > $(HANDOFF_TEST)/load/$(TF)/$(TF)_func.sdc
+	$(call handoff_expect_failure,an SDC without the load on trk_valid,$(call handoff_check_case,load),no load on 1 ports$(handoff_comma) such as trk_valid,$(HANDOFF_TEST)/load.out)
+	@echo "test-handoff: the read-back check rejects every bad input"
+.PHONY: test-handoff
