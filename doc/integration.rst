@@ -17,28 +17,77 @@ on them. Each figure below says which of these gave it.
 Deliverables
 ------------
 
-The project's Makefile builds every view from a clean checkout.
+``make handoff`` writes the views below into ``build/handoff/`` from a clean
+checkout, after the layouts that it depends on. No view needs this
+repository or the sign-off installation. The folder also holds
+``contents.txt``, which lists every file with its size, what wrote it and
+the commit, and ``checks.txt`` with the read-back checks.
 
 =====================  ==================================================  ==========================
 view                   contents                                            corners or modes
 =====================  ==================================================  ==========================
 GDS                    the block with the four partitions merged in
-LEF                    outline, pins, TopMetal1 supply straps,
-                       obstructions up to TopMetal1
-Liberty                timing model of the block, clock latency included   slow, typical, fast
-netlist                routed Verilog netlist, partitions as instances
-SPEF                   extracted parasitics                                slow (max RC), typical,
-                                                                           fast (min RC)
-SDC                    the block's constraints                             func, shift
-partition abstract     ``hough_quadrant`` LEF and Liberty                  slow, typical, fast
-cell-list script       ``flow/cells/approved_cells.tcl`` and
-                       ``flow/cells/check_netlist.tcl``
+LEF                    outline, pins on their layers, VDD and VSS as
+                       TopMetal1 straps, obstructions on Metal1 to
+                       TopMetal1
+Liberty                timing model of the block in func, clock latency    slow, typical, fast
+                       included
+Liberty, shift         timing model of the block in shift                  slow, fast
+netlist                routed Verilog netlist, ``u_quad0`` to ``u_quad3``
+                       as instances of ``hough_quadrant``
+SPEF                   extracted parasitics of the top                     slow, typical, fast
+SDC                    the block's constraints in plain numbers            func, shift
+partition              ``hough_quadrant`` LEF, Liberty and GDS             slow, typical, fast
+cell list              ``approved_cells.tcl``, ``check_netlist.tcl``, the
+                       approved list and the don't-use list
 =====================  ==================================================  ==========================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
 (1.32 V, -40 C). The kit has no SRAM view at -40 C, so the fast corner pairs
 the cells' -40 C view with the SRAM's 1.32 V, -55 C view, the nearest that
 the kit provides.
+
+Each Liberty model is written in a session of its own from the routed top,
+on that corner's parasitics, because with several corners loaded every model
+takes the slow corner's clock-to-output. The models carry the clock latency
+as minimum and maximum clock tree paths on ``core_clk`` and ``ring_clk``.
+They already include the block's 5% on-chip variation in their arcs and
+checks, so the block's instance should get no further cell derate.
+
+The kit's extraction rules are nominal only. Its rule sets with corners come
+from another extractor and give about 2.5 times the capacitance on this
+layout, so every SPEF is the one nominal extraction of the routed top, with
+the kit's via resistances, and the slow and fast files scale the capacitance
+by 1.12 and 0.88. Sign-off extracts its corners the same way. The spread in
+resistance is left out.
+
+The SDC files hold no ``source``, no variable and no procedure. Their port
+delays count from the clock edge at the block's pin and include the block's
+latency. An input delay is its budget (see `Port budgets`_) plus the clock's
+arrival at the block's registers, and an output delay is its budget minus
+that arrival. The ``-max`` values use the slow corner's arrival and the
+``-min`` values the fast corner's, so setup at slow and hold at fast time as
+at sign-off, and the file's header gives the arrivals used. At other
+corners the numbers are off: input hold at slow reads pessimistic and
+output checks read optimistic. The outputs lose the credit for the clock
+path that their register shares with the reference register, about 0.2 ns
+of setup and 0.06 ns of hold.
+
+For scan, the chip times shift at the block's ports against the shift
+models, as it times func against the func models. The chains begin and end
+at the block's own flops, so a port model holds every shift path that the
+chip can see, and the chip needs neither the partitions' netlists nor their
+parasitics. The slow model covers shift setup and the fast one shift hold,
+which is where shifting at 25 MHz is at risk.
+
+Before it ends, ``make handoff`` reads the views back in the router's
+timer. The pins of the LEF, every Liberty model and the netlist must agree
+in name and direction, each mode's SDC must read with no warning and leave
+nothing unconstrained on the slow model and on the netlist, and every SPEF
+must annotate the netlist. ``make test-handoff`` shows the check failing on
+a LEF with one pin removed, on SDC files that name a missing port or clock
+or hold an exception that no path takes, and on one that lost an output's
+load.
 
 Outline and pins
 ----------------
@@ -106,7 +155,7 @@ Clocks
 
 The two clocks are asynchronous. The block's own tree takes ``core_clk``
 from its pin up the west border on Metal4 and along the horizontal channel
-as a Metal5 trunk, which taps each partition and ends in two local trees in
+as a Metal5 trunk, which taps each partition and ends in one local tree in
 the top's region. ``ring_clk`` clocks only ``ring_node``, the ring side of
 ``cfg_xfer`` and the ring's reset synchroniser (534 flops).
 
@@ -294,14 +343,31 @@ plus the 20 um border. The routed block has 4 um straps at a pitch of
 90 um for each net, with VSS and VDD alternating every 45 um.
 
 The block routes no signal on TopMetal2, which belongs to the chip. The
-chip's horizontal TopMetal2 grid must cross the block's straps and be joined
-to them at every crossing. The block's static drop limit is 3% per rail,
-shared as 1.5% in each partition and 1.5% at the top, and is counted from
-the points where the chip's grid feeds the straps. The drop in the chip's
-own grid comes on top of that. Sign-off fed each rail over all of its
-TopMetal1 strap pins (45 for VDD, 47 for VSS) and measured 0.09% at the top
-and 0.04% in a partition. The real landing points of the chip's grid were
-not modelled.
+block assumes that the chip's TopMetal2 grid crosses it with horizontal
+straps 10 um wide at a pitch of 180 um for each net. Measured from the
+block's origin at its southwest corner, the VDD straps are centred at
+y = 45 + 180k um (k = 0 to 11) and the VSS straps at y = 135 + 180k um
+(k = 0 to 10), so the two nets alternate every 90 um. Each strap must be
+joined by a TopVia2 array to every TopMetal1 strap of its own net that it
+crosses (508 VDD and 461 VSS crossings, each 4 x 10 um with room for ten
+cuts), and each must be fed from both the west and the east edge of the
+block. This is a requirement on the chip.
+
+The straps are sized for current, not for drop. The block draws about
+97 mA a rail at the typical corner (115.8 mW in the top's sign-off
+workload), so 12 VDD and 11 VSS straps carry about 8 to 9 mA each on
+average and 45 mA on the busiest, against 160 mA that a 10 um TopMetal2
+strap may carry (16 mA/um). A strap of 10 um along the block has about
+5.7 ohm, which gives about 6 mV at its middle when fed from both edges.
+
+The block's static drop limit is 3% per rail, shared as 1.5% in each
+partition and 1.5% at the top, and is counted from the points where the
+chip's grid feeds the straps. The drop in the chip's own grid, including
+the TopMetal2 straps above, comes on top of that. The top's sign-off run
+feeds each rail at these crossings, one point on each TopMetal1 strap at
+each crossing, listed in the sign-off configuration and written from the
+routed top by ``make feed-points``. A partition's own run feeds its straps
+over their whole length, which is what the top's straps give it.
 
 Metal fill and density
 ----------------------
@@ -387,13 +453,23 @@ Reusing the cell list
 
 The approved list is the production run's qualified subset, and the chip's
 other blocks should use the same script rather than a copy of its output.
-``approved_cells.tcl LIBERTY OUTPUT_DIR`` writes ``approved_cells.txt``,
+``approved_cells.tcl LIBERTY OUTPUT_DIR`` reads one Liberty file of the
+installed kit (we give it the standard cells' slow file, and the typical and
+fast files give the same lists) and writes ``approved_cells.txt``,
 ``dont_use_cells.txt`` and ``cell_kinds.tsv`` (every cell with its kind and
-verdict). It only removes cells, and it stops with an error on a cell that
-it cannot classify, so a new kit version must be run through it and its
-table read before use. Run it on the Liberty of the kit version in use and
-give the don't-use list to synthesis and to every repair step.
-``check_netlist.tcl APPROVED_LIST NETLIST [MACRO_PATTERN ...]`` fails on any
-instance that is neither on the list nor a named macro. It should be run on
-every synthesized, scan-inserted, routed and ECO netlist of any block that
-uses the list.
+verdict) into OUTPUT_DIR. Both scripts need only tclsh, run from any folder
+and hold no path of this project.
+
+The script only removes cells. It judges each cell by its Liberty
+description and drops it only if it is a drive-16 cell, a tri-state or
+bus-hold cell, a latch, a delay cell, a four-input gate, a 4:1 mux or a
+five-input AOI. A cell that no rule covers stops the script and no list is
+written, so a new kit version must be run through it and its table read
+before use. The don't-use list goes to synthesis and to every repair step.
+
+A block checks a netlist with ``check_netlist.tcl APPROVED_LIST NETLIST
+[MACRO_PATTERN ...]``, naming its macros and hard blocks as patterns (for
+example ``'RM_IHPSG13_*' hough_quadrant``). It prints a PASS line, or lists
+every other cell with its count and exits with 1. It should be run on every
+synthesized, scan-inserted, routed and ECO netlist of any block that uses
+the list.
