@@ -13,16 +13,16 @@ hough_quadrant,synth_cells,17352
 hough_quadrant,timed_endpoints,31944
 hough_quadrant,wire_length_um,1.45442e+06
 track_finder,bench_cycles_per_event,367
-track_finder,cell_area_um2,670791
+track_finder,cell_area_um2,646855
 track_finder,core_area_um2,8.17296e+06
 track_finder,die_area_um2,8.1774e+06
 track_finder,excepted_endpoints,1132
 track_finder,exceptions,11
-track_finder,hold_slack_ns,0.083444
+track_finder,hold_slack_ns,0.093726
 track_finder,max_delays_ns,47.299
 track_finder,period_ns,7.299
-track_finder,power_mw,115.777
-track_finder,setup_slack_ns,0.9104
+track_finder,power_mw,115.265
+track_finder,setup_slack_ns,0.919398
 track_finder,synth_cells,23286
 track_finder,timed_endpoints,37318
-track_finder,wire_length_um,1.71977e+06
+track_finder,wire_length_um,1.67376e+06
