@@ -139,3 +139,43 @@ records beside this table give causes and fixes.
      - 0
      - 670,791
      - top_signoff.rst
+   * - one local tree, placement estimate (flow only)
+     - top
+     - GDS, flat clock check on the flow's parasitics
+     - +0.788
+     - 0
+     - +0.041 (flat)
+     - 0
+     - not run
+     - not kept
+     - top_signoff.rst
+   * - one local tree, balance on global route (flow only)
+     - top
+     - GDS, sign-off timing only, flat clock check
+     - +0.838
+     - 0
+     - +0.044
+     - 0
+     - not run
+     - not kept
+     - top_signoff.rst
+   * - drop at the chip's TopMetal2 crossings (ir only)
+     - top
+     - run 5's layout, ir check (PASS)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 670,791
+     - closure.rst
+   * - one make signoff, ``a208849``
+     - both
+     - GDS, SIGNOFF PASS at both levels, own checks pass
+     - +1.114, +0.919
+     - 0
+     - +0.080, +0.094
+     - 0
+     - 0
+     - 500,845, 646,855
+     - closure.rst
