@@ -8,11 +8,11 @@ on the same edge, and it is one node of the chip's register ring on its
 north edge. Its ports and their behaviour are defined in *Track finder
 interfaces*, which is binding wherever these notes repeat it.
 
-The block signed off (SIGNOFF PASS) on commit ``c7b29a8``, in run 5 of *Top
-level: from the first full sign-off to SIGNOFF PASS*, with the partition's
-own sign-off on commit ``380f951`` behind it. The hand-off views were
-written from the same layouts, and our own checks (``make own-checks``) ran
-on them. Each figure below says which of these gave it.
+Both levels signed off (SIGNOFF PASS) in one ``make signoff`` on commit
+``a208849``, recorded in *Closure: one make signoff at both levels*, and our
+own checks ran on the same layouts in that run. The hand-off views are
+written from those layouts, which the flow rebuilds byte for byte from the
+committed files. Each figure below says which run gave it.
 
 Deliverables
 ------------
@@ -127,8 +127,8 @@ serve. The two clock pins are given in `Clocks`_.
      - x = 3,280 to 3,902
 
 The positions are taken from the block's LEF, which ``make handoff`` wrote
-from the layout of commit ``c7b29a8`` and which gives every pin exactly. For some pins the LEF also lists antenna areas on the
-layers above (Metal4 and Metal5 for ``trk_data[19]``, for example), but
+from the layout of commit ``a208849`` and which gives every pin exactly.
+For some pins the LEF also lists antenna areas on the layers above (Metal4 and Metal5 for ``trk_data[19]``, for example), but
 every pin shape is on the layer in the table.
 
 Clocks
@@ -162,7 +162,7 @@ the top's region. ``ring_clk`` clocks only ``ring_node``, the ring side of
 The port budgets count from the mean clock arrival at the block's
 registers (see `Port budgets`_). The chip's tree must therefore reach the
 ``core_clk`` pin earlier than the registers of the segment receiver and the
-track serializer, by the block's latency, which is 3.39 ns at the slow
+track serializer, by the block's latency, which is 3.81 ns at the slow
 corner. The block's Liberty model carries the latency as a minimum and a
 maximum clock tree path, tabulated against the transition at the pin.
 
@@ -175,39 +175,39 @@ maximum clock tree path, tabulated against the transition at the pin.
      - fast (ns)
      - run
    * - ``core_clk``, mean arrival at the block's registers
-     - 3.388
-     - 2.128
-     - 1.423
-     - top sign-off, ``c7b29a8``
+     - 3.813
+     - 2.384
+     - 1.593
+     - top sign-off, ``a208849``
    * - ``core_clk``, model's clock tree path, minimum to maximum
-     - 3.033 to 3.747
-     - 1.943 to 2.338
-     - 1.308 to 1.567
-     - hand-off Liberty model, ``c7b29a8``
+     - 3.679 to 4.034
+     - 2.278 to 2.501
+     - 1.510 to 1.663
+     - hand-off Liberty model, ``a208849``
    * - ``core_clk``, flat insertion over every flop and SRAM clock pin
-     - 3.927
+     - 4.172
      - not measured
-     - 1.643
-     - own clock check, ``c7b29a8``
+     - 1.738
+     - own clock check, ``a208849``
    * - ``core_clk``, flat skew over the same pins
-     - 0.621
+     - 0.284
      - not measured
-     - 0.246
-     - own clock check, ``c7b29a8``
+     - 0.129
+     - own clock check, ``a208849``
    * - ``ring_clk``, mean arrival at the ring's registers
-     - 1.949
-     - 1.215
-     - 0.811
-     - top sign-off, ``c7b29a8``
+     - 1.874
+     - 1.170
+     - 0.785
+     - top sign-off, ``a208849``
    * - ``ring_clk``, model's clock tree path, minimum to maximum
-     - 1.848 to 2.005
-     - 1.179 to 1.287
-     - 0.800 to 0.871
-     - hand-off Liberty model, ``c7b29a8``
+     - 1.802 to 1.925
+     - 1.122 to 1.206
+     - 0.755 to 0.809
+     - hand-off Liberty model, ``a208849``
 
-The model's figures are for a rising edge with 0.1 ns of transition at the
-pin. At the slow corner every ``core_clk`` port register lies within
-0.267 ns of the mean arrival (0.5 ns allowed by sign-off). The flat
+The model's figures are the first entries of its tables, for the sharpest
+rising edge at the pin. At the slow corner every ``core_clk`` port register
+lies within 0.055 ns of the mean arrival (0.5 ns allowed by sign-off). The flat
 insertion and skew are held to the specification's 5.1 ns and 0.7 ns.
 
 Port budgets
@@ -218,7 +218,7 @@ block, counted from the mean clock arrival at the block's registers rather
 than from the pin. A segment word may arrive at the block's pins up to
 2.9 ns after that arrival, and a track word is valid at the pins 3.3 ns
 before the next such arrival. For example, with the tree balanced as above, the
-segment receiver's launching register is clocked 3.39 ns after the edge at
+segment receiver's launching register is clocked 3.81 ns after the edge at
 the block's pin (slow corner), and the receiver has 2.9 ns of the period
 for its clock to output and the wire. The figures are from the block's
 constraints and the specification's limits.
@@ -354,7 +354,7 @@ cuts), and each must be fed from both the west and the east edge of the
 block. This is a requirement on the chip.
 
 The straps are sized for current, not for drop. The block draws about
-97 mA a rail at the typical corner (115.8 mW in the top's sign-off
+97 mA a rail at the typical corner (115.3 mW in the top's sign-off
 workload), so 12 VDD and 11 VSS straps carry about 8 to 9 mA each on
 average and 45 mA on the busiest, against 160 mA that a 10 um TopMetal2
 strap may carry (16 mA/um). A strap of 10 um along the block has about
@@ -366,7 +366,8 @@ chip's grid feeds the straps. The drop in the chip's own grid, including
 the TopMetal2 straps above, comes on top of that. The top's sign-off run
 feeds each rail at these crossings, one point on each TopMetal1 strap at
 each crossing, listed in the sign-off configuration and written from the
-routed top by ``make feed-points``. A partition's own run feeds its straps
+routed top by ``make feed-points``. Fed so, the top measured 0.066% on VDD
+and 0.145% on VSS (``a208849``). A partition's own run feeds its straps
 over their whole length, which is what the top's straps give it.
 
 Metal fill and density
@@ -377,8 +378,7 @@ kit's plain filler cells, but its GDS holds no fill shapes on any layer.
 The chip adds metal fill at assembly and runs the kit's density rules
 there, over the block's area too. The block's own sign-off did not run the
 density rules at either level, so the block's density has not been checked.
-The DRC reports of the partition on commit ``380f951`` and of the top on
-commit ``c7b29a8`` both say so. The top's sign-off also left out the kit's
+The DRC reports of both levels on commit ``a208849`` say so. The top's sign-off also left out the kit's
 extra DRC rules, which take over an hour on a die of this size. The
 partition's sign-off ran them.
 
@@ -429,11 +429,11 @@ chain mixes the two clocks, so the chains need no lock-up latch.
 
 Each partition holds one segment of every core chain, 1,295 flops of
 chains 0 to 2 and 1,294 of chain 3. The lengths are those that our own
-checks traced on the layouts of commit ``c7b29a8``, and our scan shift
+checks traced on the layouts of commit ``a208849``, and our scan shift
 simulation shifted a pattern through all five chains of the routed netlist
 at these lengths. The split of the top's flops ahead of and behind the
-partitions is as the stitching reports it. Within a segment the flops are stitched in placement
-order, along a serpentine over bands of two rows, so the order changes with
+partitions is as the stitching reports it. Within a segment the flops are
+stitched in placement order, along a serpentine over bands of two rows, so the order changes with
 every layout. Test patterns must be generated from the delivered netlist.
 
 Shift is the only test mode that sign-off times. Capture (``test_mode`` 1,

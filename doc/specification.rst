@@ -11,7 +11,7 @@ cell list and runs at 137 MHz (7.299 ns). It holds four copies of one hardened
 histogram partition (``hough_quadrant``) and the top's own logic, with 18
 two-port 256x32 SRAMs (RM_IHPSG13_2P_256x32_c2_bm_bist) in all. The
 requirement is about 80,000 placed instances, and the signed-off block has
-132,253 (see `Size`_).
+129,204 (see `Size`_).
 
 The ports, word formats, register map, resets and the exact arithmetic are
 given in *Track finder interfaces*. Sections of that document are cited here
@@ -266,7 +266,7 @@ Size
 ----
 
 The planned size is now the measured one. With ``TRACK_SLOTS`` = 4 the
-block has about 24,500 placed instances in each partition and 34,000 at the
+block has about 24,500 placed instances in each partition and 31,000 at the
 top, against a first estimate of 16,000 a level. The top's count holds only
 its own cells, with the four partitions and the two stores as macros.
 
@@ -274,15 +274,17 @@ its own cells, with the four partitions and the two stores as macros.
 level           first estimate  first synthesis  signed-off layout
 ==============  ==============  ===============  ==============================
 each partition  16,000          17,356           24,539
-top             16,000          23,207           34,097
-block           80,000                           132,253 (4 x 24,539 + 34,097)
+top             16,000          23,207           31,048
+block           80,000                           129,204 (4 x 24,539 + 31,048)
 ==============  ==============  ===============  ==============================
 
 The synthesis figures are from the run record *First synthesis and the
 track slot count*. The layout figures are the utilization lines of our own
-checks on the layouts of commit ``c7b29a8``, and the sign-off placement
-reports give the same counts. The requirement stands as it was, and the
-block is about 65% over it.
+checks in the ``make signoff`` run on commit ``a208849``, and the sign-off
+placement reports give the same counts. The requirement stands as it was,
+and the block is about 62% over it. The top held 34,097 instances before
+its clock tree was rebuilt as one local tree, which took 3,068 hold buffers
+out (*Top level: from the first full sign-off to SIGNOFF PASS*).
 
 The estimate missed mostly in the partitions. The four fill engines came to
 about 2,800 cells each and the broadcast queues to 2,304 flip-flops, so a
@@ -291,7 +293,7 @@ partition synthesizes at 17,356 cells and its trial placement already held
 because each slot costs only about 800 cells at the top. The rest of the
 growth from synthesis to the routed layout is the cells that the layout
 flow adds: tie cells, the clock trees, repair buffers and hold buffers
-(1,517 in a partition and 4,771 at the top). Nothing was cut or added to
+(1,517 in a partition and 1,703 at the top). Nothing was cut or added to
 move the figure.
 
 Floorplan
@@ -316,7 +318,7 @@ total                                                                  835,000
 Over 1.6 mm2 that gives 52%, counted as cells and macros over the core, as
 the floorplan check measures it. The routed partition has 500,845 um2 of
 cells against the 450,000 um2 estimated here, and with the banks it fills
-56.1% of its core (own checks, commit ``c7b29a8``), within the 62% that the
+56.1% of its core (own checks, commit ``a208849``), within the 62% that the
 floorplan allows once placed. The queues alone are 2,304 of the flops
 (48 entries x 12 bits x 4 banks). The other cells average about 10 um2
 because most are two- and three-input gates of 7.3 to 9.1 um2, with some
@@ -405,7 +407,7 @@ Clock tree
 The clock enters at the southwest corner, runs up the west border to the
 horizontal channel and along it as a trunk on Metal5 at double width and
 spacing. The trunk taps each column's two partitions at their ``core_clk``
-pins and ends in two local trees in the top's region. The partitions'
+pins and ends in one local tree in the top's region. The partitions'
 latency comes from their timing views, and the top's tree is balanced
 against it.
 
