@@ -28,6 +28,10 @@ check_antennas -report_file [flow_report_path final.antenna.rpt]
 
 # The stage's own files are copies of the hand-off, written last so that
 # make sees them only when every check above passed.
+# A copy keeps its source's time cut to whole seconds, which can fall before
+# the stage's input stamp, so that make would run the stage again and leave
+# the GDS older than its database. The copies get the current time.
 foreach suffix {v def odb} {
     file copy -force [file join $final $design.$suffix] [flow_stage_path final $suffix]
+    file mtime [flow_stage_path final $suffix] [clock seconds]
 }
