@@ -179,3 +179,13 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855
      - closure.rst
+   * - release run, ``faf8f2e``
+     - both
+     - GDS, partition SIGNOFF PASS, top SIGNOFF FAIL (levels, lvs, record)
+     - +1.114, +0.919
+     - 0
+     - +0.080, +0.094
+     - 0
+     - 0
+     - 500,845, 646,855
+     - release.rst
