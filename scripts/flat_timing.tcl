@@ -108,11 +108,17 @@ if {"slack" in $checks} {
 # Walks the clock net back through buffers to a port, a partition pin or a clock gate
 proc behind_clock_gate {pin gate_pattern} {
     set net [get_nets -of_objects $pin]
+    set walked {}
     for {set depth 0} {$depth < 100} {incr depth} {
         set key [get_full_name $net]
         if {[info exists ::gated_net($key)]} {
-            return $::gated_net($key)
+            set result $::gated_net($key)
+            foreach visited $walked {
+                set ::gated_net($visited) $result
+            }
+            return $result
         }
+        lappend walked $key
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         set result -1
         if {[llength $driver] != 1} {
@@ -129,7 +135,9 @@ proc behind_clock_gate {pin gate_pattern} {
             }
         }
         if {$result >= 0} {
-            set ::gated_net($key) $result
+            foreach visited $walked {
+                set ::gated_net($visited) $result
+            }
             return $result
         }
         set net [get_nets -of_objects $input]
