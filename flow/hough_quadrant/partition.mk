@@ -16,6 +16,17 @@ HQ_COMMON := flow/lib/flow.tcl $(HQ_FLOW)/settings/design.tcl $(HQ_SDC) $(DONT_U
 $(HQ_BUILD)/%: export FLOW_BUILD = $(abspath $(HQ_BUILD))
 $(HQ_BUILD)/%: export SDC = $(abspath $(HQ_SDC))
 $(HQ_BUILD)/%: export NETLIST = $(abspath $(HQ_NETLIST))
+# The top's targets give their prerequisites the top's libraries and macro views, the
+# partition's own among them. The partition keeps its own, wherever its build is asked from,
+# so that its stamps and stages don't change with the target that reaches them.
+HQ_LIB_SLOW := $(LIB_SLOW)
+HQ_LIB_TYP := $(LIB_TYP)
+HQ_LIB_FAST := $(LIB_FAST)
+HQ_MACRO_LEFS := $(MACRO_LEFS)
+$(HQ_BUILD)/%: export LIB_SLOW = $(HQ_LIB_SLOW)
+$(HQ_BUILD)/%: export LIB_TYP = $(HQ_LIB_TYP)
+$(HQ_BUILD)/%: export LIB_FAST = $(HQ_LIB_FAST)
+$(HQ_BUILD)/%: export MACRO_LEFS = $(HQ_MACRO_LEFS)
 
 # Input stamps
 # A stamp holds the hashes of the files that a stage reads and is rewritten
