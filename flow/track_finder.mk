@@ -179,7 +179,7 @@ TF_SPEF_SCALE_fast := 0.88
 $(TF_SPEF_NOMINAL): $(TF_BUILD)/final.odb ;
 
 # $(call corner_spef,nominal SPEF,corner SPEF,capacitance scale,what the corner stands for)
-corner_spef = sed -e '1a // $(TF) $(4): nominal extraction with via resistances from the kit, capacitance unit scaled by $(3), resistance nominal. Written by flow/track_finder.mk.' \
+corner_spef = mkdir -p $(dir $(2)) && sed -e '1a // $(TF) $(4): nominal extraction with via resistances from the kit, capacitance unit scaled by $(3), resistance nominal. Written by flow/track_finder.mk.' \
     -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(3) PF/' $(1) > $(2).part \
     && grep -q '^\*C_UNIT $(3) PF$$' $(2).part && mv $(2).part $(2)
 
