@@ -378,9 +378,11 @@ kit's plain filler cells, but its GDS holds no fill shapes on any layer.
 The chip adds metal fill at assembly and runs the kit's density rules
 there, over the block's area too. The block's own sign-off did not run the
 density rules at either level, so the block's density has not been checked.
-The DRC reports of both levels on commit ``a208849`` say so. The top's sign-off also left out the kit's
-extra DRC rules, which take over an hour on a die of this size. The
-partition's sign-off ran them.
+The DRC reports of both levels on commit ``a208849`` and of the release run on
+``2969c8b`` say so. The top's sign-off also left out the kit's extra DRC
+rules, which take over an hour on a die of this size. The partition's
+ordinary sign-off (``a208849``) ran them and passed; its release run left
+them out, as the release bars do for a block of over 10,000 cells.
 
 Scan chains and test mode
 -------------------------

@@ -189,3 +189,25 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855
      - release.rst
+   * - release run, ``77a85a3``
+     - both
+     - GDS, SIGNOFF PASS at both levels (release bars), own checks pass;
+       ``make handoff`` stopped on a missing folder
+     - +1.114, +0.919
+     - 0
+     - +0.080, +0.094
+     - 0
+     - 0
+     - 500,845, 646,855
+     - release.rst
+   * - release 1.0, ``2969c8b`` (``v1.0``)
+     - both
+     - GDS, SIGNOFF PASS at both levels (release bars), own checks pass,
+       hand-off written and read back
+     - +1.114, +0.919
+     - 0
+     - +0.080, +0.094
+     - 0
+     - 0
+     - 500,845, 646,855
+     - release.rst

@@ -1,9 +1,13 @@
-Release run on faf8f2e (failed)
-===============================
+Release 1.0
+===========
 
-``make signoff RELEASE=1`` ran as one command on a clean checkout of commit
-``faf8f2e`` with ``build/`` empty. ``make handoff test-handoff`` was to
-follow it and did not run, because the command stopped with a failure.
+Release 1.0 is commit ``2969c8b``, tagged ``v1.0``. On a clean checkout of
+that commit with ``build/`` empty, one command ran::
+
+    make signoff RELEASE=1 SIGNOFF_CORES=8 && make handoff test-handoff
+
+It started at 19:05:28 and ended at 19:47:43 (2,536 s in all). The sign-off
+command was version 1.6d, and its release bars were set at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -11,44 +15,163 @@ follow it and did not run, because the command stopped with a failure.
    * - step
      - start
      - result
-   * - partition layout and views
-     - 15:40
-     - every netlist on the approved list
+   * - partition synthesis, layout, GDS and views
+     - 19:05
+     - every netlist on the approved list; the GDS merged once (19:06:54)
    * - partition sign-off, release bars
-     - 15:41
-     - SIGNOFF PASS, 30 checks, the record check included (15 of 15
-       figures within 2% of ``runs/signoff.csv``)
-   * - top layout
-     - 15:51
-     - every netlist on the approved list, and the partition's GDS merged
-       again (below)
+     - 19:07
+     - **SIGNOFF PASS**, 30 checks passed, none open; ``frozen``,
+       ``rebuilt``, ``levels`` and ``faults`` not applicable; ``record``
+       compared 15 of 15 figures with ``runs/signoff.csv``
+   * - top synthesis, layout and GDS
+     - 19:20
+     - every netlist on the approved list; the partition was not built
+       again from the top's targets
+   * - feed points against the DEF, and the check's bad input
+     - 19:23
+     - PASS (508 VDD, 461 VSS points); the stale list is rejected
    * - top sign-off, release bars
-     - 15:55
-     - SIGNOFF FAIL, 28 passed, failed ``lvs``, ``levels`` and ``record``
+     - 19:23
+     - **SIGNOFF PASS**, 31 checks passed, none open, ``levels`` and
+       ``record`` (16 of 16 figures) included; ``frozen``, ``rebuilt`` and
+       ``faults`` not applicable
+   * - own checks across the hierarchy
+     - 19:44
+     - every one PASS (``release_own_checks.txt``)
+   * - ``make handoff``, ``make test-handoff``
+     - 19:46
+     - views written and read back, 0 faults; each of the five bad inputs
+       rejected
 
-The top's lines::
+The verdict lines::
+
+    SIGNOFF PASS hough_quadrant: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS track_finder: 31 passed; not applicable: frozen, rebuilt, faults
+
+Main figures
+------------
+
+From the two sign-off reports of this run (``release_signoff_*.txt``) and
+the own checks' lines (``release_own_checks.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - hough_quadrant
+     - track_finder
+   * - setup WNS, slow, func
+     - +1.114 ns
+     - +0.919 ns
+   * - hold WNS, slow and fast, every mode
+     - +0.080 ns
+     - +0.094 ns
+   * - flat timing across the hierarchy (own check)
+     - in the block's figure
+     - setup +0.881 ns, hold +0.062 ns
+   * - flat insertion and skew, slow (own check)
+     - in the block's figure
+     - 4.172 ns, 0.284 ns
+   * - placed cells, cell area
+     - 24,539, 500,845 um2
+     - 31,048, 646,855 um2
+   * - utilization
+     - 56.1%
+     - 88.6% with the partitions and stores as macros
+   * - power (sign-off workload)
+     - 23.29 mW
+     - 115.27 mW, partitions included
+   * - static drop, worst rail
+     - 0.038%
+     - 0.145% (VSS)
+   * - hold buffers (own check)
+     - 2.42% of cell area
+     - 2.01% of cell area
+   * - DRC markers, router markers
+     - 0, 0
+     - 0, 0
+   * - mutants caught (all, control)
+     - 96.7%, 100%
+     - 90%, 95%
+
+Both final DEFs are byte-identical to those of the recording run on
+``a208849`` (``closure.rst``), so every figure equals that run's.
+
+What the release bars left out, as both reports note: the kit's extra DRC
+rules (a release of over 10,000 cells leaves them out, at both levels
+here; the partition's ordinary run on ``a208849`` ran them and passed), and
+density at both levels, since the block is delivered without metal fill
+(``doc/integration.rst``, Metal fill and density). At the top the drc check took the partitions as black boxes
+judged by the partition's run of the same GDS.
+
+Hand-off
+--------
+
+``build/handoff/`` as the run's listing wrote it, with the commit
+(``release_handoff_contents.txt``, written by ``flow/handoff/listing.py``;
+its read-back lines are in ``release_handoff_checks.txt``)::
+
+         9,279  cells/approved_cells.tcl
+           823  cells/approved_cells.txt
+         2,646  cells/cell_kinds.tsv
+         3,169  cells/check_netlist.tcl
+           410  cells/dont_use_cells.txt
+         2,285  checks.txt
+    31,484,336  hough_quadrant/hough_quadrant.gds
+        19,131  hough_quadrant/hough_quadrant.lef
+       137,193  hough_quadrant/hough_quadrant_fast.lib
+       135,855  hough_quadrant/hough_quadrant_slow.lib
+       136,647  hough_quadrant/hough_quadrant_typ.lib
+    69,976,110  track_finder/track_finder.gds
+        64,648  track_finder/track_finder.lef
+     6,843,362  track_finder/track_finder.v
+       416,964  track_finder/track_finder_fast.lib
+    43,906,413  track_finder/track_finder_fast.spef
+        40,211  track_finder/track_finder_func.sdc
+        39,926  track_finder/track_finder_shift.sdc
+       418,409  track_finder/track_finder_shift_fast.lib
+       421,708  track_finder/track_finder_shift_slow.lib
+       420,255  track_finder/track_finder_slow.lib
+    43,906,413  track_finder/track_finder_slow.spef
+       418,770  track_finder/track_finder_typ.lib
+    43,906,415  track_finder/track_finder_typ.spef
+
+The read-back found the same 134 pins in the block's LEF, netlist and five
+Liberty models, and the same 42 in the partition's LEF and three models;
+both mode SDCs read with no unmatched object, and each SPEF annotates
+every loaded driver.
+
+Earlier attempts
+----------------
+
+Two release runs came before this one. Neither changed a layout.
+
+Commit ``faf8f2e``: partition SIGNOFF PASS (30 checks), top SIGNOFF FAIL
+on ``levels``, ``lvs`` and ``record``. The top's lines were::
 
     fail hough_quadrant: no run of its own has judged this GDS; see 'signoff help levels'
     error inside/hough_quadrant: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
     fail power_mw: 22.11, recorded as 115.27 (within 2.31)
 
-The layouts of both levels were byte-identical to those of the recording
-run on ``a208849``, and setup (+0.919 ns) and hold (+0.094 ns) at the top
-were the same. The power figure fell because the top counted the
-partitions at nothing once it found no run for their GDS.
+The partition's final stage copied its database into the stage's file, and
+Tcl's file copy kept the source's time cut to whole seconds. Here that time
+fell 0.055 s before the stage's input stamp, so the next make (the
+partition's views) ran the final stage again. The top's build then merged
+the partition's GDS again after the partition's sign-off, and the new
+file's hash matched no run. The top's power fell because it counted the
+partitions at nothing once it found no run for their GDS. With the
+partitions read flat, the top's DRC took 62 minutes. Fix ``1e8d206``: the
+final stage gives its copies the current time.
 
-Cause. The partition's final stage copies its database into the stage's
-file, and Tcl's file copy keeps the source's time cut to whole seconds.
-Here that time fell 0.055 s before the stage's input stamp, so the next
-make (the partition's views) ran the final stage again, and the database
-became newer than the GDS. The top's build then merged the partition's GDS
-again, after the partition's sign-off, and the new file's hash matched no
-run. The recording run did not meet the race.
-
-Fix. The final stage now gives its copies the current time, as the ECO
-stage's pass-through already did. The fix is committed after ``faf8f2e``
-and has not yet been shown by a new release run.
-
-With the partition's full GDS in the release bars, the top's DRC reads
-the partitions flat and took 62 minutes (17 minutes in the recording run),
-so a release run takes about 90 minutes.
+Commit ``77a85a3``: partition SIGNOFF PASS (30 checks), top SIGNOFF PASS
+(31 checks, ``levels`` and ``record`` included), own checks PASS, in
+2,385 s. Before it, ``77a85a3`` also kept the partition's libraries and
+macro views for the partition's own targets. The top's pattern-specific
+``LIB_SLOW`` and ``MACRO_LEFS`` had reached the partition's prerequisites,
+so its synthesis stamp changed and its synthesis, and its GDS merge with
+the top's macro list, could run again from the top's build. ``make
+handoff`` then stopped at once: on an empty build the top's views folder
+did not yet exist when the corner SPEFs were written. Fix ``2969c8b``
+makes the folder first; ``make handoff test-handoff`` then passed on that
+run's layouts in 61 s, and the release run above was made from the fixed
+commit.
