@@ -211,3 +211,13 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855
      - release.rst
+   * - forced top ECO on the release layouts (scratch margins)
+     - top
+     - ECO and GDS; sign-off subset, lvs FAIL on the scratch's partition GDS only
+     - +0.918
+     - 0
+     - +0.138
+     - 0
+     - 0
+     - 675,781
+     - top_eco_exercise.rst
