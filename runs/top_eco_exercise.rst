@@ -32,8 +32,8 @@ Its log began::
     eco: repairing setup at slow, hold at fast
 
 - Setup repair worked on 25 endpoints under 1.0 ns, upsized 15 cells and
-  stopped short of the margin (RSZ-0062), as a margin above the design's
-  slack must.
+  stopped short of the margin with a warning that it could not repair
+  all, as a margin above the design's slack must.
 - Hold repair found 284 endpoints under 0.1 ns at fast (the first and the
   last it named are scan data pins; the rest were not listed), and inserted 3,969 hold buffers (one cell resized). Fast hold rose
   from +0.072 to +0.125 ns.
@@ -88,8 +88,18 @@ command's timing, routing, equivalence, drc and lvs of the top's own
 netlist accept. Two points remain:
 
 - 3,969 buffers for 284 endpoints that were short by at most 0.028 ns is
-  far more than the shortfall suggests. The repaired netlist's hold-buffer
-  chains run up to 13 buffers long (release and ECO buffers together). The
-  cause was not looked into. A real hold ECO at the top should first read
-  these paths.
+  far more than the shortfall asks. A probe on the same routed database
+  (the ECO's session up to the hold repair, at three margins) found the
+  cause: besides the endpoints under the margin, the router's hold repair
+  pads every endpoint that meets hold narrowly, up to a share of the area,
+  and it did so even at a margin of 0.05 ns, where no endpoint missed
+  (1,172 buffers; 2,263 at 0.08 ns with 5 endpoints under it; 3,970 at
+  0.1 ns with 284). One scan path went from +0.072 to +0.18 ns at fast
+  with three buffers where one would have met the margin, and the chain
+  into a segment store's write data grew to 13 buffers (+0.26 ns against
+  the bank's 0.39 ns hold time). The tool binding's README quotes the
+  lines. A real hold ECO at the top should weigh that padding against
+  area and the rewiring it causes; the flow's own hold repairs, with
+  margins of 0.1 ns at both levels, pad in the same way, and the release's
+  hold-buffer shares (2.42% and 2.01%) include it.
 - The partition's ECO branch was not run again here.
