@@ -107,6 +107,18 @@ signoff-top:
 	$(SIGNOFF) run signoff/track_finder.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-top
 
+# The kit's extra DRC rules at the top, which the top's configuration leaves out for time and
+# a release of over 10,000 cells leaves out too: drc alone, on the top's GDS as built, with the
+# partitions taken as judged by their own run under build/signoff. The configuration is the top's
+# with that one setting changed, written into the build.
+TF_EXTRA_DRC := $(BUILD)/track_finder/extra_drc
+signoff-top-extra-drc:
+	mkdir -p $(TF_EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/track_finder.toml > $(TF_EXTRA_DRC)/track_finder.toml
+	grep -q '^extra_rules = true$$' $(TF_EXTRA_DRC)/track_finder.toml
+	$(SIGNOFF) run $(TF_EXTRA_DRC)/track_finder.toml --only drc -j $(SIGNOFF_CORES) --out $(TF_EXTRA_DRC)/signoff
+.PHONY: signoff-top-extra-drc
+
 include flow/handoff.mk
 
 # README pictures, drawn from the merged GDS and the routed partition
@@ -121,6 +133,7 @@ help:
 	@echo "handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration"
 	@echo "pictures                  README pictures from the merged GDS and the routed partition"
 	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
+	@echo "signoff-top-extra-drc     the kit's extra DRC rules at the top, on the top's GDS as built"
 	@echo "ci                        everything continuous integration runs"
 	@echo "cells                       approved cell list and don't-use list"
 	@echo "hough_quadrant-synth        partition netlist"
