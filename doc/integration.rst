@@ -380,9 +380,12 @@ there, over the block's area too. The block's own sign-off did not run the
 density rules at either level, so the block's density has not been checked.
 The DRC reports of both levels on commit ``a208849`` and of the release run on
 ``2969c8b`` say so. The top's sign-off also left out the kit's extra DRC
-rules, which take over an hour on a die of this size. The partition's
+rules, which take over half an hour on a die of this size. The partition's
 ordinary sign-off (``a208849``) ran them and passed; its release run left
-them out, as the release bars do for a block of over 10,000 cells.
+them out, as the release bars do for a block of over 10,000 cells. After
+the release they ran, drc alone, on the release's GDS files at both levels
+and passed: 862 rules, 0 markers, with the partitions as black boxes at the
+top (``make signoff-top-extra-drc`` for the top).
 
 Scan chains and test mode
 -------------------------

@@ -221,3 +221,13 @@ records beside this table give causes and fixes.
      - 0
      - 675,781
      - top_eco_exercise.rst
+   * - extra DRC rules on the release GDS, drc alone
+     - both
+     - drc PASS at both levels (SIGNOFF PARTIAL, drc only)
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 500,845, 646,855
+     - release.rst

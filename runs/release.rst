@@ -104,6 +104,34 @@ density at both levels, since the block is delivered without metal fill
 (``doc/integration.rst``, Metal fill and density). At the top the drc check took the partitions as black boxes
 judged by the partition's run of the same GDS.
 
+Extra DRC rules on the release GDS
+----------------------------------
+
+After the release run, the kit's extra DRC rules ran on that run's two GDS
+files, the same files as in ``build/handoff/``: at the top by ``make
+signoff-top-extra-drc`` (commit ``f59cf52``, which adds only that target),
+and at the partition by ``signoff run signoff/hough_quadrant.toml --only
+drc``, each into a folder of its own (``release_extra_drc.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rules run
+     - result
+     - time
+   * - track_finder, partitions as black boxes judged by the release run
+     - 862 (590 main and the extra ones)
+     - drc PASS, 0 markers
+     - 1,922 s at 8 cores
+   * - hough_quadrant
+     - 862
+     - drc PASS, 0 markers
+     - 1,423 s at 8 cores
+
+Each run's verdict is SIGNOFF PARTIAL, since it ran drc alone. Density
+was not checked in either.
+
 Hand-off
 --------
 

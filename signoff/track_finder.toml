@@ -35,9 +35,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [power]
 workload = "test=workload"
 
-# The kit's extra DRC rules take over an hour on a die of this size; a
-# release of over 10,000 cells leaves them out too. The partition's runs
-# keep them.
+# The kit's extra DRC rules take about half an hour more on a die of this size, with the partitions
+# as black boxes; a release of over 10,000 cells leaves them out too. make signoff-top-extra-drc
+# runs them alone at the top. The partition's ordinary runs keep them.
 [decks]
 extra_rules = false
 
