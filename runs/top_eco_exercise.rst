@@ -89,17 +89,19 @@ netlist accept. Two points remain:
 
 - 3,969 buffers for 284 endpoints that were short by at most 0.028 ns is
   far more than the shortfall asks. A probe on the same routed database
-  (the ECO's session up to the hold repair, at three margins) found the
-  cause: besides the endpoints under the margin, the router's hold repair
-  pads every endpoint that meets hold narrowly, up to a share of the area,
-  and it did so even at a margin of 0.05 ns, where no endpoint missed
-  (1,172 buffers; 2,263 at 0.08 ns with 5 endpoints under it; 3,970 at
-  0.1 ns with 284). One scan path went from +0.072 to +0.18 ns at fast
-  with three buffers where one would have met the margin, and the chain
-  into a segment store's write data grew to 13 buffers (+0.26 ns against
-  the bank's 0.39 ns hold time). The tool binding's README quotes the
-  lines. A real hold ECO at the top should weigh that padding against
-  area and the rewiring it causes; the flow's own hold repairs, with
-  margins of 0.1 ns at both levels, pad in the same way, and the release's
-  hold-buffer shares (2.42% and 2.01%) include it.
+  (the ECO's session up to the hold repair, at three margins) found part
+  of the cause. At 0.05 ns, where no endpoint missed, the router's hold
+  repair said that it padded 1,404 endpoints that meet hold narrowly, up
+  to a share of the area, and inserted 1,172 buffers. At 0.08 ns (5
+  endpoints under the margin) it inserted 2,263 and at 0.1 ns (284) 3,970,
+  and printed no padding line; that it padded there too is an inference
+  from the counts, not shown. One scan path went from +0.072 to +0.18 ns
+  at fast with three buffers where one would have met the margin, and the
+  chain into a segment store's write data grew to 13 buffers (+0.26 ns
+  against the bank's 0.39 ns hold time). The tool binding's README quotes
+  the lines. A real hold ECO at the top should read these paths first and
+  weigh the buffers against area and the rewiring they cause. The hold
+  repairs of the flow's own stages print no padding line, so whether the
+  release's hold buffers (2.42% and 2.01% of cell area) include padding is
+  not known.
 - The partition's ECO branch was not run again here.
