@@ -151,8 +151,10 @@ testbench.
        carries the latency, so insertion is not spent out of the 3.3 ns. An
        early branch for the output registers would break the rule that port
        registers sit near the mean arrival, so none is used.
-     - sign-off's port-budget and clocks checks on the routed top, pending
-       until the first routed run
+     - sign-off's clocks check (port skew of the port registers against
+       their mean arrival) and slack check on the routed top: PASS in the
+       release run on ``2969c8b``, core_clk port skew 0.055 ns at slow
+       against 0.5 ns (``runs/release.rst``)
    * - S3
      - The z fit had no conversion from a stereo azimuth residual to z, so
        its fields could not be produced.
