@@ -120,6 +120,7 @@ signoff-top-extra-drc:
 .PHONY: signoff-top-extra-drc
 
 include flow/handoff.mk
+include eco/segment_count/eco.mk
 
 # README pictures, drawn from the merged GDS and the routed partition
 pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png flow/lib/gds_picture.py

@@ -1,0 +1,104 @@
+{
+  "top": "track_finder",
+  "files": [
+    "build/segment_count/src/rtl/tf_pkg.sv",
+    "build/segment_count/src/rtl/sync_2ff.sv",
+    "build/segment_count/src/rtl/reset_sync.sv",
+    "build/segment_count/src/rtl/clock_gate.sv",
+    "build/segment_count/src/rtl/sram_2p_256x32.sv",
+    "build/segment_count/src/rtl/bc_rx.sv",
+    "build/segment_count/src/rtl/fill_engine.sv",
+    "build/segment_count/src/rtl/peak_scan.sv",
+    "build/segment_count/src/rtl/peak_tx.sv",
+    "build/segment_count/src/rtl/quad_clear.sv",
+    "build/segment_count/src/rtl/hough_quadrant.sv",
+    "build/segment_count/src/rtl/seg_input.sv",
+    "build/segment_count/src/rtl/bcast.sv",
+    "build/segment_count/src/rtl/event_ctl.sv",
+    "build/segment_count/src/rtl/merge_quadrant.sv",
+    "build/segment_count/src/rtl/peak_merge.sv",
+    "build/segment_count/src/rtl/linker_slot.sv",
+    "build/segment_count/src/rtl/linker.sv",
+    "build/segment_count/src/rtl/fit_multiplier.sv",
+    "build/segment_count/src/rtl/fit_divider.sv",
+    "build/segment_count/src/rtl/fit_point.sv",
+    "build/segment_count/src/rtl/fit_scale.sv",
+    "build/segment_count/src/rtl/fitter.sv",
+    "build/segment_count/src/rtl/trk_output.sv",
+    "build/segment_count/src/rtl/cfg_register.sv",
+    "build/segment_count/src/rtl/cfg_store.sv",
+    "build/segment_count/src/rtl/ring_node.sv",
+    "build/segment_count/src/rtl/cfg_xfer.sv",
+    "build/segment_count/src/rtl/track_finder.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "track_finder_tb",
+    "files": [
+      "build/segment_count/src/tb/track_finder_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/segment_count/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=backpressure",
+      "+test=stall",
+      "+test=limits",
+      "+test=edges",
+      "+test=commit",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=test_exit"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/segment_count/src/model/track_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "hough_quadrant"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/track_finder.mk",
+    "sdc": [
+      "constraints/track_finder.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_event",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
