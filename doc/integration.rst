@@ -17,11 +17,13 @@ committed files. Each figure below says which run gave it.
 Deliverables
 ------------
 
-``make handoff`` writes the views below into ``build/handoff/`` from a clean
-checkout, after the layouts that it depends on. No view needs this
-repository or the sign-off installation. The folder also holds
-``contents.txt``, which lists every file with its size, what wrote it and
-the commit, and ``checks.txt`` with the read-back checks.
+``make handoff`` writes the views of the current release, 1.1, into
+``build/handoff/`` from a clean checkout, after the layouts that it depends
+on. ``make handoff HANDOFF_RELEASE=1.0`` writes release 1.0's views into the
+same folder instead (see `Release 1.1`_). No view needs this repository or
+the sign-off installation. The folder also holds ``contents.txt``, which
+lists every file with its size, what wrote it, the commit and the release,
+and ``checks.txt`` with the read-back checks.
 
 =====================  ==================================================  ==========================
 view                   contents                                            corners or modes
@@ -59,7 +61,9 @@ from another extractor and give about 2.5 times the capacitance on this
 layout, so every SPEF is the one nominal extraction of the routed top, with
 the kit's via resistances, and the slow and fast files scale the capacitance
 by 1.12 and 0.88. Sign-off extracts its corners the same way. The spread in
-resistance is left out.
+resistance is left out. The top's final stage writes the three files, and
+the hand-off carries them as written, so each file's ``*C_UNIT`` line holds
+its corner's factor.
 
 The SDC files hold no ``source``, no variable and no procedure. Their port
 delays count from the clock edge at the block's pin and include the block's
@@ -84,10 +88,51 @@ Before it ends, ``make handoff`` reads the views back in the router's
 timer. The pins of the LEF, every Liberty model and the netlist must agree
 in name and direction, each mode's SDC must read with no warning and leave
 nothing unconstrained on the slow model and on the netlist, and every SPEF
-must annotate the netlist. ``make test-handoff`` shows the check failing on
-a LEF with one pin removed, on SDC files that name a missing port or clock
-or hold an exception that no path takes, and on one that lost an output's
-load.
+must annotate the netlist and carry the capacitance unit that the final
+stage's settings give its corner. ``make test-handoff`` shows the check
+failing on a LEF with one pin removed, on SDC files that name a missing port
+or clock or hold an exception that no path takes, on one that lost an
+output's load, and on a hand-off whose slow SPEF is the typical one.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one field to the trailer word. Bits 8:0 now hold the number
+of segment words that the event had accepted, so at most 256, and bits 10:9
+stay 0. The trailer is otherwise as in release 1.0, and so are the track
+words.
+
+The change was made as a functional ECO on release 1.0's routed top. The
+four partitions are release 1.0's, and the block keeps its ports, pin
+positions, outline, supplies, clocks, constraints and port budgets. The
+chip's floorplan, grid and timing constraints therefore need no change, but
+the chip's timing should be run again on the new models and SDC files. The
+figures in these notes are release 1.0's unless they say otherwise.
+
+.. list-table:: Views of release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - view
+     - release 1.1
+   * - GDS, netlist, SPEF
+     - written again from the ECO's routed top
+   * - LEF
+     - written again from the ECO's routed top, with the same pins and
+       outline. Its obstructions can differ where the ECO placed or routed.
+   * - Liberty, func and shift
+     - written again from the ECO's routed top on its own parasitics
+   * - SDC, func and shift
+     - written again from the block's unchanged constraints, with the port
+       delays taken from the ECO layout's clock arrivals
+   * - partition LEF, Liberty and GDS
+     - release 1.0's files
+   * - cell list
+     - unchanged
+
+The read-back check compares the views of one release with each other, not
+with release 1.0. Its lines in ``checks.txt`` give the pin count, the LEF
+outline and the worst setup slack on each model and on the netlist, so the
+``checks.txt`` files of the two releases can be compared line by line.
 
 Outline and pins
 ----------------

@@ -1,23 +1,49 @@
 # Hand-off to chip integration: the block's views, the partition's abstract and the cell-list script
 
+# Release
+# Release 1.1 is the segment-count ECO on release 1.0's routed top, with the partitions as released.
+# HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it. The ECO's
+# folder is written out here as eco.mk names it, because the Makefile reads eco.mk after this file.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_SOURCE_1.0 := $(TF_BUILD)
+HANDOFF_SOURCE_1.1 := $(BUILD)/segment_count
+HANDOFF_SOURCE ?= $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
+ifeq ($(strip $(HANDOFF_SOURCE)),)
+$(error HANDOFF_RELEASE must be 1.0 or 1.1, or HANDOFF_SOURCE must name a build folder)
+endif
+
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(HANDOFF)/$(TF)
 HANDOFF_PARTITION := $(HANDOFF)/$(HQ)
 HANDOFF_CELLS := $(HANDOFF)/cells
 HANDOFF_WORK := $(TF_BUILD)/handoff
 HANDOFF_PARTITION_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
+HANDOFF_VIEWS := $(HANDOFF_SOURCE)/views
+HANDOFF_GDS := $(HANDOFF_SOURCE)/final/$(TF).gds
 
 # Mode constraints
 # The block's SDC with its port budgets turned into plain numbers, one file a mode
 TF_MODES := func shift
-TF_MODE_SDCS := $(foreach mode,$(TF_MODES),$(TF_VIEW_DIR)/$(TF)_$(mode).sdc)
 
-$(TF_MODE_SDCS): $(TF_VIEW_DIR)/$(TF)_%.sdc: $(TF_BUILD)/final.odb $(TF_SDC) flow/handoff/mode_sdc.tcl flow/lib/flow.tcl \
-        $(TF_VIEW_DIR)/$(TF)_slow.spef $(TF_VIEW_DIR)/$(TF)_fast.spef $(HQ_VIEW_FILES)
-	export SDC_DESIGN=$(TF) SDC_MODE=$* SDC_SOURCE=$(abspath $(TF_SDC)) SDC_ODB=$(abspath $(TF_BUILD))/final/$(TF).odb \
-	    SDC_OUTPUT=$(abspath $@) SPEF_SLOW=$(abspath $(TF_VIEW_DIR))/$(TF)_slow.spef \
-	    SPEF_FAST=$(abspath $(TF_VIEW_DIR))/$(TF)_fast.spef; \
-	$(call place_and_route,flow/handoff/mode_sdc.tcl,$(TF_VIEW_DIR)/sdc_$*.log)
+# $(call top_mode_sdcs,build folder)
+top_mode_sdcs = $(foreach mode,$(TF_MODES),$(1)/views/$(TF)_$(mode).sdc)
+
+# $(call top_mode_constraints,build folder)
+define top_mode_constraints
+$(call top_mode_sdcs,$(1)): $(1)/views/$(TF)_%.sdc: $(1)/final.odb $(TF_SDC) flow/handoff/mode_sdc.tcl flow/lib/flow.tcl \
+        $(1)/final/$(TF)_slow.spef $(1)/final/$(TF)_fast.spef $(HQ_VIEW_FILES)
+	@mkdir -p $(1)/views
+	$(call top_view_environment,$(1)) SDC_DESIGN=$(TF) SDC_MODE=$$* SDC_SOURCE=$(abspath $(TF_SDC)) \
+	    SDC_ODB=$(abspath $(1))/final/$(TF).odb SDC_OUTPUT=$$(abspath $$@) \
+	    SPEF_SLOW=$(abspath $(1))/final/$(TF)_slow.spef SPEF_FAST=$(abspath $(1))/final/$(TF)_fast.spef; \
+	$$(call place_and_route,flow/handoff/mode_sdc.tcl,$(1)/views/sdc_$$*.log)
+endef
+
+$(eval $(call top_mode_constraints,$(TF_BUILD)))
+ifneq ($(abspath $(HANDOFF_SOURCE)),$(abspath $(TF_BUILD)))
+$(eval $(call top_views,$(HANDOFF_SOURCE)))
+$(eval $(call top_mode_constraints,$(HANDOFF_SOURCE)))
+endif
 
 # Read-back checks
 # The router's timer reads the views back: the pins of every LEF and Liberty view and of the
@@ -47,8 +73,8 @@ check_handoff = rm -rf $(3) && mkdir -p $(3) \
     $(foreach log,model_func model_shift $(TF_MODES:%=netlist_%),$(call check_log_after,$(3)/$(log).log,check_views: reading) && ) \
     python3 flow/handoff/check_views.py --work $(3) --top $(TF) --partition $(HQ) --block-dir $(1) --partition-dir $(2) \
         --block-models $(HANDOFF_BLOCK_MODELS) --partition-models $(HANDOFF_PARTITION_MODELS) \
-        --sdc $(TF_MODES:%=$(1)/$(TF)_%.sdc) --spef $(foreach corner,$(TF_SPEF_CORNERS),$(1)/$(TF)_$(corner).spef=$(TF_SPEF_SCALE_$(corner))) \
-        --summary $(4) \
+        --sdc $(TF_MODES:%=$(1)/$(TF)_%.sdc) --spef $(foreach corner,$(TF_SPEF_CORNERS),$(corner)=$(1)/$(TF)_$(corner).spef) \
+        --capacitance-settings $(TF_SPEF_SETTINGS) --summary $(4) \
     && grep -h '^check_views: .*worst setup' $(3)/model_*.log $(3)/netlist_*.log >> $(4) \
     && grep -h '^check_views: .*annotates' $(3)/netlist_func.log >> $(4)
 
@@ -57,17 +83,15 @@ check_handoff = rm -rf $(3) && mkdir -p $(3) \
 # A top GDS that holds only the partition's abstract stops the hand-off. The partition's views are
 # made before anything of the top, because the top's stage stamps hash them without depending on
 # them, and a stamp taken while they are missing would send the top back to its floorplan.
-TF_GDS_NOTE := $(TF_GDS).note
+HANDOFF_WRITER := the final stage of $(HANDOFF_SOURCE)
 
 HANDOFF_DESCRIPTIONS := \
     --describe '$(TF)/$(TF).gds=GDS of the block with the partitions merged in (flow/$(TF)/merge_gds.py)' \
     --describe '$(TF)/$(TF).lef=LEF abstract: outline, pins, TopMetal1 supply straps, obstructions (router, flow/$(TF)/views.tcl)' \
     --describe '$(TF)/$(TF)_shift_*.lib=Liberty model in shift mode with the clock latency (router, flow/$(TF)/views.tcl)' \
     --describe '$(TF)/$(TF)_*.lib=Liberty model in func mode with the clock latency (router, flow/$(TF)/views.tcl)' \
-    --describe '$(TF)/$(TF).v=routed netlist with the partitions as instances (router, flow/$(TF)/final.tcl)' \
-    --describe '$(TF)/$(TF)_slow.spef=parasitics for slow: nominal extraction with capacitance x$(TF_SPEF_SCALE_slow) (router, flow/track_finder/final.tcl)' \
-    --describe '$(TF)/$(TF)_typ.spef=parasitics for typical: nominal extraction (router, flow/track_finder/final.tcl)' \
-    --describe '$(TF)/$(TF)_fast.spef=parasitics for fast: nominal extraction with capacitance x$(TF_SPEF_SCALE_fast) (router, flow/track_finder/final.tcl)' \
+    --describe '$(TF)/$(TF).v=routed netlist with the partitions as instances (router, $(HANDOFF_WRITER))' \
+    --describe '$(TF)/$(TF)_*.spef=parasitics of one corner: nominal extraction with the capacitance unit scaled for the corner (router, $(HANDOFF_WRITER))' \
     --describe '$(TF)/$(TF)_*.sdc=constraints of one mode in plain numbers (router, flow/handoff/mode_sdc.tcl)' \
     --describe '$(HQ)/$(HQ).lef=partition LEF abstract (router, flow/$(HQ)/views.tcl)' \
     --describe '$(HQ)/$(HQ)_*.lib=partition Liberty model (router, flow/$(HQ)/views.tcl)' \
@@ -78,25 +102,30 @@ HANDOFF_DESCRIPTIONS := \
     --describe 'cells/cell_kinds.tsv=every cell with its kind and verdict (flow/cells/approved_cells.tcl)' \
     --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl and check_views.py)'
 
-handoff: $(APPROVED_LIST) $(HQ_GDS) $(HQ_VIEW_FILES) $(TF_GDS) $(TF_VIEW_FILES) $(TF_SPEFS) $(TF_MODE_SDCS) \
+handoff: $(APPROVED_LIST) $(HQ_GDS) $(HQ_VIEW_FILES) $(HANDOFF_GDS) $(call top_view_files,$(HANDOFF_SOURCE)) \
+        $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) \
         flow/handoff/check_views.tcl flow/handoff/check_views.py flow/handoff/listing.py
-	@if [ -e $(TF_GDS_NOTE) ]; then cat $(TF_GDS_NOTE); exit 1; fi
+	@if [ -e $(HANDOFF_GDS).note ]; then cat $(HANDOFF_GDS).note; exit 1; fi
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_CELLS)
-	cp $(TF_GDS) $(TF_VIEW_DIR)/$(TF).lef $(HANDOFF_BLOCK_MODELS:%=$(TF_VIEW_DIR)/%.lib) $(TF_SPEFS) $(TF_MODE_SDCS) $(HANDOFF_TOP)/
-	{ echo "// $(TF) routed netlist, partitions as instances, written by the router (flow/$(TF)/final.tcl)"; \
-	    cat $(TF_BUILD)/final/$(TF).v; } > $(HANDOFF_TOP)/$(TF).v
+	cp $(HANDOFF_GDS) $(HANDOFF_VIEWS)/$(TF).lef $(HANDOFF_BLOCK_MODELS:%=$(HANDOFF_VIEWS)/%.lib) \
+	    $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) $(HANDOFF_TOP)/
+	{ echo "// $(TF) routed netlist, partitions as instances, written by the router ($(HANDOFF_WRITER))"; \
+	    cat $(HANDOFF_SOURCE)/final/$(TF).v; } > $(HANDOFF_TOP)/$(TF).v
 	cp $(HQ_VIEW_FILES) $(HQ_GDS) $(HANDOFF_PARTITION)/
 	cp -p flow/cells/approved_cells.tcl flow/cells/check_netlist.tcl $(APPROVED_LIST) $(DONT_USE_LIST) \
 	    $(CELLS_BUILD)/cell_kinds.tsv $(HANDOFF_CELLS)/
 	$(call check_handoff,$(HANDOFF_TOP),$(HANDOFF_PARTITION),$(HANDOFF_WORK)/check,$(HANDOFF)/checks.txt)
-	python3 flow/handoff/listing.py $(HANDOFF) --output $(HANDOFF)/contents.txt $(HANDOFF_DESCRIPTIONS)
+	python3 flow/handoff/listing.py $(HANDOFF) --output $(HANDOFF)/contents.txt \
+	    --release '$(HANDOFF_RELEASE), top from $(HANDOFF_SOURCE)' $(HANDOFF_DESCRIPTIONS)
 .PHONY: handoff
 
 # The check on bad inputs
 # A copy of the hand-off with one LEF pin removed must fail the pin comparison. Copies whose func SDC
 # names a port or a clock that the block lacks, or holds an exception that no path takes, must fail
-# the reading, and one whose func SDC lost an output's load must fail the text check.
+# the reading, and one whose func SDC lost an output's load must fail the text check. A copy that
+# holds the typical SPEF in place of the slow one must fail the comparison of its capacitance unit
+# with the final stage's settings.
 HANDOFF_TEST := $(TF_BUILD)/handoff_test
 HANDOFF_CASES := tests/cases/handoff
 
@@ -135,5 +164,9 @@ test-handoff: handoff
 	rm $(HANDOFF_TEST)/load/$(TF)/$(TF)_func.sdc
 	sed -f $(HANDOFF_CASES)/drop_load.sed $(HANDOFF_TOP)/$(TF)_func.sdc > $(HANDOFF_TEST)/load/$(TF)/$(TF)_func.sdc
 	$(call handoff_expect_failure,an SDC without the load on trk_valid,$(call handoff_check_case,load),no load on 1 ports$(handoff_comma) such as trk_valid,$(HANDOFF_TEST)/load.out)
+	$(call handoff_copy,$(HANDOFF_TEST)/spef)
+	rm $(HANDOFF_TEST)/spef/$(TF)/$(TF)_slow.spef
+	ln -s $(abspath $(HANDOFF_TOP))/$(TF)_typ.spef $(HANDOFF_TEST)/spef/$(TF)/$(TF)_slow.spef
+	$(call handoff_expect_failure,the typical SPEF in place of the slow one,$(call handoff_check_case,spef),$(TF)_slow.spef: capacitance unit,$(HANDOFF_TEST)/spef.out)
 	@echo "test-handoff: the read-back check rejects every bad input"
 .PHONY: test-handoff

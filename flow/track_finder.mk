@@ -166,51 +166,46 @@ $(TF)-signoff-timing: $(TF_GDS)
 # basis that the flow and sign-off use. Each corner is therefore the one nominal extraction, with the
 # kit's via resistances and the capacitance unit scaled by the spread of those other rule sets, as
 # sign-off does. Their spread in resistance (about 10%) is left out, so the corners stand for max and
-# min capacitance only.
-TF_VIEW_DIR := $(TF_BUILD)/views
-TF_SPEF_NOMINAL := $(TF_BUILD)/final/$(TF).spef
+# min capacitance only. The final stage writes every corner beside the routed database, and the
+# factors are held only by capacitance_scale in its settings, which the hand-off's check reads too.
 TF_SPEF_CORNERS := slow typ fast
-TF_SPEFS := $(foreach corner,$(TF_SPEF_CORNERS),$(TF_VIEW_DIR)/$(TF)_$(corner).spef)
-TF_SPEF_SCALE_slow := 1.12
-TF_SPEF_SCALE_typ := 1
-TF_SPEF_SCALE_fast := 0.88
+TF_SPEF_SETTINGS := $(TF_FLOW)/settings/final.tcl
 
-# The final stage writes the nominal extraction beside the routed database.
-$(TF_SPEF_NOMINAL): $(TF_BUILD)/final.odb ;
-
-# $(call corner_spef,nominal SPEF,corner SPEF,capacitance scale,what the corner stands for)
-corner_spef = mkdir -p $(dir $(2)) && sed -e '1a // $(TF) $(4): nominal extraction with via resistances from the kit, capacitance unit scaled by $(3), resistance nominal. Written by flow/track_finder.mk.' \
-    -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(3) PF/' $(1) > $(2).part \
-    && grep -q '^\*C_UNIT $(3) PF$$' $(2).part && mv $(2).part $(2)
-
-# Slow corner: capacitance 12% over nominal (max C), resistance nominal
-$(TF_VIEW_DIR)/$(TF)_slow.spef: $(TF_SPEF_NOMINAL)
-	$(call corner_spef,$<,$@,$(TF_SPEF_SCALE_slow),slow corner for max C)
-
-# Typical corner: the nominal extraction as it is
-$(TF_VIEW_DIR)/$(TF)_typ.spef: $(TF_SPEF_NOMINAL)
-	$(call corner_spef,$<,$@,$(TF_SPEF_SCALE_typ),typical corner for nominal RC)
-
-# Fast corner: capacitance 12% under nominal (min C), resistance nominal
-$(TF_VIEW_DIR)/$(TF)_fast.spef: $(TF_SPEF_NOMINAL)
-	$(call corner_spef,$<,$@,$(TF_SPEF_SCALE_fast),fast corner for min C)
+# $(call top_spefs,build folder)
+top_spefs = $(foreach corner,$(TF_SPEF_CORNERS),$(1)/final/$(TF)_$(corner).spef)
 
 # Block views for chip integration, one session a mode and corner, from an SDC
 # without the driving cells that name the slow library. Each model is timed
 # on its corner's parasitics. Shift has models at slow and fast only.
 TF_VIEW_SESSIONS := func:slow func:typ func:fast shift:slow shift:fast
-TF_VIEW_FILES := $(TF_VIEW_DIR)/$(TF).lef $(foreach corner,slow typ fast,$(TF_VIEW_DIR)/$(TF)_$(corner).lib) \
-    $(foreach corner,slow fast,$(TF_VIEW_DIR)/$(TF)_shift_$(corner).lib)
 
-$(TF_VIEW_FILES) &: $(TF_BUILD)/final.odb $(TF_FLOW)/views.tcl $(TF_SDC) $(TF_SPEFS) $(HQ_VIEW_FILES)
-	@mkdir -p $(TF_VIEW_DIR)
-	grep -v set_driving_cell $(TF_SDC) > $(TF_VIEW_DIR)/$(TF)_views.sdc
+# $(call top_view_files,build folder)
+top_view_files = $(1)/views/$(TF).lef $(foreach corner,slow typ fast,$(1)/views/$(TF)_$(corner).lib) \
+    $(foreach corner,slow fast,$(1)/views/$(TF)_shift_$(corner).lib)
+
+# The sessions are given the top's libraries and macro views in the recipe, because a build folder
+# other than the top's own gets none from the pattern exports above.
+# $(call top_view_environment,build folder)
+top_view_environment = export FLOW_BUILD=$(abspath $(1)) MACRO_LEFS='$(TF_MACRO_LEFS)' \
+    LIB_SLOW='$(TF_LIB_SLOW)' LIB_TYP='$(TF_LIB_TYP)' LIB_FAST='$(TF_LIB_FAST)'
+
+# Views of one routed top: the released top's build or an ECO's on it
+# $(call top_views,build folder)
+define top_views
+$(1)/final/$(TF).spef $(call top_spefs,$(1)): $(1)/final.odb
+
+$(call top_view_files,$(1)) &: $(1)/final.odb $(TF_FLOW)/views.tcl $(TF_SDC) $(call top_spefs,$(1)) $(HQ_VIEW_FILES)
+	@mkdir -p $(1)/views
+	grep -v set_driving_cell $(TF_SDC) > $(1)/views/$(TF)_views.sdc
 	for session in $(TF_VIEW_SESSIONS); do \
-	    mode=$${session%:*}; corner=$${session#*:}; \
-	    export VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(abspath $(TF_VIEW_DIR))/$(TF)_views.sdc \
-	        VIEW_SPEF=$(abspath $(TF_VIEW_DIR))/$(TF)_$$corner.spef; \
-	    $(call place_and_route,$(TF_FLOW)/views.tcl,$(TF_VIEW_DIR)/views_$${mode}_$$corner.log) || exit 1; \
+	    mode=$$$${session%:*}; corner=$$$${session#*:}; \
+	    $(call top_view_environment,$(1)) VIEW_MODE=$$$$mode VIEW_CORNER=$$$$corner \
+	        VIEW_SDC=$(abspath $(1))/views/$(TF)_views.sdc VIEW_SPEF=$(abspath $(1))/final/$(TF)_$$$$corner.spef; \
+	    $$(call place_and_route,$(TF_FLOW)/views.tcl,$(1)/views/views_$$$${mode}_$$$$corner.log) || exit 1; \
 	done
+endef
 
-$(TF)-views: $(TF_VIEW_FILES)
+$(eval $(call top_views,$(TF_BUILD)))
+
+$(TF)-views: $(call top_view_files,$(TF_BUILD))
 .PHONY: $(TF)-views

@@ -171,19 +171,34 @@ def check_sdc(path, pins, failures):
             f"loads on {len(loads)}, driving cells on {len(drivers)}")
 
 
-def check_spef(path, design, scale, failures):
+def capacitance_scales(path):
+    """Corner factors as the final stage's settings give them to its extraction."""
+    match = re.search(r"^\s*set\s+capacitance_scale\s+\{([^}]*)\}", path.read_text(), re.M)
+    if not match:
+        raise ValueError(f"{path} sets no capacitance_scale as a braced list")
+    words = match.group(1).split()
+    if not words or len(words) % 2:
+        raise ValueError(f"{path}: capacitance_scale is not a list of corners and factors")
+    return {corner: float(factor) for corner, factor in zip(words[::2], words[1::2])}
+
+
+def check_spef(path, corner, design, scales, settings, failures):
     with path.open() as handle:
         head = [next(handle, "") for _ in range(16)]
     if not head[0].startswith("*SPEF"):
         failures.append(f"{path.name}: does not begin with *SPEF")
-    if not head[1].startswith("//"):
-        failures.append(f"{path.name}: the second line does not name its generator")
+    if not any(re.match(r'\*PROGRAM\s+"[^"]+"', line) for line in head):
+        failures.append(f"{path.name}: no *PROGRAM in its header names the writer")
     if not any(line.strip() == f'*DESIGN "{design}"' for line in head):
         failures.append(f"{path.name}: no *DESIGN \"{design}\" in its header")
     units = [line.split()[1] for line in head if line.startswith("*C_UNIT")]
-    if not units or float(units[0]) != float(scale):
-        failures.append(f"{path.name}: capacitance unit {units[0] if units else 'missing'}, expected {scale} PF")
-    return f"{path.name}: *C_UNIT {units[0] if units else '?'} PF"
+    unit = units[0] if units else "missing"
+    if corner not in scales:
+        failures.append(f"{path.name}: {settings.name} gives no capacitance scale for {corner}")
+    elif not units or float(unit) != scales[corner]:
+        failures.append(f"{path.name}: capacitance unit {unit} PF, expected {scales[corner]:g} PF "
+                        f"for {corner} from capacitance_scale in {settings}")
+    return f"{path.name}: *C_UNIT {unit} PF ({corner})"
 
 
 def main():
@@ -196,7 +211,9 @@ def main():
     parser.add_argument("--block-models", nargs="+", required=True)
     parser.add_argument("--partition-models", nargs="+", required=True)
     parser.add_argument("--sdc", nargs="+", required=True)
-    parser.add_argument("--spef", nargs="+", required=True, metavar="FILE=SCALE")
+    parser.add_argument("--spef", nargs="+", required=True, metavar="CORNER=FILE")
+    parser.add_argument("--capacitance-settings", type=pathlib.Path, required=True,
+                        help="settings file whose capacitance_scale the extraction wrote the corners with")
     parser.add_argument("--summary", type=pathlib.Path)
     args = parser.parse_args()
 
@@ -209,6 +226,7 @@ def main():
         partition_views = {f"{args.partition}.lef": read_pins(args.work / f"lef_{args.partition}.pins")}
         for model in args.partition_models:
             partition_views[f"{model}.lib"] = read_pins(args.work / f"liberty_{model}.pins")
+        scales = capacitance_scales(args.capacitance_settings)
     except (FileNotFoundError, ValueError) as error:
         print(f"check_views: FAIL, {error}")
         return 1
@@ -230,8 +248,8 @@ def main():
     for sdc in args.sdc:
         notes.append(check_sdc(pathlib.Path(sdc), pins, failures))
     for entry in args.spef:
-        path, scale = entry.rsplit("=", 1)
-        notes.append(check_spef(pathlib.Path(path), args.top, scale, failures))
+        corner, path = entry.split("=", 1)
+        notes.append(check_spef(pathlib.Path(path), corner, args.top, scales, args.capacitance_settings, failures))
 
     lines = [f"check_views: {note}" for note in notes]
     lines += [f"check_views: FAIL {failure}" for failure in failures]

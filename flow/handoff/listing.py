@@ -21,6 +21,7 @@ def main():
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--output", type=pathlib.Path, required=True)
     parser.add_argument("--repository", default=".")
+    parser.add_argument("--release", help="release and build folder of the views, for the heading")
     parser.add_argument("--describe", action="append", default=[], metavar="PATTERN=TEXT",
                         help="what the files whose path matches PATTERN are and what wrote them")
     args = parser.parse_args()
@@ -40,8 +41,10 @@ def main():
     width = max(len(f"{size:,}") for size, _, _ in rows)
     name_width = max(len(name) for _, name, _ in rows)
     lines = [f"# Contents of {args.folder.name}/, written by flow/handoff/listing.py",
-             f"# commit {commit(args.repository)}",
-             ""]
+             f"# commit {commit(args.repository)}"]
+    if args.release:
+        lines.append(f"# release {args.release}")
+    lines.append("")
     lines += [f"{size:>{width},}  {name:<{name_width}}  {text}" for size, name, text in rows]
     args.output.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
