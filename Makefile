@@ -8,6 +8,7 @@ PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include tools/eco.mk
 
 # Kit
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -1,0 +1,11 @@
+# Segment-count ECO settings
+
+# Placement seeds: rounds of the mean position, and the widest net that pulls a new cell
+set seed_rounds 20
+set seed_max_pins 24
+
+# Timing after the first route. Only ends that miss these margins are repaired, and hold repair pads
+# no end that meets its margin (-hold_missed_only), so nothing of the released layout is touched
+# beyond what the change needs.
+set eco_setup_margin 0.0
+set eco_hold_margin 0.03
