@@ -174,8 +174,17 @@ arrived.
      - candidates that got no slot, saturating at 255
    * - 18:11
      - edge candidates removed by the edge rule, saturating at 255
-   * - 10:0
+   * - 10:9
      - 0
+   * - 8:0
+     - segment words of this event that were accepted and stored, 0 to
+       256 (release 1.1 on; release 1.0 gives 0)
+
+The accepted count in bits 8:0 includes quality-0 words, since they are
+stored, and leaves out the end-of-event word and every word beyond the
+256th, which bits 42:35 count instead. An event of 300 segment words
+therefore gives 256 there and 44 in bits 42:35, and an empty event gives 0
+in both.
 
 Register ring
 -------------

@@ -563,12 +563,13 @@ flops, clock gates, OCV and uncertainty, must come within 5% of the period
 Levels and sign-off
 -------------------
 
-=============  ==================  ================================  ==============
-level          module              configuration                     modes
-=============  ==================  ================================  ==============
-partition      ``hough_quadrant``  signoff/hough_quadrant.toml       func, shift
-top            ``track_finder``    signoff/track_finder.toml         func, shift
-=============  ==================  ================================  ==============
+=============  ==================  ============================================  ==============
+level          module              configuration                                 modes
+=============  ==================  ============================================  ==============
+partition      ``hough_quadrant``  ``signoff/hough_quadrant.toml``               func, shift
+top            ``track_finder``    ``signoff/track_finder.toml``                 func, shift
+top, ECO       ``track_finder``    ``signoff/track_finder_segment_count.toml``   func, shift
+=============  ==================  ============================================  ==============
 
 The partition is hardened once and placed four times. Its signals route on
 Metal1 to Metal5 and its grid uses Metal5 and TopMetal1. The top routes up to
@@ -588,3 +589,82 @@ measured. The other figures here that depend on a layout, such as the
 insertion delay and skew and the hold-buffer count, are the plan's
 estimates, derived as shown. The README's table of targets gives their
 measured values.
+
+Segment-count ECO
+-----------------
+
+Release 1.0 was handed to chip integration before the track serializer's
+monitoring asked for each event's number of accepted segment words in the
+trailer word. With that count, chamber occupancy can be watched event by
+event without reading the register ring. The change is made as a functional
+ECO on the released top's routed layout and gives release 1.1. The four
+partitions stay exactly as released. The field is defined in *Track finder
+interfaces* (Track and trailer words): bits 8:0 of the trailer carry the
+segment words that were accepted and stored, 0 to 256.
+
+The count exists already. ``seg_input`` counts the accepted words of each
+event up to 256 and keeps the total beside each segment store
+(``store_count``), because the linker needs it to read the store. The store
+is handed back to the writer as soon as the linker starts its pass, so the
+count must be copied then. The linker therefore takes ``store_count`` of the
+store it reads into a new register, ``event_accepted``, in the same cycle as
+the drop count, and the hand-off bank copies it into ``bank_accepted``
+behind the bank's existing clock gate. The trailer word takes
+``bank_accepted`` in bits 8:0, where it had zeros. In the fitter, the
+record register's bits 8:0 now load that count in a trailer record instead
+of zeros. The RTL change is a patch to ``linker.sv`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - count
+     - change
+   * - ``u_linker.event_accepted``
+     - 9
+     - new, loaded from the store's count when the pass starts
+   * - ``u_linker.bank_accepted``
+     - 9
+     - new, on the hand-off bank's gated clock
+   * - ``u_fitter.record_bits[8:0]``
+     - 9
+     - next state changed, since trailer records load the count
+
+Nothing else changes. The ports, the pins and their order, the outline, the
+partitions, the stores, the clock tree's structure, the constraints and the
+ring's register map stay as released. Throughput and the latency of track
+and trailer words do not change either. The count moves with the drop count,
+at the same two moments (the start of the pass and the bank copy), and the
+trailer leaves through the same registers as before.
+
+The 18 new registers are scan flops. Each is stitched into the core chain
+right after its nearest neighbour on the same clock net, so one core chain
+grows by nine flops for each register group.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The estimate below was made from the RTL before the layout, and the ECO's
+own targets in its configuration are bounded from it.
+
+- Cells added, about 60 and at most 90. The 18 registers come first. Each
+  bit of ``event_accepted`` needs a 2:1 multiplexer to select the store and
+  one to hold its value outside the pass start (18). ``bank_accepted`` needs
+  no logic, since the bank's clock gate already enables it. Each record bit
+  needs one multiplexer between the trailer's count and the track record
+  (9). Cones are copied whole from the patched netlist, so the pass-start
+  decode and its fanout buffers come again, about 15 cells. Hold repair may
+  add up to one buffer at each of the 27 new data ends, which gives the
+  bound of 90.
+- Cells removed, about 10 and at most 20: the old next state of the nine
+  record bits (a gate with the trailer flag each) and the buffers of that
+  cone.
+- Cells moved, none. Every cell of the released layout is locked while the
+  new cells are placed.
+- Nets rerouted, about 150 and at most 250. The new cells drive about 70
+  nets. About 60 existing nets gain or lose pins: the two store counts,
+  the pass controls, the linker's nine low ``fit_y`` bits and its trailer
+  flag, the record bits' old inputs, the clock, reset and scan enable leaf
+  nets that the new registers join, and the chain nets at the insertion
+  points. Each of their wires is removed and routed again.
+

@@ -60,3 +60,28 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through each domain's two-flop reset synchroniser"
+
+# The ECO starts from the released top's routed layout. Only the old next-state logic of the
+# trailer's low bits is removed, and only the new count registers join the clock tree.
+[frozen]
+start = "build/track_finder/final/track_finder.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_20946_", "_20947_", "_20950_", "_20951_", "_20952_", "_20954_", "_20955_", "_20956_", "_20957_", "rebuffer6194", "u_linker.event_accepted*", "u_linker.bank_accepted*"]
+reason = "the nine gates and the buffer that formed the fitter's record bits 8:0 from the trailer's zeros are swept once their registers take the new count, and the eighteen count registers are new clock sinks on the leaf nets of their neighbours"
+
+# The change's own size, from the estimate in the specification (Segment-count ECO)
+[[goal]]
+figure = "cells_added"
+max = 90
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
