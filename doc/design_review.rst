@@ -1,8 +1,8 @@
 Track finder design review
 ==========================
 
-The plan was reviewed before design work by working concrete cases through
-it by hand: area and pin counts against the floorplan, budgets across the
+The plan was reviewed before design work. The review worked concrete cases
+through it: area and pin counts against the floorplan, budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. The
 first set (R1 to R11) was found against the plan. The second set (S1 to S7)
