@@ -71,9 +71,11 @@ module reset_xcheck_tb;
   bit ready_seen = 1'b0;
   int failures = 0;
 
+  initial $timeformat(-9, 3, " ns", 0);
+
   task automatic fail(input string text);
     failures++;
-    $error("reset_xcheck: %s at %0t ns", text, $realtime);
+    $error("reset_xcheck: %s at %0t", text, $realtime);
   endtask
 
   int core_released_cycles = -1;
