@@ -21,24 +21,48 @@ own_run_all = status=0; \
     $(if $(2),echo "---"; cat $(2) 2>/dev/null | grep -E ': (PASS|FAIL|REPORTED)' || echo "no result written";) \
     exit $$status
 
-# Layouts
-# The checks read the sign-off layout of each level and the flow's final DEF. With OWN_SOURCE=placed
-# they read a stand-in that own-stand-in makes from each level's database of OWN_STAND_IN_STAGE, with
-# parasitics estimated from placement, so that every check can be run before the levels are routed.
-OWN_SOURCE ?= signoff
-ifeq ($(OWN_SOURCE),placed)
-OWN_LAYOUT_ROOT := $(OWN_BUILD)/stand_in
-own_def = $(OWN_LAYOUT_ROOT)/$(1)/layout/final.def
+# Runs
+# OWN_TOP_RUN names the top's sign-off configuration. The released top's is the default. Another one,
+# such as the segment-count ECO's, is checked with the released partition, reads its own sign-off
+# folder and flow build, and writes its results under a folder of its own name.
+OWN_TOP_RUN ?= $(OWN_TOP)
+OWN_TOP_BUILD_$(OWN_TOP) := $(BUILD)/$(OWN_TOP)
+OWN_TOP_BUILD_track_finder_segment_count = $(SC_BUILD)
+OWN_TOP_BUILD ?= $(OWN_TOP_BUILD_$(OWN_TOP_RUN))
+OWN_TOP_DESIGN ?= designs/$(OWN_TOP_RUN).json
+OWN_RUN_$(OWN_PARTITION) := $(OWN_PARTITION)
+OWN_RUN_$(OWN_TOP) := $(OWN_TOP_RUN)
+ifeq ($(OWN_TOP_RUN),$(OWN_TOP))
+OWN_RUN_BUILD := $(OWN_BUILD)
 else
-OWN_LAYOUT_ROOT := $(BUILD)/signoff
-own_def = $(BUILD)/$(1)/final/$(1).def
+OWN_RUN_BUILD := $(OWN_BUILD)/$(OWN_TOP_RUN)
 endif
-OWN_RESULTS := $(OWN_BUILD)/$(OWN_SOURCE)
-own_netlist = $(OWN_LAYOUT_ROOT)/$(1)/layout/final.v
+
+# Layouts
+# The checks read the sign-off layout of each level and the flow's final DEF and netlist. With
+# OWN_SOURCE=placed they read a stand-in that own-stand-in makes from each level's database of
+# OWN_STAND_IN_STAGE, with parasitics estimated from placement, so that every check can be run before
+# the levels are routed.
+OWN_SOURCE ?= signoff
+OWN_SIGNOFF_ROOT ?= $(BUILD)/signoff
+OWN_FINAL_$(OWN_PARTITION) ?= $(BUILD)/$(OWN_PARTITION)/final
+OWN_FINAL_$(OWN_TOP) ?= $(OWN_TOP_BUILD)/final
+ifeq ($(OWN_SOURCE),placed)
+OWN_LAYOUT_ROOT := $(OWN_RUN_BUILD)/stand_in
+own_def = $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/layout/final.def
+own_final_netlist = $(call own_netlist,$(1))
+else
+OWN_LAYOUT_ROOT := $(OWN_SIGNOFF_ROOT)
+own_def = $(OWN_FINAL_$(1))/$(1).def
+own_final_netlist = $(OWN_FINAL_$(1))/$(1).v
+endif
+OWN_RESULTS := $(OWN_RUN_BUILD)/$(OWN_SOURCE)
+own_netlist = $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/layout/final.v
 # Sign-off names its parasitics after the kit's corners, the placed stand-in after the corner's role
 OWN_SPEF_slow := slow_1p08V_125C
 OWN_SPEF_fast := fast_1p32V_m40C
-own_spef = $(firstword $(wildcard $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(OWN_SPEF_$(2)).spef) $(OWN_LAYOUT_ROOT)/$(1)/parasitics/$(2).spef)
+own_spef = $(firstword $(wildcard $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/parasitics/$(OWN_SPEF_$(2)).spef) \
+    $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/parasitics/$(2).spef)
 
 OWN_MACRO_LEFS_$(OWN_PARTITION) := $(MACRO_LEFS)
 OWN_MACRO_LEFS_$(OWN_TOP) := $(MACRO_LEFS) $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION).lef
@@ -46,22 +70,32 @@ OWN_LIB_slow := $(LIB_SLOW)
 OWN_LIB_fast := $(LIB_FAST)
 
 OWN_STAND_IN_STAGE ?= place
+ifeq ($(OWN_TOP_RUN),$(OWN_TOP))
+OWN_STAND_IN_ODB_$(OWN_PARTITION) ?= $(BUILD)/$(OWN_PARTITION)/$(OWN_STAND_IN_STAGE).odb
+OWN_STAND_IN_ODB_$(OWN_TOP) ?= $(BUILD)/$(OWN_TOP)/$(OWN_STAND_IN_STAGE).odb
+else
+# An ECO of the routed top has no placed stage, so both levels stand in with their final databases.
+# A placed partition would leave the top's clock tree balanced against insertion it does not have.
+OWN_STAND_IN_ODB_$(OWN_PARTITION) ?= $(OWN_FINAL_$(OWN_PARTITION))/$(OWN_PARTITION).odb
+OWN_STAND_IN_ODB_$(OWN_TOP) ?= $(OWN_FINAL_$(OWN_TOP))/$(OWN_TOP).odb
+endif
+OWN_STAND_IN_LIBS_$(OWN_PARTITION) := $(LIB_SLOW)
+OWN_STAND_IN_LIBS_$(OWN_TOP) := $(LIB_SLOW) $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION)_slow.lib
+
+# $(call own_stand_in,level)
+define own_stand_in
+	@mkdir -p $(OWN_RUN_BUILD)/stand_in/$(OWN_RUN_$(1))
+	@test -s $(OWN_STAND_IN_ODB_$(1)) || { echo "own-stand-in: no $(OWN_STAND_IN_ODB_$(1))"; exit 1; }
+	@export MACRO_LEFS='$(OWN_MACRO_LEFS_$(1))' LIB_SLOW='$(OWN_STAND_IN_LIBS_$(1))' \
+	    STAND_IN_ODB=$(OWN_STAND_IN_ODB_$(1)) STAND_IN_DIR=$(OWN_RUN_BUILD)/stand_in/$(OWN_RUN_$(1)); \
+	    $(call place_and_route,tests/cases/scripts/placed_parasitics.tcl,$(OWN_RUN_BUILD)/stand_in/$(OWN_RUN_$(1))/stand_in.log)
+
+endef
 
 own-stand-in: PNR_THREADS := $(OWN_THREADS)
 own-stand-in:
-	@for level in $(OWN_LEVELS); do \
-	    mkdir -p $(OWN_BUILD)/stand_in/$$level; \
-	    if [ ! -s $(BUILD)/$$level/$(OWN_STAND_IN_STAGE).odb ]; then echo "own-stand-in: no $(BUILD)/$$level/$(OWN_STAND_IN_STAGE).odb"; exit 1; fi; \
-	    macro_lefs="$(MACRO_LEFS)"; libraries="$(LIB_SLOW)"; \
-	    if [ $$level = $(OWN_TOP) ]; then \
-	        macro_lefs="$$macro_lefs $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION).lef"; \
-	        libraries="$$libraries $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION)_slow.lib"; \
-	    fi; \
-	    export MACRO_LEFS="$$macro_lefs" LIB_SLOW="$$libraries" STAND_IN_ODB=$(BUILD)/$$level/$(OWN_STAND_IN_STAGE).odb \
-	        STAND_IN_DIR=$(OWN_BUILD)/stand_in/$$level; \
-	    $(call place_and_route,tests/cases/scripts/placed_parasitics.tcl,$(OWN_BUILD)/stand_in/$$level/stand_in.log) || exit 1; \
-	done
-	@echo "own-stand-in: placed layouts of $(OWN_LEVELS) under $(OWN_BUILD)/stand_in"
+	$(foreach level,$(OWN_LEVELS),$(call own_stand_in,$(level)))
+	@echo "own-stand-in: placed layouts of $(foreach level,$(OWN_LEVELS),$(OWN_RUN_$(level))) under $(OWN_RUN_BUILD)/stand_in"
 .PHONY: own-stand-in
 
 # Flat timing and clock
@@ -172,12 +206,23 @@ own-scan-shift:
 	@$(call own_run_all,$(OWN_SCAN_RESULTS),$(OWN_RESULTS)/scan_shift/*.trace.txt $(OWN_SCAN_RESULTS))
 
 # Four-state reset check
-# It runs on the RTL and on the synthesized netlists of both levels, with the kit's cell models.
+# It runs on the RTL, on the synthesized netlists and on the final netlists of both levels, with
+# the kit's cell models, which include the clock gate and give fill, decap and antenna cells no
+# function. The bench holds scan_en and test_mode low and leaves the scan inputs unknown, so a scan
+# flop's multiplexer must pass its functional input alone.
 OWN_RESET_SEEDS ?= 1 2 3
-OWN_RESET_BUILD := $(OWN_BUILD)/reset_xcheck
+OWN_RESET_BUILD := $(OWN_RESULTS)/reset_xcheck
 OWN_RESET_BENCH := scripts/reset_xcheck/reset_xcheck_tb.sv
 OWN_RESET_MODELS := $(OWN_SRAM_MODELS) $(STDCELL)/verilog/sg13g2_udp.v $(STDCELL)/verilog/sg13g2_stdcell.v
-OWN_RESET_NETLISTS := $(BUILD)/$(OWN_PARTITION)/synth/$(OWN_PARTITION).v $(BUILD)/$(OWN_TOP)/synth/$(OWN_TOP).v
+OWN_RESET_NETLISTS = $(BUILD)/$(OWN_PARTITION)/synth/$(OWN_PARTITION).v $(OWN_TOP_BUILD)/synth/$(OWN_TOP).v
+OWN_RESET_FINAL_NETLISTS = $(foreach level,$(OWN_LEVELS),$(call own_final_netlist,$(level)))
+OWN_RESET_SOURCES_netlist = $(OWN_RESET_NETLISTS)
+OWN_RESET_SOURCES_final = $(OWN_RESET_FINAL_NETLISTS)
+
+# $(call own_reset_list,design or nothing,netlists,file list)
+own_reset_list = python3 scripts/reset_xcheck/file_list.py $(if $(1),--design $(1)) \
+    $(foreach netlist,$(2),--netlist $(netlist)) $(foreach model,$(OWN_RESET_MODELS),--model $(model)) \
+    --bench $(OWN_RESET_BENCH) --output $(3)
 
 # $(call own_reset_run,file list,log)
 define own_reset_run
@@ -191,14 +236,14 @@ endef
 $(OWN_RESET_BUILD)/%.done: FORCE
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	python3 scripts/reset_xcheck/file_list.py --design designs/$(OWN_TOP).json \
-	    $(if $(filter netlist,$*),$(foreach netlist,$(OWN_RESET_NETLISTS),--netlist $(netlist))) \
-	    $(foreach model,$(OWN_RESET_MODELS),--model $(model)) --bench $(OWN_RESET_BENCH) --output $(dir $@)/$*.f
-	$(foreach seed,$(OWN_RESET_SEEDS),$(call own_reset_run,$(dir $@)/$*.f,$(dir $@)/$*.log))
+	$(call own_reset_list,$(if $(OWN_RESET_SOURCES_$*),,$(OWN_TOP_DESIGN)),$(OWN_RESET_SOURCES_$*),$(dir $@)$*.f)
+	$(foreach seed,$(OWN_RESET_SEEDS),$(call own_reset_run,$(dir $@)$*.f,$(dir $@)$*.log))
 	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)" | tee $@
 
+OWN_RESET_RESULTS := $(foreach source,rtl netlist final,$(OWN_RESET_BUILD)/$(source).done)
+
 own-reset-xcheck:
-	@$(call own_run_all,$(OWN_RESET_BUILD)/rtl.done $(OWN_RESET_BUILD)/netlist.done,$(OWN_RESET_BUILD)/*.done)
+	@$(call own_run_all,$(OWN_RESET_RESULTS),$(OWN_RESET_RESULTS))
 
 # All checks
 own-checks:
@@ -207,8 +252,12 @@ own-checks:
 own-checks-placed: own-stand-in
 	@$(own_make) own-checks OWN_SOURCE=placed
 
+# The segment-count ECO's top with the released partition, after the ECO's sign-off run
+own-checks-segment-count:
+	@$(own_make) own-checks OWN_TOP_RUN=track_finder_segment_count
+
 .PHONY: own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck
-.PHONY: own-checks own-checks-placed
+.PHONY: own-checks own-checks-placed own-checks-segment-count
 
 # Bad inputs
 # Each check runs once on a faulty copy of the placed stand-in or on a small netlist of its own, and
@@ -237,6 +286,7 @@ test-own-checks: $(OWN_CELL_MODELS)
 	$(call own_expect_failure,utilization,$(call own_layout_session,scripts/utilization.tcl,$(OWN_PARTITION),$(OWN_BAD)/rows.def,$(OWN_BAD)/rows.txt),utilization $(OWN_PARTITION): FAIL,$(OWN_BAD)/rows.out)
 	$(call own_expect_failure,scan shift,$(own_make) own-scan-bad,chain 2 never returns the pattern,$(OWN_BAD)/scan.out)
 	$(call own_expect_failure,reset check,$(own_make) own-reset-bad,seg_ready is unknown,$(OWN_BAD)/reset.out)
+	$(call own_expect_failure,reset check on a layout netlist,$(own_make) own-reset-layout-bad,seg_ready is unknown,$(OWN_BAD)/reset_layout.out)
 	@echo "test-own-checks: every check rejects its bad input"
 test-own-checks own-scan-bad: OWN_LAYOUT_ROOT := $(OWN_STAND_IN)
 .PHONY: test-own-checks
@@ -248,9 +298,20 @@ own-scan-bad: $(OWN_CELL_MODELS)
 # A top whose seg_ready register has no reset
 own-reset-bad:
 	@mkdir -p $(OWN_BAD)/reset
-	python3 scripts/reset_xcheck/file_list.py --design none --netlist $(OWN_CASES)/reset_xcheck/track_finder_unreset.sv \
-	    $(foreach model,$(OWN_RESET_MODELS),--model $(model)) --bench $(OWN_RESET_BENCH) --output $(OWN_BAD)/reset/unreset.f
+	$(call own_reset_list,,$(OWN_CASES)/reset_xcheck/track_finder_unreset.sv,$(OWN_BAD)/reset/unreset.f)
 	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/unreset.f,$(OWN_BAD)/reset/unreset.log))
-.PHONY: own-scan-bad own-reset-bad
+
+# Layout netlists of both levels, the top's copied with the reset pin of the register behind seg_ready
+# (in_event) tied inactive. Tying off seg_ready's own reset would not do, because its input is known
+# from the first clock edge of the reset. The placed stand-ins serve by default; the final netlists
+# can be named instead.
+OWN_RESET_BAD_NETLISTS ?= $(OWN_STAND_IN)/$(OWN_PARTITION)/layout/final.v $(OWN_STAND_IN)/$(OWN_TOP)/layout/final.v
+own-reset-layout-bad:
+	@mkdir -p $(OWN_BAD)/reset
+	python3 $(OWN_CASES)/reset_xcheck/tie_reset.py $(lastword $(OWN_RESET_BAD_NETLISTS)) \
+	    $(OWN_BAD)/reset/in_event_unreset.v u_event_ctl.in_event
+	$(call own_reset_list,,$(firstword $(OWN_RESET_BAD_NETLISTS)) $(OWN_BAD)/reset/in_event_unreset.v,$(OWN_BAD)/reset/layout.f)
+	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/layout.f,$(OWN_BAD)/reset/layout.log))
+.PHONY: own-scan-bad own-reset-bad own-reset-layout-bad
 
 comma := ,
