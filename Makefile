@@ -44,6 +44,7 @@ cells: $(APPROVED_LIST)
 
 include flow/hough_quadrant/partition.mk
 -include flow/track_finder.mk
+include eco/segment_count/eco.mk
 
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
@@ -67,9 +68,10 @@ ci-own-checks: ci-early
 .PHONY: ci-own-checks
 .PHONY: ci
 
-ci-function:
+ci-function: $(SC_SRC)/applied
 	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
 	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
+	$(SIGNOFF) run signoff/track_finder_segment_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_segment_count
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
@@ -81,10 +83,11 @@ ci-early: $(HQ_BUILD)/global_place.odb
 .PHONY: ci-early
 
 # Sign-off of every level from a clean checkout: the partition to GDS and
-# its views from the routed database, its sign-off run, then the top, then
-# the project's own checks across the hierarchy. Every step runs even after
+# its views from the routed database, its sign-off run, then the released
+# top, then the segment-count ECO on the released top's database, then the
+# project's own checks across both hierarchies. Every step runs even after
 # one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-partition signoff-top own-checks
+SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count own-checks own-checks-segment-count
 
 # RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
 # run's main figures into runs/signoff.csv, which the record check compares later runs with.
@@ -108,6 +111,13 @@ signoff-top:
 	$(SIGNOFF) run signoff/track_finder.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-top
 
+# The ECO leaves the grid as released, so the top's feed points hold for it too.
+signoff-segment-count:
+	$(MAKE) --no-print-directory segment_count-gds
+	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(SC_BUILD)/final/$(TF).def
+	$(SIGNOFF) run signoff/track_finder_segment_count.toml $(SIGNOFF_RUN_FLAGS)
+.PHONY: signoff-segment-count
+
 # The kit's extra DRC rules at the top, which the top's configuration leaves out for time and
 # a release of over 10,000 cells leaves out too: drc alone, on the top's GDS as built, with the
 # partitions taken as judged by their own run under build/signoff. The configuration is the top's
@@ -121,7 +131,6 @@ signoff-top-extra-drc:
 .PHONY: signoff-top-extra-drc
 
 include flow/handoff.mk
-include eco/segment_count/eco.mk
 
 # README pictures, drawn from the merged GDS and the routed partition
 pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png flow/lib/gds_picture.py

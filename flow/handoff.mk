@@ -2,11 +2,10 @@
 
 # Release
 # Release 1.1 is the segment-count ECO on release 1.0's routed top, with the partitions as released.
-# HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it. The ECO's
-# folder is written out here as eco.mk names it, because the Makefile reads eco.mk after this file.
+# HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it.
 HANDOFF_RELEASE ?= 1.1
 HANDOFF_SOURCE_1.0 := $(TF_BUILD)
-HANDOFF_SOURCE_1.1 := $(BUILD)/segment_count
+HANDOFF_SOURCE_1.1 := $(SC_BUILD)
 HANDOFF_SOURCE ?= $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
 ifeq ($(strip $(HANDOFF_SOURCE)),)
 $(error HANDOFF_RELEASE must be 1.0 or 1.1, or HANDOFF_SOURCE must name a build folder)

@@ -77,6 +77,7 @@ $(SC)-changes: $(SC_CHANGES)/edits.tcl
 # Layout stages on the released top's routed database
 # patch: edits, placement of the new cells among locked ones, scan stitch, routing of the changed nets
 SC_START := $(TF_BUILD)/final.odb
+ECO_HOLD_MARGIN := $(shell sed -n 's/^set eco_hold_margin //p' $(SC_DIR)/settings.tcl)
 SC_COMMON := flow/lib/flow.tcl flow/lib/top_corners.tcl flow/lib/functional_eco.tcl $(TF_FLOW)/settings/design.tcl \
     $(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/route.tcl $(TF_FLOW)/settings/final.tcl $(SC_DIR)/settings.tcl \
     $(TF_SDC) $(DONT_USE_LIST) $(TF_VIEWS)/$(HQ).lef $(TF_VIEWS)/$(HQ)_slow.lib $(TF_VIEWS)/$(HQ)_fast.lib
@@ -85,6 +86,7 @@ $(SC_BUILD)/%: export FLOW_BUILD = $(abspath $(SC_BUILD))
 $(SC_BUILD)/%: export SDC = $(abspath $(TF_SDC))
 $(SC_BUILD)/%: export ECO_START = $(abspath $(SC_START))
 $(SC_BUILD)/%: export ECO_EDITS = $(abspath $(SC_CHANGES)/edits.tcl)
+$(SC_BUILD)/%: export ECO_REPAIR_HOOK := $(abspath $(ECO_REPAIR_HOOK))
 
 # $(call sc_stage,stage,script,upstream files,netlist written)
 define sc_stage
@@ -104,7 +106,7 @@ endef
 
 $(eval $(call sc_stage,patch,$(SC_DIR)/layout.tcl,$(SC_START) $(SC_CHANGES)/edits.tcl,$(SC_BUILD)/patch.v))
 # eco: extracted timing, repair of the ends that the change made miss, antennas
-$(eval $(call sc_stage,eco,$(SC_DIR)/repair.tcl,$(SC_BUILD)/patch.odb,$(SC_BUILD)/eco.v))
+$(eval $(call sc_stage,eco,$(SC_DIR)/repair.tcl,$(SC_BUILD)/patch.odb $(ECO_REPAIR_HOOK),$(SC_BUILD)/eco.v))
 
 # final: the released top's final stage on the ECO's database
 $(eval $(call sc_stage,final,$(TF_FLOW)/final.tcl,$(SC_BUILD)/eco.odb,$(SC_BUILD)/final/$(TF).v))
@@ -122,3 +124,13 @@ $(SC_GDS): $(SC_BUILD)/final.odb $(TF_FLOW)/merge_gds.py $(TF_PARTITION_GDS)
 
 $(SC)-gds: $(SC_GDS)
 .PHONY: $(SC)-gds
+
+# What the router's hold repair would add here with and without padding, at the ECO's hold margin and
+# at the released flow's, for the run record
+$(SC)-hold-probe: export SDC = $(abspath $(TF_SDC))
+$(SC)-hold-probe: export MACRO_LEFS = $(TF_MACRO_LEFS)
+$(SC)-hold-probe: export LIB_SLOW = $(TF_LIB_SLOW)
+$(SC)-hold-probe: export LIB_FAST = $(TF_LIB_FAST)
+$(SC)-hold-probe: $(SC_BUILD)/patch.odb
+	$(call hold_padding_probe,$(SC_BUILD),patch,$(ECO_HOLD_MARGIN) 0.1,$(TF_FLOW)/settings,$(SC_BUILD)/hold_probe.log)
+.PHONY: $(SC)-hold-probe

@@ -39,8 +39,8 @@ puts "eco: [llength $::eco::new_cells] cells added, [llength $swept] removed"
 # Placement of the new cells only
 eco_seed_placement $seed_rounds $seed_max_pins
 eco_legalize $::eco::new_cells
-eco_join_trees
-eco_stitch_scan
+eco_join_trees $tree_fanout_limit
+eco_stitch_scan $tree_fanout_limit
 
 # Routing of the changed nets
 filler_placement $fill_cells

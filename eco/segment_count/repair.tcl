@@ -11,6 +11,7 @@ source [file join $top_flow settings clock.tcl]
 source [file join $top_flow settings route.tcl]
 source [file join $top_flow settings final.tcl]
 source [file join [file dirname [info script]] settings.tcl]
+source [flow_env ECO_REPAIR_HOOK]
 
 set ::clock_tree_built 1
 load_stage_corners patch
@@ -22,24 +23,29 @@ read_extracted_parasitics $extraction_rules $folder patch $capacitance_scale
 report_corners repair_before
 
 # Ends under the margins, and whether their worst path runs through the change
+# Hold ends are listed down to a wider margin, to show which of the change's ends come near.
 set objects [eco_changed_objects [file join [flow_env FLOW_BUILD] patch]]
 set handle [open [file join $folder ends.txt] w]
 set misses 0
 set unrelated 0
-foreach {kind margin} [list setup $eco_setup_margin hold $eco_hold_margin] {
+foreach {kind margin listed} [list setup $eco_setup_margin $eco_setup_margin hold $eco_hold_margin $hold_listed_margin] {
     foreach corner {slow fast} {
-        foreach end [eco_ends_under $kind $corner $margin $objects] {
+        foreach end [eco_ends_under $kind $corner $listed $objects] {
             lassign $end pin slack start changed
-            puts $handle "$kind $corner $slack $pin from $start [expr {$changed ? {through the change} : {outside the change}}]"
-            incr misses
-            if {!$changed} {
-                incr unrelated
+            set miss [expr {$slack < $margin}]
+            puts $handle [format "%-5s %-4s %7s %-8s %-19s %s from %s" $kind $corner $slack \
+                [expr {$miss ? "repair" : "meets"}] [expr {$changed ? "through the change" : "outside it"}] $pin $start]
+            if {$miss} {
+                incr misses
+                if {!$changed} {
+                    incr unrelated
+                }
             }
         }
     }
 }
 close $handle
-puts "repair: $misses ends under the margins, $unrelated of them outside the change (repair/ends.txt)"
+puts "repair: $misses ends miss the margins, $unrelated of them outside the change (repair/ends.txt)"
 if {$unrelated > 0} {
     error "repair: ends outside the change miss the margins, which this ECO must not repair"
 }
@@ -54,8 +60,7 @@ if {$misses > 0} {
     }
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_last_gasp
-    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
+    repair_changed_ends $eco_setup_margin $eco_hold_margin
     set added {}
     foreach inst [[eco_block] getInsts] {
         if {![dict exists $names_before [$inst getName]]} {

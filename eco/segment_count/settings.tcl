@@ -5,7 +5,10 @@ set seed_rounds 20
 set seed_max_pins 24
 
 # Timing after the first route. Only ends that miss these margins are repaired, and hold repair pads
-# no end that meets its margin (-hold_missed_only), so nothing of the released layout is touched
-# beyond what the change needs.
+# no end that meets its margin, so nothing of the released layout is touched beyond what the change
+# needs. The repair step itself is the router's hook (ECO_REPAIR_HOOK).
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
+
+# Hold ends down to this slack are listed with their worst path, repaired or not.
+set hold_listed_margin 0.1

@@ -20,7 +20,7 @@ SCAN_TWINS = {
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
 TREE_PINS = ("CLK", "RESET_B", "SET_B")
-SIBLINGS_KEPT = 8
+SIBLINGS_KEPT = 200
 
 
 def tcl_word(text):

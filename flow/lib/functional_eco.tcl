@@ -20,8 +20,16 @@ proc eco_touch {net} {
     }
 }
 
+# The database keeps the brackets of a flattened name escaped, as the netlist reader writes them.
+proc eco_name {name} {
+    if {[string first "\\\[" $name] >= 0} {
+        return $name
+    }
+    return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
 proc eco_instance {name} {
-    set inst [[eco_block] findInst $name]
+    set inst [[eco_block] findInst [eco_name $name]]
     if {$inst eq "NULL"} {
         error "eco: no instance $name in the layout"
     }
@@ -74,6 +82,7 @@ proc eco_cell {name master_name} {
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
     }
+    set name [eco_name $name]
     if {[[eco_block] findInst $name] ne "NULL"} {
         error "eco: $name exists already"
     }
@@ -304,15 +313,35 @@ proc eco_nearest {inst names} {
     return $best
 }
 
-# Clock, reset and scan enable pins move to the tree net of the nearest sibling
-proc eco_join_trees {} {
+# Clock, reset and scan enable pins join the tree net of the nearest sibling whose net has room
+# under the fanout limit, so that no leaf of a built tree drives more than it may.
+proc eco_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+proc eco_tree_net {inst sibling_pin siblings fanout_limit} {
+    foreach name [lsort -command [list eco_compare_distance $inst] $siblings] {
+        set sibling [eco_instance $name]
+        set net [[eco_iterm $sibling $sibling_pin] getNet]
+        if {$net ne "NULL" && [eco_loads $net] < $fanout_limit} {
+            return [list $net $sibling]
+        }
+    }
+    error "eco: no net of a sibling of [$inst getName] at $sibling_pin has room for another load"
+}
+
+proc eco_join_trees {fanout_limit} {
     foreach entry $::eco::sibling_pins {
         lassign $entry cell pin sibling_pin siblings
         set inst [eco_instance $cell]
-        set sibling [eco_nearest $inst $siblings]
-        set iterm [eco_iterm $inst $pin]
-        set net [[eco_iterm $sibling $sibling_pin] getNet]
-        $iterm connect $net
+        lassign [eco_tree_net $inst $sibling_pin $siblings $fanout_limit] net sibling
+        [eco_iterm $inst $pin] connect $net
         eco_touch $net
         puts "eco: $cell/$pin joins [$net getName] beside [$sibling getName]"
     }
@@ -331,7 +360,7 @@ proc eco_scan_successor {flop} {
     return ""
 }
 
-proc eco_stitch_scan {} {
+proc eco_stitch_scan {fanout_limit} {
     foreach entry $::eco::scan_flops {
         lassign $entry name siblings
         set flop [eco_instance $name]
@@ -356,11 +385,12 @@ proc eco_stitch_scan {} {
         if {[$enable getNet] ne "NULL"} {
             $enable disconnect
         }
-        $enable connect [[eco_iterm $before SCE] getNet]
+        lassign [eco_tree_net $flop SCE $siblings $fanout_limit] enable_net
+        $enable connect $enable_net
         eco_touch $chain_net
         eco_touch [[eco_iterm $flop Q] getNet]
-        eco_touch [[eco_iterm $before SCE] getNet]
-        puts "eco: scan $name follows [$before getName], ahead of [[$successor getInst] getName]"
+        eco_touch $enable_net
+        puts "eco: scan $name follows [$before getName], ahead of [[$successor getInst] getName], enable [$enable_net getName]"
     }
 }
 
@@ -403,7 +433,7 @@ proc eco_changed_objects {folder} {
         set handle [open [file join $folder $file] r]
         foreach name [split [string trim [read $handle]] \n] {
             if {$name ne ""} {
-                dict set objects $name 1
+                dict set objects [string map {\\ {}} $name] 1
             }
         }
         close $handle
@@ -411,14 +441,24 @@ proc eco_changed_objects {folder} {
     return $objects
 }
 
+# A path counts as changed where a cell or net of the change lies on its data path, or on a pin of
+# its launching or capturing cell, which takes in the clock leaves that new registers joined.
 proc eco_path_is_changed {path objects} {
-    foreach pin [$path pins] {
-        set inst [[$pin instance] name]
-        if {[dict exists $objects $inst]} {
+    foreach end [list [$path startpoint] [$path endpoint]] {
+        foreach net [get_nets -quiet -of_objects [get_pins -quiet -of_objects [get_cells -quiet -of_objects $end]]] {
+            if {[dict exists $objects [string map {\\ {}} [get_full_name $net]]]} {
+                return 1
+            }
+        }
+    }
+    foreach point [$path points] {
+        set pin [$point pin]
+        set inst [get_cells -quiet -of_objects $pin]
+        if {$inst ne "" && [dict exists $objects [string map {\\ {}} [get_full_name $inst]]]} {
             return 1
         }
-        set net [$pin net]
-        if {$net ne "NULL" && [dict exists $objects [$net name]]} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [dict exists $objects [string map {\\ {}} [get_full_name $net]]]} {
             return 1
         }
     }
@@ -430,7 +470,7 @@ proc eco_ends_under {kind corner margin objects} {
     set ends {}
     foreach path [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
             -group_path_count 100000 -endpoint_path_count 1] {
-        lappend ends [list [get_full_name [$path endpoint]] [format %.3f [$path slack]] \
+        lappend ends [list [get_full_name [$path endpoint]] [sta::format_time [$path slack] 3] \
             [get_full_name [$path startpoint]] [eco_path_is_changed $path $objects]]
     }
     return $ends
