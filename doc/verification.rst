@@ -220,3 +220,81 @@ The following are argued from the design or checked by other means.
   mode, so capture timing and fault coverage are not checked.
 * Hold into the SRAMs, static IR drop and the clock tree's skew, which are
   timing and layout checks rather than simulation.
+
+Segment-count ECO
+-----------------
+
+Release 1.1 puts the number of segment words that an event stored, 0 to
+256, into bits 8:0 of its trailer word ("Track and trailer words" in *Track
+finder interfaces*). The released testbench, model and vector generator stay
+as they are. Their changes are patches in ``eco/segment_count/`` that make
+applies to a copy under ``build/segment_count/src/``, and the patched
+generator writes that copy's vectors from the patched model.
+
+The testbench already compares every trailer word with the model's in full,
+apart from the event number, so every trailer of every run checks the new
+field as soon as the model writes it. The patched testbench only reads its
+vectors from the patched copy, because sign-off runs it from the project's
+root, where the default path holds the released vectors. The limits run
+gains these events at its end, each followed by an ordinary event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - bits 8:0
+   * - one segment word of quality 0
+     - 1
+   * - 255 segment words, 12 of them of quality 0
+     - 255
+   * - 256 segment words, 12 of them of quality 0
+     - 256
+   * - 290 segment words, 12 of quality 0 among the first 256 and 34 of
+       quality 0 after them
+     - 256, with 34 in bits 42:35
+   * - an empty event after ordinary traffic
+     - 0
+
+The run's earlier events add a count of 0 after reset, 8 from an event of
+quality-0 words only, and 256 from events of 256, 257, 300 and 520 words.
+In the other runs every full-size event of workload and paced gives 255.
+
+One of sign-off's 50 mutants of the patched RTL lands in the new logic. It
+inverts the condition that loads ``event_accepted`` at the start of a pass,
+and test_exit caught it at its first trailer, whose count read 0 for 66. We also ran three mutants of the new
+logic by hand, each in a copy of the patched RTL with a scratch sign-off
+configuration and the bench check alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - runs that failed
+   * - bit 8 of the count held at 0 in the trailer word
+     - limits only, at its first event of 256 words
+   * - bit 0 of the count inverted when ``event_accepted`` loads
+     - all eleven
+   * - bit 9 of the trailer word set
+     - all eleven
+
+Only events of 256 words or more set bit 8, so the limits run is the one
+that guards it. These runs were made on the patched sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make segment_count-sources``
+     - vectors written, 35 events in limits
+   * - sign-off of the ECO's configuration, lock, design, bench, coverage
+       and mutants
+     - every check passed, lines 100% (1,618) and branches 100% (623),
+       mutants 27 of 30 and 20 of 20, in 10 minutes
+   * - sign-off of the released top, lock, design and bench
+     - every check passed on release 1.0 with the locked testbench
+
+The three surviving mutants lie outside the new logic: a lost reset of
+``pred`` in ``linker_slot``, a lost reset of the status toggle's
+synchroniser, and ``ready_word`` inverted in ``merge_quadrant``. Gate-level
+runs of the ECO's netlists were not part of these runs.
