@@ -114,6 +114,7 @@ signoff-top:
 # The ECO leaves the grid as released, so the top's feed points hold for it too.
 signoff-segment-count:
 	$(MAKE) --no-print-directory segment_count-gds
+	$(MAKE) --no-print-directory test-segment_count
 	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(SC_BUILD)/final/$(TF).def
 	$(SIGNOFF) run signoff/track_finder_segment_count.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-segment-count

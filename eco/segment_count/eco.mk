@@ -5,6 +5,7 @@ SC_DIR := eco/$(SC)
 SC_BUILD := $(BUILD)/$(SC)
 SC_SRC := $(SC_BUILD)/src
 SC_PATCHES := $(sort $(wildcard $(SC_DIR)/*.patch))
+SC_PREFIX := $(shell sed -n 's/^set eco_prefix //p' $(SC_DIR)/settings.tcl)
 SC_RELEASED := rtl tb model tests/gen_cases.py
 SC_RELEASED_FILES := $(sort $(shell find $(SC_RELEASED) -type f))
 
@@ -20,16 +21,21 @@ $(SC_BUILD)/%: export LIB_FAST = $(TF_LIB_FAST)
 $(SC_BUILD)/src.inputs: FORCE
 	$(call stamp,$@,$(SC_RELEASED_FILES) $(SC_PATCHES) $(SC_DIR)/eco.mk,)
 
+# The copy is made beside the old one and takes its place only when complete, so that a run that
+# reads the old copy loses it only for the moment of the rename.
+SC_SRC_PART := $(SC_BUILD)/src.part
+
 $(SC_SRC)/applied: $(SC_BUILD)/src.inputs
-	rm -rf $(SC_SRC)
-	mkdir -p $(SC_SRC)/tests
-	cp -r rtl tb model $(SC_SRC)/
-	cp tests/gen_cases.py $(SC_SRC)/tests/
+	rm -rf $(SC_SRC_PART)
+	mkdir -p $(SC_SRC_PART)/tests
+	cp -r rtl tb model $(SC_SRC_PART)/
+	cp tests/gen_cases.py $(SC_SRC_PART)/tests/
 	for patch in $(SC_PATCHES); do \
-	    patch -d $(SC_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; done
-	python3 $(SC_SRC)/tests/gen_cases.py --out $(SC_SRC)/tests/cases > $(SC_BUILD)/gen_cases.log 2>&1 \
+	    patch -d $(SC_SRC_PART) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; done
+	python3 $(SC_SRC_PART)/tests/gen_cases.py --out $(SC_SRC_PART)/tests/cases > $(SC_BUILD)/gen_cases.log 2>&1 \
 	    || { tail -20 $(SC_BUILD)/gen_cases.log; exit 1; }
-	printf '%s\n' $(notdir $(SC_PATCHES)) > $@
+	printf '%s\n' $(notdir $(SC_PATCHES)) > $(SC_SRC_PART)/applied
+	rm -rf $(SC_SRC) && mv $(SC_SRC_PART) $(SC_SRC)
 
 $(SC)-sources: $(SC_SRC)/applied
 .PHONY: $(SC)-sources
@@ -66,10 +72,10 @@ $(SC_CHANGES)/changed.txt: $(SC_CHANGES)/registers.tsv tools/changed_registers.s
 	@cat $(SC_CHANGES)/compare.log
 
 # Edit list for the router: the new registers and the changed ones with their cones
-$(SC_CHANGES)/edits.tcl: $(SC_CHANGES)/changed.txt flow/eco/patch_cones.py
+$(SC_CHANGES)/edits.tcl: $(SC_CHANGES)/changed.txt flow/eco/patch_cones.py $(SC_DIR)/settings.tcl
 	{ grep -v '^paired' $(SC_CHANGES)/registers.tsv; cat $(SC_CHANGES)/changed.txt; } > $(SC_CHANGES)/changes.txt
 	python3 flow/eco/patch_cones.py --liberty $(LIB_SLOW) --released $(SC_RELEASED_NETLIST) --patched $(SC_NETLIST) \
-	    --changes $(SC_CHANGES)/changes.txt --prefix eco_sc --output $@
+	    --changes $(SC_CHANGES)/changes.txt --prefix $(SC_PREFIX) --output $@
 
 $(SC)-changes: $(SC_CHANGES)/edits.tcl
 .PHONY: $(SC)-changes
@@ -87,6 +93,7 @@ $(SC_BUILD)/%: export SDC = $(abspath $(TF_SDC))
 $(SC_BUILD)/%: export ECO_START = $(abspath $(SC_START))
 $(SC_BUILD)/%: export ECO_EDITS = $(abspath $(SC_CHANGES)/edits.tcl)
 $(SC_BUILD)/%: export ECO_REPAIR_HOOK := $(abspath $(ECO_REPAIR_HOOK))
+$(SC_BUILD)/%: export ECO_SETTINGS = $(abspath $(SC_DIR)/settings.tcl)
 
 # $(call sc_stage,stage,script,upstream files,netlist written)
 define sc_stage
@@ -127,10 +134,42 @@ $(SC)-gds: $(SC_GDS)
 
 # What the router's hold repair would add here with and without padding, at the ECO's hold margin and
 # at the released flow's, for the run record
-$(SC)-hold-probe: export SDC = $(abspath $(TF_SDC))
-$(SC)-hold-probe: export MACRO_LEFS = $(TF_MACRO_LEFS)
-$(SC)-hold-probe: export LIB_SLOW = $(TF_LIB_SLOW)
-$(SC)-hold-probe: export LIB_FAST = $(TF_LIB_FAST)
+$(SC)-hold-probe test-$(SC): export SDC = $(abspath $(TF_SDC))
+$(SC)-hold-probe test-$(SC): export MACRO_LEFS = $(TF_MACRO_LEFS)
+$(SC)-hold-probe test-$(SC): export LIB_SLOW = $(TF_LIB_SLOW)
+$(SC)-hold-probe test-$(SC): export LIB_FAST = $(TF_LIB_FAST)
 $(SC)-hold-probe: $(SC_BUILD)/patch.odb
 	$(call hold_padding_probe,$(SC_BUILD),patch,$(ECO_HOLD_MARGIN) 0.1,$(TF_FLOW)/settings,$(SC_BUILD)/hold_probe.log)
 .PHONY: $(SC)-hold-probe
+
+# The ECO's own checks on bad inputs, and its repair branch
+# The register comparison must give no answer on netlists whose one-sided registers are still in.
+# The repair stage must stop at a hold margin of 0.08 ns, which ends outside the change miss, and at
+# 0.07 ns, which only ends through the change miss, it must repair those and route clean.
+SC_TEST := $(SC_BUILD)/test
+
+# $(call sc_test_repair,case,hold margin)
+sc_test_repair = rm -rf $(SC_TEST)/$(1) && mkdir -p $(SC_TEST)/$(1) \
+    && ln -s $(abspath $(SC_BUILD))/patch.odb $(SC_TEST)/$(1)/patch.odb && ln -s $(abspath $(SC_BUILD))/patch $(SC_TEST)/$(1)/patch \
+    && sed 's/^set eco_hold_margin .*/set eco_hold_margin $(2)/' $(SC_DIR)/settings.tcl > $(SC_TEST)/$(1)/settings.tcl \
+    && grep -q '^set eco_hold_margin $(2)$$' $(SC_TEST)/$(1)/settings.tcl \
+    && ( export FLOW_BUILD=$(abspath $(SC_TEST))/$(1) ECO_SETTINGS=$(abspath $(SC_TEST))/$(1)/settings.tcl \
+        ECO_REPAIR_HOOK=$(abspath $(ECO_REPAIR_HOOK)); \
+        $(call place_and_route,$(SC_DIR)/repair.tcl,$(SC_TEST)/$(1)/repair.log) )
+
+test-$(SC): $(SC_BUILD)/patch.odb $(SC_CHANGES)/registers.tsv
+	rm -rf $(SC_TEST) && mkdir -p $(SC_TEST)
+	if $(call changed_registers,$(TF),$(SC_RELEASED_NETLIST),$(SC_NETLIST),core_clk ring_clk,$(SC_TEST)/uncut,$(SC_TEST)/uncut.txt,$(SC_TEST)/uncut.log) \
+	    > /dev/null 2>&1; then echo "test-$(SC): the comparison passed netlists with one-sided registers"; exit 1; fi
+	grep -q 'changed_registers: no answer' $(SC_TEST)/uncut.log
+	@echo "test-$(SC): the comparison gives no answer on netlists with one-sided registers, as expected"
+	if $(call sc_test_repair,outside,0.08) > /dev/null 2>&1; then \
+	    echo "test-$(SC): the repair stage passed a margin that ends outside the change miss"; exit 1; fi
+	grep -q 'ends outside the change miss the margins' $(SC_TEST)/outside/repair.log
+	@grep 'repair:.*ends miss' $(SC_TEST)/outside/repair.log
+	@echo "test-$(SC): the repair stage stops where ends outside the change miss its margin, as expected"
+	$(call sc_test_repair,through,0.07) > /dev/null
+	@grep 'repair:' $(SC_TEST)/through/repair.log
+	test -s $(SC_TEST)/through/eco.odb
+	@echo "test-$(SC): at 0.07 ns the repair branch mended the ends through the change and routed clean"
+.PHONY: test-$(SC)

@@ -9,7 +9,7 @@ source [file join $top_flow settings design.tcl]
 source [file join $top_flow settings clock.tcl]
 source [file join $top_flow settings route.tcl]
 source [file join $top_flow settings final.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source [flow_env ECO_SETTINGS]
 
 # Released routed top
 set ::clock_tree_built 1
@@ -33,6 +33,7 @@ global_route -start_incremental
 # Edits: new registers and the copied cones, then the dead logic of the replaced cones
 source [flow_env ECO_EDITS]
 set swept [eco_sweep $::eco::rewired_nets]
+eco_join_boundary $tree_fanout_limit $fanout_buffer $eco_prefix
 global_connect
 puts "eco: [llength $::eco::new_cells] cells added, [llength $swept] removed"
 

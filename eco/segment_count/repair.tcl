@@ -10,7 +10,7 @@ source [file join $top_flow settings design.tcl]
 source [file join $top_flow settings clock.tcl]
 source [file join $top_flow settings route.tcl]
 source [file join $top_flow settings final.tcl]
-source [file join [file dirname [info script]] settings.tcl]
+source [flow_env ECO_SETTINGS]
 source [flow_env ECO_REPAIR_HOOK]
 
 set ::clock_tree_built 1
