@@ -290,11 +290,98 @@ that guards it. These runs were made on the patched sources:
    * - sign-off of the ECO's configuration, lock, design, bench, coverage
        and mutants
      - every check passed, lines 100% (1,618) and branches 100% (623),
-       mutants 27 of 30 and 20 of 20, in 10 minutes
+       mutants 28 of 30 and 20 of 20, in 10 minutes
    * - sign-off of the released top, lock, design and bench
      - every check passed on release 1.0 with the locked testbench
 
-The three surviving mutants lie outside the new logic: a lost reset of
-``pred`` in ``linker_slot``, a lost reset of the status toggle's
-synchroniser, and ``ready_word`` inverted in ``merge_quadrant``. Gate-level
-runs of the ECO's netlists were not part of these runs.
+Gate-level runs of the ECO's netlists were not part of these runs.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Before the test below, the mutant run left three survivors, the same three
+as in release 1.0 and all outside the new logic. One of them can be seen at
+the ports and now fails test_exit. The other two change nothing that the
+ports show, for the reasons given after the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - seen at the ports
+     - answer
+   * - ``q`` of the status toggle's synchroniser (``u_status_toggle_sync``
+       in ``cfg_xfer``) never reset
+     - only with ``test_mode`` high
+     - test_exit's short ring resets
+   * - ``pred`` of slot 0 (``u_linker.g_slot[0].u_slot``) never reset
+     - never
+     - argued below
+   * - ``ready_word`` of quadrant 0 inverted
+     - never
+     - argued below
+
+**Status toggle's synchroniser.** Without its reset, ``q`` still loads
+``stage1`` at every ``ring_clk`` edge, and ``stage1`` keeps its reset. In
+functional mode the ring reset reaches ``cfg_xfer`` through the two-stage
+reset synchroniser, so it lasts at least two ``ring_clk`` edges and ``q``
+has loaded 0 before it ends. With ``test_mode`` high the synchroniser
+passes the pin straight through, and a reset pulse that holds no
+``ring_clk`` edge leaves ``q`` at its old value. If that value is 1, it
+differs from ``status_taken`` (reset to 0) at the first edge, and the ring's
+status copy reloads from the held word at once. Unmutated, the copy cannot
+reload before the third edge after the reset, because the toggle needs two
+edges to cross. test_exit therefore ends with eight ring reset pulses of
+5 ns with ``test_mode`` high, each followed at once by a read of register
+0x50. The read samples the copy before the frame's third edge, so it must
+return 0. The mutant returned 6 (the run's event count) at four of the
+eight pulses.
+
+**Slot 0's predictions.** ``pred`` is an eight-entry shift register that
+every prediction pass rewrites whole. A pass always runs from step 0
+(after a reset too, since ``predict_step`` and the state are reset), its
+steps 0 to 7 write slot 0, and ``begin_pass`` waits until the prediction
+pipeline is empty. Before those writes ``pred`` reaches only
+``pred_selected``, ``difference``, ``distance`` and ``negative``. These
+enter the kept state (``best_distance``, ``best_negative``, ``linked``)
+only through the layer gates, whose enable is ``clear`` or ``take``.
+``clear`` is ``pass_start``, after the writes, and ``take`` needs ``hit``,
+which needs ``compare_valid`` and ``loaded``, both 0 from reset until the
+pass reads the store. Scan shifting opens the gates, but the clear of the
+next pass loads them again before the hand-off bank copies them. In a
+four-state simulation the unreset ``pred`` is X, and ``hit`` stays 0
+because ``compare_valid`` is 0.
+
+**Quadrant 0's ready word.** ``partition_ready`` collects the ready words
+and is only read as ``&partition_ready`` (``can_start`` and
+``pipeline_idle``). The mutant sets bit 0 in the first cycle after reset
+instead of when quadrant 0's ready word arrives. The four partitions share
+``core_clk``, the core reset and ``test_mode``, and each sends its ready
+word a fixed time after its reset (its own reset stages, the 256-step bank
+clear and two beats), while no segment can enter before all four are
+ready. Bits 1 to 3 therefore rise in the same cycle as bit 0, and the AND
+is the same with and without the mutant. Sign-off's proof cuts the
+partitions out, with their peak words as free inputs, so it cannot use
+this.
+
+Neither argument was proved formally. We backed both with runs of the
+eleven testbench runs in a scratch copy of the bench, which is not part of
+the project, on the sign-off run's mutated netlist and on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - mutants 1 and 27 against no mutant, two-state, each run from two
+       random starts and from all ones, outputs sampled at every falling
+       edge of both clocks
+     - all 66 traces equal to the unmutated ones
+   * - the same in the four-state simulator, from X
+     - all 22 traces equal, X only before the first reset
+   * - unmutated RTL with monitors, from the same three starts, counted
+       from the first core reset
+     - slot 0 never cleared or compared before eight writes,
+       ``partition_ready`` never other than 0 or 15
+   * - test_exit with the synchroniser's mutant, four-state
+     - fails at the ring reset pulses, as in two-state
