@@ -1,5 +1,12 @@
 # Segment-count ECO settings
 
+# Names of new cells and nets begin with this.
+set eco_prefix eco_sc
+
+# A net of the released layout that would pass the fanout limit with the change's loads drives them
+# through buffers of this kind.
+set fanout_buffer sg13g2_buf_2
+
 # Placement seeds: rounds of the mean position, and the widest net that pulls a new cell
 set seed_rounds 20
 set seed_max_pins 24

@@ -8,6 +8,7 @@ namespace eval eco {
     variable scan_flops {}
     variable rewired_nets {}
     variable removed_cells {}
+    variable boundary_loads {}
 }
 
 proc eco_block {} {
@@ -96,9 +97,55 @@ proc eco_pin {cell pin kind args} {
         lappend ::eco::sibling_pins [list $cell $pin {*}$args]
         return
     }
+    eco_join $iterm $kind {*}$args
+}
+
+# Loads of the change on nets of the released layout wait for eco_join_boundary, which keeps those
+# nets within the fanout limit. Nets of the change are joined at once.
+proc eco_join {iterm kind args} {
     set net [eco_net $kind {*}$args]
-    $iterm connect $net
-    eco_touch $net
+    if {$kind eq "new"} {
+        $iterm connect $net
+        eco_touch $net
+    } else {
+        dict lappend ::eco::boundary_loads [$net getName] $iterm
+    }
+}
+
+proc eco_join_boundary {fanout_limit buffer_master prefix} {
+    set block [eco_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set count 0
+    dict for {name iterms} $::eco::boundary_loads {
+        set net [$block findNet $name]
+        set loads [eco_loads $net]
+        if {$loads + [llength $iterms] <= $fanout_limit} {
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+            eco_touch $net
+            continue
+        }
+        set groups [expr {([llength $iterms] + $fanout_limit - 1) / $fanout_limit}]
+        if {$loads + $groups > $fanout_limit} {
+            error "eco: $name has $loads loads, no room for the change's [llength $iterms] or a buffer"
+        }
+        for {set group 0} {$group < $groups} {incr group} {
+            incr count
+            set buffer [odb::dbInst_create $block $master ${prefix}_fanout_$count]
+            set buffered [odb::dbNet_create $block ${prefix}_fanout_net_$count]
+            [eco_iterm $buffer A] connect $net
+            [eco_iterm $buffer X] connect $buffered
+            foreach iterm [lrange $iterms [expr {$group * $fanout_limit}] [expr {($group + 1) * $fanout_limit - 1}]] {
+                $iterm connect $buffered
+            }
+            lappend ::eco::new_cells $buffer
+            eco_touch $buffered
+        }
+        eco_touch $net
+        puts "eco: $name drives the change's [llength $iterms] loads through $groups buffers"
+    }
+    return $count
 }
 
 # A kept register whose input logic changed: its pin leaves the old cone for the new one
@@ -108,9 +155,7 @@ proc eco_rewire {register pin kind args} {
     $iterm disconnect
     eco_touch $old
     lappend ::eco::rewired_nets $old
-    set net [eco_net $kind {*}$args]
-    $iterm connect $net
-    eco_touch $net
+    eco_join $iterm $kind {*}$args
 }
 
 proc eco_scan {flop siblings} {
