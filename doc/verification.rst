@@ -261,9 +261,9 @@ In the other runs every full-size event of workload and paced gives 255.
 
 One of sign-off's 50 mutants of the patched RTL lands in the new logic. It
 inverts the condition that loads ``event_accepted`` at the start of a pass,
-and test_exit caught it at its first trailer, whose count read 0 for 66. We also ran three mutants of the new
-logic by hand, each in a copy of the patched RTL with a scratch sign-off
-configuration and the bench check alone.
+and test_exit caught it at its first trailer, whose count read 0 for 66. Three further
+mutants of the new logic were each written into a copy of the patched RTL
+and run with a scratch sign-off configuration and the bench check alone.
 
 .. list-table::
    :header-rows: 1
