@@ -200,7 +200,7 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855
      - release.rst
-   * - release 1.0, ``2969c8b`` (``v1.0``)
+   * - release 1.0, ``2969c8b``
      - both
      - GDS, SIGNOFF PASS at both levels (release bars), own checks pass,
        hand-off written and read back

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``2969c8b``, tagged ``v1.0``. On a clean checkout of
+Release 1.0 is commit ``2969c8b``. On a clean checkout of
 that commit with ``build/`` empty, one command ran::
 
     make signoff RELEASE=1 SIGNOFF_CORES=8 && make handoff test-handoff
