@@ -6,7 +6,12 @@ import sys
 FIGURES = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns",
            "placed_cells", "cell_area_um2", "utilisation_pct", "power_mw", "ir_drop_pct",
            "drc_violations", "router_violations", "mutants_percent", "control_mutants_percent",
-           "lines_percent", "branches_percent", "bench_cycles_per_event"]
+           "lines_percent", "branches_percent", "bench_cycles_per_event",
+           "setup_slack_func_slow_1p08V_125C_ns", "setup_slack_func_fast_1p32V_m40C_ns",
+           "setup_slack_shift_slow_1p08V_125C_ns", "setup_slack_shift_fast_1p32V_m40C_ns",
+           "hold_slack_func_slow_1p08V_125C_ns", "hold_slack_func_fast_1p32V_m40C_ns",
+           "hold_slack_shift_slow_1p08V_125C_ns", "hold_slack_shift_fast_1p32V_m40C_ns",
+           "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 
 report_path, commit = sys.argv[1], sys.argv[2]
 report = json.load(open(report_path))
