@@ -26,3 +26,17 @@ track_finder,setup_slack_ns,0.919398
 track_finder,synth_cells,23286
 track_finder,timed_endpoints,37318
 track_finder,wire_length_um,1.67376e+06
+track_finder_segment_count,bench_cycles_per_event,367
+track_finder_segment_count,cell_area_um2,648643
+track_finder_segment_count,core_area_um2,8.17296e+06
+track_finder_segment_count,die_area_um2,8.1774e+06
+track_finder_segment_count,excepted_endpoints,1132
+track_finder_segment_count,exceptions,11
+track_finder_segment_count,hold_slack_ns,0.081784
+track_finder_segment_count,max_delays_ns,47.299
+track_finder_segment_count,period_ns,7.299
+track_finder_segment_count,power_mw,115.334
+track_finder_segment_count,setup_slack_ns,0.904473
+track_finder_segment_count,synth_cells,23189
+track_finder_segment_count,timed_endpoints,37426
+track_finder_segment_count,wire_length_um,1.69058e+06
