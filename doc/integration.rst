@@ -129,6 +129,34 @@ figures in these notes are release 1.0's unless they say otherwise.
    * - cell list
      - unchanged
 
+The block's own timing moved little. From the sign-off runs of both
+releases (``runs/release_1_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at slow, func
+     - +0.919 ns
+     - +0.904 ns
+   * - hold, worst of slow and fast
+     - +0.094 ns
+     - +0.082 ns
+   * - flat setup and hold across the partitions
+     - +0.881 ns, +0.062 ns
+     - +0.866 ns, +0.061 ns
+   * - core insertion and skew at slow, flat
+     - 4.172 ns, 0.284 ns
+     - 4.172 ns, 0.284 ns
+   * - placed cells at the top
+     - 31,048
+     - 31,110
+   * - power, sign-off workload
+     - 115.27 mW
+     - 115.33 mW
+
 The read-back check compares the views of one release with each other, not
 with release 1.0. Its lines in ``checks.txt`` give the pin count, the LEF
 outline and the worst setup slack on each model and on the netlist, so the

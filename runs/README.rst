@@ -231,3 +231,45 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855
      - release.rst
+   * - segment-count ECO, first layout (``3efa1e8``)
+     - top, ECO
+     - ECO and GDS; sign-off subset FAIL on fanout and parasitics
+     - +0.916
+     - 0
+     - +0.086
+     - 0
+     - not run
+     - 648,633
+     - segment_count_eco.rst
+   * - segment-count ECO, tree pins within the fanout limit (``bdba217``)
+     - top, ECO
+     - sign-off subset FAIL on one fanout (``pass_store``)
+     - +0.907
+     - 0
+     - +0.082
+     - 0
+     - not run
+     - not measured
+     - segment_count_eco.rst
+   * - segment-count ECO, recording run (``082d7ce``, clean checkout)
+     - top, ECO
+     - GDS, SIGNOFF PASS, 31 checks, figures recorded
+     - +0.904
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 648,643
+     - segment_count_eco.rst
+   * - release 1.1, ``6cffc29``
+     - all three
+     - GDS, SIGNOFF PASS at every level (release bars), own checks pass,
+       hand-off of 1.1 written and read back
+     - +1.114, +0.919, +0.904
+     - 0
+     - +0.080, +0.094, +0.082
+     - 0
+     - 0
+     - 500,845, 646,855, 648,643
+     - release_1_1.rst
+
