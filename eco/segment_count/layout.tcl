@@ -25,7 +25,6 @@ read_sdc [flow_env SDC]
 read_parasitics_model
 apply_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
-set start_cells [llength [[eco_block] getInsts]]
 
 remove_fillers
 global_route -start_incremental

@@ -54,19 +54,11 @@ if {$unrelated > 0} {
 set changed_layout 0
 if {$misses > 0} {
     set before [eco_net_pins]
-    set names_before [dict create]
-    foreach inst [[eco_block] getInsts] {
-        dict set names_before [$inst getName] 1
-    }
+    set names_before [eco_instance_names]
     remove_fillers
     global_route -start_incremental
     repair_changed_ends $eco_setup_margin $eco_hold_margin
-    set added {}
-    foreach inst [[eco_block] getInsts] {
-        if {![dict exists $names_before [$inst getName]]} {
-            lappend added $inst
-        }
-    }
+    set added [eco_instances_since $names_before]
     eco_write_list [file join $folder added.txt] [lmap inst $added {$inst getName}]
     puts "repair: [llength $added] cells added"
     eco_legalize $added

@@ -344,20 +344,6 @@ proc eco_distance {first second} {
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-proc eco_nearest {inst names} {
-    set best ""
-    set best_distance 0
-    foreach name $names {
-        set other [eco_instance $name]
-        set distance [eco_distance $inst $other]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
 # Clock, reset and scan enable pins join the tree net of the nearest sibling whose net has room
 # under the fanout limit, so that no leaf of a built tree drives more than it may.
 proc eco_loads {net} {
@@ -460,7 +446,7 @@ proc eco_clear_touched_wires {} {
     return $cleared
 }
 
-# Nets whose pin set differs from the start database's, for the report
+# Names of cells and nets, one a line, for the reports and the stages after
 proc eco_write_list {path items} {
     set handle [open $path w]
     foreach item $items {
@@ -544,4 +530,23 @@ proc eco_touch_changed_since {before} {
         }
     }
     return $changed
+}
+
+# Cells that a repair step added: every instance whose name a snapshot of eco_instance_names lacks
+proc eco_instance_names {} {
+    set names [dict create]
+    foreach inst [[eco_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc eco_instances_since {names} {
+    set added {}
+    foreach inst [[eco_block] getInsts] {
+        if {![dict exists $names [$inst getName]]} {
+            lappend added $inst
+        }
+    }
+    return $added
 }
