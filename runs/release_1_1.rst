@@ -253,3 +253,9 @@ Not run or left out
   check compares cells, pins, placement and the clock tree.
 - Two surviving mutants at the ECO's top are argued, not proved, to be
   invisible at the ports (``doc/verification.rst``).
+- Two commits after the release touch the ECO's scripts. ``7a9549d``
+  removes dead code and folds a repeated snapshot into procs; the rebuilt
+  ECO gave the same final DEF (``cab90645...``) and ``make
+  test-segment_count`` passed again. ``7b51508`` makes the antenna branch of
+  the repair stage legalize the cells that antenna repair adds; no run has
+  taken that branch, so it is untested.
