@@ -77,11 +77,10 @@ if {$misses > 0} {
 set antennas [check_antennas -report_file [flow_report_path eco.antenna.rpt]]
 if {$antennas > 0} {
     puts "repair: $antennas antenna violations, repairing"
-    set names_before [eco_instance_names]
     remove_fillers
     global_route -start_incremental
     repair_antennas
-    eco_legalize [eco_instances_since $names_before]
+    eco_legalize [lmap inst [[eco_block] getInsts] {expr {[$inst getPlacementStatus] eq "NONE" ? $inst : [continue]}}]
     filler_placement $fill_cells
     global_connect
     global_route -end_incremental
