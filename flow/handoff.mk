@@ -1,24 +1,46 @@
 # Hand-off to chip integration: the block's views, the partition's abstract and the cell-list script
 
 # Release
-# Release 1.1 is the segment-count ECO on release 1.0's routed top, with the partitions as released.
-# HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 adds spare cells to both levels, each as a stage on that level's routed database: the
+# partition's of release 1.0 and the top's of release 1.1, which is the segment-count ECO on release
+# 1.0's routed top. HANDOFF_SOURCE may name any folder that holds a routed top as the final stage
+# leaves it, and HANDOFF_PARTITION_SOURCE one that holds a routed partition with its views.
+HANDOFF_RELEASE ?= 1.2
+SPARE_BUILD ?= $(BUILD)/spare_cells
+SPARE_HQ_BUILD ?= $(SPARE_BUILD)/$(HQ)
+SPARE_TF_BUILD ?= $(SPARE_BUILD)/$(TF)
 HANDOFF_SOURCE_1.0 := $(TF_BUILD)
 HANDOFF_SOURCE_1.1 := $(SC_BUILD)
+HANDOFF_SOURCE_1.2 := $(SPARE_TF_BUILD)
+HANDOFF_PARTITION_SOURCE_1.0 := $(HQ_BUILD)
+HANDOFF_PARTITION_SOURCE_1.1 := $(HQ_BUILD)
+HANDOFF_PARTITION_SOURCE_1.2 := $(SPARE_HQ_BUILD)
 HANDOFF_SOURCE ?= $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
+HANDOFF_PARTITION_SOURCE ?= $(HANDOFF_PARTITION_SOURCE_$(HANDOFF_RELEASE))
 ifeq ($(strip $(HANDOFF_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0 or 1.1, or HANDOFF_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, or HANDOFF_SOURCE must name a build folder)
 endif
+ifeq ($(strip $(HANDOFF_PARTITION_SOURCE)),)
+$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, or HANDOFF_PARTITION_SOURCE must name a build folder)
+endif
+
+# Levels whose spare cells the hand-off lists
+HANDOFF_SPARE_LEVELS_1.2 := $(HQ) $(TF)
+HANDOFF_SPARE_LEVELS ?= $(HANDOFF_SPARE_LEVELS_$(HANDOFF_RELEASE))
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(HANDOFF)/$(TF)
 HANDOFF_PARTITION := $(HANDOFF)/$(HQ)
 HANDOFF_CELLS := $(HANDOFF)/cells
+HANDOFF_SPARES := $(HANDOFF)/spare_cells.tsv
 HANDOFF_WORK := $(TF_BUILD)/handoff
 HANDOFF_PARTITION_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
 HANDOFF_VIEWS := $(HANDOFF_SOURCE)/views
 HANDOFF_GDS := $(HANDOFF_SOURCE)/final/$(TF).gds
+HANDOFF_PARTITION_VIEWS := $(HANDOFF_PARTITION_SOURCE)/views
+HANDOFF_PARTITION_VIEW_FILES := $(HANDOFF_PARTITION_VIEWS)/$(HQ).lef \
+    $(foreach corner,slow typ fast,$(HANDOFF_PARTITION_VIEWS)/$(HQ)_$(corner).lib)
+HANDOFF_PARTITION_GDS := $(HANDOFF_PARTITION_SOURCE)/final/$(HQ).gds
 
 # Mode constraints
 # The block's SDC with its port budgets turned into plain numbers, one file a mode
@@ -39,10 +61,59 @@ $(call top_mode_sdcs,$(1)): $(1)/views/$(TF)_%.sdc: $(1)/final.odb $(TF_SDC) flo
 endef
 
 $(eval $(call top_mode_constraints,$(TF_BUILD)))
+
+# The view rules of another top take the partition's views from the variables below as they stand when
+# the rules are made, so these name the release's own partition for that moment and are then restored.
 ifneq ($(abspath $(HANDOFF_SOURCE)),$(abspath $(TF_BUILD)))
+handoff_released_macro_lefs := $(TF_MACRO_LEFS)
+handoff_released_lib_slow := $(TF_LIB_SLOW)
+handoff_released_lib_typ := $(TF_LIB_TYP)
+handoff_released_lib_fast := $(TF_LIB_FAST)
+handoff_released_view_files := $(HQ_VIEW_FILES)
+TF_MACRO_LEFS := $(MACRO_LEFS) $(HANDOFF_PARTITION_VIEWS)/$(HQ).lef
+TF_LIB_SLOW := $(LIB_SLOW) $(HANDOFF_PARTITION_VIEWS)/$(HQ)_slow.lib
+TF_LIB_TYP := $(LIB_TYP) $(HANDOFF_PARTITION_VIEWS)/$(HQ)_typ.lib
+TF_LIB_FAST := $(LIB_FAST) $(HANDOFF_PARTITION_VIEWS)/$(HQ)_fast.lib
+HQ_VIEW_FILES := $(HANDOFF_PARTITION_VIEW_FILES)
 $(eval $(call top_views,$(HANDOFF_SOURCE)))
 $(eval $(call top_mode_constraints,$(HANDOFF_SOURCE)))
+TF_MACRO_LEFS := $(handoff_released_macro_lefs)
+TF_LIB_SLOW := $(handoff_released_lib_slow)
+TF_LIB_TYP := $(handoff_released_lib_typ)
+TF_LIB_FAST := $(handoff_released_lib_fast)
+HQ_VIEW_FILES := $(handoff_released_view_files)
 endif
+
+# Spare-cell list
+# One row a spare cell of each level, read from the level's routed database, with the cluster that its
+# spare stage recorded and whether a change has used it. The session stops where the database and
+# that record disagree.
+HANDOFF_SPARES := $(HANDOFF)/spare_cells.tsv
+HANDOFF_SPARE_COLUMNS := level instance cell x_um y_um orientation cluster state
+HANDOFF_SPARE_CLOCK_PIN := $(shell sed -n 's/^set spare_clock_pin //p' eco/spare_cells/settings.tcl 2>/dev/null)
+HANDOFF_SPARE_HEADER := \# Spare cells of both levels, written by flow/handoff/spare_list.tcl from their routed databases. \
+    x_um and y_um are the lower-left corner of the placed cell in its own level's coordinates, the orientation is DEF's, \
+    and a used spare is one that a change has wired into the logic. Every spare of $(HQ) is present in each of $(HANDOFF_PARTITION_INSTANCES).
+handoff_spare_source = $(if $(filter $(HQ),$(1)),$(HANDOFF_PARTITION_SOURCE),$(HANDOFF_SOURCE))
+
+# $(call spare_session,level,stage's record,output,log)
+spare_session = ( export SPARE_LEVEL=$(1) SPARE_CLOCK_PIN=$(HANDOFF_SPARE_CLOCK_PIN) SPARE_ODB=$(abspath $(call handoff_spare_source,$(1)))/final.odb \
+    SPARE_RECORD=$(abspath $(2)) SPARE_OUTPUT=$(abspath $(3)); $(call place_and_route,flow/handoff/spare_list.tcl,$(4)) )
+
+# $(call spare_list,output)
+spare_list = mkdir -p $(HANDOFF_WORK)/spares \
+    && $(foreach level,$(HANDOFF_SPARE_LEVELS),$(call spare_session,$(level),$(call handoff_spare_source,$(level))/spares/cells.tsv,$(HANDOFF_WORK)/spares/$(level).tsv,$(HANDOFF_WORK)/spares/$(level).log) && ) \
+    { echo "$(HANDOFF_SPARE_HEADER)"; echo $(HANDOFF_SPARE_COLUMNS) | tr ' ' '\t'; cat $(HANDOFF_SPARE_LEVELS:%=$(HANDOFF_WORK)/spares/%.tsv); } > $(1)
+
+# $(call check_spares,spare list,summary)
+check_spares = ( set -o pipefail; python3 flow/handoff/check_spares.py --list $(1) \
+    --def $(foreach level,$(HANDOFF_SPARE_LEVELS),$(level)=$(call handoff_spare_source,$(level))/final/$(level).def) \
+    | tee -a $(2) )
+
+# The block's GDS must hold the partition exactly as the partition's own GDS draws it.
+# $(call check_gds,block GDS,partition GDS,summary)
+check_gds = $(KLAYOUT) -b -r flow/handoff/check_gds.py -rd block_gds=$(1) -rd partition_gds=$(2) -rd partition=$(HQ) \
+    -rd summary=$(3)
 
 # Read-back checks
 # The router's timer reads the views back: the pins of every LEF and Liberty view and of the
@@ -99,11 +170,13 @@ HANDOFF_DESCRIPTIONS := \
     --describe 'cells/approved_cells.txt=approved cells of the kit (flow/cells/approved_cells.tcl)' \
     --describe 'cells/dont_use_cells.txt=cells left out, for synthesis and repair (flow/cells/approved_cells.tcl)' \
     --describe 'cells/cell_kinds.tsv=every cell with its kind and verdict (flow/cells/approved_cells.tcl)' \
-    --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl and check_views.py)'
+    --describe 'spare_cells.tsv=spare cells of both levels with their places and clusters (router, flow/handoff/spare_list.tcl)' \
+    --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl, check_views.py, check_gds.py, check_spares.py)'
 
-handoff: $(APPROVED_LIST) $(HQ_GDS) $(HQ_VIEW_FILES) $(HANDOFF_GDS) $(call top_view_files,$(HANDOFF_SOURCE)) \
-        $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) \
-        flow/handoff/check_views.tcl flow/handoff/check_views.py flow/handoff/listing.py
+handoff: $(APPROVED_LIST) $(HQ_VIEW_FILES) $(HANDOFF_PARTITION_GDS) $(HANDOFF_PARTITION_VIEW_FILES) $(HANDOFF_GDS) \
+        $(call top_view_files,$(HANDOFF_SOURCE)) $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) \
+        flow/handoff/check_views.tcl flow/handoff/check_views.py flow/handoff/check_gds.py flow/handoff/listing.py \
+        $(if $(HANDOFF_SPARE_LEVELS),flow/handoff/spare_list.tcl flow/handoff/check_spares.py)
 	@if [ -e $(HANDOFF_GDS).note ]; then cat $(HANDOFF_GDS).note; exit 1; fi
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_CELLS)
@@ -111,12 +184,18 @@ handoff: $(APPROVED_LIST) $(HQ_GDS) $(HQ_VIEW_FILES) $(HANDOFF_GDS) $(call top_v
 	    $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) $(HANDOFF_TOP)/
 	{ echo "// $(TF) routed netlist, partitions as instances, written by the router ($(HANDOFF_WRITER))"; \
 	    cat $(HANDOFF_SOURCE)/final/$(TF).v; } > $(HANDOFF_TOP)/$(TF).v
-	cp $(HQ_VIEW_FILES) $(HQ_GDS) $(HANDOFF_PARTITION)/
+	cp $(HANDOFF_PARTITION_VIEW_FILES) $(HANDOFF_PARTITION_GDS) $(HANDOFF_PARTITION)/
 	cp -p flow/cells/approved_cells.tcl flow/cells/check_netlist.tcl $(APPROVED_LIST) $(DONT_USE_LIST) \
 	    $(CELLS_BUILD)/cell_kinds.tsv $(HANDOFF_CELLS)/
 	$(call check_handoff,$(HANDOFF_TOP),$(HANDOFF_PARTITION),$(HANDOFF_WORK)/check,$(HANDOFF)/checks.txt)
+	$(call check_gds,$(HANDOFF_TOP)/$(TF).gds,$(HANDOFF_PARTITION)/$(HQ).gds,$(HANDOFF)/checks.txt)
+ifneq ($(strip $(HANDOFF_SPARE_LEVELS)),)
+	$(call spare_list,$(HANDOFF_SPARES))
+	$(call check_spares,$(HANDOFF_SPARES),$(HANDOFF)/checks.txt)
+endif
 	python3 flow/handoff/listing.py $(HANDOFF) --output $(HANDOFF)/contents.txt \
-	    --release '$(HANDOFF_RELEASE), top from $(HANDOFF_SOURCE)' $(HANDOFF_DESCRIPTIONS)
+	    --release '$(HANDOFF_RELEASE), top from $(HANDOFF_SOURCE), partition from $(HANDOFF_PARTITION_SOURCE)' \
+	    $(HANDOFF_DESCRIPTIONS)
 .PHONY: handoff
 
 # The check on bad inputs
@@ -124,7 +203,10 @@ handoff: $(APPROVED_LIST) $(HQ_GDS) $(HQ_VIEW_FILES) $(HANDOFF_GDS) $(call top_v
 # names a port or a clock that the block lacks, or holds an exception that no path takes, must fail
 # the reading, and one whose func SDC lost an output's load must fail the text check. A copy that
 # holds the typical SPEF in place of the slow one must fail the comparison of its capacitance unit
-# with the final stage's settings.
+# with the final stage's settings. A partition GDS with one placed cell fewer than the block's GDS
+# holds must fail the GDS comparison. A spare list with one spare left out or moved by one site must
+# fail the comparison with the final DEFs, and a spare stage's record with one spare moved must stop
+# the list's session.
 HANDOFF_TEST := $(TF_BUILD)/handoff_test
 HANDOFF_CASES := tests/cases/handoff
 
@@ -167,5 +249,21 @@ test-handoff: handoff
 	rm $(HANDOFF_TEST)/spef/$(TF)/$(TF)_slow.spef
 	ln -s $(abspath $(HANDOFF_TOP))/$(TF)_typ.spef $(HANDOFF_TEST)/spef/$(TF)/$(TF)_slow.spef
 	$(call handoff_expect_failure,the typical SPEF in place of the slow one,$(call handoff_check_case,spef),$(TF)_slow.spef: capacitance unit,$(HANDOFF_TEST)/spef.out)
+	rm -rf $(HANDOFF_TEST)/gds && mkdir -p $(HANDOFF_TEST)/gds
+	$(KLAYOUT) -b -r $(HANDOFF_CASES)/drop_cell.py -rd input=$(HANDOFF_PARTITION)/$(HQ).gds \
+	    -rd output=$(HANDOFF_TEST)/gds/$(HQ).gds
+	$(call handoff_expect_failure,a partition GDS with one placed cell fewer,$(call check_gds,$(HANDOFF_TOP)/$(TF).gds,$(HANDOFF_TEST)/gds/$(HQ).gds,$(HANDOFF_TEST)/gds/checks.txt),placements differ,$(HANDOFF_TEST)/gds.out)
+ifneq ($(strip $(HANDOFF_SPARE_LEVELS)),)
+	rm -rf $(HANDOFF_TEST)/spares && mkdir -p $(HANDOFF_TEST)/spares
+	awk -f $(HANDOFF_CASES)/drop_spare.awk -v level=$(HQ) $(HANDOFF_SPARES) > $(HANDOFF_TEST)/spares/missing.tsv
+	! cmp -s $(HANDOFF_SPARES) $(HANDOFF_TEST)/spares/missing.tsv
+	$(call handoff_expect_failure,a spare list without one spare of the partition,$(call check_spares,$(HANDOFF_TEST)/spares/missing.tsv,$(HANDOFF_TEST)/spares/missing.txt),is in $(HQ).def but not in missing.tsv,$(HANDOFF_TEST)/spares/missing.out)
+	awk -f $(HANDOFF_CASES)/move_spare.awk -v level=$(TF) $(HANDOFF_SPARES) > $(HANDOFF_TEST)/spares/moved.tsv
+	! cmp -s $(HANDOFF_SPARES) $(HANDOFF_TEST)/spares/moved.tsv
+	$(call handoff_expect_failure,a spare list with one spare of the top moved by a site,$(call check_spares,$(HANDOFF_TEST)/spares/moved.tsv,$(HANDOFF_TEST)/spares/moved.txt),in moved.tsv but at,$(HANDOFF_TEST)/spares/moved.out)
+	awk -f $(HANDOFF_CASES)/move_spare.awk -v level=$(HQ) $(HANDOFF_PARTITION_SOURCE)/spares/cells.tsv > $(HANDOFF_TEST)/spares/cells.tsv
+	! cmp -s $(HANDOFF_PARTITION_SOURCE)/spares/cells.tsv $(HANDOFF_TEST)/spares/cells.tsv
+	$(call handoff_expect_failure,a spare record with one spare moved by a site,$(call spare_session,$(HQ),$(HANDOFF_TEST)/spares/cells.tsv,$(HANDOFF_TEST)/spares/$(HQ).tsv,$(HANDOFF_TEST)/spares/record.log),in the database but at,$(HANDOFF_TEST)/spares/record.out)
+endif
 	@echo "test-handoff: the read-back check rejects every bad input"
 .PHONY: test-handoff
