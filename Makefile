@@ -45,6 +45,7 @@ cells: $(APPROVED_LIST)
 include flow/hough_quadrant/partition.mk
 -include flow/track_finder.mk
 include eco/segment_count/eco.mk
+include eco/spare_cells/spare_cells.mk
 
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
@@ -85,9 +86,11 @@ ci-early: $(HQ_BUILD)/global_place.odb
 # Sign-off of every level from a clean checkout: the partition to GDS and
 # its views from the routed database, its sign-off run, then the released
 # top, then the segment-count ECO on the released top's database, then the
-# project's own checks across both hierarchies. Every step runs even after
-# one fails, and the target fails if any did.
-SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count own-checks own-checks-segment-count
+# spare-cell ECOs on the released partition and on the segment-count top,
+# then the project's own checks across the three hierarchies. Every step runs
+# even after one fails, and the target fails if any did.
+SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
+    own-checks own-checks-segment-count
 
 # RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
 # run's main figures into runs/signoff.csv, which the record check compares later runs with.
@@ -118,6 +121,20 @@ signoff-segment-count:
 	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(SC_BUILD)/final/$(TF).def
 	$(SIGNOFF) run signoff/track_finder_segment_count.toml $(SIGNOFF_RUN_FLAGS)
 .PHONY: signoff-segment-count
+
+# Release 1.2: the partition's views come from its spare-cell database, and the top's grid stays as
+# released, so the top's feed points hold for it too.
+signoff-spare-partition:
+	$(MAKE) --no-print-directory $(SPARE)-$(HQ)-gds
+	$(MAKE) --no-print-directory $(SPARE)-$(HQ)-views
+	$(SIGNOFF) run signoff/$(HQ)_$(SPARE).toml $(SIGNOFF_RUN_FLAGS)
+.PHONY: signoff-spare-partition
+
+signoff-spare-top:
+	$(MAKE) --no-print-directory $(SPARE)-$(TF)-gds
+	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(SPARE_TF_BUILD)/final/$(TF).def
+	$(SIGNOFF) run signoff/$(TF)_$(SPARE).toml $(SIGNOFF_RUN_FLAGS)
+.PHONY: signoff-spare-top
 
 # The kit's extra DRC rules at the top, which the top's configuration leaves out for time and
 # a release of over 10,000 cells leaves out too: drc alone, on the top's GDS as built, with the

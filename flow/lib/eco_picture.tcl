@@ -14,7 +14,7 @@ proc draw_eco_picture {} {
     read_def $::env(PICTURE_DEF)
     set block [ord::get_db_block]
 
-    # Window round the new cells, 20 um wider on every side
+    # Window round the new cells, 20 um wider on every side, or the whole die
     set handle [open $::env(PICTURE_CELLS) r]
     set names [lsearch -all -inline -not [split [read $handle] \n] ""]
     close $handle
@@ -36,6 +36,10 @@ proc draw_eco_picture {} {
     set x_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $margin}]
     set y_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $margin}]
     set area [lmap value [list $x_min $y_min $x_max $y_max] {ord::dbu_to_microns $value}]
+    if {[info exists ::env(PICTURE_WHOLE)] && $::env(PICTURE_WHOLE)} {
+        set die [$block getDieArea]
+        set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+    }
 
     # Wires and shapes hide the cells at this size, so only cell outlines and the highlight are drawn
     gui::set_display_controls "Layers/*" visible false

@@ -1,0 +1,38 @@
+# Spare-cell plan of release 1.2
+
+# Cluster mix: function, cell, count
+set spare_mix {
+    flop sg13g2_sdfrbpq_1 2
+    mux  sg13g2_mux2_1    1
+    nand sg13g2_nand2_1   2
+    nor  sg13g2_nor2_1    1
+    xor  sg13g2_xor2_1    1
+    inv  sg13g2_inv_1     2
+    buf  sg13g2_buf_2     1
+    aoi  sg13g2_a21oi_1   1
+    oai  sg13g2_o21ai_1   1
+}
+
+# Ties: every input low, the flops' reset high, at most this many inputs on one tie cell
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_high_pins {RESET_B}
+set spare_tie_fanout 8
+
+# The flops' clock joins a leaf of this clock that no clock gate drives and that has room for
+# another sink under Liberty's fanout limit.
+set spare_clock core_clk
+set spare_clock_pin CLK
+set spare_clock_fanout 8
+
+# Every register lies within this straight-line distance (um, centre to centre) of a spare flop.
+set spare_distance 150
+
+# Grid per level: columns, rows, and the region in um (core: the level's core area). A grid point
+# that falls on a macro or within the halo around it moves to the macro's nearest free side.
+set spare_grid(hough_quadrant) {columns 8 rows 5 region core}
+set spare_grid(track_finder) {columns 4 rows 13 region {3240 0 3960 2065}}
+set spare_macro_halo 10
+
+# Registers are the flip-flops; clock gates are not.
+set register_pattern *dfrbp*
