@@ -1,0 +1,209 @@
+# Metal-only ECO on release 1.2's routed levels, with the spare cells as the only logic
+
+MO := metal_eco
+MO_DIR := eco/metal_only
+MO_BUILD := $(BUILD)/$(MO)
+MO_PREFIX := $(shell sed -n 's/^set eco_prefix //p' $(MO_DIR)/settings.tcl)
+MO_FANOUT_LIMIT := $(shell sed -n 's/^set fanout_limit //p' $(MO_DIR)/settings.tcl)
+MO_SPARE_CLOCK := $(shell sed -n 's/^set spare_clock //p' $(MO_DIR)/settings.tcl)
+MO_SIGNOFF_JOBS ?= 4
+MO_MAP := flow/eco/map_spares.py flow/eco/signatures.py flow/eco/patch_cones.py flow/eco/cut_registers.py \
+    flow/eco/netlist.py flow/eco/liberty.py
+
+SPARE_BUILD ?= $(BUILD)/spare_cells
+SPARE_HQ_BUILD ?= $(SPARE_BUILD)/$(HQ)
+SPARE_TF_BUILD ?= $(SPARE_BUILD)/$(TF)
+
+# Levels
+# Synthesis takes each level's released settings: the partition's own, and at the top those of
+# release 1.1, whose function is the base, so the segment-count patches go in ahead of the change.
+MO_RTL_$(HQ) := $(HQ_RTL)
+MO_RTL_$(TF) := $(TF_RTL)
+MO_SDC_$(HQ) := $(HQ_SDC)
+MO_SDC_$(TF) := $(TF_SDC)
+MO_BOXES_$(HQ) :=
+MO_BOXES_$(TF) := $(HQ)
+MO_RESETS_$(HQ) := core_rst_n
+MO_RESETS_$(TF) := core_rst_n ring_rst_n
+MO_CLOCKS_$(HQ) := core_clk
+MO_CLOCKS_$(TF) := core_clk ring_clk
+MO_BASE_PATCHES_$(HQ) :=
+MO_BASE_PATCHES_$(TF) := $(SC_PATCHES)
+MO_RELEASED_$(HQ) := $(HQ_NETLIST)
+MO_RELEASED_$(TF) := $(SC_NETLIST)
+MO_SYNTH_LIBS_$(HQ) := $(HQ_LIB_SLOW)
+MO_SYNTH_LIBS_$(TF) := $(TF_LIB_SLOW)
+MO_SYNTH_LEFS_$(HQ) := $(HQ_MACRO_LEFS)
+MO_SYNTH_LEFS_$(TF) := $(TF_MACRO_LEFS)
+MO_MACROS_$(HQ) := $(MACRO_CELLS)
+MO_MACROS_$(TF) := $(MACRO_CELLS) $(HQ)
+
+# The routed level of release 1.2, and the libraries and views its layout was built with
+MO_START_$(HQ) := $(SPARE_HQ_BUILD)
+MO_START_$(TF) := $(SPARE_TF_BUILD)
+MO_SPARE_VIEWS := $(SPARE_HQ_BUILD)/views
+MO_LEFS_$(HQ) := $(HQ_MACRO_LEFS)
+MO_LEFS_$(TF) := $(MACRO_LEFS) $(MO_SPARE_VIEWS)/$(HQ).lef
+MO_LIB_SLOW_$(HQ) := $(HQ_LIB_SLOW)
+MO_LIB_SLOW_$(TF) := $(LIB_SLOW) $(MO_SPARE_VIEWS)/$(HQ)_slow.lib
+MO_LIB_TYP_$(HQ) := $(HQ_LIB_TYP)
+MO_LIB_TYP_$(TF) := $(LIB_TYP) $(MO_SPARE_VIEWS)/$(HQ)_typ.lib
+MO_LIB_FAST_$(HQ) := $(HQ_LIB_FAST)
+MO_LIB_FAST_$(TF) := $(LIB_FAST) $(MO_SPARE_VIEWS)/$(HQ)_fast.lib
+MO_VIEWS_$(HQ) :=
+MO_VIEWS_$(TF) := $(MO_SPARE_VIEWS)/$(HQ).lef $(MO_SPARE_VIEWS)/$(HQ)_slow.lib $(MO_SPARE_VIEWS)/$(HQ)_fast.lib
+MO_FLOW_$(HQ) := $(HQ_FLOW)
+MO_FLOW_$(TF) := $(TF_FLOW)
+MO_FINAL_INPUTS_$(HQ) := $(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/final.tcl
+MO_FINAL_INPUTS_$(TF) := $(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/final.tcl flow/lib/top_corners.tcl
+MO_SIGNOFF_$(HQ) := signoff/$(HQ)_spare_cells.toml
+MO_SIGNOFF_$(TF) := signoff/$(TF)_spare_cells.toml
+
+# $(call metal_eco_map,level,build folder,layout netlist,edit list)
+metal_eco_map = python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(1)) --lef $(SC_LEF) $(MO_LEFS_$(1)) \
+    --released $(MO_RELEASED_$(1)) --patched $(2)/synth/$(1).v --changes $(2)/changes/changes.txt \
+    --layout $(3) --def $(MO_START_$(1))/final/$(1).def \
+    --spares $(MO_START_$(1))/spares/cells.tsv --spare-clock $(MO_SPARE_CLOCK) --fanout-limit $(MO_FANOUT_LIMIT) \
+    --prefix $(MO_PREFIX) --report $(dir $(4))spares.tsv --output $(4)
+
+# One metal-only change on one level
+# $(call metal_eco,name,level,change patches,build folder)
+# Targets: NAME-sources, NAME-synth, NAME-changes, NAME-map, NAME-eco, NAME-final
+define metal_eco
+$(4)/%: export MACRO_LEFS = $(MO_LEFS_$(2))
+$(4)/%: export LIB_SLOW = $(MO_LIB_SLOW_$(2))
+$(4)/%: export LIB_TYP = $(MO_LIB_TYP_$(2))
+$(4)/%: export LIB_FAST = $(MO_LIB_FAST_$(2))
+$(4)/%: export FLOW_BUILD = $(abspath $(4))
+$(4)/%: export SDC = $(abspath $(MO_SDC_$(2)))
+
+# Patched sources
+# The released RTL, bench, model and vector generator are copied and patched, the level's base
+# patches first.
+$(4)/src.inputs: FORCE
+	$$(call stamp,$$@,$(SC_RELEASED_FILES) $(MO_BASE_PATCHES_$(2)) $(3) $(MO_DIR)/metal_only.mk,)
+
+$(4)/src/applied: $(4)/src.inputs
+	rm -rf $(4)/src.part
+	mkdir -p $(4)/src.part/tests
+	cp -r rtl tb model $(4)/src.part/
+	cp tests/gen_cases.py $(4)/src.part/tests/
+	for patch in $(MO_BASE_PATCHES_$(2)) $(3); do \
+	    patch -d $(4)/src.part -p1 --no-backup-if-mismatch --forward --batch < $$$$patch || exit 1; done
+	printf '%s\n' $(notdir $(MO_BASE_PATCHES_$(2)) $(3)) > $(4)/src.part/applied
+	rm -rf $(4)/src && mv $(4)/src.part $(4)/src
+
+$(1)-sources: $(4)/src/applied
+.PHONY: $(1)-sources
+
+# Synthesis of the patched copy with the level's released settings
+$(4)/synth.inputs: FORCE $(4)/src/applied $(DONT_USE_LIST)
+	$$(call stamp,$$@,$(patsubst rtl/%,$(4)/src/rtl/%,$(MO_RTL_$(2))) $(MO_SDC_$(2)) $(DONT_USE_LIST) tools/synth.tcl,$$(TOOL_VERSIONS) $(MO_SYNTH_LIBS_$(2)))
+
+$(4)/synth/$(2).v $(4)/changes/changes.txt: export LIB_SLOW = $(MO_SYNTH_LIBS_$(2))
+$(4)/synth/$(2).v: export MACRO_LEFS = $(MO_SYNTH_LEFS_$(2))
+$(4)/synth/$(2).v: $(4)/synth.inputs
+	@mkdir -p $$(dir $$@)
+	@echo "synthesis: $(2) with $(notdir $(3))"
+	$$(call synthesize,$(2),$(patsubst rtl/%,$(4)/src/rtl/%,$(MO_RTL_$(2))),$(MO_SDC_$(2)),$$@,$(MO_BOXES_$(2)),$(MO_RESETS_$(2)),$(4)/synth/synth.log)
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$@ $(MO_MACROS_$(2))
+
+$(1)-synth: $(4)/synth/$(2).v
+.PHONY: $(1)-synth
+
+# Registers that the change adds or changes, against the level's released netlist
+$(4)/changes/registers.tsv: $(4)/synth/$(2).v $(MO_RELEASED_$(2)) flow/eco/cut_registers.py flow/eco/netlist.py flow/eco/liberty.py
+	@mkdir -p $$(dir $$@)
+	python3 flow/eco/cut_registers.py --liberty $(MO_SYNTH_LIBS_$(2)) --released $(MO_RELEASED_$(2)) --patched $(4)/synth/$(2).v \
+	    --released-out $(4)/changes/released_cut.v --patched-out $(4)/changes/patched_cut.v --list $$@
+
+$(4)/changes/changes.txt: $(4)/changes/registers.tsv tools/changed_registers.sh
+	$$(call changed_registers,$(2),$(4)/changes/released_cut.v,$(4)/changes/patched_cut.v,$(MO_CLOCKS_$(2)),$(4)/changes/compare,$(4)/changes/changed.txt,$(4)/changes/compare.log)
+	@cat $(4)/changes/compare.log
+	{ grep -v '^paired' $(4)/changes/registers.tsv; cat $(4)/changes/changed.txt; } > $$@
+
+$(1)-changes: $(4)/changes/changes.txt
+.PHONY: $(1)-changes
+
+# Edit list: each new gate and flop of the change's cones on a free spare cell of its function
+$(4)/map/edits.tcl: $(4)/changes/changes.txt $(MO_START_$(2))/final.odb $(MO_START_$(2))/spares/cells.tsv $(MO_MAP) $(MO_DIR)/settings.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call metal_eco_map,$(2),$(4),$(MO_START_$(2))/final/$(2).v,$$@)
+
+$(1)-map: $(4)/map/edits.tcl
+.PHONY: $(1)-map
+
+# Layout: the spares rewired and the touched nets routed again on the 1.2 database
+MO_COMMON_$(1) := flow/lib/flow.tcl flow/lib/functional_eco.tcl flow/lib/metal_eco.tcl $(MO_DIR)/settings.tcl \
+    $(MO_FLOW_$(2))/settings/design.tcl $(MO_FLOW_$(2))/settings/clock.tcl $(MO_FLOW_$(2))/settings/route.tcl \
+    $(MO_SDC_$(2)) $(DONT_USE_LIST) $(MO_VIEWS_$(2))
+
+$(4)/eco.inputs: FORCE $(DONT_USE_LIST) $(4)/map/edits.tcl $(MO_START_$(2))/final.odb
+	$$(call stamp,$$@,$(4)/map/edits.tcl $(MO_START_$(2))/final.odb $(MO_DIR)/layout.tcl $$(MO_COMMON_$(1)),$$(TOOL_VERSIONS))
+
+$(4)/eco.odb: $(4)/eco.inputs
+	@echo "layout: $(1) eco"
+	@start=$$$$(date +%s); \
+	export ECO_START=$(abspath $(MO_START_$(2)))/final.odb ECO_EDITS=$(abspath $(4))/map/edits.tcl \
+	    ECO_SETTINGS=$(abspath $(MO_DIR))/settings.tcl ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))); \
+	$$(call place_and_route,$(MO_DIR)/layout.tcl,$(4)/eco.log) || exit 1; \
+	echo "eco $$$$(( $$$$(date +%s) - start )) s" >> $(4)/stage_times.txt
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(4)/eco.v $(MO_MACROS_$(2))
+
+$(1)-eco: $(4)/eco.odb
+.PHONY: $(1)-eco
+
+# The level's released final stage on the ECO's database
+$(4)/final.inputs: FORCE $(DONT_USE_LIST) $(4)/eco.odb
+	$$(call stamp,$$@,$(4)/eco.odb $(MO_FLOW_$(2))/final.tcl $$(MO_COMMON_$(1)) $(MO_FINAL_INPUTS_$(2)),$$(TOOL_VERSIONS))
+
+$(4)/final.odb: $(4)/final.inputs
+	@echo "layout: $(1) final"
+	@start=$$$$(date +%s); \
+	$$(call place_and_route,$(MO_FLOW_$(2))/final.tcl,$(4)/final.log) || exit 1; \
+	echo "final $$$$(( $$$$(date +%s) - start )) s" >> $(4)/stage_times.txt
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(4)/final/$(2).v $(MO_MACROS_$(2))
+
+$(1)-final: $(4)/final.odb
+.PHONY: $(1)-final
+
+# Sign-off's frozen and equivalence checks, on a configuration derived from the level's 1.2 one
+$(4)/signoff.toml: $(MO_SIGNOFF_$(2)) $(4)/final.odb $(MO_DIR)/scratch_signoff.py
+	python3 $(MO_DIR)/scratch_signoff.py --base $(MO_SIGNOFF_$(2)) --synth $(4)/synth/$(2).v \
+	    --def $(4)/final/$(2).def --start $(MO_START_$(2))/final/$(2).def --output $$@
+
+$(1)-signoff: $(4)/signoff.toml
+	$(SIGNOFF) run $$< --only frozen,equiv -j $(MO_SIGNOFF_JOBS) --out $(4)/signoff | tee $(4)/signoff.log
+	grep -q '^PASS  frozen' $(4)/signoff.log && grep -q '^PASS  equiv' $(4)/signoff.log
+	@echo "$(1): 1.2 and after the change, final stage at both corners:"
+	@grep '^final: \(slow\|fast\) ' $(MO_START_$(2))/final.log $(4)/final.log
+.PHONY: $(1)-signoff
+endef
+
+# Scratch changes, one a level, for the stage's test
+MO_SCRATCH_$(HQ) := $(MO_BUILD)/$(HQ)
+MO_SCRATCH_$(TF) := $(MO_BUILD)/$(TF)
+$(eval $(call metal_eco,$(MO)-$(HQ),$(HQ),$(MO_DIR)/scratch_$(HQ).patch,$(MO_SCRATCH_$(HQ))))
+$(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCRATCH_$(TF))))
+
+# The stage's test
+# Both scratch changes pass sign-off's frozen and equivalence checks. The mapping must refuse a change
+# whose cone holds a gate that no spare has (the partition's with the tag taken from the queue
+# pointers, which synthesis builds as an XNOR), and the partition's scratch change on a layout whose
+# XOR spares are all taken.
+MO_TEST := $(MO_BUILD)/test
+$(eval $(call metal_eco,$(MO)-no-spare,$(HQ),$(MO_DIR)/no_spare_$(HQ).patch,$(MO_TEST)/no_spare))
+
+test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO_TEST)/no_spare/changes/changes.txt
+	mkdir -p $(MO_TEST)/no_spare/map $(MO_TEST)/taken
+	if $(call metal_eco_map,$(HQ),$(MO_TEST)/no_spare,$(MO_START_$(HQ))/final/$(HQ).v,$(MO_TEST)/no_spare/map/edits.tcl) \
+	    > $(MO_TEST)/no_spare.log 2>&1; then echo "test-$(MO): a cone with a gate that no spare has was mapped"; exit 1; fi
+	grep 'map_spares: no spare has the function' $(MO_TEST)/no_spare.log
+	@echo "test-$(MO): the mapping refuses a gate that no spare has, as expected"
+	sed 's/^\( sg13g2_xor2_1 spare_c[0-9]*_xor[0-9]* (\)/\1.X(spare_taken),/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/taken/$(HQ).v
+	test $$(grep -c '(.X(spare_taken)' $(MO_TEST)/taken/$(HQ).v) -eq $$(grep -c 'sg13g2_xor2_1' $(MO_START_$(HQ))/spares/cells.tsv)
+	if $(call metal_eco_map,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/taken/$(HQ).v,$(MO_TEST)/taken/edits.tcl) \
+	    > $(MO_TEST)/taken.log 2>&1; then echo "test-$(MO): a change was mapped onto taken spares"; exit 1; fi
+	grep 'map_spares: every one of the .* xor2 spares is used' $(MO_TEST)/taken.log
+	@echo "test-$(MO): the mapping refuses a change when every spare of a function is taken, as expected"
+.PHONY: test-$(MO)

@@ -1,0 +1,11 @@
+# Metal-only ECO settings
+
+# Names of the nets that the change adds begin with this.
+set eco_prefix eco_mo
+
+# Liberty's fanout limit, which binds every net the change loads, the tree leaves among them
+set fanout_limit 8
+
+# Spare flops sit on leaves of this clock's ungated tree, so a new register of that clock keeps the
+# spare's leaf and any other one joins a sibling's.
+set spare_clock core_clk
