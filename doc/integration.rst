@@ -17,13 +17,14 @@ committed files. Each figure below says which run gave it.
 Deliverables
 ------------
 
-``make handoff`` writes the views of the current release, 1.1, into
+``make handoff`` writes the views of the current release, 1.2, into
 ``build/handoff/`` from a clean checkout, after the layouts that it depends
-on. ``make handoff HANDOFF_RELEASE=1.0`` writes release 1.0's views into the
-same folder instead (see `Release 1.1`_). No view needs this repository or
-the sign-off installation. The folder also holds ``contents.txt``, which
-lists every file with its size, what wrote it, the commit and the release,
-and ``checks.txt`` with the read-back checks.
+on. ``make handoff HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0`` writes
+that release's views into the same folder instead (see `Release 1.2`_ and
+`Release 1.1`_). No view needs this repository or the sign-off installation.
+The folder also holds ``contents.txt``, which lists every file with its
+size, what wrote it, the commit and the release, and ``checks.txt`` with the
+read-back checks.
 
 =====================  ==================================================  ==========================
 view                   contents                                            corners or modes
@@ -42,6 +43,8 @@ SDC                    the block's constraints in plain numbers            func,
 partition              ``hough_quadrant`` LEF, Liberty and GDS             slow, typical, fast
 cell list              ``approved_cells.tcl``, ``check_netlist.tcl``, the
                        approved list and the don't-use list
+spare cells            ``spare_cells.tsv``, every spare cell of both       from release 1.2
+                       levels with its place and cluster
 =====================  ==================================================  ==========================
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
@@ -89,10 +92,97 @@ timer. The pins of the LEF, every Liberty model and the netlist must agree
 in name and direction, each mode's SDC must read with no warning and leave
 nothing unconstrained on the slow model and on the netlist, and every SPEF
 must annotate the netlist and carry the capacitance unit that the final
-stage's settings give its corner. ``make test-handoff`` shows the check
-failing on a LEF with one pin removed, on SDC files that name a missing port
-or clock or hold an exception that no path takes, on one that lost an
-output's load, and on a hand-off whose slow SPEF is the typical one.
+stage's settings give its corner. KLayout then compares the partition's cell
+in the block's GDS with the partition's own GDS, which must place the same
+cells and hold the same shapes on every layer. From release 1.2 on, the
+spare list must name every ``spare_*`` instance of each level's final DEF
+once, at the DEF's place and orientation (`Spare cells`_).
+
+``make test-handoff`` shows the check failing on a LEF with one pin removed,
+on SDC files that name a missing port or clock or hold an exception that no
+path takes, on one that lost an output's load, on a hand-off whose slow SPEF
+is the typical one and on a partition GDS with one placed cell fewer. On
+release 1.2 it also shows the check failing on a spare list with one
+partition spare left out, on one with a top spare moved by one site, and on
+a spare stage's record with one spare moved.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, so that a later logic fix can
+be made by changing metal and vias alone (see `Metal-only fixes`_). The
+function is release 1.1's. Each level got its spares in a stage of its own on
+its routed database, the partition on release 1.0's and the top on release
+1.1's. The released cells and wires stay where they were, except the
+filler cells, which are inserted again around the spares, and the clock tree
+leaves that the spare flops joined, which are routed again. The block keeps
+its ports, pin positions, outline, supplies, clocks, constraints and port
+budgets, and its Liberty models have the same pins and the same kinds of
+arc, since a spare drives nothing. `Spare cells`_ describes the clusters.
+
+The chip's floorplan, grid and timing constraints need no change. The chip's
+timing should be run again on the new models and SDC files, because the
+spare flops load clock tree leaves inside the block and move its clock
+arrivals slightly. The same applies to the partitions' models, which the
+chip does not use directly.
+
+.. list-table:: Views of release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - view
+     - release 1.2
+   * - GDS
+     - written again from the top's spare-cell stage, with the partitions'
+       release 1.2 GDS merged in
+   * - netlist, SPEF
+     - written again from the top's spare-cell stage. The netlist holds the
+       top's spare cells and their tie nets.
+   * - LEF
+     - written again, with the same pins and outline. The abstract
+       obstructs every layer that the block uses in full, so the spares
+       leave it unchanged. The hand-off of the spare-cell layouts gave a
+       block LEF identical to release 1.1's and a partition LEF identical
+       to release 1.0's.
+   * - Liberty, func and shift
+     - written again on the new layout's own parasitics
+   * - SDC, func and shift
+     - written again from the block's unchanged constraints, with the port
+       delays taken from the new layout's clock arrivals
+   * - partition LEF, Liberty and GDS
+     - written again from the partition's spare-cell stage
+   * - spare list
+     - new
+   * - cell list
+     - unchanged
+
+The timing figures of release 1.2 come from the sign-off runs of both
+spare-cell levels in the release run of 1.2 (configurations
+``hough_quadrant_spare_cells`` and ``track_finder_spare_cells``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at slow, func
+     - +0.904 ns
+     - sign-off of ``track_finder_spare_cells``, release run of 1.2
+   * - hold, worst of slow and fast
+     - +0.082 ns
+     - sign-off of ``track_finder_spare_cells``, release run of 1.2
+   * - partition setup and hold
+     - +1.114 ns, +0.080 ns
+     - sign-off of ``hough_quadrant_spare_cells``, release run of 1.2
+   * - core insertion and skew at slow, flat
+     - 4.172 ns, 0.284 ns
+     - own clock check, release run of 1.2
+   * - placed cells at the top, in each partition
+     - 31,110, 24,539
+     - sign-off placement of both levels, release run of 1.2
+   * - power, sign-off workload
+     - 115.33 mW
+     - sign-off of ``track_finder_spare_cells``, release run of 1.2
 
 Release 1.1
 -----------
@@ -525,6 +615,171 @@ overlap in time, each for at least its minimum length. A core reset alone is
 not enough, because scan shifting also fills the ring's register set, which
 a core reset does not touch. The block then starts as from power up, with
 reset values in the register set.
+
+Spare cells
+-----------
+
+From release 1.2 on, both levels hold clusters of spare cells that a
+metal-only fix can wire into the logic. A cluster holds twelve functional
+spares and the five tie cells that hold their inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - per cluster
+   * - ``flop``
+     - sg13g2_sdfrbpq_1, the design's scan flop
+     - 2
+   * - ``mux``
+     - sg13g2_mux2_1
+     - 1
+   * - ``nand``
+     - sg13g2_nand2_1
+     - 2
+   * - ``nor``
+     - sg13g2_nor2_1
+     - 1
+   * - ``xor``
+     - sg13g2_xor2_1
+     - 1
+   * - ``inv``
+     - sg13g2_inv_1
+     - 2
+   * - ``buf``
+     - sg13g2_buf_2
+     - 1
+   * - ``aoi``
+     - sg13g2_a21oi_1
+     - 1
+   * - ``oai``
+     - sg13g2_o21ai_1
+     - 1
+   * - ``tielo``
+     - sg13g2_tielo, at most 8 spare inputs each
+     - 4
+   * - ``tiehi``
+     - sg13g2_tiehi, the flops' ``RESET_B``
+     - 1
+
+Every spare input is tied low by a tielo of its own cluster, except the
+flops' ``RESET_B``, which the cluster's tiehi holds high. No spare output is
+connected. The clock pin of each spare flop is joined to the nearest leaf of
+the level's ``core_clk`` tree that no clock gate drives and that has fewer
+than 8 sinks, which is Liberty's fanout limit. The spare flops are therefore
+clock tree sinks and count in the clock checks. A tied clock pin would leave
+an unclocked register, which sign-off's constrained check rejects.
+
+The spare flops have ``D``, ``SCD`` and ``SCE`` tied low and are in no scan
+chain, so the chains keep the lengths given in `Scan chains and test mode`_.
+A spare flop is never reset and holds 0 from its first clock edge, and no
+spare output is observed, so test pattern generation should treat the
+spares' faults as untestable.
+
+The clusters sit on a grid over each level's standard-cell area. A grid
+point that falls on a bank or within 10 um of one moves to the bank's
+nearest free side. The grid is dense enough that every register of a level
+lies within 150 um of a spare flop, measured as the Manhattan distance from
+the register's cell centre to the flop's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid, columns by rows
+     - region
+     - clusters
+     - spare cells
+   * - ``hough_quadrant``
+     - 8 by 5
+     - the core
+     - 40
+     - 680 in each partition, 2,720 in the four
+   * - ``track_finder``
+     - 4 by 13
+     - x = 3,240 to 3,960 um over the full height, the top's own logic
+       east of the partitions
+     - 52
+     - 884
+
+A spare is named ``spare_c<NN>_<function><i>`` after its cluster and
+function, for example ``spare_c07_flop1`` or ``spare_c07_tielo3``, and the
+tie nets are ``spare_c<NN>_low<i>`` and ``spare_c<NN>_high``. Every spare
+instance and every tie net carries ``dont_touch`` in the database, so no
+repair step of the flow sizes, buffers or removes them.
+
+``spare_cells.tsv`` in the hand-off lists every spare of both levels, one
+row a cell, as read from the routed databases. Its first line is a comment,
+and its columns are separated by tabs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``level``
+     - ``hough_quadrant`` or ``track_finder``
+   * - ``instance``
+     - instance name within the level
+   * - ``cell``
+     - library cell
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the placed cell in the level's own coordinates
+   * - ``orientation``
+     - as in DEF (``N``, ``FS``)
+   * - ``cluster``
+     - cluster name, ``c<NN>``
+   * - ``state``
+     - ``free``, or ``used`` once a fix has wired the spare into the logic
+
+A partition spare is present four times in the chip, once in each of
+``u_quad0`` to ``u_quad3``, and its place in the block follows from that
+instance's place in the block's DEF. ``u_quad0`` is placed ``N`` at
+(1,640, 1,045) um, so a partition spare placed ``N`` at (100.32, 98.28) is at
+(1,740.32, 1,143.28) in the block. ``u_quad2`` is placed ``FS`` at (20, 20)
+um and the partition is 1,000 um high, so the same spare, 3.78 um high, is
+at (120.32, 917.94) in the block and turned from ``N`` to ``FS``.
+
+Metal-only fixes
+----------------
+
+A metal-only fix changes the function of a release 1.2 level by wiring its
+spare cells into the logic, so that the chip changes only in its metal and
+via masks. The stage is ``eco/metal_only/`` and runs on one level's routed
+database, the partition's or the top's. It works in these steps:
+
+#. Patch. The change is written as patches to the released RTL, model,
+   testbench and vector generator, as for the segment-count ECO, and
+   applied to a copy. At the top the segment-count patches go in first,
+   since release 1.1's function is the base.
+#. Synthesis. The patched copy is synthesized with the level's released
+   settings, constraints and cell list.
+#. Comparison. The register comparison against the level's released
+   netlist finds the registers that the change adds and those whose next
+   state it changes. Their cones of new logic are the change.
+#. Mapping. Each new gate and flop of those cones is assigned to a free
+   spare of its function, named in the edit list by its instance (for
+   example ``spare_c07_nand1``). A new ``core_clk`` register keeps the
+   clock leaf of the spare flop that it takes. Logic that the spare
+   functions cannot express, or that needs more spares than the clusters
+   near it hold, cannot be made this way.
+#. Reconnection. The router takes each used spare's inputs off their tie
+   net, joins them to the change's nets, connects the spare's output to its
+   new loads and disconnects the released drivers that the change replaces.
+   No cell is added, removed, resized or moved, and every changed net stays
+   within the fanout limit of 8.
+#. Reroute. Only the nets whose pins changed are routed again, and every
+   other wire stays.
+#. Sign-off. The level's released final stage writes the DEF, netlist and
+   parasitics, and the level's spare-cell sign-off configuration checks the
+   result with its frozen check set to the base layers. That check fails
+   if any cell, any place or any base-layer shape differs from release
+   1.2's.
+
+The hand-off of such a fix is written as for any release. Its LEF keeps the
+pins and outline, its spare list marks the spares that the fix used, and
+its models and SDC files must be timed again in the chip.
 
 Reusing the cell list
 ---------------------
