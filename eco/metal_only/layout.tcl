@@ -58,4 +58,5 @@ set folder [file join [flow_env FLOW_BUILD] metal_eco]
 file mkdir $folder
 eco_write_list [file join $folder used.txt] [lmap inst $::metal_eco::used {$inst getName}]
 eco_write_list [file join $folder nets.txt] [lsort [dict keys $::eco::touched_nets]]
+eco_write_list [file join $folder ends.txt] [metal_eco_ends]
 save_stage eco

@@ -167,16 +167,22 @@ $(4)/final.odb: $(4)/final.inputs
 $(1)-final: $(4)/final.odb
 .PHONY: $(1)-final
 
+# Slack at the change's own ends, on the final stage's extraction
+$(4)/reports/metal_eco.ends.rpt: $(4)/final.odb $(MO_DIR)/ends.tcl
+	export ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))); \
+	$$(call place_and_route,$(MO_DIR)/ends.tcl,$(4)/ends.log)
+
 # Sign-off's frozen and equivalence checks, on a configuration derived from the level's 1.2 one
 $(4)/signoff.toml: $(MO_SIGNOFF_$(2)) $(4)/final.odb $(MO_DIR)/scratch_signoff.py
 	python3 $(MO_DIR)/scratch_signoff.py --base $(MO_SIGNOFF_$(2)) --synth $(4)/synth/$(2).v \
 	    --def $(4)/final/$(2).def --start $(MO_START_$(2))/final/$(2).def --output $$@
 
-$(1)-signoff: $(4)/signoff.toml
+$(1)-signoff: $(4)/signoff.toml $(4)/reports/metal_eco.ends.rpt
 	$(SIGNOFF) run $$< --only frozen,equiv -j $(MO_SIGNOFF_JOBS) --out $(4)/signoff | tee $(4)/signoff.log
 	grep -q '^PASS  frozen' $(4)/signoff.log && grep -q '^PASS  equiv' $(4)/signoff.log
 	@echo "$(1): 1.2 and after the change, final stage at both corners:"
 	@grep '^final: \(slow\|fast\) ' $(MO_START_$(2))/final.log $(4)/final.log
+	@cat $(4)/reports/metal_eco.ends.rpt
 .PHONY: $(1)-signoff
 endef
 

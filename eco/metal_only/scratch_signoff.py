@@ -25,7 +25,7 @@ def set_file(text, key, value):
 
 # The base's own [frozen] table goes, with the comment right above it.
 def drop_frozen(text):
-    return re.sub(r"(?ms)(^#[^\n]*\n)*^\[frozen\]\s*$.*?(?=^\[|\Z)", "", text)
+    return re.sub(r"(?ms)(^#[^\n]*\n)*^\[frozen\][ \t]*\n.*?(?=^[ \t]*\n|^\[|\Z)", "", text)
 
 
 def main():

@@ -5,6 +5,7 @@ namespace eval metal_eco {
     variable used {}
     variable created {}
     variable lifted {}
+    variable rewired {}
 }
 
 # A net of the layout by its netlist name. Port nets keep their plain bus names, other flattened
@@ -75,6 +76,9 @@ proc metal_eco_pin {inst_name pin} {
 
 proc metal_eco_connect {inst_name pin net_name {kind existing}} {
     set iterm [metal_eco_pin $inst_name $pin]
+    if {[lsearch -exact $::metal_eco::used [$iterm getInst]] < 0} {
+        lappend ::metal_eco::rewired "[[$iterm getInst] getName]/$pin"
+    }
     set net [metal_eco_net $net_name [expr {$kind eq "new"}]]
     set old [$iterm getNet]
     if {$old eq $net} {
@@ -145,4 +149,15 @@ proc metal_eco_compare_cells {before} {
         error "metal_eco: [llength $faults] cells changed, such as [lrange $faults 0 4]"
     }
     puts "metal_eco: [dict size $after] cells as in the start database, fill included"
+}
+
+# Timing ends of the change: the data pins of the spare flops it took and the pins it moved
+proc metal_eco_ends {} {
+    set ends $::metal_eco::rewired
+    foreach inst $::metal_eco::used {
+        if {[[$inst getMaster] isSequential]} {
+            lappend ends "[$inst getName]/D"
+        }
+    }
+    return $ends
 }
