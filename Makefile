@@ -163,7 +163,7 @@ help:
 	@echo "pictures                  README pictures from the merged GDS and the routed partition"
 	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
 	@echo "signoff-top-extra-drc     the kit's extra DRC rules at the top, on the top's GDS as built"
-	@echo "handoff HANDOFF_RELEASE=1.0  the views of release 1.0 instead of 1.1"
+	@echo "handoff HANDOFF_RELEASE=1.1  the views of release 1.1 (or 1.0) instead of 1.2"
 	@echo "segment_count-gds           release 1.1: the segment-count ECO on the released top, to GDS"
 	@echo "test-segment_count          the ECO's checks on bad inputs and a run of its repair branch"
 	@echo "segment_count-hold-probe    what hold repair with and without padding would add to the ECO"

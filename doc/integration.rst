@@ -678,10 +678,10 @@ spare output is observed, so test pattern generation should treat the
 spares' faults as untestable.
 
 The clusters sit on a grid over each level's standard-cell area. A grid
-point that falls on a bank or within 10 um of one moves to the bank's
-nearest free side. The grid is dense enough that every register of a level
-lies within 150 um of a spare flop, measured as the Manhattan distance from
-the register's cell centre to the flop's.
+point that falls on a bank or store, within 10 um of one, or in a placement
+blockage moves to the nearest free side. The grid is dense enough that every
+register of a level lies within 150 um of a spare flop, measured in a
+straight line from the register's cell centre to the flop's.
 
 .. list-table::
    :header-rows: 1

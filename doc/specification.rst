@@ -563,13 +563,15 @@ flops, clock gates, OCV and uncertainty, must come within 5% of the period
 Levels and sign-off
 -------------------
 
-=============  ==================  ============================================  ==============
-level          module              configuration                                 modes
-=============  ==================  ============================================  ==============
-partition      ``hough_quadrant``  ``signoff/hough_quadrant.toml``               func, shift
-top            ``track_finder``    ``signoff/track_finder.toml``                 func, shift
-top, ECO       ``track_finder``    ``signoff/track_finder_segment_count.toml``   func, shift
-=============  ==================  ============================================  ==============
+===============  ==================  ============================================  ===========
+level            module              configuration                                 modes
+===============  ==================  ============================================  ===========
+partition        ``hough_quadrant``  ``signoff/hough_quadrant.toml``               func, shift
+top              ``track_finder``    ``signoff/track_finder.toml``                 func, shift
+top, ECO         ``track_finder``    ``signoff/track_finder_segment_count.toml``   func, shift
+partition, 1.2   ``hough_quadrant``  ``signoff/hough_quadrant_spare_cells.toml``   func, shift
+top, 1.2         ``track_finder``    ``signoff/track_finder_spare_cells.toml``     func, shift
+===============  ==================  ============================================  ===========
 
 The partition is hardened once and placed four times. Its signals route on
 Metal1 to Metal5 and its grid uses Metal5 and TopMetal1. The top routes up to
@@ -668,3 +670,135 @@ own targets in its configuration are bounded from it.
   nets that the new registers join, and the chain nets at the insertion
   points. Each of their wires is removed and routed again.
 
+
+Spare cells
+-----------
+
+After the base layers are taped out, a fix to this block can only be made in
+the metal layers. Release 1.2 therefore adds spare cells to both levels, as
+ECOs on the routed layouts of release 1.1: the partition as released in 1.0
+and the top after the segment-count ECO. The function, ports, pins, outline
+and the place of every released cell stay as they were. A later metal-only
+fix rewires spare cells and leaves every cell, place and fill cell alone.
+
+Cluster mix
+~~~~~~~~~~~
+
+The mix follows the fixes that this logic would most likely need. The fill
+engine, the peak scan and the linker are built from counters, compares and
+their enables. A wrong count limit or compare takes XOR gates and an
+AND-OR term or two, and a missing enable or select takes a 2:1 multiplexer.
+The linker's and fitter's control and the ring's register decode are small
+state machines, where a fix usually adds a register and a few NAND, NOR and
+inverter gates. Each cluster therefore holds the twelve cells below, all from
+the approved list, and the flops are the design's own scan flop so that a
+new register behaves like its neighbours.
+
+======================  =====  ==========================================
+cell                    count  typical use in a fix
+======================  =====  ==========================================
+``sg13g2_sdfrbpq_1``    2      a new or retimed register, a state bit
+``sg13g2_mux2_1``       1      a select or a hold path
+``sg13g2_nand2_1``      2      decode and enable terms
+``sg13g2_nor2_1``       1      decode and enable terms
+``sg13g2_xor2_1``       1      a compare bit or a count bit
+``sg13g2_inv_1``        2      polarity
+``sg13g2_buf_2``        1      a load split or a delay on a short path
+``sg13g2_a21oi_1``      1      AND-OR term (set or clear of a state bit)
+``sg13g2_o21ai_1``      1      OR-AND term
+======================  =====  ==========================================
+
+Each cluster also holds four ``sg13g2_tielo`` cells and one ``sg13g2_tiehi``
+to tie its inputs, 17 cells in all.
+
+Count and grid
+~~~~~~~~~~~~~~
+
+About 2% of each level's placed cells are spares, and their area stays under
+3% of the level's standard-cell area. Clusters sit on a regular grid over
+the level's standard-cell region, one cluster at the centre of each grid
+cell. The rule for the grid is that every register of the level lies within
+150 um, straight-line and centre to centre, of a spare flop. The farthest
+register from a grid-cell centre lies half a diagonal away, so the grid's
+pitch is chosen with that half diagonal under about 140 um, which leaves
+about 10 um for legalization. A grid point that falls on a macro, its halo or
+a placement blockage moves straight out to the nearest free side. At the
+partition the banks push eight points to their long edges. At the top the
+two stores push the points of the east column to their west side.
+
+=========  ========================  ==============  ========  ============  ==========
+level      region                    grid            clusters  spare cells   farthest
+                                                               (functional)  register
+=========  ========================  ==============  ========  ============  ==========
+partition  the core, 1,595 x 990 um  8 x 5,          40        680 (480)     138.3 um
+                                     199 x 198 um
+top        east of the partitions,   4 x 13,         52        884 (624)     121.4 um
+           x 3,240 to 3,960 um       180 x 159 um
+=========  ========================  ==============  ========  ============  ==========
+
+At the partition the 480 functional spares are 1.96% of the 24,543 placed
+cells of release 1.0, and the 680 spare cells take 10,233 um2, 2.04% of its
+standard-cell area. At the top the 624 functional spares are 2.01% of 31,116
+cells (the partitions and stores count as one each), and the 884 spare cells
+take 13,303 um2, 2.05%. The four partitions together hold 2,720 more. The
+distances are measured by the spare-cell stage on the legalized layout and
+held again by the project's own spare-cell check.
+
+Connections
+~~~~~~~~~~~
+
+Every input of a spare is tied through a tie cell of its own cluster, with
+at most eight inputs on one tie, which is Liberty's fanout limit. Every
+output is left open. Each spare flop has its reset held inactive through the
+cluster's ``sg13g2_tiehi``, and its scan enable, scan input and data input
+tied low, so no spare flop is in a scan chain and the chains stay as
+released.
+
+A spare flop's clock could be tied too, which would leave the clock tree
+exactly as released, add no clock power and leave every clock leaf's load
+alone. We tried it on the partition, and the timer then reports the flop's
+clock pin as an unclocked register pin. Sign-off's constrained check asks
+for a clean ``check_setup``, so that choice fails sign-off. The spare flops
+are therefore joined to the clock tree in the base: each one joins the
+nearest leaf of ``core_clk`` that is driven through buffers alone from the
+clock port (no clock gate above it), still has fewer than eight sinks, and
+clocks no macro. Leaves of a bank or store are left alone, because a later
+clock there takes slack from the read paths into the linker and the fill
+engine, which are the tightest paths of the block. In a first trial at the
+top, three spare flops on the store's leaf took 77 ps from the worst setup
+path.
+
+This choice costs clock power. The 80 spare flops of a partition and the 104
+of the top load their leaves with about 25 fF each, pin and wire, so the
+block's clock power grows by about 2 mW at 137 MHz, a little under 2% of the
+block's power. The frozen check's clock tree item excepts ``spare_*``, since
+the spare flops are new sinks. A later metal-only fix then needs no clock
+wire for a spare flop on ``core_clk``: it rewires the data input, the output
+and, where the new register must reset, the reset pin. A register on a gated
+clock or on ``ring_clk`` moves its clock pin to a leaf of that clock, which
+is also a metal-only change.
+
+Names and protection
+~~~~~~~~~~~~~~~~~~~~
+
+Spare instances are named ``spare_cNN_FUNCTIONi`` (for example
+``spare_c07_flop1`` or ``spare_c07_tielo3``) and their tie nets
+``spare_cNN_lowi`` and ``spare_cNN_high``. Scripts and the frozen check find
+them by the pattern ``spare_*``. Every spare instance and tie net carries
+``dont_touch`` in the database, so no later step of the flow resizes,
+buffers or removes them.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The spare-cell stage's own targets are bounded from the plan.
+
+- Cells added: the clusters times 17, so 680 at the partition and 884 at
+  the top.
+- Cells removed, moved and resized: none. Every released cell is locked
+  while the spares are legalized, and fill cells are placed again around
+  them.
+- Nets rerouted: the new tie nets (five a cluster, 200 and 260), plus the
+  clock leaves that gain a spare flop (at most two a cluster, so at most 80
+  and 104). The bounds are 300 at the partition and 400 at the top, which
+  also leave room for nets that the router moves to make way.
