@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Copies a DEF with one spare-cell fault: an input on a functional net, a loaded output, or a cluster short of a cell."""
+
+import re
+import sys
+
+fault, source, target = sys.argv[1], sys.argv[2], sys.argv[3]
+with open(source) as handle:
+    text = handle.read()
+
+
+def first_spare(function):
+    match = re.search(rf"^\s*- (spare_c\d+_{function}\d+) \S+ ", text, re.M)
+    if not match:
+        sys.exit(f"mutate_spares: no {function} spare in {source}")
+    return match.group(1)
+
+
+def take_pin(text, cell, pin):
+    """Removes ( cell pin ) from its net."""
+    pattern = re.compile(rf" \( {re.escape(cell)} {pin} \)")
+    text, count = pattern.subn("", text, count=1)
+    if count != 1:
+        sys.exit(f"mutate_spares: {cell}/{pin} is on no net in {source}")
+    return text
+
+
+def recount(text, section, change):
+    return re.sub(rf"^{section} (\d+) ;", lambda match: f"{section} {int(match.group(1)) + change} ;", text,
+                  count=1, flags=re.M)
+
+
+if fault == "input":
+    # The first nand's A leaves its tie net for the D net of the first register that has one.
+    cell = first_spare("nand")
+    text = take_pin(text, cell, "A")
+    net = re.search(r"^    - (\S+) ((?:\( (?!spare_)\S+ \S+ \) )*?)\( (?!spare_)\S+ D \)", text, re.M)
+    if not net:
+        sys.exit(f"mutate_spares: no register D net in {source}")
+    text = text[:net.end()] + f" ( {cell} A )" + text[net.end():]
+    print(f"mutate_spares: {cell}/A joined to {net.group(1)}")
+elif fault == "output":
+    # The first inverter drives the second one's input, which leaves its tie net.
+    driver = first_spare("inv")
+    load = re.sub(r"\d+$", lambda match: str(int(match.group(0)) + 1), driver)
+    text = take_pin(text, load, "A")
+    text = re.sub(r"^END NETS", f"    - {driver}_loaded ( {driver} Y ) ( {load} A ) + USE SIGNAL ;\nEND NETS", text,
+                  count=1, flags=re.M)
+    text = recount(text, "NETS", 1)
+    print(f"mutate_spares: {driver}/Y drives {load}/A")
+elif fault == "cluster":
+    # The first xor is removed with its pins, so that its cluster is one cell short.
+    cell = first_spare("xor")
+    text, count = re.subn(rf"^\s*- {cell} .*\n", "", text, count=1, flags=re.M)
+    text = re.sub(rf" \( {cell} \S+ \)", "", text)
+    text = recount(text, "COMPONENTS", -1)
+    print(f"mutate_spares: {cell} removed")
+else:
+    sys.exit(f"mutate_spares: unknown fault {fault}")
+with open(target, "w") as handle:
+    handle.write(text)
