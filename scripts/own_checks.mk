@@ -22,21 +22,27 @@ own_run_all = status=0; \
     exit $$status
 
 # Runs
-# OWN_TOP_RUN names the top's sign-off configuration. The released top's is the default. Another one,
-# such as the segment-count ECO's, is checked with the released partition, reads its own sign-off
-# folder and flow build, and writes its results under a folder of its own name.
+# OWN_TOP_RUN and OWN_PARTITION_RUN name the sign-off configurations of the two levels, the released ones
+# by default. The checks read each level's files as its configuration names them (design, synthesized
+# netlist, final DEF and, for the top, the partition's LEF), and the layouts of its sign-off folder.
+# A hierarchy other than the released one writes its results under a folder named after its top.
 OWN_TOP_RUN ?= $(OWN_TOP)
-OWN_TOP_BUILD_$(OWN_TOP) := $(BUILD)/$(OWN_TOP)
-OWN_TOP_BUILD_track_finder_segment_count = $(SC_BUILD)
-OWN_TOP_BUILD ?= $(OWN_TOP_BUILD_$(OWN_TOP_RUN))
-OWN_TOP_DESIGN ?= designs/$(OWN_TOP_RUN).json
-OWN_RUN_$(OWN_PARTITION) := $(OWN_PARTITION)
+OWN_PARTITION_RUN ?= $(OWN_PARTITION)
+OWN_RUN_$(OWN_PARTITION) := $(OWN_PARTITION_RUN)
 OWN_RUN_$(OWN_TOP) := $(OWN_TOP_RUN)
 ifeq ($(OWN_TOP_RUN),$(OWN_TOP))
 OWN_RUN_BUILD := $(OWN_BUILD)
 else
 OWN_RUN_BUILD := $(OWN_BUILD)/$(OWN_TOP_RUN)
 endif
+
+# $(call own_config,run,key): a quoted value of the run's sign-off configuration
+own_config = $(shell sed -n 's/^$(2) *= *"\(.*\)"$$/\1/p' signoff/$(1).toml 2>/dev/null)
+OWN_TOP_DESIGN ?= $(call own_config,$(OWN_TOP_RUN),design)
+OWN_SYNTH_$(OWN_PARTITION) := $(call own_config,$(OWN_PARTITION_RUN),synth)
+OWN_SYNTH_$(OWN_TOP) := $(call own_config,$(OWN_TOP_RUN),synth)
+OWN_PARTITION_LEF := $(call own_config,$(OWN_TOP_RUN),lef)
+OWN_PARTITION_VIEWS := $(patsubst %/,%,$(dir $(OWN_PARTITION_LEF)))
 
 # Layouts
 # The checks read the sign-off layout of each level and the flow's final DEF and netlist. With
@@ -45,8 +51,8 @@ endif
 # the levels are routed.
 OWN_SOURCE ?= signoff
 OWN_SIGNOFF_ROOT ?= $(BUILD)/signoff
-OWN_FINAL_$(OWN_PARTITION) ?= $(BUILD)/$(OWN_PARTITION)/final
-OWN_FINAL_$(OWN_TOP) ?= $(OWN_TOP_BUILD)/final
+OWN_FINAL_$(OWN_PARTITION) ?= $(patsubst %/,%,$(dir $(call own_config,$(OWN_PARTITION_RUN),def)))
+OWN_FINAL_$(OWN_TOP) ?= $(patsubst %/,%,$(dir $(call own_config,$(OWN_TOP_RUN),def)))
 ifeq ($(OWN_SOURCE),placed)
 OWN_LAYOUT_ROOT := $(OWN_RUN_BUILD)/stand_in
 own_def = $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/layout/final.def
@@ -65,7 +71,7 @@ own_spef = $(firstword $(wildcard $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/parasitics/
     $(OWN_LAYOUT_ROOT)/$(OWN_RUN_$(1))/parasitics/$(2).spef)
 
 OWN_MACRO_LEFS_$(OWN_PARTITION) := $(MACRO_LEFS)
-OWN_MACRO_LEFS_$(OWN_TOP) := $(MACRO_LEFS) $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION).lef
+OWN_MACRO_LEFS_$(OWN_TOP) := $(MACRO_LEFS) $(OWN_PARTITION_LEF)
 OWN_LIB_slow := $(LIB_SLOW)
 OWN_LIB_fast := $(LIB_FAST)
 
@@ -74,13 +80,13 @@ ifeq ($(OWN_TOP_RUN),$(OWN_TOP))
 OWN_STAND_IN_ODB_$(OWN_PARTITION) ?= $(BUILD)/$(OWN_PARTITION)/$(OWN_STAND_IN_STAGE).odb
 OWN_STAND_IN_ODB_$(OWN_TOP) ?= $(BUILD)/$(OWN_TOP)/$(OWN_STAND_IN_STAGE).odb
 else
-# An ECO of the routed top has no placed stage, so both levels stand in with their final databases.
+# An ECO of a routed level has no placed stage, so both levels stand in with their final databases.
 # A placed partition would leave the top's clock tree balanced against insertion it does not have.
 OWN_STAND_IN_ODB_$(OWN_PARTITION) ?= $(OWN_FINAL_$(OWN_PARTITION))/$(OWN_PARTITION).odb
 OWN_STAND_IN_ODB_$(OWN_TOP) ?= $(OWN_FINAL_$(OWN_TOP))/$(OWN_TOP).odb
 endif
 OWN_STAND_IN_LIBS_$(OWN_PARTITION) := $(LIB_SLOW)
-OWN_STAND_IN_LIBS_$(OWN_TOP) := $(LIB_SLOW) $(BUILD)/$(OWN_PARTITION)/views/$(OWN_PARTITION)_slow.lib
+OWN_STAND_IN_LIBS_$(OWN_TOP) := $(LIB_SLOW) $(OWN_PARTITION_VIEWS)/$(OWN_PARTITION)_slow.lib
 
 # $(call own_stand_in,level)
 define own_stand_in
@@ -130,8 +136,10 @@ own-clock:
 	@$(call own_run_all,$(OWN_CLOCK_RESULTS),$(OWN_CLOCK_RESULTS))
 
 # Hold buffers and utilization
-# Hold repair names its buffers hold followed by a number.
+# Hold repair names its buffers hold followed by a number. Spare cells are named spare_ and are never
+# hold buffers, even where a pattern would match them.
 OWN_HOLD_PATTERNS := hold*
+OWN_SPARE_PATTERN := spare_*
 OWN_HOLD_SHARE_MAX := 0.10
 
 # The partition starts at 52% and the floorplan allows it 62% once placed. The top has no target of
@@ -143,7 +151,7 @@ OWN_UTILIZATION_MAX_$(OWN_TOP) := 1.0
 
 # $(call own_layout_session,script,level,layout,result)
 own_layout_session = export CHECK_LEVEL=$(2) CHECK_LAYOUT=$(3) CHECK_RESULT=$(4) MACRO_LEFS='$(OWN_MACRO_LEFS_$(2))' \
-    HOLD_BUFFER_PATTERNS='$(OWN_HOLD_PATTERNS)' HOLD_BUFFER_SHARE_MAX=$(OWN_HOLD_SHARE_MAX) \
+    HOLD_BUFFER_PATTERNS='$(OWN_HOLD_PATTERNS)' HOLD_BUFFER_SHARE_MAX=$(OWN_HOLD_SHARE_MAX) SPARE_PATTERN='$(OWN_SPARE_PATTERN)' \
     UTILIZATION_MIN=$(OWN_UTILIZATION_MIN_$(2)) UTILIZATION_MAX=$(OWN_UTILIZATION_MAX_$(2)); \
     $(call place_and_route,$(1),$(4:.txt=.log))
 
@@ -184,7 +192,7 @@ $(OWN_CELL_MODELS): $(firstword $(LIB_TYP))
 define own_scan_shift
 	@mkdir -p $(3)
 	@rm -f $(3)/$(1).log
-	python3 scripts/scan_shift/trace_chains.py --top $(1) $(OWN_SCAN_LIBERTY) \
+	python3 scripts/scan_shift/trace_chains.py --top $(1) $(OWN_SCAN_LIBERTY) --spare-pattern '$(OWN_SPARE_PATTERN)' \
 	    --lengths $(3)/$(1).chains.tsv --plusargs $(3)/$(1).plusargs $(2) | tee $(3)/$(1).trace.txt; \
 	    exit $${PIPESTATUS[0]}
 	@printf '%s\n' +define+FUNCTIONAL $(OWN_CELL_MODELS) scripts/scan_shift/sg13g2_slgcp_1.v $(OWN_SRAM_MODELS) \
@@ -200,7 +208,7 @@ OWN_SCAN_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/scan_shift/$(le
 $(OWN_RESULTS)/scan_shift/%.done: $(OWN_CELL_MODELS) FORCE
 	@rm -f $@
 	$(call own_scan_shift,$*,$(OWN_SCAN_NETLISTS_$*),$(dir $@))
-	@grep -h "scan_shift: PASS" $(dir $@)/$*.sim.log | sed 's/^/$* /' > $@
+	@echo "$* $$(grep -h 'scan_shift: PASS' $(dir $@)/$*.sim.log)$$(sed -n 's/^scan chains: note, \(.*spare.*\)/; \1/p' $(dir $@)/$*.trace.txt)" > $@
 
 own-scan-shift:
 	@$(call own_run_all,$(OWN_SCAN_RESULTS),$(OWN_RESULTS)/scan_shift/*.trace.txt $(OWN_SCAN_RESULTS))
@@ -214,7 +222,7 @@ OWN_RESET_SEEDS ?= 1 2 3
 OWN_RESET_BUILD := $(OWN_RESULTS)/reset_xcheck
 OWN_RESET_BENCH := scripts/reset_xcheck/reset_xcheck_tb.sv
 OWN_RESET_MODELS := $(OWN_SRAM_MODELS) $(STDCELL)/verilog/sg13g2_udp.v $(STDCELL)/verilog/sg13g2_stdcell.v
-OWN_RESET_NETLISTS = $(BUILD)/$(OWN_PARTITION)/synth/$(OWN_PARTITION).v $(OWN_TOP_BUILD)/synth/$(OWN_TOP).v
+OWN_RESET_NETLISTS = $(OWN_SYNTH_$(OWN_PARTITION)) $(OWN_SYNTH_$(OWN_TOP))
 OWN_RESET_FINAL_NETLISTS = $(foreach level,$(OWN_LEVELS),$(call own_final_netlist,$(level)))
 OWN_RESET_SOURCES_netlist = $(OWN_RESET_NETLISTS)
 OWN_RESET_SOURCES_final = $(OWN_RESET_FINAL_NETLISTS)
@@ -222,7 +230,7 @@ OWN_RESET_SOURCES_final = $(OWN_RESET_FINAL_NETLISTS)
 # $(call own_reset_list,design or nothing,netlists,file list)
 own_reset_list = python3 scripts/reset_xcheck/file_list.py $(if $(1),--design $(1)) \
     $(foreach netlist,$(2),--netlist $(netlist)) $(foreach model,$(OWN_RESET_MODELS),--model $(model)) \
-    --bench $(OWN_RESET_BENCH) --output $(3)
+    --bench $(OWN_RESET_BENCH) --spare-pattern '$(OWN_SPARE_PATTERN)' --output $(3)
 
 # $(call own_reset_run,file list,log)
 define own_reset_run
@@ -236,18 +244,44 @@ endef
 $(OWN_RESET_BUILD)/%.done: FORCE
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	$(call own_reset_list,$(if $(OWN_RESET_SOURCES_$*),,$(OWN_TOP_DESIGN)),$(OWN_RESET_SOURCES_$*),$(dir $@)$*.f)
+	$(call own_reset_list,$(if $(OWN_RESET_SOURCES_$*),,$(OWN_TOP_DESIGN)),$(OWN_RESET_SOURCES_$*),$(dir $@)$*.f) \
+	    | tee $(dir $@)$*.list.txt; exit $${PIPESTATUS[0]}
 	$(foreach seed,$(OWN_RESET_SEEDS),$(call own_reset_run,$(dir $@)$*.f,$(dir $@)$*.log))
-	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)" | tee $@
+	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)$$(sed -n 's/^reset_xcheck: note, /; /p' $(dir $@)$*.list.txt)" | tee $@
 
 OWN_RESET_RESULTS := $(foreach source,rtl netlist final,$(OWN_RESET_BUILD)/$(source).done)
 
 own-reset-xcheck:
 	@$(call own_run_all,$(OWN_RESET_RESULTS),$(OWN_RESET_RESULTS))
 
+# Spare cells
+# Each level's final DEF against the plan in the spare stage's settings. It runs only on hierarchies
+# that have spares (OWN_SPARES=1).
+OWN_SPARES ?= 0
+OWN_SPARE_SETTINGS := eco/spare_cells/settings.tcl
+OWN_SPARE_LIBERTY := $(firstword $(LIB_SLOW))
+
+# $(call own_spare_check,level,DEF,result)
+own_spare_check = python3 scripts/spare_cells.py --level $(1) --def $(2) --settings $(OWN_SPARE_SETTINGS) \
+    --liberty $(OWN_SPARE_LIBERTY) $(foreach lef,$(SC_LEF) $(OWN_MACRO_LEFS_$(1)),--lef $(lef)) --result $(3)
+
+OWN_SPARE_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/spare_cells/$(level).txt)
+
+$(OWN_RESULTS)/spare_cells/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call own_spare_check,$*,$(call own_def,$*),$@)
+
+own-spare-cells:
+	@$(call own_run_all,$(OWN_SPARE_RESULTS),$(OWN_SPARE_RESULTS))
+
 # All checks
+OWN_CHECKS := own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck \
+    $(if $(filter 1,$(OWN_SPARES)),own-spare-cells)
+
 own-checks:
-	@$(call own_run_all,own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck,)
+	@for run in $(OWN_PARTITION_RUN) $(OWN_TOP_RUN); do \
+	    test -s signoff/$$run.toml || { echo "own checks: no signoff/$$run.toml"; exit 1; }; done
+	@$(call own_run_all,$(OWN_CHECKS),)
 
 own-checks-placed: own-stand-in
 	@$(own_make) own-checks OWN_SOURCE=placed
@@ -256,8 +290,12 @@ own-checks-placed: own-stand-in
 own-checks-segment-count:
 	@$(own_make) own-checks OWN_TOP_RUN=track_finder_segment_count
 
-.PHONY: own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck
-.PHONY: own-checks own-checks-placed own-checks-segment-count
+# Release 1.2, both levels with spare cells, after their sign-off runs
+own-checks-spare-cells:
+	@$(own_make) own-checks OWN_TOP_RUN=track_finder_spare_cells OWN_PARTITION_RUN=hough_quadrant_spare_cells OWN_SPARES=1
+
+.PHONY: own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck own-spare-cells
+.PHONY: own-checks own-checks-placed own-checks-segment-count own-checks-spare-cells
 
 # Bad inputs
 # Each check runs once on a faulty copy of the placed stand-in or on a small netlist of its own, and
@@ -287,6 +325,9 @@ test-own-checks: $(OWN_CELL_MODELS)
 	$(call own_expect_failure,scan shift,$(own_make) own-scan-bad,chain 2 never returns the pattern,$(OWN_BAD)/scan.out)
 	$(call own_expect_failure,reset check,$(own_make) own-reset-bad,seg_ready is unknown,$(OWN_BAD)/reset.out)
 	$(call own_expect_failure,reset check on a layout netlist,$(own_make) own-reset-layout-bad,seg_ready is unknown,$(OWN_BAD)/reset_layout.out)
+	$(call own_expect_failure,scan shift with a spare flop,$(own_make) own-scan-spare-bad,spare flop spare_c00_flop1 is in a chain,$(OWN_BAD)/scan_spare.out)
+	$(call own_expect_failure,reset check with a spare flop,$(call own_reset_list,,$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/reset_spare.f),spare flops with Q loaded,$(OWN_BAD)/reset_spare.out)
+	@$(own_make) test-own-spare-cells
 	@echo "test-own-checks: every check rejects its bad input"
 test-own-checks own-scan-bad: OWN_LAYOUT_ROOT := $(OWN_STAND_IN)
 .PHONY: test-own-checks
@@ -294,6 +335,11 @@ test-own-checks own-scan-bad: OWN_LAYOUT_ROOT := $(OWN_STAND_IN)
 # A partition netlist of four short chains whose chain 2 has a flop with SCE tied low
 own-scan-bad: $(OWN_CELL_MODELS)
 	$(call own_scan_shift,$(OWN_PARTITION),$(OWN_CASES)/scan_shift/hough_quadrant_enable_low.v,$(OWN_BAD)/scan)
+
+# The same chains with the middle flop of chain 1 named as a spare. Its Q is loaded too, which the reset
+# check's file list rejects.
+own-scan-spare-bad: $(OWN_CELL_MODELS)
+	$(call own_scan_shift,$(OWN_PARTITION),$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/scan_spare)
 
 # A top whose seg_ready register has no reset
 own-reset-bad:
@@ -312,6 +358,30 @@ own-reset-layout-bad:
 	    $(OWN_BAD)/reset/in_event_unreset.v u_event_ctl.in_event
 	$(call own_reset_list,,$(firstword $(OWN_RESET_BAD_NETLISTS)) $(OWN_BAD)/reset/in_event_unreset.v,$(OWN_BAD)/reset/layout.f)
 	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/layout.f,$(OWN_BAD)/reset/layout.log))
-.PHONY: own-scan-bad own-reset-bad own-reset-layout-bad
+.PHONY: own-scan-bad own-scan-spare-bad own-reset-bad own-reset-layout-bad
+
+# Spare-cell check on a small layout of two full clusters, which must pass, and on three faulty copies:
+# a nand input moved to a register's D net, an inverter driving another, and a cluster without its xor.
+# OWN_SPARE_BAD_DEF and OWN_SPARE_BAD_LEVEL put a level's final DEF in place of the small layout.
+OWN_SPARE_BAD := $(OWN_BAD)/spare_cells
+OWN_SPARE_BAD_LEVEL ?= small
+OWN_SPARE_BAD_DEF ?= $(OWN_SPARE_BAD)/small.def
+OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix
+
+# $(call own_spare_fault,fault,item that must fail)
+define own_spare_fault
+	python3 $(OWN_CASES)/spare_cells/mutate_spares.py $(1) $(OWN_SPARE_BAD_DEF) $(OWN_SPARE_BAD)/$(1).def
+	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/$(1).def,$(OWN_SPARE_BAD)/$(1).txt),spare cells $(OWN_SPARE_BAD_LEVEL) $(2): FAIL,$(OWN_SPARE_BAD)/$(1).out)
+
+endef
+
+test-own-spare-cells:
+	@mkdir -p $(OWN_SPARE_BAD)
+	python3 $(OWN_CASES)/spare_cells/small_layout.py --settings $(OWN_SPARE_SETTINGS) --lef $(SC_LEF) --output $(OWN_SPARE_BAD)/small.def
+	@$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD_DEF),$(OWN_SPARE_BAD)/good.txt) > $(OWN_SPARE_BAD)/good.out \
+	    || { cat $(OWN_SPARE_BAD)/good.out; echo "spare cells: fails $(OWN_SPARE_BAD_DEF), which the faults start from"; exit 1; }
+	@echo "spare cells: $(OWN_SPARE_BAD_DEF) passes as it must"
+	$(foreach fault,$(OWN_SPARE_FAULTS),$(call own_spare_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
+.PHONY: test-own-spare-cells
 
 comma := ,

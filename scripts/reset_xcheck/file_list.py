@@ -2,6 +2,7 @@
 """Writes the simulator's file list for the four-state reset check."""
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -20,6 +21,36 @@ def power_pins(path):
     return None
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+
+
+def spare_flops(path, pattern):
+    """Spare flops of a netlist (instances matching the pattern with a reset pin), and those whose Q is used."""
+    with open(path, errors="replace") as handle:
+        text = handle.read()
+    uses = {}
+    instances = []
+    for _, name, body in INSTANCE.findall(text):
+        connections = dict(CONNECTION.findall(body))
+        instances.append((name.lstrip("\\"), connections))
+        for net in connections.values():
+            for bit in re.findall(r"\\\S+|[\w\[\]$.]+", net):
+                uses[bit] = uses.get(bit, 0) + 1
+    for bit in re.findall(r"\\\S+|[\w\[\]$.]+", " ".join(re.findall(r"^\s*assign\s+(.*?);", text, re.M))):
+        uses[bit] = uses.get(bit, 0) + 1
+    spares = []
+    loaded = []
+    for name, connections in instances:
+        if not fnmatch.fnmatchcase(name, pattern) or "RESET_B" not in connections:
+            continue
+        spares.append(name)
+        output = connections.get("Q", "")
+        if output and uses.get(output, 0) > 1:
+            loaded.append(f"{name} drives {output}")
+    return spares, loaded
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", help="design description, whose RTL is read when no netlist is given")
@@ -27,6 +58,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="cell and SRAM models")
     parser.add_argument("--bench", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--spare-pattern", default="spare_*", help="instance names of spare cells")
     arguments = parser.parse_args()
 
     if arguments.netlist:
@@ -47,6 +79,19 @@ def main():
         if pin:
             print(f"reset_xcheck: FAIL, {netlist} connects supply pins ({pin}), which the cell models lack")
             return 1
+
+    # Spare flops have RESET_B tied high and stay unknown until their first clock edge. Only a spare
+    # whose Q drives nothing can leave every control output known, so a loaded one fails here.
+    spares = 0
+    for netlist in arguments.netlist:
+        found, loaded = spare_flops(netlist, arguments.spare_pattern)
+        if loaded:
+            print(f"reset_xcheck: FAIL, spare flops with Q loaded in {netlist}: {', '.join(loaded[:4])}")
+            return 1
+        spares += len(found)
+    if arguments.netlist:
+        print(f"reset_xcheck: note, {spares} spare flops, not reset and with Q unloaded, so no control output "
+              f"depends on them")
     with open(arguments.output, "w") as handle:
         # The SRAM model is behavioural only with FUNCTIONAL defined.
         handle.write("+define+FUNCTIONAL\n")

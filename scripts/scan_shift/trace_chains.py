@@ -2,6 +2,7 @@
 """Traces every scan chain of a netlist from scan_in[i] to scan_out[i] by SCD and Q."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -334,7 +335,49 @@ def trace(modules, top, liberty, in_port, out_port):
             if "Q" not in outputs:
                 raise NetlistError(f"chain {index}: {name} has no Q connected")
             net = outputs["Q"]
-    return chains, unknown
+    return chains, unknown, (graph, loads, drivers)
+
+
+def outside_chains(modules, top, liberty, chains, connectivity, spare_pattern):
+    """Problems with the scan flops that no chain reaches, and the number of spares among them. Spares
+    must have SCE and SCD tied and Q unloaded; every other scan flop must be in a chain."""
+    graph, loads, drivers = connectivity
+    ports = {graph.find(bit) for port in modules[top].ports for bit in bits_of(modules[top], port, None)}
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    pins_of = {}
+    for net, path, cell, pin in graph.pins:
+        pins_of.setdefault(path, (cell, {}))[1][pin] = graph.find(net)
+
+    def tied(net):
+        if net.startswith("constant "):
+            return net != "constant x"
+        found = drivers.get(net, [])
+        return len(found) == 1 and found[0][3] in ("0", "1")
+
+    problems = []
+    spares = 0
+    others = []
+    for path, (cell, pins) in sorted(pins_of.items()):
+        if "SCD" not in liberty.get(cell, {}):
+            continue
+        is_spare = fnmatch.fnmatchcase(path.split("/")[-1], spare_pattern)
+        if path in chained:
+            if is_spare:
+                problems.append(f"spare flop {path} is in a chain")
+            continue
+        if not is_spare:
+            others.append(path)
+            continue
+        spares += 1
+        for pin in ("SCE", "SCD"):
+            if pin not in pins or not tied(pins[pin]):
+                problems.append(f"spare flop {path} has {pin} not tied")
+        if "Q" in pins and (loads.get(pins["Q"]) or pins["Q"] in ports or pins["Q"].startswith("constant ")):
+            problems.append(f"spare flop {path} has Q loaded")
+    spare_problems = len(problems)
+    if others:
+        problems.append(f"{len(others)} scan flops are in no chain, such as {', '.join(others[:3])}")
+    return problems, spares, spare_problems
 
 
 def passes(chain):
@@ -355,6 +398,7 @@ def main():
     parser.add_argument("--out-port", default="scan_out")
     parser.add_argument("--lengths", required=True, help="chain table to write")
     parser.add_argument("--plusargs", required=True, help="simulator arguments to write")
+    parser.add_argument("--spare-pattern", default="spare_*", help="instance names of spare cells")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -362,13 +406,18 @@ def main():
         modules = parse_netlists(arguments.netlists)
         if arguments.top not in modules:
             raise NetlistError(f"no module {arguments.top}")
-        chains, unknown = trace(modules, arguments.top, read_liberty_pins(arguments.liberty),
-                                arguments.in_port, arguments.out_port)
+        liberty = read_liberty_pins(arguments.liberty)
+        chains, unknown, connectivity = trace(modules, arguments.top, liberty, arguments.in_port, arguments.out_port)
     except (NetlistError, OSError, ValueError, IndexError) as error:
         print(f"scan chains: FAIL {error}")
         return 1
 
-    failures = []
+    # Spare flops hold SCE and SCD at a tie cell and drive nothing, so they stay out of every chain.
+    failures, spares, spare_problems = outside_chains(modules, arguments.top, liberty, chains, connectivity,
+                                                      arguments.spare_pattern)
+    if not spare_problems:
+        print(f"scan chains: note, {spares} spare flops ({arguments.spare_pattern}) outside every chain, "
+              f"with SCE and SCD tied and Q unloaded")
     for chain in chains:
         expected = chain["in"].replace(arguments.in_port, arguments.out_port, 1)
         if chain["out"] != expected:
