@@ -360,13 +360,15 @@ own-reset-layout-bad:
 	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/layout.f,$(OWN_BAD)/reset/layout.log))
 .PHONY: own-scan-bad own-scan-spare-bad own-reset-bad own-reset-layout-bad
 
-# Spare-cell check on a small layout of two full clusters, which must pass, and on three faulty copies:
-# a nand input moved to a register's D net, an inverter driving another, and a cluster without its xor.
+# Spare-cell check on a small layout of two full clusters, which must pass, and on six faulty copies:
+# a nand input moved to a register's D net, an inverter driving another, a cluster without its xor,
+# every spare flop 5 mm away, and a spare flop clocked by a clock gate or on an SRAM's leaf.
 # OWN_SPARE_BAD_DEF and OWN_SPARE_BAD_LEVEL put a level's final DEF in place of the small layout.
 OWN_SPARE_BAD := $(OWN_BAD)/spare_cells
 OWN_SPARE_BAD_LEVEL ?= small
 OWN_SPARE_BAD_DEF ?= $(OWN_SPARE_BAD)/small.def
-OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix
+OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix reach:reach gated:clock macro:clock
+OWN_MACRO_LEFS_small := $(MACRO_LEFS)
 
 # $(call own_spare_fault,fault,item that must fail)
 define own_spare_fault
@@ -377,7 +379,8 @@ endef
 
 test-own-spare-cells:
 	@mkdir -p $(OWN_SPARE_BAD)
-	python3 $(OWN_CASES)/spare_cells/small_layout.py --settings $(OWN_SPARE_SETTINGS) --lef $(SC_LEF) --output $(OWN_SPARE_BAD)/small.def
+	python3 $(OWN_CASES)/spare_cells/small_layout.py --settings $(OWN_SPARE_SETTINGS) --lef $(SC_LEF) --macro $(SRAM_CELL) \
+	    --output $(OWN_SPARE_BAD)/small.def
 	@$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD_DEF),$(OWN_SPARE_BAD)/good.txt) > $(OWN_SPARE_BAD)/good.out \
 	    || { cat $(OWN_SPARE_BAD)/good.out; echo "spare cells: fails $(OWN_SPARE_BAD_DEF), which the faults start from"; exit 1; }
 	@echo "spare cells: $(OWN_SPARE_BAD_DEF) passes as it must"

@@ -110,7 +110,7 @@ def plan_of(values, masters, level):
 
 # Cell views
 def read_lefs(paths):
-    """{master: {"size": (width, height), "pins": {pin: direction}}} from the LEF files."""
+    """{master: {"block": bool, "size": (width, height), "pins": {pin: direction}}} from the LEF files."""
     masters = {}
     for path in paths:
         master = None
@@ -121,11 +121,13 @@ def read_lefs(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    master = {"size": None, "pins": {}}
+                    master = {"block": False, "size": None, "pins": {}}
                     masters[words[1]] = master
                     pin = None
                 elif master is None:
                     continue
+                elif words[0] == "CLASS" and pin is None:
+                    master["block"] = master["block"] or words[1] == "BLOCK"
                 elif words[0] == "SIZE" and pin is None:
                     master["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -491,26 +493,27 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     flops = [centre(layout, masters, name) for name, (_, function) in spares.items() if function == "flop"]
     registers = [name for name, (master, _) in layout.cells.items()
                  if kinds.get(master, (None,))[0] == "register" and not name.startswith("spare_")]
-    # The reach is measured along x and y (Manhattan), as a wire would run. The straight-line figure
-    # is reported beside it, since it is the smaller one and only the first is held to the plan.
-    farthest, farthest_name, straight = 0.0, "-", 0.0
+    # The reach is held in a straight line, centre to centre. The Manhattan figure is only reported:
+    # a wire to the spare runs along x and y and can be up to 1.41 times as long.
+    farthest, farthest_name, manhattan = 0.0, "-", 0.0
     problems = []
     for name in registers:
         if layout.cells[name][1] is None:
             problems.append(f"{name} is not placed")
             continue
         x, y = centre(layout, masters, name)
-        distance = min(abs(x - flop_x) + abs(y - flop_y) for flop_x, flop_y in flops) if flops else float("inf")
+        distance = min(math.hypot(x - flop_x, y - flop_y) for flop_x, flop_y in flops) if flops else math.inf
         if flops:
-            straight = max(straight, min(math.hypot(x - flop_x, y - flop_y) for flop_x, flop_y in flops))
+            manhattan = max(manhattan, min(abs(x - flop_x) + abs(y - flop_y) for flop_x, flop_y in flops))
         if distance > farthest:
             farthest, farthest_name = distance, name
         if distance > plan["distance"]:
             problems.append(f"{name} is {distance:.1f} um from a spare flop")
     if not registers:
         problems.append("no register found")
-    report.item("reach", problems, f"{len(registers)} registers, the farthest {farthest:.1f} um from a spare flop "
-                f"({farthest_name}), limit {plan['distance']:g} um; {straight:.1f} um at most in a straight line")
+    report.item("reach", problems, f"{len(registers)} registers, the farthest {farthest:.1f} um in a straight line "
+                f"from a spare flop ({farthest_name}), limit {plan['distance']:g} um; {manhattan:.1f} um at most "
+                f"along x and y")
 
     # Ties
     # Every spare input but the flops' clock is on a net whose one driver is a tie cell of its own
@@ -590,8 +593,8 @@ def check(report, plan, masters, kinds, layout, clock_ports):
 
     # Clock
     # A spare flop's clock is a leaf of the spare clock's tree: a net that a buffer drives, that the
-    # clock port reaches through buffers alone, with no gate, and whose loads stay within the fanout
-    # limit. No other spare pin may sit on a clock net.
+    # clock port reaches through buffers alone, with no gate, that clocks no macro, and whose loads
+    # stay within the fanout limit. No other spare pin may sit on a clock net.
     network = clock_network(layout, kinds, clock_ports)
     problems = []
     leaves = {}
@@ -613,12 +616,15 @@ def check(report, plan, masters, kinds, layout, clock_ports):
             problems.append(f"{name}/{pin} is on {net}, behind a clock gate")
         elif driver_kind != "buffer":
             problems.append(f"{name}/{pin} is on {net}, which no clock-tree buffer drives")
+        elif any(owner != "PIN" and masters[layout.cells[owner][0]]["block"] for owner, _ in layout.nets[net]):
+            problems.append(f"{name}/{pin} is on {net}, which clocks a macro")
         leaves[net] = len(layout.nets[net]) - 1
     for net, loads in sorted(leaves.items()):
         if loads > plan["clock_fanout"]:
             problems.append(f"{net} has {loads} loads")
     report.item("clock", problems, f"{len(spare_flops)} spare flop clocks on {len(leaves)} leaf nets of {plan['clock']}, "
-                f"to be ungated and driven by a buffer, at most {max(leaves.values(), default=0)} loads a leaf "
+                f"to be ungated, driven by a buffer and clocking no macro, at most {max(leaves.values(), default=0)} "
+                f"loads a leaf "
                 f"(fanout limit {plan['clock_fanout']})")
 
     problems = []

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copies a DEF with one spare-cell fault: an input on a functional net, a loaded output, or a cluster short of a cell."""
+"""Copies a DEF with one spare-cell fault: an input on a functional net, a loaded output, a cluster short of
+a cell, spare flops far from every register, or a spare flop clocked behind a clock gate or beside an SRAM."""
 
 import re
 import sys
@@ -55,6 +56,24 @@ elif fault == "cluster":
     text = re.sub(rf" \( {cell} \S+ \)", "", text)
     text = recount(text, "COMPONENTS", -1)
     print(f"mutate_spares: {cell} removed")
+elif fault == "reach":
+    # Every spare flop moves 5 mm to the east, out of reach of every register.
+    text, count = re.subn(r"^(\s*- spare_c\d+_flop\d+ \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+)",
+                          lambda match: f"{match.group(1)}{int(match.group(2)) + 5000000}", text, flags=re.M)
+    if count == 0:
+        sys.exit(f"mutate_spares: no placed spare flop in {source}")
+    print(f"mutate_spares: {count} spare flops moved 5 mm east")
+elif fault in ("gated", "macro"):
+    # The first spare flop's clock leaves its leaf for the output net of the first clock gate, or for
+    # the first net that clocks an SRAM port.
+    cell = first_spare("flop")
+    text = take_pin(text, cell, "CLK")
+    pin = "GCLK" if fault == "gated" else "A_CLK"
+    net = re.search(rf"^    - (\S+) .*?\( \S+ {pin} \)", text, re.M)
+    if not net:
+        sys.exit(f"mutate_spares: no {pin} pin in {source}")
+    text = text[:net.end()] + f" ( {cell} CLK )" + text[net.end():]
+    print(f"mutate_spares: {cell}/CLK joined to {net.group(1)}")
 else:
     sys.exit(f"mutate_spares: unknown fault {fault}")
 with open(target, "w") as handle:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes a small placed DEF with two spare clusters of the plan's mix, six registers and a gated clock branch."""
+"""Writes a small placed DEF with two spare clusters of the plan's mix, six registers, a gated clock branch
+and an SRAM on a leaf of its own."""
 
 import argparse
 import os
@@ -15,6 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", required=True, help="standard-cell LEF")
+    parser.add_argument("--macro", required=True, help="SRAM cell, clocked by a leaf that no spare may join")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -34,7 +36,7 @@ def main():
     join("core_clk", "PIN", "core_clk")
     join("core_clk", "clkbuf_root", "A")
     join("clknet_root", "clkbuf_root", "X")
-    for leaf, (x, y) in enumerate([(100, 110), (300, 210)]):
+    for leaf, (x, y) in enumerate([(100, 110), (300, 210), (120, 320)]):
         place(f"clkbuf_leaf_{leaf}", "sg13g2_buf_2", x, y)
         join("clknet_root", f"clkbuf_leaf_{leaf}", "A")
         join(f"clknet_leaf_{leaf}", f"clkbuf_leaf_{leaf}", "X")
@@ -48,6 +50,9 @@ def main():
     place("clkbuf_gated", "sg13g2_buf_2", 185, 145)
     join("gated_clk", "clkbuf_gated", "A")
     join("clknet_gated", "clkbuf_gated", "X")
+    place("u_macro", arguments.macro, 50, 330)
+    join("clknet_leaf_2", "u_macro", "A_CLK")
+    join("clknet_leaf_2", "u_macro", "B_CLK")
 
     # Registers, a shift chain from d_in to q_out, two on each leaf
     positions = [(90, 130), (120, 90), (280, 190), (320, 230), (190, 160), (200, 140)]
@@ -99,7 +104,7 @@ def main():
     ports = {"core_clk": "INPUT", "enable": "INPUT", "scan_en": "INPUT", "d_in": "INPUT", "rst_n": "INPUT",
              "scan_in": "INPUT", "q_out": "OUTPUT"}
     lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN small_spares ;",
-             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {400 * UNITS} {300 * UNITS} ) ;",
+             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {800 * UNITS} {500 * UNITS} ) ;",
              f"COMPONENTS {len(cells)} ;"]
     lines += ["    " + cell for cell in cells]
     lines += ["END COMPONENTS", f"PINS {len(ports)} ;"]
