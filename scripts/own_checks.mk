@@ -265,11 +265,22 @@ OWN_SPARE_LIBERTY := $(firstword $(LIB_SLOW))
 own_spare_check = python3 scripts/spare_cells.py --level $(1) --def $(2) --settings $(OWN_SPARE_SETTINGS) \
     --liberty $(OWN_SPARE_LIBERTY) $(foreach lef,$(SC_LEF) $(OWN_MACRO_LEFS_$(1)),--lef $(lef)) --result $(3)
 
-OWN_SPARE_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/spare_cells/$(level).txt)
+# dont_touch lives only in the database, so that part reads the level's final database in a layout
+# session.
+# $(call own_spare_dont_touch,level,database,result)
+own_spare_dont_touch = export CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_RESULT=$(3) SPARE_PATTERN='$(OWN_SPARE_PATTERN)'; \
+    $(call place_and_route,scripts/spare_dont_touch.tcl,$(3:.txt=.log))
+
+OWN_SPARE_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/spare_cells/$(level).txt \
+    $(OWN_RESULTS)/spare_dont_touch/$(level).txt)
 
 $(OWN_RESULTS)/spare_cells/%.txt: FORCE
 	@mkdir -p $(dir $@)
 	@$(call own_spare_check,$*,$(call own_def,$*),$@)
+
+$(OWN_RESULTS)/spare_dont_touch/%.txt: FORCE
+	@mkdir -p $(dir $@)
+	@$(call own_spare_dont_touch,$*,$(OWN_FINAL_$*)/$*.odb,$@)
 
 own-spare-cells:
 	@$(call own_run_all,$(OWN_SPARE_RESULTS),$(OWN_SPARE_RESULTS))
@@ -360,14 +371,16 @@ own-reset-layout-bad:
 	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/layout.f,$(OWN_BAD)/reset/layout.log))
 .PHONY: own-scan-bad own-scan-spare-bad own-reset-bad own-reset-layout-bad
 
-# Spare-cell check on a small layout of two full clusters, which must pass, and on six faulty copies:
+# Spare-cell check on a small layout of two full clusters, which must pass, and on seven faulty copies:
 # a nand input moved to a register's D net, an inverter driving another, a cluster without its xor,
-# every spare flop 5 mm away, and a spare flop clocked by a clock gate or on an SRAM's leaf.
+# every spare flop 5 mm away, a spare flop clocked by a clock gate or on an SRAM's leaf, and a line
+# that is not DEF. A missing DEF must fail too.
 # OWN_SPARE_BAD_DEF and OWN_SPARE_BAD_LEVEL put a level's final DEF in place of the small layout.
+# The dont_touch part runs on databases of the small layout, one of them with a spare that lacks it.
 OWN_SPARE_BAD := $(OWN_BAD)/spare_cells
 OWN_SPARE_BAD_LEVEL ?= small
 OWN_SPARE_BAD_DEF ?= $(OWN_SPARE_BAD)/small.def
-OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix reach:reach gated:clock macro:clock
+OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix reach:reach gated:clock macro:clock garbled:layout
 OWN_MACRO_LEFS_small := $(MACRO_LEFS)
 
 # $(call own_spare_fault,fault,item that must fail)
@@ -385,6 +398,12 @@ test-own-spare-cells:
 	    || { cat $(OWN_SPARE_BAD)/good.out; echo "spare cells: fails $(OWN_SPARE_BAD_DEF), which the faults start from"; exit 1; }
 	@echo "spare cells: $(OWN_SPARE_BAD_DEF) passes as it must"
 	$(foreach fault,$(OWN_SPARE_FAULTS),$(call own_spare_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
+	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/absent.def,$(OWN_SPARE_BAD)/absent.txt),No such file,$(OWN_SPARE_BAD)/absent.out)
+	@export MACRO_LEFS='$(MACRO_LEFS)' SMALL_DEF=$(OWN_SPARE_BAD)/small.def CASE_DIR=$(OWN_SPARE_BAD); \
+	    $(call place_and_route,$(OWN_CASES)/spare_cells/dont_touch_case.tcl,$(OWN_SPARE_BAD)/dont_touch_case.log)
+	@$(call own_spare_dont_touch,small,$(OWN_SPARE_BAD)/small.odb,$(OWN_SPARE_BAD)/dont_touch_good.txt) \
+	    || { echo "spare cells: the small database fails its dont_touch check"; exit 1; }
+	$(call own_expect_failure,spare cells,$(call own_spare_dont_touch,small,$(OWN_SPARE_BAD)/small_touchable.odb,$(OWN_SPARE_BAD)/dont_touch.txt),spare cells small dont_touch: FAIL,$(OWN_SPARE_BAD)/dont_touch.out)
 .PHONY: test-own-spare-cells
 
 comma := ,

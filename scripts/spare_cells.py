@@ -264,7 +264,7 @@ def read_def(path):
                 layout.nets[net] = []
                 in_pins = True
                 tokens = tokens[2:]
-            elif net is None:
+            elif net is None or tokens[0] not in ("(", "+", "NEW") or (tokens[0] == "(" and not in_pins):
                 layout.unread.append(f"line {number}: {line.strip()[:80]}")
                 continue
             elif tokens[0] == "NEW":
@@ -437,8 +437,9 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     # Layout read
     unknown = sorted({master for master, _ in layout.cells.values() if master not in masters})
     problems = list(layout.unread) + [f"no LEF view of {master}" for master in unknown]
-    report.item("layout", problems, f"{len(layout.cells)} cells, {len(layout.nets)} nets, "
-                f"{len(layout.ports)} ports read, {len(layout.unread)} lines not understood")
+    unread = len(layout.unread)
+    report.item("layout", problems, f"{len(layout.cells)} cells, {len(layout.nets)} nets, {len(layout.ports)} ports "
+                f"read, {unread} {'line' if unread == 1 else 'lines'} not understood")
     if problems:
         return
 

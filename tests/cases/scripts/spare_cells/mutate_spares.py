@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copies a DEF with one spare-cell fault: an input on a functional net, a loaded output, a cluster short of
-a cell, spare flops far from every register, or a spare flop clocked behind a clock gate or beside an SRAM."""
+a cell, spare flops far from every register, a spare flop clocked behind a clock gate or beside an SRAM,
+or a net line that is not DEF."""
 
 import re
 import sys
@@ -74,6 +75,12 @@ elif fault in ("gated", "macro"):
         sys.exit(f"mutate_spares: no {pin} pin in {source}")
     text = text[:net.end()] + f" ( {cell} CLK )" + text[net.end():]
     print(f"mutate_spares: {cell}/CLK joined to {net.group(1)}")
+elif fault == "garbled":
+    # A line that no DEF writer gives goes after the first net.
+    text, count = re.subn(r"^(NETS \d+ ;\n    - .*\n)", r"\1    spare nets follow\n", text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"mutate_spares: no net to follow in {source}")
+    print("mutate_spares: a line that is not DEF after the first net")
 else:
     sys.exit(f"mutate_spares: unknown fault {fault}")
 with open(target, "w") as handle:

@@ -1,0 +1,59 @@
+# Spare instances and their tie nets keep dont_touch in the level's final database
+
+proc setting {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "spare cells: FAIL, $name is not set"
+        exit 1
+    }
+    return $::env($name)
+}
+
+set level [setting CHECK_LEVEL]
+set layout [setting CHECK_LAYOUT]
+set pattern [setting SPARE_PATTERN]
+set result_path [setting CHECK_RESULT]
+file delete $result_path
+if {![file isfile $layout] || [file size $layout] == 0} {
+    puts "spare cells $level dont_touch: FAIL, missing or empty $layout"
+    exit 1
+}
+read_db $layout
+set block [ord::get_db_block]
+
+# A tie net is any net that a spare drives, whatever its name.
+set instances 0
+set nets {}
+set missing {}
+foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+        continue
+    }
+    incr instances
+    if {![$inst isDoNotTouch]} {
+        lappend missing [$inst getName]
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal]} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $nets {
+    if {![$net isDoNotTouch]} {
+        lappend missing $name
+    }
+}
+
+if {$instances == 0} {
+    set line "spare cells $level dont_touch: FAIL, no instance matches $pattern in $layout"
+} elseif {[llength $missing] > 0} {
+    set line "spare cells $level dont_touch: FAIL, [llength $missing] of $instances instances and [dict size $nets] tie nets without it, such as [lrange [lsort $missing] 0 3]"
+} else {
+    set line "spare cells $level dont_touch: PASS, $instances instances and [dict size $nets] tie nets"
+}
+set handle [open $result_path w]
+puts $handle $line
+close $handle
+puts $line
+exit [expr {[string match "*: PASS,*" $line] ? 0 : 1}]
