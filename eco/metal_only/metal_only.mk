@@ -5,7 +5,7 @@ MO_DIR := eco/metal_only
 MO_BUILD := $(BUILD)/$(MO)
 MO_PREFIX := $(shell sed -n 's/^set eco_prefix //p' $(MO_DIR)/settings.tcl)
 MO_FANOUT_LIMIT := $(shell sed -n 's/^set fanout_limit //p' $(MO_DIR)/settings.tcl)
-MO_SPARE_CLOCK := $(shell sed -n 's/^set spare_clock //p' $(MO_DIR)/settings.tcl)
+MO_SPARE_CLOCK := $(shell sed -n 's/^set spare_clock //p' eco/spare_cells/settings.tcl)
 MO_SIGNOFF_JOBS ?= 4
 MO_MAP := flow/eco/map_spares.py flow/eco/signatures.py flow/eco/patch_cones.py flow/eco/cut_registers.py \
     flow/eco/netlist.py flow/eco/liberty.py
@@ -68,7 +68,7 @@ metal_eco_map = python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(1)) --l
 
 # One metal-only change on one level
 # $(call metal_eco,name,level,change patches,build folder)
-# Targets: NAME-sources, NAME-synth, NAME-changes, NAME-map, NAME-eco, NAME-final
+# Targets: NAME-sources, NAME-synth, NAME-changes, NAME-map, NAME-eco, NAME-final, NAME-signoff
 define metal_eco
 $(4)/%: export MACRO_LEFS = $(MO_LEFS_$(2))
 $(4)/%: export LIB_SLOW = $(MO_LIB_SLOW_$(2))

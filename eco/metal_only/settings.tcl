@@ -5,7 +5,3 @@ set eco_prefix eco_mo
 
 # Liberty's fanout limit, which binds every net the change loads, the tree leaves among them
 set fanout_limit 8
-
-# Spare flops sit on leaves of this clock's ungated tree, so a new register of that clock keeps the
-# spare's leaf and any other one joins a sibling's.
-set spare_clock core_clk

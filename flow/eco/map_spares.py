@@ -319,6 +319,7 @@ class Mapper:
                 continue
             if direction != "input":
                 continue
+            # A spare flop already sits on an ungated leaf of the spare clock.
             if pin == "CLK" and bits[0] == self.spare_clock:
                 item.pins[pin] = ("keep",)
             elif pin in TREE_PINS:
