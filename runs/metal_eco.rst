@@ -1,0 +1,268 @@
+Metal-only ECO: the stage on scratch changes
+============================================
+
+Once the base layers of release 1.2 are taped out, a fix can change wires
+and vias only, so its logic must come from the spare cells that 1.2 adds to
+the routed partition and top. The stage in ``eco/metal_only/`` makes such a
+fix from an RTL patch. These runs prove it on one scratch change at each
+level. Neither change is meant for a release, and neither scratch layout
+was signed off beyond sign-off's ``frozen`` and ``equiv`` checks.
+
+How the stage works
+-------------------
+
+The stage takes the same first steps as the segment-count ECO
+(``segment_count_eco.rst``). It copies the sources, applies the patch (at
+the top after the segment-count patches, since release 1.1's function is
+the base), synthesizes the copy with the level's released settings and
+compares it register by register with the level's released netlist. This
+gives the new registers and the registers whose next state changed.
+
+The mapping step (``flow/eco/map_spares.py``) then takes the fan-in cone of
+each of those registers from the patched netlist, as ``patch_cones.py``
+does, but it ends a cone at every net that the routed 1.2 layout already
+has. Such nets are found by simulation. Every net of both netlists gets a
+signature of 8,192 random patterns from the cells' Liberty functions, in
+which registers, ports and macro outputs are variables named as in both
+netlists, and a support (the sources it depends on through the cells). A
+net of the cone is taken from the layout where the layout has a net with
+the same signature and the same support, and copied otherwise. Each
+copied gate and new flop then goes onto the free spare of the same
+function (drive strength aside) nearest to the layout cells it connects
+to. A plain ``sg13g2_dfrbpq_1`` goes onto a spare ``sg13g2_sdfrbpq_1``, whose
+scan pins stay tied low, and keeps the spare's clock leaf where its clock is
+``core_clk``. Its reset joins the tree net of the nearest register that
+shares its reset in the patched netlist, among those with room under the
+fanout limit of 8. Where the change would put a ninth load on a layout net,
+a spare buffer takes the change's loads and one load of that net moves
+behind it, a scan input where there is one. When no free spare of a
+function is left, the step stops and names the gate.
+
+The layout step (``eco/metal_only/layout.tcl``) reads the 1.2 routed
+database and starts an incremental global route. The edit list takes each
+spare, lifts its ``dont_touch``, disconnects its inputs from their tie nets
+and connects its pins. The step then destroys the wires of exactly the nets
+whose pins changed, ends the incremental global route and runs the
+detailed router. It stops on a router violation, an antenna violation (a
+diode would be a new cell), or any cell added, removed, moved or changed,
+fill included. The tie nets keep their ``dont_touch``. The level's released
+final stage then writes the DEF, netlist and parasitics, and ``ends.tcl``
+reports the slack at the change's own ends on that extraction.
+
+``make test-metal_eco`` runs both scratch changes and sign-off's ``frozen``
+and ``equiv`` checks on each, on a configuration derived from the level's
+1.2 configuration by ``scratch_signoff.py``. It replaces ``files.synth`` with
+the scratch netlist, ``files.def`` with the final DEF, and the ``[frozen]``
+table with one whose start is the 1.2 final DEF and whose ``keep`` holds
+``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins``,
+``pin_order`` and ``outline``. The script reads the result back and fails
+if anything else differs from the base.
+
+The scratch changes
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - change
+     - new register
+     - changed registers
+   * - partition
+     - bit 0 of the ready word carries a new register that holds the XOR of
+       ``pk_data[0]`` and ``pk_data[1]``
+     - ``u_peak_tx.ready_tag``
+     - the four queue entries' ``value[0]``
+   * - top
+     - trailer bit 9 (0 until now) carries a new register that holds the
+       XOR of the linker's ``event_number[0]`` and ``bank_loaded[0]``
+     - ``u_linker.trailer_tag``
+     - ``u_fitter.record_bits[9]``
+
+Synthesis builds the partition's tag as one XOR and its entries' new next
+state as an O21AI and a NAND2, and the top's tag as one XOR and its record
+bit as a MUX2. A first version of the partition's tag took the XOR of the
+queue pointers, which synthesis built as an XNOR of one pointer and the
+other's inverse. No spare has that function, so that patch is kept as
+``no_spare_hough_quadrant.patch`` for the stage's test.
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - level
+     - spare
+     - takes
+     - from the mean of its neighbours
+   * - partition
+     - ``spare_c05_flop0``
+     - ``u_peak_tx.ready_tag``
+     - 73.7 um
+   * - partition
+     - ``spare_c07_xor0``
+     - the tag's XOR
+     - 86.9 um
+   * - partition
+     - ``spare_c02_oai0``
+     - the entries' next state
+     - 142.8 um
+   * - partition
+     - ``spare_c02_nand0``
+     - the tag's NAND2 with ``ready_pending``
+     - 125.7 um
+   * - partition
+     - ``spare_c10_buf0``
+     - a buffer of ``ready_pending``
+     - 143.1 um
+   * - top
+     - ``spare_c29_flop0``
+     - ``u_linker.trailer_tag``
+     - 78.0 um
+   * - top
+     - ``spare_c29_xor0``
+     - the tag's XOR
+     - 42.2 um
+   * - top
+     - ``spare_c33_mux0``
+     - the record bit's next state
+     - 88.1 um
+
+``ready_pending`` already drove eight loads, so the partition's two new
+loads on it went through the spare buffer, and the scan input of
+``u_scan.centre[0]`` moved behind that buffer to keep the net at eight. The
+partition's cone joins the pin registers at the east end with the queue
+and ``ready_pending`` in the west, so its spares lie between x = 497 um and
+x = 1,498 um. The partition used 5 of its 680 spare cells and the top 3 of
+its 884.
+
+Nets routed again
+-----------------
+
+The partition touched 19 nets and the top 15: the new nets, the nets that
+gained or lost a pin, and the tie nets that the used spares left. A
+comparison of the NETS and SPECIALNETS sections of each final DEF with the
+1.2 one found exactly these nets different, so the router moved no other
+wire. The old next-state nets of the changed registers (``net2874`` at the
+partition, ``_03915_`` at the top) keep their drivers and lose every load.
+So does the partition's tie net ``spare_c02_low3``.
+
+.. code-block:: text
+
+   partition: _01694_ eco_mo_net_1 to eco_mo_net_5 net1271 net1272 net2874 net5490 spare_c02_low1
+              spare_c02_low2 spare_c02_low3 spare_c05_high spare_c05_low0 spare_c07_low1
+              spare_c07_low2 spare_c10_low2 u_peak_tx.ready_pending
+   top:       _03915_ eco_mo_net_1 to eco_mo_net_3 net3212 net6123 spare_c29_high spare_c29_low0
+              spare_c29_low1 spare_c29_low2 spare_c33_low0 spare_c33_low1 u_linker.bank_loaded\[0\]
+              u_linker.event_number\[0\] u_linker.fit_y\[9\]
+
+The router reported 0 violations and 0 antenna violations at both levels.
+
+Timing
+------
+
+The worst slack of each level stays as in 1.2, from the final stages'
+reports in func (extracted, capacitance scaled 1.12 at slow and 0.88 at
+fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - corner
+     - setup WNS, 1.2
+     - setup WNS, after
+     - hold WNS, 1.2
+     - hold WNS, after
+   * - partition
+     - slow
+     - +1.098 ns
+     - +1.098 ns
+     - +0.215 ns
+     - +0.215 ns
+   * - partition
+     - fast
+     - +2.106 ns
+     - +2.106 ns
+     - +0.069 ns
+     - +0.069 ns
+   * - top
+     - slow
+     - +0.838 ns
+     - +0.838 ns
+     - +0.182 ns
+     - +0.182 ns
+   * - top
+     - fast
+     - +2.960 ns
+     - +2.960 ns
+     - +0.059 ns
+     - +0.060 ns
+
+The change's own ends (``reports/metal_eco.ends.rpt``) have at least
+1.622 ns of setup slack at slow (the queue entries, whose path from the pin
+registers crosses about 1,000 um) and at least 0.324 ns of hold slack at
+fast (the top's new flop).
+
+Sign-off
+--------
+
+``make test-metal_eco`` ran on commit ``a3b4ab8`` with ``build/metal_eco``
+empty, against the 1.2 databases whose final DEFs have these checksums::
+
+    0a9e131ff2e6a6420f0a6418815b0c16e486a49a7251f88e0539e80642d167a7  spare_cells/hough_quadrant/final/hough_quadrant.def
+    6f11e39e0a5f3746989a878d223d3ff5908c80fdec99ebdf68b0526cf95a530a  spare_cells/track_finder/final/track_finder.def
+
+The Makefile did not include ``eco/metal_only/metal_only.mk`` yet, so the
+run named both files (``make -f Makefile -f eco/metal_only/metal_only.mk``)
+and held the 1.2 databases and views as they were with ``-o``. It printed:
+
+.. code-block:: text
+
+   partition:
+   PASS  equiv        6 of 6 items passed, 41 s
+   PASS  frozen       7 of 7 items passed, 64 s
+   top:
+   PASS  equiv        6 of 6 items passed, 58 s
+   PASS  frozen       7 of 7 items passed, 75 s
+   map_spares: no spare has the function xnor2 of gate _24266_ (sg13g2_xnor2_1)
+   test-metal_eco: the mapping refuses a gate that no spare has, as expected
+   map_spares: every one of the 40 xor2 spares is used, none is left for gate _24097_ (sg13g2_xor2_1)
+   test-metal_eco: the mapping refuses a change when every spare of a function is taken, as expected
+
+``frozen`` counted 0 cells added, removed, resized or moved, and 19 and 15
+nets rerouted. The whole target took 242 s with 4 threads. The layout and
+final stages took 4 to 6 s each, and the two sign-off runs most of the
+rest. The second refusal runs the partition's scratch change on
+a copy of the 1.2 netlist in which every XOR spare drives a net.
+
+An earlier run of the two checks on the partition, on a configuration
+written the same way from the released partition's, failed ``equiv``::
+
+    fail registers: 4 of 5180 registers' next states differ from the synthesised netlist:
+    u_peak_tx.g_entry[0].value[0], ...
+
+The mapping had then matched nets by signature alone, and it took the
+layout net ``_01756_`` for ``ready_pending``. That net is ``ready_pending``
+or'ed with the condition that all 32 ``flags_hit`` bits are zero, which no
+uniform random pattern meets. The mapping now also requires equal support,
+and its patterns include blocks in which a source is 1 with a chance of
+1/8, 7/8 and 1/64. A match is still a candidate and not a proof, so the
+``equiv`` check stays the judge of every mapped change.
+
+Not tried
+---------
+
+- A new register on a clock other than ``core_clk`` or behind a clock gate
+  (the mapping joins it to a sibling's leaf), a changed output port, and a
+  spare input tied high all have code paths that no scratch change used.
+- A second change on a layout that already used spares. The mapping takes
+  a spare as free only while its outputs drive nothing, which the second
+  refusal relies on, but no chain of two changes ran.
+- Synthesis is not steered towards the spare functions. A change whose
+  cone synthesizes to other cells is refused, and its RTL must be written
+  again (as with the XNOR above).
+- The new flops are in no scan chain, as the spare flops are not, so their
+  logic is not covered by scan. The moved scan input of
+  ``u_scan.centre[0]`` was timed only by ``ends.tcl``.
+- Only ``frozen`` and ``equiv`` ran on the scratch layouts. DRC, LVS,
+  antennas, slack and electrical checks of sign-off, the GDS merge and the
+  own checks did not.
