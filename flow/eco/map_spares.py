@@ -242,7 +242,8 @@ class Mapper:
             return 1
         return None
 
-    # An existing net with room under the fanout limit, or a spare buffer on the least loaded one.
+    # An existing net with room under the fanout limit. Where every one is full, a spare buffer on
+    # the first takes the change's loads, and one load of that net moves behind it to make room.
     # Nets that a buffer copies from another come last, since they may lie far off on another path.
     def existing(self, bit, candidates):
         def rank(name):
@@ -263,10 +264,7 @@ class Mapper:
             buffer.pins["A"] = ("net", best)
             self.items.append(buffer)
             self.buffers[value] = buffer
-            if self.loads(best) < self.limit:
-                self.added[best] += 1
-            else:
-                self.moves.append(self.movable_load(best) + (("new", buffer),))
+            self.moves.append(self.movable_load(best) + (("new", buffer),))
         return ("new", buffer)
 
     # A load that can leave a full net for the spare buffer that takes the change's loads there.
