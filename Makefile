@@ -46,6 +46,7 @@ include flow/hough_quadrant/partition.mk
 -include flow/track_finder.mk
 include eco/segment_count/eco.mk
 include eco/spare_cells/spare_cells.mk
+include eco/metal_only/metal_only.mk
 
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
@@ -73,6 +74,8 @@ ci-function: $(SC_SRC)/applied
 	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
 	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
 	$(SIGNOFF) run signoff/track_finder_segment_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_segment_count
+	$(SIGNOFF) run signoff/hough_quadrant_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant_spare_cells
+	$(SIGNOFF) run signoff/track_finder_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/track_finder_spare_cells
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
@@ -134,6 +137,7 @@ signoff-spare-top:
 	$(MAKE) --no-print-directory $(SPARE)-$(TF)-gds
 	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(SPARE_TF_BUILD)/final/$(TF).def
 	$(SIGNOFF) run signoff/$(TF)_$(SPARE).toml $(SIGNOFF_RUN_FLAGS)
+	$(MAKE) --no-print-directory test-metal_eco
 .PHONY: signoff-spare-top
 
 # The kit's extra DRC rules at the top, which the top's configuration leaves out for time and
@@ -169,6 +173,10 @@ help:
 	@echo "segment_count-hold-probe    what hold repair with and without padding would add to the ECO"
 	@echo "segment_count-picture       README picture of the ECO's new cells"
 	@echo "own-checks-segment-count    own checks on the partition and the ECO's top"
+	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"
+	@echo "spare_cells-picture         README pictures of the spare clusters at both levels"
+	@echo "test-metal_eco              metal-only ECO on scratch changes at both levels: frozen and equiv sign-off, and the mapping's refusals"
+	@echo "metal_eco-LEVEL-STEP        one step of the metal-only ECO at a level (sources, synth, changes, map, eco, final, signoff)"
 	@echo "ci                        everything continuous integration runs"
 	@echo "cells                       approved cell list and don't-use list"
 	@echo "hough_quadrant-synth        partition netlist"
