@@ -621,7 +621,7 @@ Spare cells
 
 From release 1.2 on, both levels hold clusters of spare cells that a
 metal-only fix can wire into the logic. A cluster holds twelve functional
-spares and the five tie cells that hold their inputs.
+spares and the 13 tie cells that hold their inputs.
 
 .. list-table::
    :header-rows: 1
@@ -657,14 +657,15 @@ spares and the five tie cells that hold their inputs.
      - sg13g2_o21ai_1
      - 1
    * - ``tielo``
-     - sg13g2_tielo, at most 8 spare inputs each
-     - 4
+     - sg13g2_tielo, the low inputs of one spare each
+     - 12
    * - ``tiehi``
      - sg13g2_tiehi, the flops' ``RESET_B``
      - 1
 
-Every spare input is tied low by a tielo of its own cluster, except the
-flops' ``RESET_B``, which the cluster's tiehi holds high. No spare output is
+Every spare's low inputs are tied by a tielo of their own, placed in the same
+cluster, and the flops' ``RESET_B`` by the cluster's tiehi. A fix that takes
+a spare therefore rewires only that spare's tie net. No spare output is
 connected. The clock pin of each spare flop is joined to the nearest leaf of
 the level's ``core_clk`` tree that no clock gate drives and that has fewer
 than 8 sinks, which is Liberty's fanout limit. The spare flops are therefore
@@ -695,17 +696,18 @@ straight line from the register's cell centre to the flop's.
      - 8 by 5
      - the core
      - 40
-     - 680 in each partition, 2,720 in the four
+     - 1,000 in each partition, 4,000 in the four
    * - ``track_finder``
      - 4 by 13
      - x = 3,240 to 3,960 um over the full height, the top's own logic
        east of the partitions
      - 52
-     - 884
+     - 1,300
 
 A spare is named ``spare_c<NN>_<function><i>`` after its cluster and
 function, for example ``spare_c07_flop1`` or ``spare_c07_tielo3``, and the
-tie nets are ``spare_c<NN>_low<i>`` and ``spare_c<NN>_high``. Every spare
+tie nets are ``spare_c<NN>_low<i>`` (one for each spare ``i`` of the cluster,
+in the order of the table) and ``spare_c<NN>_high``. Every spare
 instance and every tie net carries ``dont_touch`` in the database, so no
 repair step of the flow sizes, buffers or removes them.
 

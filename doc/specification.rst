@@ -708,8 +708,8 @@ cell                    count  typical use in a fix
 ``sg13g2_o21ai_1``      1      OR-AND term
 ======================  =====  ==========================================
 
-Each cluster also holds four ``sg13g2_tielo`` cells and one ``sg13g2_tiehi``
-to tie its inputs, 17 cells in all.
+Each cluster also holds twelve ``sg13g2_tielo`` cells, one for each spare,
+and one ``sg13g2_tiehi`` for the flops' resets, 25 cells in all.
 
 Count and grid
 ~~~~~~~~~~~~~~
@@ -730,26 +730,31 @@ two stores push the points of the east column to their west side.
 level      region                    grid            clusters  spare cells   farthest
                                                                (functional)  register
 =========  ========================  ==============  ========  ============  ==========
-partition  the core, 1,595 x 990 um  8 x 5,          40        680 (480)     138.3 um
+partition  the core, 1,595 x 990 um  8 x 5,          40        1,000 (480)   135.3 um
                                      199 x 198 um
-top        east of the partitions,   4 x 13,         52        884 (624)     121.4 um
+top        east of the partitions,   4 x 13,         52        1,300 (624)   121.4 um
            x 3,240 to 3,960 um       180 x 159 um
 =========  ========================  ==============  ========  ============  ==========
 
 At the partition the 480 functional spares are 1.96% of the 24,543 placed
-cells of release 1.0, and the 680 spare cells take 10,233 um2, 2.04% of its
-standard-cell area. At the top the 624 functional spares are 2.01% of 31,116
-cells (the partitions and stores count as one each), and the 884 spare cells
-take 13,303 um2, 2.05%. The four partitions together hold 2,720 more. The
+cells of release 1.0, and the 1,000 spare cells take 12,556 um2, 2.51% of
+its standard-cell area. At the top the 624 functional spares are 2.01% of
+31,116 cells (the partitions and stores count as one each), and the 1,300
+spare cells take 16,322 um2, 2.52%. The four partitions together hold 4,000
+more. The
 distances are measured by the spare-cell stage on the legalized layout and
 held again by the project's own spare-cell check.
 
 Connections
 ~~~~~~~~~~~
 
-Every input of a spare is tied through a tie cell of its own cluster, with
-at most eight inputs on one tie, which is Liberty's fanout limit. Every
-output is left open. Each spare flop has its reset held inactive through the
+Every low input of a spare is tied through a tie cell of its own, placed in
+the same cluster, so a fix that takes one spare rewires that spare's tie net
+alone and leaves its neighbours' ties as they are. A first layout shared
+four ties among a cluster's 26 low inputs, eight at most on one tie (the
+fanout limit). Sign-off's extraction of the top's DEF then found one such
+net with partial parasitics, although lvs passed, and nets of one or two
+loads have not shown that. Every output is left open. Each spare flop has its reset held inactive through the
 cluster's ``sg13g2_tiehi``, and its scan enable, scan input and data input
 tied low, so no spare flop is in a scan chain and the chains stay as
 released.
@@ -768,11 +773,12 @@ engine, which are the tightest paths of the block. In a first trial at the
 top, three spare flops on the store's leaf took 77 ps from the worst setup
 path.
 
-This choice costs clock power. The 80 spare flops of a partition and the 104
-of the top load their leaves with about 25 fF each, pin and wire, so the
-block's clock power grows by about 2 mW at 137 MHz, a little under 2% of the
-block's power. The frozen check's clock tree item excepts ``spare_*``, since
-the spare flops are new sinks. A later metal-only fix then needs no clock
+This choice costs clock power. Each spare flop's clock pin and its branch
+wire switch at 137 MHz, about 7 uW a flop at the typical corner. Sign-off's
+power on the first layouts rose by 0.57 mW in each partition and by 3.1 mW
+for the block, 2.7% of its power, for its 424 spare flops. The frozen
+check's clock tree item excepts ``spare_*``, since the spare flops are new
+sinks. A later metal-only fix then needs no clock
 wire for a spare flop on ``core_clk``: it rewires the data input, the output
 and, where the new register must reset, the reset pin. A register on a gated
 clock or on ``ring_clk`` moves its clock pin to a leaf of that clock, which
@@ -793,12 +799,14 @@ Size of the change
 
 The spare-cell stage's own targets are bounded from the plan.
 
-- Cells added: the clusters times 17, so 680 at the partition and 884 at
-  the top.
+- Cells added: the clusters times 25, so 1,000 at the partition and 1,300
+  at the top.
 - Cells removed, moved and resized: none. Every released cell is locked
   while the spares are legalized, and fill cells are placed again around
   them.
-- Nets rerouted: the new tie nets (five a cluster, 200 and 260), plus the
+- Nets rerouted: the new tie nets (13 a cluster, 520 and 676), plus the
   clock leaves that gain a spare flop (at most two a cluster, so at most 80
-  and 104). The bounds are 300 at the partition and 400 at the top, which
-  also leave room for nets that the router moves to make way.
+  and 104), 600 and 780 in all. The detailed router also moves existing
+  nets that are in the way of the new wires. On the partition's first
+  layout it moved 109 of them beside its 256 own nets, so half as many again
+  is allowed, and the bounds are 900 at the partition and 1,200 at the top.

@@ -74,7 +74,7 @@ reason = "spare cells are unused logic by design: their inputs are tied, their o
 # Goals from the plan in the specification (Spare cells)
 [[goal]]
 figure = "cells_added"
-max = 884
+max = 1300
 
 [[goal]]
 figure = "cells_removed"
@@ -90,4 +90,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 1200

@@ -13,7 +13,8 @@ set spare_mix {
     oai  sg13g2_o21ai_1   1
 }
 
-# Ties: every input low, the flops' reset high, at most this many inputs on one tie cell
+# Ties: every input low through a tie of its own for each spare, the flops' reset high through one
+# tie for the cluster, and at most this many inputs on one tie
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_high_pins {RESET_B}

@@ -111,7 +111,8 @@ proc spare_grid_points {columns rows region halo_um} {
 
 # Clusters
 # Cells of a cluster start on their grid point and are legalized into free sites around it. Every
-# input is tied: low through the cluster's low ties, a few at most on each, and the flops' reset high.
+# input is tied: low through a tie cell of its own for each spare, and the flops' reset high
+# through one tie for the cluster. A fix that takes a spare then rewires its own tie net alone.
 proc spare_master {name} {
     set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
@@ -141,13 +142,13 @@ proc spare_cluster {index point} {
     lassign $point x y
     set cells {}
     set flops {}
-    set low {}
+    set ties {}
     set high {}
     foreach {function master_name count} $spare_mix {
         set master [spare_master $master_name]
         for {set number 0} {$number < $count} {incr number} {
             set inst [odb::dbInst_create $block $master ${prefix}_$function$number]
-            lappend cells $inst
+            set low {}
             foreach iterm [spare_inputs $inst] {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq $spare_clock_pin && $function eq "flop"} {
@@ -159,23 +160,23 @@ proc spare_cluster {index point} {
                     lappend low $iterm
                 }
             }
+            if {[llength $low] > $spare_tie_fanout} {
+                error "spares: [$inst getName] has more low inputs than one tie may drive"
+            }
+            set tie [odb::dbInst_create $block [spare_master $spare_tie_low] ${prefix}_tielo[llength $cells]]
+            set net [odb::dbNet_create $block ${prefix}_low[llength $cells]]
+            [spare_driver_pin $tie] connect $net
+            foreach iterm $low {
+                $iterm connect $net
+            }
+            lappend ties $tie
+            lappend cells $inst
             if {$function eq "flop"} {
                 lappend flops $inst
             }
         }
     }
 
-    set ties {}
-    set groups [expr {([llength $low] + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set tie [odb::dbInst_create $block [spare_master $spare_tie_low] ${prefix}_tielo$group]
-        set net [odb::dbNet_create $block ${prefix}_low$group]
-        [spare_driver_pin $tie] connect $net
-        foreach iterm [lrange $low [expr {$group * $spare_tie_fanout}] [expr {($group + 1) * $spare_tie_fanout - 1}]] {
-            $iterm connect $net
-        }
-        lappend ties $tie
-    }
     if {[llength $high] > $spare_tie_fanout} {
         error "spares: $prefix has more high inputs than one tie may drive"
     }
