@@ -371,22 +371,23 @@ own-reset-layout-bad:
 	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/layout.f,$(OWN_BAD)/reset/layout.log))
 .PHONY: own-scan-bad own-scan-spare-bad own-reset-bad own-reset-layout-bad
 
-# Spare-cell check on a small layout of two full clusters, which must pass, and on seven faulty copies:
+# Spare-cell check on a small layout of two full clusters, which must pass, and on eight faulty copies:
 # a nand input moved to a register's D net, an inverter driving another, a cluster without its xor,
-# every spare flop 5 mm away, a spare flop clocked by a clock gate or on an SRAM's leaf, and a line
-# that is not DEF. A missing DEF must fail too.
+# a nor input on the nand's tie, every spare flop 5 mm away, a spare flop clocked by a clock gate or on
+# an SRAM's leaf, and a line that is not DEF. A missing DEF must fail too.
 # OWN_SPARE_BAD_DEF and OWN_SPARE_BAD_LEVEL put a level's final DEF in place of the small layout.
 # The dont_touch part runs on databases of the small layout, one of them with a spare that lacks it.
 OWN_SPARE_BAD := $(OWN_BAD)/spare_cells
 OWN_SPARE_BAD_LEVEL ?= small
 OWN_SPARE_BAD_DEF ?= $(OWN_SPARE_BAD)/small.def
-OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix reach:reach gated:clock macro:clock garbled:layout
+OWN_SPARE_FAULTS := input:ties output:outputs cluster:mix shared:tie_nets reach:reach gated:clock macro:clock \
+    garbled:layout
 OWN_MACRO_LEFS_small := $(MACRO_LEFS)
 
-# $(call own_spare_fault,fault,item that must fail)
+# $(call own_spare_fault,fault,item that must fail, with _ for a space)
 define own_spare_fault
 	python3 $(OWN_CASES)/spare_cells/mutate_spares.py $(1) $(OWN_SPARE_BAD_DEF) $(OWN_SPARE_BAD)/$(1).def
-	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/$(1).def,$(OWN_SPARE_BAD)/$(1).txt),spare cells $(OWN_SPARE_BAD_LEVEL) $(2): FAIL,$(OWN_SPARE_BAD)/$(1).out)
+	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/$(1).def,$(OWN_SPARE_BAD)/$(1).txt),spare cells $(OWN_SPARE_BAD_LEVEL) $(subst _, ,$(2)): FAIL,$(OWN_SPARE_BAD)/$(1).out)
 
 endef
 

@@ -66,8 +66,8 @@ def setting(values, name, convert=str):
 def plan_of(values, masters, level):
     """The plan's cluster as {function: (master, count)}, ties included, with its limits and pins.
 
-    A cluster has as many low ties as its low inputs need at the tie fanout, and as many high ties as
-    its inputs among the high pins need."""
+    Every spare with a low input has a low tie of its own (specification, Spare cells, Connections), and
+    the cluster has as many high ties as its inputs among the high pins need at the tie fanout."""
     words = setting(values, "spare_mix").split()
     if not words or len(words) % 3 != 0:
         raise PlanError(f"spare_mix is not a list of function, master and count: {' '.join(words)}")
@@ -80,25 +80,28 @@ def plan_of(values, masters, level):
         "high_pins": setting(values, "spare_high_pins").split(),
     }
     mix = {}
-    low = high = 0
+    low_ties = high = 0
     for function, master, count in zip(words[0::3], words[1::3], words[2::3]):
         if function in mix or function in ("tielo", "tiehi") or not count.isdigit() or int(count) == 0:
             raise PlanError(f"spare_mix: cannot read {function} {master} {count}")
         if master not in masters:
             raise PlanError(f"spare_mix: no LEF view of {master}")
         mix[function] = (master, int(count))
+        low = 0
         for pin, direction in masters[master]["pins"].items():
             if direction != "INPUT" or (function == "flop" and pin == plan["clock_pin"]):
                 continue
             if pin in plan["high_pins"]:
                 high += int(count)
             else:
-                low += int(count)
+                low += 1
+        if low > plan["tie_loads"]:
+            raise PlanError(f"spare_mix: {master} has more low inputs than one tie may drive")
+        low_ties += int(count) if low else 0
     if "flop" not in mix:
         raise PlanError("spare_mix has no flop")
-    fanout = plan["tie_loads"]
-    mix["tielo"] = (setting(values, "spare_tie_low"), -(-low // fanout))
-    mix["tiehi"] = (setting(values, "spare_tie_high"), -(-high // fanout))
+    mix["tielo"] = (setting(values, "spare_tie_low"), low_ties)
+    mix["tiehi"] = (setting(values, "spare_tie_high"), -(-high // plan["tie_loads"]))
     plan["mix"] = {function: entry for function, entry in mix.items() if entry[1] > 0}
     grid = setting(values, f"spare_grid({level})").split() if f"spare_grid({level})" in values else []
     if "columns" in grid and "rows" in grid:
@@ -562,7 +565,11 @@ def check(report, plan, masters, kinds, layout, clock_ports):
         for owner, pin in loads:
             if owner == "PIN" or spares.get(owner, ("",))[0] != cluster:
                 problems.append(f"{net} reaches {owner}/{pin}, outside cluster c{cluster}")
-    report.item("tie nets", problems, f"{ties} tie cells, at most {most} loads on a tie net (limit {plan['tie_loads']})")
+        tied = sorted({owner for owner, _ in loads})
+        if function == "tielo" and len(tied) > 1:
+            problems.append(f"{net} ties {len(tied)} spares ({', '.join(tied[:3])}), not one")
+    report.item("tie nets", problems, f"{ties} tie cells, each low one for a single spare, at most {most} loads "
+                f"on a tie net (limit {plan['tie_loads']})")
 
     # Outputs
     problems = []

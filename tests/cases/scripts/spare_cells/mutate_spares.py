@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copies a DEF with one spare-cell fault: an input on a functional net, a loaded output, a cluster short of
-a cell, spare flops far from every register, a spare flop clocked behind a clock gate or beside an SRAM,
-or a net line that is not DEF."""
+a cell, two spares on one low tie, spare flops far from every register, a spare flop clocked behind a
+clock gate or beside an SRAM, or a net line that is not DEF."""
 
 import re
 import sys
@@ -57,6 +57,16 @@ elif fault == "cluster":
     text = re.sub(rf" \( {cell} \S+ \)", "", text)
     text = recount(text, "COMPONENTS", -1)
     print(f"mutate_spares: {cell} removed")
+elif fault == "shared":
+    # The first nor's A leaves its own tie net for that of the first nand of its cluster.
+    cell = first_spare("nor")
+    text = take_pin(text, cell, "A")
+    nand = re.sub(r"_nor\d+$", "_nand0", cell)
+    net = re.search(rf"^    - (\S+) [^\n]*?\( {nand} A \)", text, re.M)
+    if not net:
+        sys.exit(f"mutate_spares: {nand}/A is on no net in {source}")
+    text = text[:net.end()] + f" ( {cell} A )" + text[net.end():]
+    print(f"mutate_spares: {cell}/A joined to {net.group(1)}")
 elif fault == "reach":
     # Every spare flop moves 5 mm to the east, out of reach of every register.
     text, count = re.subn(r"^(\s*- spare_c\d+_flop\d+ \S+ .*?\+ (?:PLACED|FIXED) \( )(-?\d+)",

@@ -76,14 +76,16 @@ def main():
     # Spare clusters of the plan's mix, their flops on the ungated leaves
     for cluster, ((x, y), leaf) in enumerate(zip([(100, 100), (300, 200)], ["clknet_leaf_0", "clknet_leaf_1"])):
         prefix = f"spare_c{cluster:02d}"
-        low_inputs = []
         high_inputs = []
         offset = 0.0
+        spares = 0
         for function, (master, count) in plan["mix"].items():
             for number in range(count):
                 name = f"{prefix}_{function}{number}"
                 place(name, master, x + offset, y)
                 offset += masters[master]["size"][0]
+                if function in ("tielo", "tiehi"):
+                    continue
                 for pin, direction in masters[master]["pins"].items():
                     if direction != "INPUT":
                         continue
@@ -92,11 +94,9 @@ def main():
                     elif pin in plan["high_pins"]:
                         high_inputs.append((name, pin))
                     else:
-                        low_inputs.append((name, pin))
-        for index, pin in enumerate(low_inputs):
-            join(f"{prefix}_low{index // plan['tie_loads']}", *pin)
-        for number in range(plan["mix"]["tielo"][1]):
-            join(f"{prefix}_low{number}", f"{prefix}_tielo{number}", "L_LO")
+                        join(f"{prefix}_low{spares}", name, pin)
+                join(f"{prefix}_low{spares}", f"{prefix}_tielo{spares}", "L_LO")
+                spares += 1
         for pin in high_inputs:
             join(f"{prefix}_high", *pin)
         join(f"{prefix}_high", f"{prefix}_tiehi0", "L_HI")
