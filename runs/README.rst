@@ -273,3 +273,14 @@ records beside this table give causes and fixes.
      - 500,845, 646,855, 648,643
      - release_1_1.rst
 
+   * - spare cells, first layouts (``47c0b43``)
+     - partition and top, 1.2
+     - GDS; SIGNOFF FAIL on nets rerouted (both), levels and one tie net's
+       parasitics (top)
+     - +1.119, +0.899
+     - 0
+     - +0.082, +0.082
+     - 0
+     - 0
+     - 511,078, 661,950
+     - spare_cells.rst

@@ -178,7 +178,7 @@ $(4)/signoff.toml: $(MO_SIGNOFF_$(2)) $(4)/final.odb $(MO_DIR)/scratch_signoff.p
 	    --def $(4)/final/$(2).def --start $(MO_START_$(2))/final/$(2).def --output $$@
 
 $(1)-signoff: $(4)/signoff.toml $(4)/reports/metal_eco.ends.rpt
-	$(SIGNOFF) run $$< --only frozen,equiv -j $(MO_SIGNOFF_JOBS) --out $(4)/signoff | tee $(4)/signoff.log
+	$$(SIGNOFF) run $$< --only frozen,equiv -j $(MO_SIGNOFF_JOBS) --out $(4)/signoff | tee $(4)/signoff.log
 	grep -q '^PASS  frozen' $(4)/signoff.log && grep -q '^PASS  equiv' $(4)/signoff.log
 	@echo "$(1): 1.2 and after the change, final stage at both corners:"
 	@grep '^final: \(slow\|fast\) ' $(MO_START_$(2))/final.log $(4)/final.log
