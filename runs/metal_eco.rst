@@ -266,3 +266,26 @@ Not tried
 - Only ``frozen`` and ``equiv`` ran on the scratch layouts. DRC, LVS,
   antennas, slack and electrical checks of sign-off, the GDS merge and the
   own checks did not.
+
+Rerun on the final 1.2 layouts
+------------------------------
+
+The runs above used the first 1.2 layouts, whose clusters shared four tie
+cells. Each spare now has a tie cell of its own (``spare_cells.rst``), so
+the stage ran again, through ``make test-metal_eco`` from the Makefile, on
+commit ``9984e68`` with the scratch sign-off recipe fixed (``7af807d``). The
+top used the same three spares. The partition's flop and NAND2 moved to
+another cluster (``spare_c12_flop1``, ``spare_c10_nand1``), since the
+legalized places of the clusters changed. Both levels passed again:
+
+============  ==========================================  =============  ======  ======
+level         spares used                                 nets rerouted  frozen  equiv
+============  ==========================================  =============  ======  ======
+partition     c12 flop1, c07 xor0, c02 oai0, c10 nand1,   17             7 of 7  6 of 6
+              c10 buf0
+top           c29 flop0, c29 xor0, c33 mux0               13             7 of 7  6 of 6
+============  ==========================================  =============  ======  ======
+
+Frozen counted no cell added, removed, moved or resized at either level.
+The two refusals (no XNOR spare, every XOR spare taken) gave the same
+messages. The whole target took about five minutes beside a sign-off run.
