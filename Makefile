@@ -93,7 +93,7 @@ ci-early: $(HQ_BUILD)/global_place.odb
 # then the project's own checks across the three hierarchies. Every step runs
 # even after one fails, and the target fails if any did.
 SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
-    own-checks own-checks-segment-count
+    own-checks own-checks-segment-count own-checks-spare-cells
 
 # RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
 # run's main figures into runs/signoff.csv, which the record check compares later runs with.
@@ -173,6 +173,7 @@ help:
 	@echo "segment_count-hold-probe    what hold repair with and without padding would add to the ECO"
 	@echo "segment_count-picture       README picture of the ECO's new cells"
 	@echo "own-checks-segment-count    own checks on the partition and the ECO's top"
+	@echo "own-checks-spare-cells      own checks on the 1.2 partition and top, the spare-cell plan check among them"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"
 	@echo "spare_cells-picture         README pictures of the spare clusters at both levels"
 	@echo "test-metal_eco              metal-only ECO on scratch changes at both levels: frozen and equiv sign-off, and the mapping's refusals"
