@@ -284,3 +284,13 @@ records beside this table give causes and fixes.
      - 0
      - 511,078, 661,950
      - spare_cells.rst
+   * - spare cells, a tie cell for each spare, recording runs (``9984e68``)
+     - partition and top, 1.2
+     - GDS, SIGNOFF PASS at both levels (30 and 31 checks), figures recorded
+     - +1.119, +0.901
+     - 0
+     - +0.082, +0.082
+     - 0
+     - 0
+     - 513,401, 664,965
+     - spare_cells.rst

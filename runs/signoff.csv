@@ -12,6 +12,19 @@ hough_quadrant,setup_slack_ns,1.11385
 hough_quadrant,synth_cells,17352
 hough_quadrant,timed_endpoints,31944
 hough_quadrant,wire_length_um,1.45442e+06
+hough_quadrant_spare_cells,bench_cycles_per_event,367
+hough_quadrant_spare_cells,cell_area_um2,513401
+hough_quadrant_spare_cells,core_area_um2,1.57966e+06
+hough_quadrant_spare_cells,die_area_um2,1.6e+06
+hough_quadrant_spare_cells,excepted_endpoints,0
+hough_quadrant_spare_cells,exceptions,4
+hough_quadrant_spare_cells,hold_slack_ns,0.081801
+hough_quadrant_spare_cells,period_ns,7.299
+hough_quadrant_spare_cells,power_mw,23.8632
+hough_quadrant_spare_cells,setup_slack_ns,1.11939
+hough_quadrant_spare_cells,synth_cells,17352
+hough_quadrant_spare_cells,timed_endpoints,31944
+hough_quadrant_spare_cells,wire_length_um,1.46865e+06
 track_finder,bench_cycles_per_event,367
 track_finder,cell_area_um2,646855
 track_finder,core_area_um2,8.17296e+06
@@ -40,3 +53,17 @@ track_finder_segment_count,setup_slack_ns,0.904473
 track_finder_segment_count,synth_cells,23189
 track_finder_segment_count,timed_endpoints,37426
 track_finder_segment_count,wire_length_um,1.69058e+06
+track_finder_spare_cells,bench_cycles_per_event,367
+track_finder_spare_cells,cell_area_um2,664965
+track_finder_spare_cells,core_area_um2,8.17296e+06
+track_finder_spare_cells,die_area_um2,8.1774e+06
+track_finder_spare_cells,excepted_endpoints,1132
+track_finder_spare_cells,exceptions,11
+track_finder_spare_cells,hold_slack_ns,0.081757
+track_finder_spare_cells,max_delays_ns,47.299
+track_finder_spare_cells,period_ns,7.299
+track_finder_spare_cells,power_mw,118.397
+track_finder_spare_cells,setup_slack_ns,0.900581
+track_finder_spare_cells,synth_cells,23189
+track_finder_spare_cells,timed_endpoints,37426
+track_finder_spare_cells,wire_length_um,1.70912e+06

@@ -101,3 +101,29 @@ nets rerouted       --                365               --                512
 The spare flops' clock pins cost about 0.57 mW a partition and 3.1 mW for
 the block, 2.7% of its power, which is the price of keeping
 ``check_setup`` clean.
+
+Recording runs
+--------------
+
+With a tie cell for each spare (``9984e68``), both levels were built again
+and signed off with ``--record``, in the working checkout and against the
+ordinary bars. The partition's run gave ``SIGNOFF PASS
+hough_quadrant_spare_cells: 30 passed`` and the top's ``SIGNOFF PASS
+track_finder_spare_cells: 31 passed``, with ``levels`` on the partition's
+run. Their rows are in ``runs/signoff.csv``. The frozen figures:
+
+=================  ==========  ==========  ==========  ==========
+figure             partition   goal        top         goal
+=================  ==========  ==========  ==========  ==========
+cells_added        1,000       1,000       1,300       1,300
+cells_removed      0           0           0           0
+cells_moved        0           0           0           0
+cells_resized      0           0           0           0
+nets_rerouted      711         900         951         1,200
+=================  ==========  ==========  ==========  ==========
+
+The router moved 135 existing nets at the partition beside its 576 own
+(520 tie nets, 56 clock leaves) and 215 at the top beside its 736 (676 and
+60). Setup at slow stayed at +1.119 ns in the partition and went from
++0.904 to +0.901 ns at the top, and hold stayed at +0.082 ns at both.
+``make test-metal_eco`` passed on these layouts too (``metal_eco.rst``).
