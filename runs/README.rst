@@ -294,3 +294,14 @@ records beside this table give causes and fixes.
      - 0
      - 513,401, 664,965
      - spare_cells.rst
+   * - release 1.2, ``c6dc788``
+     - all five
+     - GDS, SIGNOFF PASS at every level (release bars), metal-only ECO test,
+       own checks pass, hand-off of 1.2 written and read back
+     - +1.114, +0.919, +0.904, +1.119, +0.901
+     - 0
+     - +0.080, +0.094, +0.082, +0.082, +0.082
+     - 0
+     - 0
+     - 500,845, 646,855, 648,643, 513,401, 664,965
+     - release_1_2.rst
