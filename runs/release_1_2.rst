@@ -245,6 +245,15 @@ What would be tried next, for each:
 - Top, setup at fast: ``trk_ready`` into the output register. Nothing would
   be tried.
 
+Continuous integration
+----------------------
+
+After the release run, with the machine otherwise idle, ``.ci/run`` ran on
+a clean checkout of ``c6dc788`` with an empty ``HOME`` (``env -i`` with
+``PATH`` alone). It passed in 1,054 s (17 min 34 s, from 06:58:03 to 07:15:37),
+within the 20-minute aim. The last earlier
+measurement, 22 min 53 s, shared the machine with another run.
+
 Not run or left out
 -------------------
 
