@@ -12,17 +12,7 @@ source [flow_env ECO_SETTINGS]
 
 # Routed database of release 1.2
 set ::clock_tree_built 1
-define_corners slow fast
-read_physical_libraries
-foreach corner {slow fast} {
-    foreach liberty [flow_env LIB_[string toupper $corner]] {
-        read_liberty -corner $corner $liberty
-    }
-}
-read_db [flow_env ECO_START]
-read_sdc [flow_env SDC]
-read_parasitics_model
-apply_dont_use
+eco_load_routed [flow_env ECO_START]
 if {[info exists trunk_layers]} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
 } else {
@@ -41,13 +31,7 @@ puts "metal_eco: [llength $::metal_eco::used] spares used, [dict size $::eco::to
 # Routing of the touched nets alone; fill and cells stay
 eco_clear_touched_wires
 global_route -end_incremental
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc [flow_report_path metal_eco.drc.rpt]
-set violations [detailed_route -check_only -output_drc [flow_report_path metal_eco.drc.rpt]]
-if {$violations > 0} {
-    error "metal_eco: $violations router violations left"
-}
-set antennas [check_antennas -report_file [flow_report_path metal_eco.antenna.rpt]]
+set antennas [eco_route_checked metal_eco $min_signal_layer $max_signal_layer]
 if {$antennas > 0} {
     error "metal_eco: $antennas antenna violations, which a metal-only change cannot mend with diodes"
 }

@@ -12,23 +12,13 @@ source [file join [file dirname [info script]] settings.tcl]
 
 # Released routed database
 set ::clock_tree_built 1
-define_corners slow fast
-read_physical_libraries
-foreach corner {slow fast} {
-    foreach liberty [flow_env LIB_[string toupper $corner]] {
-        read_liberty -corner $corner $liberty
-    }
-}
-read_db [flow_env SPARE_START]
-read_sdc [flow_env SDC]
-read_parasitics_model
-apply_dont_use
+eco_load_routed [flow_env SPARE_START]
 if {[info exists trunk_layers]} {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
 } else {
     set_routing_layers -signal $min_signal_layer-$max_signal_layer
 }
-set released_cells [llength [lsearch -all -inline -not [lmap inst [[spare_block] getInsts] {
+set released_cells [llength [lsearch -all -inline -not [lmap inst [[eco_block] getInsts] {
     expr {[string match sg13g2_fill_* [[$inst getMaster] getName]] ? "" : $inst}}] ""]]
 
 remove_fillers
@@ -84,13 +74,7 @@ filler_placement $fill_cells
 global_connect
 global_route -end_incremental
 check_placement -verbose
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc [flow_report_path spares.drc.rpt]
-set violations [detailed_route -check_only -output_drc [flow_report_path spares.drc.rpt]]
-if {$violations > 0} {
-    error "spares: $violations router violations left"
-}
-set antennas [check_antennas -report_file [flow_report_path spares.antenna.rpt]]
+set antennas [eco_route_checked spares $min_signal_layer $max_signal_layer]
 if {$antennas > 0} {
     error "spares: $antennas antenna violations"
 }
@@ -104,7 +88,7 @@ foreach inst $spares {
     set spare_area [expr {$spare_area + [spare_um [$master getWidth]] * [spare_um [$master getHeight]]}]
 }
 set cell_area 0
-foreach inst [[spare_block] getInsts] {
+foreach inst [[eco_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]] || [string match spare_* [$inst getName]]} {
         continue

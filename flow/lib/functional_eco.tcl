@@ -550,3 +550,30 @@ proc eco_instances_since {names} {
     }
     return $added
 }
+
+# A routed database by its path, with the slow and fast corners loaded together
+proc eco_load_routed {path} {
+    define_corners slow fast
+    read_physical_libraries
+    foreach corner {slow fast} {
+        foreach liberty [flow_env LIB_[string toupper $corner]] {
+            read_liberty -corner $corner $liberty
+        }
+    }
+    read_db $path
+    read_sdc [flow_env SDC]
+    read_parasitics_model
+    apply_dont_use
+}
+
+# Detailed route of what changed; router markers stop the stage, and the antenna violations are
+# returned for the caller to judge
+proc eco_route_checked {name bottom_layer top_layer} {
+    set report [flow_report_path $name.drc.rpt]
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report
+    set violations [detailed_route -check_only -output_drc $report]
+    if {$violations > 0} {
+        error "$name: $violations router violations left"
+    }
+    return [check_antennas -report_file [flow_report_path $name.antenna.rpt]]
+}

@@ -1,20 +1,12 @@
-# Spare-cell clusters on a routed database: grid, cells, ties and clock leaves
-
-proc spare_block {} {
-    return [ord::get_db_block]
-}
+# Spare-cell clusters on a routed database: grid, cells, ties and clock leaves. Sourced after
+# functional_eco.tcl, whose block, centre and load procs it uses.
 
 proc spare_um {dbu} {
-    return [expr {double($dbu) / [[spare_block] getDefUnits]}]
+    return [expr {double($dbu) / [[eco_block] getDefUnits]}]
 }
 
 proc spare_dbu {um} {
-    return [expr {round($um * [[spare_block] getDefUnits])}]
-}
-
-proc spare_centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [expr {round($um * [[eco_block] getDefUnits])}]
 }
 
 # Grid points
@@ -22,14 +14,14 @@ proc spare_centre {inst} {
 # placement blockage moves straight out to the nearest side that is free and lies in the region.
 proc spare_keepout_boxes {halo} {
     set boxes {}
-    foreach inst [[spare_block] getInsts] {
+    foreach inst [[eco_block] getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
             lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
         }
     }
-    foreach blockage [[spare_block] getBlockages] {
+    foreach blockage [[eco_block] getBlockages] {
         set box [$blockage getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
@@ -52,7 +44,7 @@ proc spare_free {x y boxes} {
 
 proc spare_grid_points {columns rows region halo_um} {
     if {$region eq "core"} {
-        set core [[spare_block] getCoreArea]
+        set core [[eco_block] getCoreArea]
         set region [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
     } else {
         set region [lmap value $region {spare_dbu $value}]
@@ -137,7 +129,7 @@ proc spare_inputs {inst} {
 
 proc spare_cluster {index point} {
     global spare_mix spare_tie_low spare_tie_high spare_high_pins spare_tie_fanout spare_clock_pin
-    set block [spare_block]
+    set block [eco_block]
     set prefix [format "spare_c%02d" $index]
     lassign $point x y
     set cells {}
@@ -244,19 +236,9 @@ proc spare_ungated {net clock} {
     return 0
 }
 
-proc spare_sinks {net} {
-    set sinks 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr sinks
-        }
-    }
-    return $sinks
-}
-
 proc spare_clock_leaves {clock clock_pin} {
     set leaves {}
-    foreach net [[spare_block] getNets] {
+    foreach net [[eco_block] getNets] {
         if {[$net getSigType] ne "CLOCK" && [$net getSigType] ne "SIGNAL"} {
             continue
         }
@@ -286,16 +268,16 @@ proc spare_clock_leaves {clock clock_pin} {
 }
 
 proc spare_join_clock {flop leaves clock_pin fanout_limit} {
-    lassign [spare_centre $flop] x y
+    lassign [eco_centre $flop] x y
     set best ""
     set best_distance 0
     foreach net $leaves {
-        if {[spare_sinks $net] >= $fanout_limit} {
+        if {[eco_loads $net] >= $fanout_limit} {
             continue
         }
         set distance -1
         foreach iterm [$net getITerms] {
-            lassign [spare_centre [$iterm getInst]] px py
+            lassign [eco_centre [$iterm getInst]] px py
             set length [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance < 0 || $length < $distance} {
                 set distance $length
@@ -315,14 +297,14 @@ proc spare_join_clock {flop leaves clock_pin fanout_limit} {
 
 # Distance from every register to its nearest spare flop
 proc spare_register_distances {flops} {
-    set points [lmap flop $flops {spare_centre $flop}]
+    set points [lmap flop $flops {eco_centre $flop}]
     set worst 0
     set worst_name ""
-    foreach inst [[spare_block] getInsts] {
+    foreach inst [[eco_block] getInsts] {
         if {![string match $::register_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
             continue
         }
-        lassign [spare_centre $inst] x y
+        lassign [eco_centre $inst] x y
         set nearest -1
         foreach point $points {
             lassign $point px py
