@@ -254,6 +254,19 @@ a clean checkout of ``c6dc788`` with an empty ``HOME`` (``env -i`` with
 within the 20-minute aim. The last earlier
 measurement, 22 min 53 s, shared the machine with another run.
 
+Commits after the release
+-------------------------
+
+``13b1b53`` folds the routed-database load and the checked detailed route
+of the spare-cell stage and the metal-only ECO into two procs of
+``flow/lib/functional_eco.tcl``, and drops three procs of
+``flow/lib/spare_cells.tcl`` that repeated ones of that file. Rebuilt on
+that commit, the 1.1 top and both 1.2 levels gave the final DEFs above
+(``cab90645...``, ``61e9bd4e...``, ``ba6e8b18...``), and ``make
+test-metal_eco``, ``make test-segment_count`` and ``make
+test-own-spare-cells`` passed. No sign-off run was repeated on it. The
+other later commits add only records and documents.
+
 Not run or left out
 -------------------
 
