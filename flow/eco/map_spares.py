@@ -4,7 +4,9 @@
 The cones of the new and changed registers (and changed outputs) are taken from the patched
 netlist as patch_cones.py takes them, but a cone ends as well at every net whose signature the
 routed layout already has, so that only logic that is new needs a spare. Each new gate and flop
-goes onto the free spare of its function nearest to the layout cells it connects to."""
+goes onto the free spare of its function nearest to the layout cells it connects to, and a gate
+whose function no spare has is first built from spare functions by the rules below. Every new flop
+joins the nearest scan chain of its clock."""
 
 import argparse
 import re
@@ -14,7 +16,7 @@ import liberty
 import netlist
 from cut_registers import register_key, registers
 from patch_cones import SCAN_TWINS, TREE_PINS, tcl_word
-from signatures import Signatures
+from signatures import Signatures, compile_function
 
 SCAN_PINS = ("SCD", "SCE")
 
@@ -23,11 +25,70 @@ SCAN_PINS = ("SCD", "SCE")
 # and support, since a signature alone can miss a difference that needs many sources to agree.
 ENTROPY = 16
 
+# Rules for the approved functions that no spare has. Each part is a function with its inputs, which
+# are pins of the gate or earlier parts (numbered from 1), and the last part drives the gate's
+# output. A part whose function no spare has either is built by its own rule in turn.
+DECOMPOSITIONS = {
+    "a21o": [("a21oi", {"A1": "A1", "A2": "A2", "B1": "B1"}), ("inv", {"A": 1})],
+    "and2": [("nand2", {"A": "A", "B": "B"}), ("inv", {"A": 1})],
+    "and3": [("nand2", {"A": "A", "B": "B"}), ("inv", {"A": "C"}), ("nor2", {"A": 1, "B": 2})],
+    "nand2b": [("inv", {"A": "A_N"}), ("nand2", {"A": 1, "B": "B"})],
+    "nand3": [("and2", {"A": "A", "B": "B"}), ("nand2", {"A": 1, "B": "C"})],
+    "nand3b": [("nand2", {"A": "B", "B": "C"}), ("nor2", {"A": 1, "B": "A_N"}), ("inv", {"A": 2})],
+    "nor2b": [("inv", {"A": "B_N"}), ("nor2", {"A": "A", "B": 1})],
+    "nor3": [("or2", {"A": "A", "B": "B"}), ("nor2", {"A": 1, "B": "C"})],
+    "or2": [("nor2", {"A": "A", "B": "B"}), ("inv", {"A": 1})],
+    "or3": [("nor2", {"A": "A", "B": "B"}), ("inv", {"A": "C"}), ("nand2", {"A": 1, "B": 2})],
+    "xnor2": [("xor2", {"A": "A", "B": "B"}), ("inv", {"A": 1})],
+}
+
 
 # Cells of one function differ only in drive. A plain flop takes a scan flop, whose scan pins stay
 # tied low.
 def function_of(master):
     return re.sub(r"_\d+$", "", re.sub(r"^sg13g2_", "", SCAN_TWINS.get(master, master)))
+
+
+# Every rule must give its function's truth table from the Liberty functions of its parts, with
+# each input of the gate and each part but the last feeding exactly one part.
+def check_decompositions(cells):
+    library = {}
+    for name, cell in sorted(cells.items()):
+        if name.startswith("sg13g2_") and not cell.sequential and len(cell.functions) == 1:
+            text = next(iter(cell.functions.values()))
+            if text not in ("0", "1"):
+                library.setdefault(function_of(name), compile_function(text))
+
+    def evaluate(function, values, depth):
+        if depth > len(DECOMPOSITIONS):
+            raise SystemExit("map_spares: the rules for %s do not end" % function)
+        if function not in DECOMPOSITIONS:
+            names, compiled = library[function]
+            return compiled(1, *[values[name] for name in names])
+        results = []
+        for part, connections in DECOMPOSITIONS[function]:
+            inputs = {pin: results[source - 1] if isinstance(source, int) else values[source]
+                      for pin, source in connections.items()}
+            results.append(evaluate(part, inputs, depth + 1))
+        return results[-1]
+
+    for function, rule in sorted(DECOMPOSITIONS.items()):
+        if function not in library:
+            raise SystemExit("map_spares: the rule for %s names a function that no library cell has" % function)
+        names = library[function][0]
+        sources = [source for _, connections in rule for source in connections.values()]
+        for part, connections in rule:
+            if part not in library or sorted(connections) != library[part][0]:
+                raise SystemExit("map_spares: the rule for %s has a %s part with pins %s" %
+                                 (function, part, ", ".join(sorted(connections))))
+        if sorted(source for source in sources if not isinstance(source, int)) != names or \
+                sorted(source for source in sources if isinstance(source, int)) != list(range(1, len(rule))):
+            raise SystemExit("map_spares: the rule for %s does not use each input and part exactly once" % function)
+        for row in range(1 << len(names)):
+            values = {name: row >> index & 1 for index, name in enumerate(names)}
+            if evaluate(function, values, 0) != library[function][1](1, *[values[name] for name in names]):
+                raise SystemExit("map_spares: the rule for %s is wrong at %s" %
+                                 (function, ", ".join("%s=%d" % entry for entry in sorted(values.items()))))
 
 
 def read_sizes(paths):
@@ -93,11 +154,12 @@ def read_spares(path):
 class Item:
     """A new cell of the change: a copied gate, a new register or a buffer of the change's loads."""
 
-    def __init__(self, kind, source, master, net):
+    def __init__(self, kind, source, master, net, function=None, part="whole"):
         self.kind = kind
         self.source = source
         self.master = master
-        self.function = function_of(master)
+        self.function = function or function_of(master)
+        self.part = part
         self.net = net
         self.output = None
         self.pins = {}
@@ -109,6 +171,7 @@ class Item:
 class Mapper:
     def __init__(self, arguments):
         self.cells = liberty.read(arguments.liberty)
+        check_decompositions(self.cells)
         self.limit = arguments.fanout_limit
         self.prefix = arguments.prefix
         self.spare_clock = arguments.spare_clock
@@ -176,6 +239,7 @@ class Mapper:
 
     # A spare is free while none of its outputs drives a net.
     def check_spares(self):
+        self.spare_outputs = {}
         for spare in self.spares:
             instance = self.layout.instances.get(spare["name"])
             if instance is None:
@@ -186,6 +250,7 @@ class Mapper:
             spare["function"] = function_of(instance.master)
             spare["free"] = not any(instance.pins.get(pin) for pin in self.cells[instance.master].outputs())
             spare["centre"] = self.centres[spare["name"]]
+            self.spare_outputs[spare["function"]] = self.cells[instance.master].outputs()[0]
 
     def new_net(self):
         self.count += 1
@@ -289,16 +354,57 @@ class Mapper:
         if len(outputs) != 1:
             raise SystemExit("map_spares: %s (%s) has %d outputs, which no spare can take" %
                              (instance.name, instance.master, len(outputs)))
-        item = Item("gate", instance.name, instance.master, self.new_net())
-        item.output = outputs[0]
-        self.by_source[instance.name] = item
-        self.items.append(item)
-        for pin, bits in instance.pins.items():
-            if cell.directions.get(pin) == "input":
-                if not bits:
-                    raise SystemExit("map_spares: %s has no net on %s" % (instance.name, pin))
-                item.pins[pin] = self.reference(bits[0])
-        return item
+        inputs = [pin for pin in instance.pins if cell.directions.get(pin) == "input"]
+        function = function_of(instance.master)
+        if function in self.spare_outputs:
+            item = Item("gate", instance.name, instance.master, self.new_net())
+            item.output = outputs[0]
+            item.pins = {pin: ("pin", pin) for pin in inputs}
+            parts = [item]
+        else:
+            parts = self.parts(instance, function, {pin: ("pin", pin) for pin in inputs}, {pin: pin for pin in inputs})
+        self.by_source[instance.name] = parts[-1]
+        self.items.extend(parts)
+        for pin in inputs:
+            bits = instance.pins[pin]
+            if not bits:
+                raise SystemExit("map_spares: %s has no net on %s" % (instance.name, pin))
+            ref = self.reference(bits[0])
+            for part in parts:
+                for part_pin, part_ref in part.pins.items():
+                    if part_ref == ("pin", pin):
+                        part.pins[part_pin] = ref
+        return parts[-1]
+
+    # The spares that build a gate by its function's rule, the last driving its output. Each is
+    # labelled with the function of the gate's pins that it gives.
+    def parts(self, instance, function, inputs, labels):
+        rule = DECOMPOSITIONS.get(function)
+        if rule is None:
+            raise SystemExit("map_spares: no spare has the function %s of gate %s (%s), and no rule builds it "
+                             "from the spares' functions" % (function, instance.name, instance.master))
+        items = []
+        results = []
+        for part, connections in rule:
+            part_inputs = {}
+            part_labels = {}
+            for pin, source in connections.items():
+                if isinstance(source, int):
+                    part_inputs[pin] = ("new", results[source - 1])
+                    part_labels[pin] = results[source - 1].part
+                else:
+                    part_inputs[pin] = inputs[source]
+                    part_labels[pin] = labels[source]
+            if part in self.spare_outputs:
+                label = "%s(%s)" % (part, ",".join(part_labels[pin] for pin in connections))
+                item = Item("gate", instance.name, instance.master, self.new_net(), part, label)
+                item.output = self.spare_outputs[part]
+                item.pins = part_inputs
+                items.append(item)
+            else:
+                items.extend(self.parts(instance, part, part_inputs, part_labels))
+            results.append(items[-1])
+        return items
 
     def new_register(self, key):
         instance = self.patched_registers[key]
@@ -455,7 +561,8 @@ class Mapper:
             spare = item.spare
             master = self.cells[spare["master"]]
             lines.append("")
-            lines.append("# %s for %s (%s)" % (spare["function"], item.source, item.master))
+            part = "" if item.part == "whole" else ", part %s" % item.part
+            lines.append("# %s for %s (%s)%s" % (spare["function"], item.source, item.master, part))
             lines.append("metal_eco_use %s %s" % (tcl_word(spare["name"]), spare["master"]))
             for pin in sorted(master.directions):
                 direction = master.directions[pin]
@@ -495,13 +602,13 @@ class Mapper:
                          (len(self.items), len(self.rewires), len(self.ports), len(self.moves)))
             handle.write("\n".join(lines) + "\n")
         with open(report, "w") as handle:
-            handle.write("spare\tmaster\tfunction\tfor\tfor_master\tx_um\ty_um\tdistance_um\n")
+            handle.write("spare\tmaster\tfunction\tfor\tfor_master\tx_um\ty_um\tdistance_um\tpart\n")
             for item in self.items:
                 spare = item.spare
                 x, y = spare["centre"]
                 distance = abs(x - item.centre[0]) + abs(y - item.centre[1])
-                handle.write("%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.1f\n" % (spare["name"], spare["master"], spare["function"],
-                             item.source, item.master, x, y, distance))
+                handle.write("%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.1f\t%s\n" % (spare["name"], spare["master"], spare["function"],
+                             item.source, item.master, x, y, distance, item.part))
 
 
 def read_changes(path):
