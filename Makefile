@@ -47,6 +47,7 @@ include flow/hough_quadrant/partition.mk
 include eco/segment_count/eco.mk
 include eco/spare_cells/spare_cells.mk
 include eco/metal_only/metal_only.mk
+include eco/config_flag/config_flag.mk
 
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
@@ -140,16 +141,18 @@ signoff-spare-top:
 	$(MAKE) --no-print-directory test-metal_eco
 .PHONY: signoff-spare-top
 
-# The kit's extra DRC rules at the top, which the top's configuration leaves out for time and
-# a release of over 10,000 cells leaves out too: drc alone, on the top's GDS as built, with the
-# partitions taken as judged by their own run under build/signoff. The configuration is the top's
-# with that one setting changed, written into the build.
-TF_EXTRA_DRC := $(BUILD)/track_finder/extra_drc
-signoff-top-extra-drc:
-	mkdir -p $(TF_EXTRA_DRC)
-	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/track_finder.toml > $(TF_EXTRA_DRC)/track_finder.toml
-	grep -q '^extra_rules = true$$' $(TF_EXTRA_DRC)/track_finder.toml
-	$(SIGNOFF) run $(TF_EXTRA_DRC)/track_finder.toml --only drc -j $(SIGNOFF_CORES) --out $(TF_EXTRA_DRC)/signoff
+# The kit's extra DRC rules at a top, which the top's configurations up to release 1.2 leave out
+# for time and a release of over 10,000 cells leaves out too: drc alone, on that configuration's
+# GDS as built, with the partitions taken as judged by their own run under build/signoff. The
+# configuration is the named one with that one setting changed, written into the build.
+# make signoff-extra-drc-track_finder_spare_cells runs them on release 1.2's top.
+signoff-extra-drc-%: signoff/%.toml
+	mkdir -p $(BUILD)/extra_drc/$*
+	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $(BUILD)/extra_drc/$*/$*.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/extra_drc/$*/$*.toml
+	$(SIGNOFF) run $(BUILD)/extra_drc/$*/$*.toml --only drc -j $(SIGNOFF_CORES) --out $(BUILD)/extra_drc/$*/signoff
+
+signoff-top-extra-drc: signoff-extra-drc-$(TF)
 .PHONY: signoff-top-extra-drc
 
 include flow/handoff.mk
@@ -167,6 +170,7 @@ help:
 	@echo "pictures                  README pictures from the merged GDS and the routed partition"
 	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
 	@echo "signoff-top-extra-drc     the kit's extra DRC rules at the top, on the top's GDS as built"
+	@echo "signoff-extra-drc-CONFIG  the same on the GDS of signoff/CONFIG.toml (release 1.2: track_finder_spare_cells)"
 	@echo "handoff HANDOFF_RELEASE=1.1  the views of release 1.1 (or 1.0) instead of 1.2"
 	@echo "segment_count-gds           release 1.1: the segment-count ECO on the released top, to GDS"
 	@echo "test-segment_count          the ECO's checks on bad inputs and a run of its repair branch"

@@ -7,7 +7,7 @@ MO_PREFIX := $(shell sed -n 's/^set eco_prefix //p' $(MO_DIR)/settings.tcl)
 MO_FANOUT_LIMIT := $(shell sed -n 's/^set fanout_limit //p' $(MO_DIR)/settings.tcl)
 MO_SPARE_CLOCK := $(shell sed -n 's/^set spare_clock //p' eco/spare_cells/settings.tcl)
 MO_SIGNOFF_JOBS ?= 4
-MO_MAP := flow/eco/map_spares.py flow/eco/signatures.py flow/eco/patch_cones.py flow/eco/cut_registers.py \
+MO_MAP := flow/eco/map_spares.py flow/eco/usable_spares.py flow/eco/signatures.py flow/eco/patch_cones.py flow/eco/cut_registers.py \
     flow/eco/netlist.py flow/eco/liberty.py
 
 SPARE_BUILD ?= $(BUILD)/spare_cells
@@ -59,15 +59,29 @@ MO_FINAL_INPUTS_$(TF) := $(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/final
 MO_SIGNOFF_$(HQ) := signoff/$(HQ)_spare_cells.toml
 MO_SIGNOFF_$(TF) := signoff/$(TF)_spare_cells.toml
 
-# $(call metal_eco_map,level,build folder,layout netlist,edit list)
-metal_eco_map = python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(1)) --lef $(SC_LEF) $(MO_LEFS_$(1)) \
-    --released $(MO_RELEASED_$(1)) --patched $(2)/synth/$(1).v --changes $(2)/changes/changes.txt \
-    --layout $(3) --def $(MO_START_$(1))/final/$(1).def \
-    --spares $(MO_START_$(1))/spares/cells.tsv --spare-clock $(MO_SPARE_CLOCK) --fanout-limit $(MO_FANOUT_LIMIT) \
+# The spare list of each level, as the spare-cell stage of release 1.2 placed them
+MO_SPARES_$(HQ) := $(SPARE_HQ_BUILD)/spares/cells.tsv
+MO_SPARES_$(TF) := $(SPARE_TF_BUILD)/spares/cells.tsv
+
+MO_LAYERS := $(shell sed -n 's/^set eco_layers {\(.*\)}/\1/p' $(MO_DIR)/settings.tcl)
+MO_HELD_LAYERS := $(shell sed -n 's/^set eco_held_layers {\(.*\)}/\1/p' $(MO_DIR)/settings.tcl)
+MO_SPARE_CLOCK_PIN := $(shell sed -n 's/^set spare_clock_pin //p' eco/spare_cells/settings.tcl)
+
+# $(call metal_eco_map,level,build folder,layout netlist,edit list,start folder,released netlist)
+# Spares whose tied pins sit on nets routed above the change's layers are left out first.
+metal_eco_map = python3 flow/eco/usable_spares.py --def $(5)/final/$(1).def --spares $(MO_SPARES_$(1)) \
+    --layers $(MO_LAYERS) --clock-pin $(MO_SPARE_CLOCK_PIN) --output $(dir $(4))usable_spares.tsv \
+    > $(dir $(4))usable_spares.log && tail -1 $(dir $(4))usable_spares.log && \
+    python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(1)) --lef $(SC_LEF) $(MO_LEFS_$(1)) \
+    --released $(6) --patched $(2)/synth/$(1).v --changes $(2)/changes/changes.txt \
+    --layout $(3) --def $(5)/final/$(1).def \
+    --spares $(dir $(4))usable_spares.tsv --spare-clock $(MO_SPARE_CLOCK) --fanout-limit $(MO_FANOUT_LIMIT) \
     --prefix $(MO_PREFIX) --report $(dir $(4))spares.tsv --output $(4)
 
 # One metal-only change on one level
-# $(call metal_eco,name,level,change patches,build folder)
+# $(call metal_eco,name,level,change patches,build folder,start folder,base patches,released netlist,base configuration)
+# The start folder holds the routed level that the change is made on, the released netlist gives the
+# register names of that level's function, and the base configuration is that level's sign-off.
 # Targets: NAME-sources, NAME-synth, NAME-changes, NAME-map, NAME-eco, NAME-final, NAME-signoff
 define metal_eco
 $(4)/%: export MACRO_LEFS = $(MO_LEFS_$(2))
@@ -81,16 +95,18 @@ $(4)/%: export SDC = $(abspath $(MO_SDC_$(2)))
 # The released RTL, bench, model and vector generator are copied and patched, the level's base
 # patches first.
 $(4)/src.inputs: FORCE
-	$$(call stamp,$$@,$(SC_RELEASED_FILES) $(MO_BASE_PATCHES_$(2)) $(3) $(MO_DIR)/metal_only.mk,)
+	$$(call stamp,$$@,$(SC_RELEASED_FILES) $(6) $(3) $(MO_DIR)/metal_only.mk,)
 
 $(4)/src/applied: $(4)/src.inputs
 	rm -rf $(4)/src.part
 	mkdir -p $(4)/src.part/tests
 	cp -r rtl tb model $(4)/src.part/
 	cp tests/gen_cases.py $(4)/src.part/tests/
-	for patch in $(MO_BASE_PATCHES_$(2)) $(3); do \
+	for patch in $(6) $(3); do \
 	    patch -d $(4)/src.part -p1 --no-backup-if-mismatch --forward --batch < $$$$patch || exit 1; done
-	printf '%s\n' $(notdir $(MO_BASE_PATCHES_$(2)) $(3)) > $(4)/src.part/applied
+	python3 $(4)/src.part/tests/gen_cases.py --out $(4)/src.part/tests/cases > $(4)/gen_cases.log 2>&1 \
+	    || { tail -20 $(4)/gen_cases.log; exit 1; }
+	printf '%s\n' $(notdir $(6) $(3)) > $(4)/src.part/applied
 	rm -rf $(4)/src && mv $(4)/src.part $(4)/src
 
 $(1)-sources: $(4)/src/applied
@@ -112,9 +128,9 @@ $(1)-synth: $(4)/synth/$(2).v
 .PHONY: $(1)-synth
 
 # Registers that the change adds or changes, against the level's released netlist
-$(4)/changes/registers.tsv: $(4)/synth/$(2).v $(MO_RELEASED_$(2)) flow/eco/cut_registers.py flow/eco/netlist.py flow/eco/liberty.py
+$(4)/changes/registers.tsv: $(4)/synth/$(2).v $(7) flow/eco/cut_registers.py flow/eco/netlist.py flow/eco/liberty.py
 	@mkdir -p $$(dir $$@)
-	python3 flow/eco/cut_registers.py --liberty $(MO_SYNTH_LIBS_$(2)) --released $(MO_RELEASED_$(2)) --patched $(4)/synth/$(2).v \
+	python3 flow/eco/cut_registers.py --liberty $(MO_SYNTH_LIBS_$(2)) --released $(7) --patched $(4)/synth/$(2).v \
 	    --released-out $(4)/changes/released_cut.v --patched-out $(4)/changes/patched_cut.v --list $$@
 
 $(4)/changes/changes.txt: $(4)/changes/registers.tsv tools/changed_registers.sh
@@ -126,9 +142,9 @@ $(1)-changes: $(4)/changes/changes.txt
 .PHONY: $(1)-changes
 
 # Edit list: each new gate and flop of the change's cones on a free spare cell of its function
-$(4)/map/edits.tcl: $(4)/changes/changes.txt $(MO_START_$(2))/final.odb $(MO_START_$(2))/spares/cells.tsv $(MO_MAP) $(MO_DIR)/settings.tcl
+$(4)/map/edits.tcl: $(4)/changes/changes.txt $(5)/final.odb $(MO_SPARES_$(2)) $(MO_MAP) $(MO_DIR)/settings.tcl
 	@mkdir -p $$(dir $$@)
-	$$(call metal_eco_map,$(2),$(4),$(MO_START_$(2))/final/$(2).v,$$@)
+	$$(call metal_eco_map,$(2),$(4),$(5)/final/$(2).v,$$@,$(5),$(7))
 
 $(1)-map: $(4)/map/edits.tcl
 .PHONY: $(1)-map
@@ -138,13 +154,13 @@ MO_COMMON_$(1) := flow/lib/flow.tcl flow/lib/functional_eco.tcl flow/lib/metal_e
     $(MO_FLOW_$(2))/settings/design.tcl $(MO_FLOW_$(2))/settings/clock.tcl $(MO_FLOW_$(2))/settings/route.tcl \
     $(MO_SDC_$(2)) $(DONT_USE_LIST) $(MO_VIEWS_$(2))
 
-$(4)/eco.inputs: FORCE $(DONT_USE_LIST) $(4)/map/edits.tcl $(MO_START_$(2))/final.odb
-	$$(call stamp,$$@,$(4)/map/edits.tcl $(MO_START_$(2))/final.odb $(MO_DIR)/layout.tcl $$(MO_COMMON_$(1)),$$(TOOL_VERSIONS))
+$(4)/eco.inputs: FORCE $(DONT_USE_LIST) $(4)/map/edits.tcl $(5)/final.odb
+	$$(call stamp,$$@,$(4)/map/edits.tcl $(5)/final/$(2).def $(MO_DIR)/layout.tcl $$(MO_COMMON_$(1)),$$(TOOL_VERSIONS))
 
 $(4)/eco.odb: $(4)/eco.inputs
 	@echo "layout: $(1) eco"
 	@start=$$$$(date +%s); \
-	export ECO_START=$(abspath $(MO_START_$(2)))/final.odb ECO_EDITS=$(abspath $(4))/map/edits.tcl \
+	export ECO_START_DEF=$(abspath $(5))/final/$(2).def ECO_EDITS=$(abspath $(4))/map/edits.tcl \
 	    ECO_SETTINGS=$(abspath $(MO_DIR))/settings.tcl ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))); \
 	$$(call place_and_route,$(MO_DIR)/layout.tcl,$(4)/eco.log) || exit 1; \
 	echo "eco $$$$(( $$$$(date +%s) - start )) s" >> $(4)/stage_times.txt
@@ -173,15 +189,15 @@ $(4)/reports/metal_eco.ends.rpt: $(4)/final.odb $(MO_DIR)/ends.tcl
 	$$(call place_and_route,$(MO_DIR)/ends.tcl,$(4)/ends.log)
 
 # Sign-off's frozen and equivalence checks, on a configuration derived from the level's 1.2 one
-$(4)/signoff.toml: $(MO_SIGNOFF_$(2)) $(4)/final.odb $(MO_DIR)/scratch_signoff.py
-	python3 $(MO_DIR)/scratch_signoff.py --base $(MO_SIGNOFF_$(2)) --synth $(4)/synth/$(2).v \
-	    --def $(4)/final/$(2).def --start $(MO_START_$(2))/final/$(2).def --output $$@
+$(4)/signoff.toml: $(8) $(4)/final.odb $(MO_DIR)/scratch_signoff.py $(MO_DIR)/settings.tcl
+	python3 $(MO_DIR)/scratch_signoff.py --base $(8) --synth $(4)/synth/$(2).v \
+	    --def $(4)/final/$(2).def --start $(5)/final/$(2).def --layers $(MO_HELD_LAYERS) --output $$@
 
 $(1)-signoff: $(4)/signoff.toml $(4)/reports/metal_eco.ends.rpt
 	$$(SIGNOFF) run $$< --only frozen,equiv -j $(MO_SIGNOFF_JOBS) --out $(4)/signoff | tee $(4)/signoff.log
 	grep -q '^PASS  frozen' $(4)/signoff.log && grep -q '^PASS  equiv' $(4)/signoff.log
 	@echo "$(1): 1.2 and after the change, final stage at both corners:"
-	@grep '^final: \(slow\|fast\) ' $(MO_START_$(2))/final.log $(4)/final.log
+	@grep '^final: \(slow\|fast\) ' $(5)/final.log $(4)/final.log
 	@cat $(4)/reports/metal_eco.ends.rpt
 .PHONY: $(1)-signoff
 endef
@@ -189,8 +205,8 @@ endef
 # Scratch changes, one a level, for the stage's test
 MO_SCRATCH_$(HQ) := $(MO_BUILD)/$(HQ)
 MO_SCRATCH_$(TF) := $(MO_BUILD)/$(TF)
-$(eval $(call metal_eco,$(MO)-$(HQ),$(HQ),$(MO_DIR)/scratch_$(HQ).patch,$(MO_SCRATCH_$(HQ))))
-$(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCRATCH_$(TF))))
+$(eval $(call metal_eco,$(MO)-$(HQ),$(HQ),$(MO_DIR)/scratch_$(HQ).patch,$(MO_SCRATCH_$(HQ)),$(MO_START_$(HQ)),$(MO_BASE_PATCHES_$(HQ)),$(MO_RELEASED_$(HQ)),$(MO_SIGNOFF_$(HQ))))
+$(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCRATCH_$(TF)),$(MO_START_$(TF)),$(MO_BASE_PATCHES_$(TF)),$(MO_RELEASED_$(TF)),$(MO_SIGNOFF_$(TF))))
 
 # The stage's test
 # Both scratch changes pass sign-off's frozen and equivalence checks. The mapping must refuse a change
@@ -198,17 +214,17 @@ $(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCR
 # pointers, which synthesis builds as an XNOR), and the partition's scratch change on a layout whose
 # XOR spares are all taken.
 MO_TEST := $(MO_BUILD)/test
-$(eval $(call metal_eco,$(MO)-no-spare,$(HQ),$(MO_DIR)/no_spare_$(HQ).patch,$(MO_TEST)/no_spare))
+$(eval $(call metal_eco,$(MO)-no-spare,$(HQ),$(MO_DIR)/no_spare_$(HQ).patch,$(MO_TEST)/no_spare,$(MO_START_$(HQ)),$(MO_BASE_PATCHES_$(HQ)),$(MO_RELEASED_$(HQ)),$(MO_SIGNOFF_$(HQ))))
 
 test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO_TEST)/no_spare/changes/changes.txt
 	mkdir -p $(MO_TEST)/no_spare/map $(MO_TEST)/taken
-	if $(call metal_eco_map,$(HQ),$(MO_TEST)/no_spare,$(MO_START_$(HQ))/final/$(HQ).v,$(MO_TEST)/no_spare/map/edits.tcl) \
+	if $(call metal_eco_map,$(HQ),$(MO_TEST)/no_spare,$(MO_START_$(HQ))/final/$(HQ).v,$(MO_TEST)/no_spare/map/edits.tcl,$(MO_START_$(HQ)),$(MO_RELEASED_$(HQ))) \
 	    > $(MO_TEST)/no_spare.log 2>&1; then echo "test-$(MO): a cone with a gate that no spare has was mapped"; exit 1; fi
 	grep 'map_spares: no spare has the function' $(MO_TEST)/no_spare.log
 	@echo "test-$(MO): the mapping refuses a gate that no spare has, as expected"
 	sed 's/^\( sg13g2_xor2_1 spare_c[0-9]*_xor[0-9]* (\)/\1.X(spare_taken),/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/taken/$(HQ).v
-	test $$(grep -c '(.X(spare_taken)' $(MO_TEST)/taken/$(HQ).v) -eq $$(grep -c 'sg13g2_xor2_1' $(MO_START_$(HQ))/spares/cells.tsv)
-	if $(call metal_eco_map,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/taken/$(HQ).v,$(MO_TEST)/taken/edits.tcl) \
+	test $$(grep -c '(.X(spare_taken)' $(MO_TEST)/taken/$(HQ).v) -eq $$(grep -c 'sg13g2_xor2_1' $(MO_SPARES_$(HQ)))
+	if $(call metal_eco_map,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/taken/$(HQ).v,$(MO_TEST)/taken/edits.tcl,$(MO_START_$(HQ)),$(MO_RELEASED_$(HQ))) \
 	    > $(MO_TEST)/taken.log 2>&1; then echo "test-$(MO): a change was mapped onto taken spares"; exit 1; fi
 	grep 'map_spares: every one of the .* xor2 spares is used' $(MO_TEST)/taken.log
 	@echo "test-$(MO): the mapping refuses a change when every spare of a function is taken, as expected"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the sign-off configuration of a metal-only change from its level's release 1.2
+"""Writes the sign-off configuration of a metal-only change from its level's base
 configuration: the change's synthesized netlist and final DEF, and a frozen start at the 1.2 DEF
 that keeps the base layers. The result is read back and compared with the base."""
 
@@ -9,8 +9,8 @@ import sys
 import tomllib
 
 KEEP = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-REASON = ("a metal-only change: spare cells of release 1.2 take the new logic, so every cell, its place "
-          "and the fill stay and only wires and vias differ")
+REASON = ("a metal-only change: spare cells take the new logic, so every cell, its place and the fill "
+          "stay, and the changed nets are routed below the held layers, whose masks stay")
 
 
 def set_file(text, key, value):
@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--synth", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--start", required=True, help="the release 1.2 DEF the change starts from")
+    parser.add_argument("--layers", nargs="+", required=True, help="layers whose wires, vias and fill stay")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -43,15 +44,16 @@ def main():
     text = set_file(text, "def", arguments.def_file)
     text = drop_frozen(text).rstrip("\n") + "\n\n"
     text += "# The change starts from release 1.2's routed level and keeps its base layers.\n"
-    text += "[frozen]\nstart = \"%s\"\nkeep = [%s]\nreason = \"%s\"\n" % (
-        arguments.start, ", ".join('"%s"' % name for name in KEEP), REASON)
+    text += "[frozen]\nstart = \"%s\"\nkeep = [%s]\nlayers = [%s]\nreason = \"%s\"\n" % (
+        arguments.start, ", ".join('"%s"' % name for name in KEEP), ", ".join('"%s"' % name for name in arguments.layers),
+        REASON)
 
     written = tomllib.loads(text)
     expected = dict(base)
     expected["files"] = dict(base["files"])
     expected["files"]["synth"] = arguments.synth
     expected["files"]["def"] = arguments.def_file
-    expected["frozen"] = {"start": arguments.start, "keep": KEEP, "reason": REASON}
+    expected["frozen"] = {"start": arguments.start, "keep": KEEP, "layers": arguments.layers, "reason": REASON}
     if written != expected:
         changed = sorted(key for key in set(written) | set(expected) if written.get(key) != expected.get(key))
         sys.exit("scratch_signoff: the written configuration differs from the base beyond the change in %s" %

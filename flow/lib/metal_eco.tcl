@@ -6,6 +6,9 @@ namespace eval metal_eco {
     variable created {}
     variable lifted {}
     variable rewired {}
+    variable gained {}
+    variable lost {}
+    variable taps {}
 }
 
 # A net of the layout by its netlist name. Port nets keep their plain bus names, other flattened
@@ -88,10 +91,12 @@ proc metal_eco_connect {inst_name pin net_name {kind existing}} {
         metal_eco_lift $old
         $iterm disconnect
         eco_touch $old
+        dict lappend ::metal_eco::lost [$old getName] $iterm
     }
     metal_eco_lift $net
     $iterm connect $net
     eco_touch $net
+    dict lappend ::metal_eco::gained [$net getName] $iterm
 }
 
 # A pin that stays as the spare stage left it: the clock on its leaf, the others on a tie net
@@ -115,9 +120,11 @@ proc metal_eco_port {port net_name {kind existing}} {
     if {$old ne "NULL"} {
         $term disconnect
         eco_touch $old
+        dict lappend ::metal_eco::lost [$old getName] $term
     }
     $term connect $net
     eco_touch $net
+    dict lappend ::metal_eco::gained [$net getName] $term
 }
 
 # Every instance with its master, place, orientation and status, to show that none changed
@@ -160,4 +167,234 @@ proc metal_eco_ends {} {
         }
     }
     return $ends
+}
+
+# Routed level from its DEF
+# Other nets' wires are held as special wires while the changed nets are routed, and the router
+# stops on a session read from the database; the DEF holds the same layout.
+proc metal_eco_load_def {path} {
+    define_corners slow fast
+    read_physical_libraries
+    foreach corner {slow fast} {
+        foreach liberty [flow_env LIB_[string toupper $corner]] {
+            read_liberty -corner $corner $liberty
+        }
+    }
+    read_def $path
+    read_sdc [flow_env SDC]
+    read_parasitics_model
+    apply_dont_use
+}
+
+# The DEF keeps no dont_touch: spare cells and the nets that they drive get it back, as the spare
+# stage set it.
+proc metal_eco_mark_spares {pattern} {
+    set cells 0
+    set nets 0
+    foreach inst [[eco_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        incr cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                incr nets
+            }
+        }
+    }
+    if {$cells == 0} {
+        error "metal_eco: no spare cell matches $pattern"
+    }
+    puts "metal_eco: dont_touch on $cells spare cells and $nets nets that they drive"
+}
+
+# Held wires
+# Each routed net that the change leaves alone gets a special copy of its shapes, so that the router
+# takes them as fixed and neither moves nor rips them. The regular wire stays and the copies go
+# once the changed nets are routed.
+proc metal_eco_hold_wires {} {
+    set held {}
+    set shapes 0
+    foreach net [[eco_block] getNets] {
+        if {[$net isSpecial] || [dict exists $::eco::touched_nets [$net getName]]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set swire [odb::dbSWire_create $net FIXED]
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+        $net setSpecial
+        lappend held $net
+    }
+    puts "metal_eco: [llength $held] nets held with $shapes shapes"
+    return $held
+}
+
+proc metal_eco_release_wires {held} {
+    foreach net $held {
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+    }
+    puts "metal_eco: [llength $held] held nets back to their own wires"
+}
+
+# Layers of every shape of a net's wire, for the record of what the change rerouted
+proc metal_eco_wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set name [expr {$via eq "NULL" ? [[[$shape getVia] getBottomLayer] getName] : [[$via getBottomLayer] getName]}]
+            dict set layers "via above $name" 1
+        } else {
+            dict set layers [[$shape getTechLayer] getName] 1
+        }
+    }
+    return [dict keys $layers]
+}
+
+# Wires of the changed nets
+# A net whose old wire keeps below the route's top layer is routed again whole. A net whose wire
+# reaches above it keeps that wire, and each pin that it gains is joined to the nearest of its
+# own cell pins by a tap: a short net of the two pins, routed on the lower layers and then merged
+# into the net's wire. Such a net must not lose a pin, since its wire still reaches that pin.
+proc metal_eco_reaches_above {net top_layer} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set top [[[eco_block] getTech] findLayer $top_layer]
+    set limit [$top getRoutingLevel]
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] > $limit} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc metal_eco_iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc metal_eco_plan_wires {top_layer} {
+    set cleared 0
+    set kept 0
+    dict for {name net} $::eco::touched_nets {
+        if {[$net getWire] eq "NULL"} {
+            continue
+        }
+        if {![metal_eco_reaches_above $net $top_layer]} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+            continue
+        }
+        if {[dict exists $::metal_eco::lost $name]} {
+            set pins [lmap term [dict get $::metal_eco::lost $name] {metal_eco_term_name $term}]
+            error "metal_eco: $name loses $pins, and its wire reaches above $top_layer"
+        }
+        set gained [dict get $::metal_eco::gained $name]
+        set anchors {}
+        foreach iterm [$net getITerms] {
+            if {[lsearch -exact $gained $iterm] < 0 && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend anchors $iterm
+            }
+        }
+        if {[llength $anchors] == 0} {
+            error "metal_eco: $name has no cell pin to tap"
+        }
+        foreach iterm $gained {
+            if {[$iterm getNet] ne $net} {
+                continue
+            }
+            lassign [metal_eco_iterm_centre $iterm] x y
+            set best ""
+            foreach anchor $anchors {
+                lassign [metal_eco_iterm_centre $anchor] ax ay
+                set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $anchor]
+                }
+            }
+            set anchor [lindex $best 1]
+            set tap [odb::dbNet_create [eco_block] "[eco_name ${name}]_tap[llength $::metal_eco::taps]"]
+            $anchor disconnect
+            $anchor connect $tap
+            $iterm disconnect
+            $iterm connect $tap
+            lappend ::metal_eco::taps [list $net $tap $anchor $iterm]
+            puts "metal_eco: $name keeps its wire, tap from [metal_eco_term_name $anchor] to\
+                [metal_eco_term_name $iterm], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um"
+        }
+        dict unset ::eco::touched_nets $name
+        incr kept
+    }
+    puts "metal_eco: $cleared changed nets routed again whole, $kept keep their wires with\
+        [llength $::metal_eco::taps] taps"
+}
+
+proc metal_eco_term_name {term} {
+    if {[catch {$term getInst} inst]} {
+        return [$term getName]
+    }
+    return "[$inst getName]/[[$term getMTerm] getName]"
+}
+
+# Taps go into the wires of their nets, and their pins back to those nets.
+proc metal_eco_merge_taps {} {
+    foreach entry $::metal_eco::taps {
+        lassign $entry net tap anchor iterm
+        set wire [$tap getWire]
+        if {$wire eq "NULL"} {
+            error "metal_eco: tap [$tap getName] was not routed"
+        }
+        foreach term [list $anchor $iterm] {
+            $term disconnect
+            $term connect $net
+        }
+        [$net getWire] append $wire
+        odb::dbNet_destroy $tap
+        eco_touch $net
+    }
+    puts "metal_eco: [llength $::metal_eco::taps] taps merged into their nets"
 }

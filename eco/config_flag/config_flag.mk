@@ -1,0 +1,23 @@
+# Release 1.3: the configuration flag in trailer bit 9, a metal-only ECO on release 1.2's routed top
+
+CF := config_flag
+CF_DIR := eco/$(CF)
+CF_BUILD := $(BUILD)/$(CF)
+CF_PATCHES := $(sort $(wildcard $(CF_DIR)/*.patch))
+CF_SIGNOFF := signoff/$(TF)_$(CF).toml
+
+$(eval $(call metal_eco,$(CF),$(TF),$(CF_PATCHES),$(CF_BUILD),$(MO_START_$(TF)),$(MO_BASE_PATCHES_$(TF)),$(MO_RELEASED_$(TF)),$(MO_SIGNOFF_$(TF))))
+
+# GDS of the 1.3 top, with release 1.2's partition
+CF_GDS := $(CF_BUILD)/final/$(TF).gds
+
+$(CF_GDS): $(CF_BUILD)/final.odb $(TF_FLOW)/merge_gds.py $(SPARE_HQ_GDS)
+	@rm -f $@
+	$(KLAYOUT) -b -r $(TF_FLOW)/merge_gds.py -rd def_file=$(CF_BUILD)/final/$(TF).def \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MO_LEFS_$(TF))" \
+	    -rd gds_files="$(TF_CELL_GDS) $(SPARE_HQ_GDS)" -rd abstract_cells="" -rd output=$@ > $(CF_BUILD)/merge_gds.log 2>&1 \
+	    || { tail -20 $(CF_BUILD)/merge_gds.log; exit 1; }
+	@tail -1 $(CF_BUILD)/merge_gds.log
+
+$(CF)-gds: $(CF_GDS) $(CF_BUILD)/reports/metal_eco.ends.rpt
+.PHONY: $(CF)-gds
