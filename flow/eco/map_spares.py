@@ -20,6 +20,10 @@ from signatures import Signatures, compile_function
 
 SCAN_PINS = ("SCD", "SCE")
 
+# A new flop's scan enable joins the net of a flop within this distance, in um, that has room for
+# one more load. Only where none has room does a spare buffer take a load off the nearest one's net.
+ENABLE_REACH = 50.0
+
 # A signature with fewer ones or zeros than this may stand for too many functions, so such a net
 # is copied rather than found. A net is found only where the layout has one of the same signature
 # and support, since a signature alone can miss a difference that needs many sources to agree.
@@ -137,6 +141,28 @@ def read_centres(path, sizes):
     return centres
 
 
+def read_layers(path):
+    """Routing layers of every net in a DEF, by name with its escapes removed"""
+    layers = {}
+    name = None
+    inside = False
+    for line in open(path):
+        if not inside:
+            inside = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            break
+        text = line.strip()
+        if text.startswith("- "):
+            name = text.split()[1].replace("\\", "")
+            layers[name] = set()
+        if name is not None:
+            layers[name].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", text))
+    if not layers:
+        raise SystemExit("map_spares: %s has no NETS section" % path)
+    return layers
+
+
 def read_spares(path):
     spares = []
     for line in open(path):
@@ -166,6 +192,7 @@ class Item:
         self.spare = None
         self.centre = None
         self.sibling = None
+        self.stitch = None
 
 
 class Mapper:
@@ -210,6 +237,8 @@ class Mapper:
                         self.patched_loads[bit].append((instance, pin))
 
         self.centres = read_centres(arguments.defs, read_sizes(arguments.lef))
+        self.layers = set(arguments.layers or ())
+        self.net_layers = read_layers(arguments.defs) if self.layers else {}
         self.spares = read_spares(arguments.spares)
         self.check_spares()
 
@@ -220,7 +249,9 @@ class Mapper:
         self.rewires = []
         self.moves = []
         self.ports = []
+        self.scan_inputs = {}
         self.count = 0
+        self.roots = {}
 
     def direction(self, instance, pin):
         cell = self.cells.get(instance.master)
@@ -322,15 +353,18 @@ class Mapper:
         if self.loads(best) < self.limit:
             self.added[best] += 1
             return ("net", best)
-        buffer = self.buffers.get(value)
+        return ("new", self.buffer(value, best))
+
+    def buffer(self, key, name):
+        buffer = self.buffers.get(key)
         if buffer is None or self.item_loads(buffer) >= self.limit:
-            buffer = Item("buffer", "%s(buffer)" % best, "sg13g2_buf_2", self.new_net())
+            buffer = Item("buffer", "%s(buffer)" % name, "sg13g2_buf_2", self.new_net())
             buffer.output = "X"
-            buffer.pins["A"] = ("net", best)
+            buffer.pins["A"] = ("net", name)
             self.items.append(buffer)
-            self.buffers[value] = buffer
-            self.moves.append(self.movable_load(best) + (("new", buffer),))
-        return ("new", buffer)
+            self.buffers[key] = buffer
+            self.moves.append(self.movable_load(name) + (("new", buffer),))
+        return buffer
 
     # A load that can leave a full net for the spare buffer that takes the change's loads there.
     # A scan input is taken first, since it is timed only in the slow shift mode.
@@ -346,6 +380,7 @@ class Mapper:
     def item_loads(self, item):
         count = sum(1 for other in self.items for ref in other.pins.values() if ref == ("new", item))
         count += sum(1 for _, _, ref in self.rewires + self.moves if ref == ("new", item))
+        count += sum(1 for ref in self.scan_inputs.values() if ref == ("new", item))
         return count + sum(1 for _, ref in self.ports if ref == ("new", item))
 
     def copy_gate(self, instance):
@@ -461,6 +496,9 @@ class Mapper:
         for name, pin, ref in self.rewires:
             if ref[0] == "constant":
                 raise SystemExit("map_spares: %s/%s becomes constant, which needs a tie cell" % (name, pin))
+        self.check_loads()
+
+    def check_loads(self):
         for item in self.items:
             if self.item_loads(item) > self.limit:
                 raise SystemExit("map_spares: the spare for %s would drive %d loads, over the limit of %d" %
@@ -487,7 +525,7 @@ class Mapper:
         return fixed, linked
 
     def place(self):
-        waiting = list(self.items)
+        waiting = [item for item in self.items if item.spare is None]
         while waiting:
             best = None
             for item in waiting:
@@ -545,6 +583,134 @@ class Mapper:
                     raise SystemExit("map_spares: no register that shares %s of %s has room on its net" %
                                      (pin, item.source))
 
+    # Scan chains
+    # A chain link runs from a register whose Q feeds another flop's scan input directly to that
+    # flop. Registers behind a hold buffer on the chain are left alone. Members of a chain are
+    # layout instances by name, or new flops.
+    def read_chains(self):
+        self.scan_next = {}
+        self.scan_flops = []
+        for instance in self.layout.instances.values():
+            bits = instance.pins.get("SCD")
+            if not bits or not self.cells[instance.master].sequential or instance.name.startswith("spare_"):
+                continue
+            self.scan_flops.append(instance)
+            driver = self.layout_drivers.get(bits[0])
+            if driver is not None and self.cells[driver[0].master].functions.get(driver[1]) == "IQ":
+                self.scan_next[driver[0].name] = instance.name
+
+    # The port or net at the root of a clock or scan enable net, through buffers, inverters and
+    # clock gates
+    def root(self, bit):
+        start = bit
+        path = []
+        while bit not in self.roots:
+            path.append(bit)
+            driver = self.layout_drivers.get(bit)
+            if driver is None or len(path) > 100:
+                self.roots[bit] = bit
+                break
+            instance = driver[0]
+            cell = self.cells[instance.master]
+            inputs = [pin for pin in instance.pins if cell.directions.get(pin) == "input"]
+            if "CLK" in inputs:
+                bit = instance.pins["CLK"][0]
+            elif len(inputs) == 1 and not cell.sequential:
+                bit = instance.pins[inputs[0]][0]
+            else:
+                self.roots[bit] = bit
+                break
+        for step in path:
+            self.roots[step] = self.roots[bit]
+        return self.roots[start]
+
+    def member_name(self, member):
+        return member.spare["name"] if isinstance(member, Item) else member
+
+    def member_centre(self, member):
+        return member.spare["centre"] if isinstance(member, Item) else self.centres.get(member)
+
+    def member_output(self, member):
+        return ("new", member) if isinstance(member, Item) else ("net", self.layout.instances[member].pins["Q"][0])
+
+    # The layout net on a member's clock or scan enable pin
+    def member_net(self, member, pin):
+        if not isinstance(member, Item):
+            return self.layout.instances[member].pins[pin][0]
+        ref = member.pins[pin]
+        if ref == ("keep",):
+            return self.layout.instances[member.spare["name"]].pins[pin][0]
+        if ref[0] == "new":
+            return ref[1].pins["A"][1]
+        return ref[1]
+
+    # A net that loses a pin is routed again whole, which a net with wires above the change's
+    # layers cannot be.
+    def may_lose(self, net):
+        return not self.layers or not self.net_layers.get(net, set()) - self.layers
+
+    def distance(self, first, second):
+        return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+    # Each new flop goes in after the nearest chain member on its clock, so that it takes that
+    # member's Q on its scan input and hands its own Q on to the member's successor.
+    def stitch_scan(self):
+        self.read_chains()
+        for item in [item for item in self.items if item.kind == "flop"]:
+            centre = item.spare["centre"]
+            clock = self.root(self.member_net(item, "CLK"))
+            candidates = []
+            for member in self.scan_next:
+                place = self.member_centre(member)
+                output = self.member_output(member)
+                if place is not None and self.root(self.member_net(member, "CLK")) == clock and \
+                        (output[0] == "new" or self.may_lose(output[1])):
+                    candidates.append((self.distance(place, centre), self.member_name(member), member))
+            if not candidates:
+                raise SystemExit("map_spares: no register on the %s clock feeds a scan input directly on a net "
+                                 "that the change may route again, so new register %s joins no scan chain" %
+                                 (clock, item.source))
+            _, _, before = min(candidates, key=lambda candidate: candidate[:2])
+            successor = self.scan_next[before]
+            item.pins["SCD"] = self.member_output(before)
+            if isinstance(successor, Item):
+                successor.pins["SCD"] = ("new", item)
+            else:
+                self.scan_inputs[successor] = ("new", item)
+            self.scan_next[before] = item
+            self.scan_next[item] = successor
+            item.pins["SCE"] = self.enable(item, self.root(self.member_net(before, "SCE")))
+            enable = item.pins["SCE"][1].net if item.pins["SCE"][0] == "new" else item.pins["SCE"][1]
+            successor_centre = self.member_centre(successor)
+            item.stitch = (self.member_name(before), self.member_name(successor), enable,
+                           self.distance(self.member_centre(before), centre), self.distance(centre, successor_centre),
+                           self.distance(self.member_centre(before), successor_centre))
+            print("map_spares: scan: %s on %s follows %s, ahead of %s, enable %s; hops %.1f um and %.1f um, "
+                  "where the chain had %.1f um" % ((item.source, item.spare["name"]) + item.stitch))
+
+    def enable(self, item, root):
+        centre = item.spare["centre"]
+        nearby = []
+        for flop in self.scan_flops:
+            net = flop.pins["SCE"][0]
+            if flop.name in self.centres and self.root(net) == root:
+                nearby.append((self.distance(self.centres[flop.name], centre), flop.name, net))
+        if not nearby:
+            raise SystemExit("map_spares: no flop's scan enable comes from %s, the chain's for new register %s" %
+                             (root, item.source))
+        nearby.sort()
+        for distance, _, net in nearby:
+            if distance > ENABLE_REACH:
+                break
+            if self.loads(net) < self.limit:
+                self.added[net] += 1
+                return ("net", net)
+        for _, _, net in nearby:
+            if self.may_lose(net):
+                return ("new", self.buffer(("enable", net), net))
+        raise SystemExit("map_spares: no scan enable net that the change may route again is left for new register %s" %
+                         item.source)
+
     # Edit list
     def connection(self, instance, pin, ref, cluster):
         if ref[0] == "net":
@@ -586,6 +752,14 @@ class Mapper:
             lines.append("# Loads that leave a full net for a spare buffer")
         for name, pin, ref in self.moves:
             lines.append(self.connection(name, pin, ref, None))
+        if self.scan_inputs:
+            lines.append("")
+            lines.append("# Scan chains: each new flop's successor takes the new flop's Q")
+        for item in self.items:
+            if item.stitch is not None:
+                lines.append("# %s follows %s, ahead of %s" % (item.spare["name"], item.stitch[0], item.stitch[1]))
+        for name, ref in self.scan_inputs.items():
+            lines.append(self.connection(name, "SCD", ref, None))
         if self.ports:
             lines.append("")
             lines.append("# Outputs")
@@ -602,13 +776,15 @@ class Mapper:
                          (len(self.items), len(self.rewires), len(self.ports), len(self.moves)))
             handle.write("\n".join(lines) + "\n")
         with open(report, "w") as handle:
-            handle.write("spare\tmaster\tfunction\tfor\tfor_master\tx_um\ty_um\tdistance_um\tpart\n")
+            handle.write("spare\tmaster\tfunction\tfor\tfor_master\tx_um\ty_um\tdistance_um\tpart"
+                         "\tscan_previous\tscan_next\tscan_enable\thop_in_um\thop_out_um\n")
             for item in self.items:
                 spare = item.spare
                 x, y = spare["centre"]
                 distance = abs(x - item.centre[0]) + abs(y - item.centre[1])
-                handle.write("%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.1f\t%s\n" % (spare["name"], spare["master"], spare["function"],
-                             item.source, item.master, x, y, distance, item.part))
+                stitch = "-\t-\t-\t-\t-" if item.stitch is None else "%s\t%s\t%s\t%.1f\t%.1f" % item.stitch[:5]
+                handle.write("%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.1f\t%s\t%s\n" % (spare["name"], spare["master"],
+                             spare["function"], item.source, item.master, x, y, distance, item.part, stitch))
 
 
 def read_changes(path):
@@ -642,6 +818,8 @@ def main():
     parser.add_argument("--spares", required=True, help="spare list: instance, master, x_um, y_um, cluster")
     parser.add_argument("--spare-clock", required=True, help="the clock port whose tree the spare flops sit on")
     parser.add_argument("--fanout-limit", type=int, required=True)
+    parser.add_argument("--layers", nargs="+", help="the layers that the change may route; a net routed above "
+                        "them keeps every pin")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--output", required=True)
@@ -656,6 +834,9 @@ def main():
         raise SystemExit("map_spares: the change touches nothing")
     mapper.place()
     mapper.join_trees()
+    mapper.stitch_scan()
+    mapper.place()
+    mapper.check_loads()
     mapper.write(arguments.output, arguments.report)
     free = defaultdict(int)
     for spare in mapper.spares:
