@@ -91,10 +91,11 @@ ci-early: $(HQ_BUILD)/global_place.odb
 # its views from the routed database, its sign-off run, then the released
 # top, then the segment-count ECO on the released top's database, then the
 # spare-cell ECOs on the released partition and on the segment-count top,
-# then the project's own checks across the three hierarchies. Every step runs
+# then the configuration flag's metal-only ECO on the spare-cell top, then
+# the project's own checks across the four hierarchies. Every step runs
 # even after one fails, and the target fails if any did.
 SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
-    own-checks own-checks-segment-count own-checks-spare-cells
+    signoff-config-flag own-checks own-checks-segment-count own-checks-spare-cells own-checks-config-flag
 
 # RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
 # run's main figures into runs/signoff.csv, which the record check compares later runs with.
@@ -138,8 +139,17 @@ signoff-spare-top:
 	$(MAKE) --no-print-directory $(SPARE)-$(TF)-gds
 	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(SPARE_TF_BUILD)/final/$(TF).def
 	$(SIGNOFF) run signoff/$(TF)_$(SPARE).toml $(SIGNOFF_RUN_FLAGS)
-	$(MAKE) --no-print-directory test-metal_eco
 .PHONY: signoff-spare-top
+
+# Release 1.3: the configuration flag as a metal-only ECO on release 1.2's top, over the 1.2
+# partition. The grid stays, so the top's feed points hold for it too, and the metal-only stage's
+# test then runs its second fix on this layout.
+signoff-config-flag:
+	$(MAKE) --no-print-directory $(CF)-gds
+	$(MAKE) --no-print-directory feed-points-check FEED_POINTS_DEF=$(CF_BUILD)/final/$(TF).def
+	$(SIGNOFF) run $(CF_SIGNOFF) $(SIGNOFF_RUN_FLAGS)
+	$(MAKE) --no-print-directory test-metal_eco
+.PHONY: signoff-config-flag
 
 # The kit's extra DRC rules at a top, which the top's configurations up to release 1.2 leave out
 # for time and a release of over 10,000 cells leaves out too: drc alone, on that configuration's

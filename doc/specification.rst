@@ -571,6 +571,7 @@ top              ``track_finder``    ``signoff/track_finder.toml``              
 top, ECO         ``track_finder``    ``signoff/track_finder_segment_count.toml``   func, shift
 partition, 1.2   ``hough_quadrant``  ``signoff/hough_quadrant_spare_cells.toml``   func, shift
 top, 1.2         ``track_finder``    ``signoff/track_finder_spare_cells.toml``     func, shift
+top, 1.3         ``track_finder``    ``signoff/track_finder_config_flag.toml``     func, shift
 ===============  ==================  ============================================  ===========
 
 The partition is hardened once and placed four times. Its signals route on
@@ -810,3 +811,103 @@ The spare-cell stage's own targets are bounded from the plan.
   nets that are in the way of the new wires. On the partition's first
   layout it moved 109 of them beside its 256 own nets, so half as many again
   is allowed, and the bounds are 900 at the partition and 1,200 at the top.
+
+
+Configuration flag
+------------------
+
+A commit, a ring reset or a core reset loads new thresholds, radii and fit
+weights between events, and before release 1.3 nothing in the output said
+from which event the new set applies. Release 1.3 marks the first trailer
+after every load in trailer bit 9, as defined in *Track finder interfaces*
+(Track and trailer words, Configuration loads). Release 1.2's base layers
+are taken as taped out, so the change is a metal-only ECO on release 1.2's
+routed top, made from its spare cells and new wiring alone. The partition
+stays as in release 1.2.
+
+The linker keeps a new register, ``config_loaded``. It is set by
+``cfg_applied``, the one-cycle pulse with which the core applies a loaded
+set, and cleared when the fitter takes a trailer (``fit_valid``,
+``fit_ready`` and ``fit_trailer`` together). A load is applied only while
+the block is empty, and the input stays closed until it is applied, so the
+register is stable while the first trailer after the load is offered. The
+trailer word takes it in bit 9, where it had a zero, and the fitter's record
+register loads that bit in a trailer record instead of the zero. The RTL
+change is a patch to ``linker.sv`` and a port in ``track_finder.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - change
+   * - ``u_linker.config_loaded``
+     - new, on ``core_clk`` with the core's synchronized reset
+   * - ``u_fitter.record_bits[9]``
+     - next state changed, since trailer records load the flag
+
+Nothing else changes: ports, pins, outline, partitions, stores, the clock
+tree, constraints, the ring's register map, throughput and latency stay as
+in release 1.2.
+
+Cone and spares
+~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL gives the new register's next state as one
+AND-OR gate, ``config_loaded & !(record load & trailer) | cfg_applied``,
+where the NAND term is new and the record register's load enable (the
+fitter's clock-gate enable) and its trailer select exist already. The
+record bit's next state is a 2:1 multiplexer between the track record's
+bit and the flag, selected by the trailer select. No spare is an AND-OR
+gate with a true output, so that gate is built as the cluster's
+``sg13g2_a21oi_1`` followed by an inverter.
+
+==================  =====  ==============================================
+spare               count  use
+==================  =====  ==============================================
+``sg13g2_sdfrbpq_1`` 1     ``config_loaded``
+``sg13g2_nand2_1``  1      ``!(record load & trailer)``
+``sg13g2_a21oi_1``  1      the AND-OR term, inverted
+``sg13g2_inv_1``    1      the term's output polarity
+``sg13g2_mux2_1``   1      ``record_bits[9]`` in a trailer record
+==================  =====  ==============================================
+
+The flag's flop keeps its clock on the ungated ``core_clk`` leaf that the
+spare stage joined it to. Its reset pin moves from the cluster's tie-high
+to a leaf of the core domain's synchronized reset, and its scan pins join
+the nearest core chain: its scan input takes the chain net of the nearest
+register that feeds another flop's scan input directly, that next flop's
+scan input takes the new flop's output, and its scan enable joins a nearby
+scan-enable leaf. The chain grows by one flop.
+
+Masks
+~~~~~
+
+The change keeps as many masks as it can. The new and changed nets are
+routed on Metal1 to Metal3 while every other net's wires are held as fixed
+shapes, so Via3 and every layer above keep release 1.2's shapes. A changed
+net whose old wire reaches Metal4 or above keeps that wire, and each pin
+that it gains is joined by a tap from the net's nearest cell pin, routed on
+Metal1 to Metal3. Such a net must lose no pin, because its wire still
+reaches the pin. A spare whose tie net is routed above Metal3 is therefore
+never taken, and the scan stitch takes its chain net among those routed on
+Metal1 to Metal3. The masks that differ are Metal1, Via1, Metal2, Via2 and
+Metal3.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The change's own targets in its configuration are bounded from this
+estimate.
+
+- Cells added, removed, moved and resized: none. Every new gate and flop is
+  a spare of release 1.2, and fill stays.
+- Nets rerouted, about 20 and at most 30. The five spares drive five new
+  nets. About eight existing nets gain or lose pins: the load pulse, the
+  record load enable, the trailer select, the record's track bit, the reset
+  and scan-enable leaves that the flop joins, the chain net at the
+  insertion point and the record bit's old input. The five spares leave
+  six tie nets, five of their own tie cells and the cluster's tie-high.
+  Other wires are held, so the router moves no neighbour, and half as many
+  again is allowed for the taps' partners and for a different choice of
+  spares.
+

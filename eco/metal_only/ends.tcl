@@ -1,9 +1,11 @@
-# Metal-only ECO: setup and hold slack at the change's own ends, on the final stage's extraction
+# Metal-only ECO: setup and hold slack at the change's own ends, on the final stage's extraction, in
+# the mode that SIGNOFF_MODE names
 
 set flow_lib [file join [file dirname [info script]] .. .. flow lib]
 source [file join $flow_lib flow.tcl]
 source [file join [flow_env ECO_LEVEL_FLOW] settings design.tcl]
 
+set mode [flow_env SIGNOFF_MODE]
 set final [file join [flow_env FLOW_BUILD] final]
 define_corners slow fast
 read_physical_libraries
@@ -25,7 +27,7 @@ if {[llength $ends] == 0} {
     error "metal_eco: the change lists no timing end"
 }
 
-set report [open [flow_report_path metal_eco.ends.rpt] w]
+set report [open [flow_report_path metal_eco.ends.$mode.rpt] w]
 foreach end $ends {
     set pin [get_pins $end]
     foreach corner {slow fast} {
@@ -37,7 +39,7 @@ foreach end $ends {
             }
             lappend slacks [sta::format_time [[lindex $paths 0] slack] 3]
         }
-        set line [format "ends: %-5s setup %7s ns, hold %7s ns at %s" $corner {*}$slacks $end]
+        set line [format "ends: %-5s %-4s setup %7s ns, hold %7s ns at %s" $mode $corner {*}$slacks $end]
         puts $line
         puts $report $line
     }

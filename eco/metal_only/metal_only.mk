@@ -75,7 +75,7 @@ metal_eco_map = python3 flow/eco/usable_spares.py --def $(5)/final/$(1).def --sp
     python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(1)) --lef $(SC_LEF) $(MO_LEFS_$(1)) \
     --released $(6) --patched $(2)/synth/$(1).v --changes $(2)/changes/changes.txt \
     --layout $(3) --def $(5)/final/$(1).def \
-    --spares $(dir $(4))usable_spares.tsv --spare-clock $(MO_SPARE_CLOCK) --fanout-limit $(MO_FANOUT_LIMIT) \
+    --spares $(dir $(4))usable_spares.tsv --spare-clock $(MO_SPARE_CLOCK) --fanout-limit $(MO_FANOUT_LIMIT) --layers $(MO_LAYERS) \
     --prefix $(MO_PREFIX) --report $(dir $(4))spares.tsv --output $(4)
 
 # One metal-only change on one level
@@ -185,8 +185,10 @@ $(1)-final: $(4)/final.odb
 
 # Slack at the change's own ends, on the final stage's extraction
 $(4)/reports/metal_eco.ends.rpt: $(4)/final.odb $(MO_DIR)/ends.tcl
-	export ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))); \
-	$$(call place_and_route,$(MO_DIR)/ends.tcl,$(4)/ends.log)
+	for mode in func shift; do \
+	    export ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))) SIGNOFF_MODE=$$$$mode; \
+	    $$(call place_and_route,$(MO_DIR)/ends.tcl,$(4)/ends.$$$$mode.log) || exit 1; done
+	cat $(4)/reports/metal_eco.ends.func.rpt $(4)/reports/metal_eco.ends.shift.rpt > $$@
 
 # Sign-off's frozen and equivalence checks, on a configuration derived from the level's 1.2 one
 $(4)/signoff.toml: $(8) $(4)/final.odb $(MO_DIR)/scratch_signoff.py $(MO_DIR)/settings.tcl

@@ -9,6 +9,7 @@ namespace eval metal_eco {
     variable gained {}
     variable lost {}
     variable taps {}
+    variable anchors {}
 }
 
 # A net of the layout by its netlist name. Port nets keep their plain bus names, other flattened
@@ -158,12 +159,17 @@ proc metal_eco_compare_cells {before} {
     puts "metal_eco: [dict size $after] cells as in the start database, fill included"
 }
 
-# Timing ends of the change: the data pins of the spare flops it took and the pins it moved
+# Timing ends of the change: the data and stitched scan pins of the spare flops it took, and the pins
+# it moved
 proc metal_eco_ends {} {
     set ends $::metal_eco::rewired
     foreach inst $::metal_eco::used {
         if {[[$inst getMaster] isSequential]} {
             lappend ends "[$inst getName]/D"
+            set scan [$inst findITerm SCD]
+            if {$scan ne "NULL" && [$scan getNet] ne "NULL" && ![string match spare_* [[$scan getNet] getName]]} {
+                lappend ends "[$inst getName]/SCD"
+            }
         }
     }
     return $ends
@@ -214,10 +220,35 @@ proc metal_eco_mark_spares {pattern} {
 # Held wires
 # Each routed net that the change leaves alone gets a special copy of its shapes, so that the router
 # takes them as fixed and neither moves nor rips them. The regular wire stays and the copies go
-# once the changed nets are routed.
+# once the changed nets are routed. A net's Metal1 and Via1 shapes on the cell pin where a tap
+# starts are not copied: held, they would belong to another net than the tap for the moment, and the
+# router would reach the pin off its usual access point. The tap then lands where the old wire does,
+# and the two merge without a notch.
+proc metal_eco_on_anchor {shape anchors} {
+    if {[llength $anchors] == 0} {
+        return 0
+    }
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        set bottom [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
+        if {[$bottom getRoutingLevel] != 1} {
+            return 0
+        }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] != 1} {
+        return 0
+    }
+    foreach box $anchors {
+        lassign $box x0 y0 x1 y1
+        if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
 proc metal_eco_hold_wires {} {
     set held {}
     set shapes 0
+    set freed 0
     foreach net [[eco_block] getNets] {
         if {[$net isSpecial] || [dict exists $::eco::touched_nets [$net getName]]} {
             continue
@@ -226,11 +257,17 @@ proc metal_eco_hold_wires {} {
         if {$wire eq "NULL"} {
             continue
         }
+        set name [$net getName]
+        set anchors [expr {[dict exists $::metal_eco::anchors $name] ? [dict get $::metal_eco::anchors $name] : {}}]
         set swire [odb::dbSWire_create $net FIXED]
         set iterator [odb::dbWireShapeItr]
         set shape [odb::dbShape]
         $iterator begin $wire
         while {[$iterator next $shape]} {
+            if {[metal_eco_on_anchor $shape $anchors]} {
+                incr freed
+                continue
+            }
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} {
@@ -247,7 +284,7 @@ proc metal_eco_hold_wires {} {
         $net setSpecial
         lappend held $net
     }
-    puts "metal_eco: [llength $held] nets held with $shapes shapes"
+    puts "metal_eco: [llength $held] nets held with $shapes shapes, $freed shapes on tap pins left free"
     return $held
 }
 
@@ -363,6 +400,8 @@ proc metal_eco_plan_wires {top_layer} {
             $iterm disconnect
             $iterm connect $tap
             lappend ::metal_eco::taps [list $net $tap $anchor $iterm]
+            set box [$anchor getBBox]
+            dict lappend ::metal_eco::anchors $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             puts "metal_eco: $name keeps its wire, tap from [metal_eco_term_name $anchor] to\
                 [metal_eco_term_name $iterm], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um"
         }
