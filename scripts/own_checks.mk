@@ -36,6 +36,15 @@ else
 OWN_RUN_BUILD := $(OWN_BUILD)/$(OWN_TOP_RUN)
 endif
 
+# Spares that fixes have taken
+# OWN_USED lists each metal-only fix of the top as FIX=MAPPING, the mapping being the fix's map/spares.tsv.
+# A taken spare may be wired, and a taken flop sits in a chain with its Q loaded; every other spare is
+# held to the plan. The partition has no fix of its own.
+OWN_USED ?=
+OWN_USED_$(OWN_TOP) := $(OWN_USED)
+OWN_USED_$(OWN_PARTITION) :=
+own_used_options = $(foreach used,$(1),--used $(used))
+
 # $(call own_config,run,key): a quoted value of the run's sign-off configuration
 own_config = $(shell sed -n 's/^$(2) *= *"\(.*\)"$$/\1/p' signoff/$(1).toml 2>/dev/null)
 OWN_TOP_DESIGN ?= $(call own_config,$(OWN_TOP_RUN),design)
@@ -188,11 +197,18 @@ $(OWN_CELL_MODELS): $(firstword $(LIB_TYP))
 	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@' > $(dir $@)/models.log 2>&1 \
 	    || { tail -20 $(dir $@)/models.log; exit 1; }
 
+# With a reference chain table of the level before its fixes, every chain must keep that length plus the
+# spare flops that the fixes have stitched into it.
+OWN_SCAN_REFERENCE ?=
+OWN_SCAN_REFERENCE_$(OWN_TOP) = $(OWN_SCAN_REFERENCE)
+OWN_SCAN_REFERENCE_$(OWN_PARTITION) =
+
 # $(call own_scan_shift,level,netlists,result folder)
 define own_scan_shift
 	@mkdir -p $(3)
 	@rm -f $(3)/$(1).log
 	python3 scripts/scan_shift/trace_chains.py --top $(1) $(OWN_SCAN_LIBERTY) --spare-pattern '$(OWN_SPARE_PATTERN)' \
+	    $(call own_used_options,$(OWN_USED_$(1))) $(if $(OWN_SCAN_REFERENCE_$(1)),--reference $(OWN_SCAN_REFERENCE_$(1))) \
 	    --lengths $(3)/$(1).chains.tsv --plusargs $(3)/$(1).plusargs $(2) | tee $(3)/$(1).trace.txt; \
 	    exit $${PIPESTATUS[0]}
 	@printf '%s\n' +define+FUNCTIONAL $(OWN_CELL_MODELS) scripts/scan_shift/sg13g2_slgcp_1.v $(OWN_SRAM_MODELS) \
@@ -208,7 +224,7 @@ OWN_SCAN_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/scan_shift/$(le
 $(OWN_RESULTS)/scan_shift/%.done: $(OWN_CELL_MODELS) FORCE
 	@rm -f $@
 	$(call own_scan_shift,$*,$(OWN_SCAN_NETLISTS_$*),$(dir $@))
-	@echo "$* $$(grep -h 'scan_shift: PASS' $(dir $@)/$*.sim.log)$$(sed -n 's/^scan chains: note, \(.*spare.*\)/; \1/p' $(dir $@)/$*.trace.txt)" > $@
+	@echo "$* $$(grep -h 'scan_shift: PASS' $(dir $@)/$*.sim.log)$$(sed -n 's/^scan chains: note, \(.*spare.*\)/; \1/p' $(dir $@)/$*.trace.txt | tr -d '\n')" > $@
 
 own-scan-shift:
 	@$(call own_run_all,$(OWN_SCAN_RESULTS),$(OWN_RESULTS)/scan_shift/*.trace.txt $(OWN_SCAN_RESULTS))
@@ -227,10 +243,14 @@ OWN_RESET_FINAL_NETLISTS = $(foreach level,$(OWN_LEVELS),$(call own_final_netlis
 OWN_RESET_SOURCES_netlist = $(OWN_RESET_NETLISTS)
 OWN_RESET_SOURCES_final = $(OWN_RESET_FINAL_NETLISTS)
 
-# $(call own_reset_list,design or nothing,netlists,file list)
+# The synthesized netlists hold no spare cell, so only the final ones are read with the fixes' mappings.
+OWN_RESET_USED_final = $(OWN_USED_$(OWN_TOP))
+
+# $(call own_reset_list,design or nothing,netlists,file list,mappings of the top's fixes,module they name)
 own_reset_list = python3 scripts/reset_xcheck/file_list.py $(if $(1),--design $(1)) \
     $(foreach netlist,$(2),--netlist $(netlist)) $(foreach model,$(OWN_RESET_MODELS),--model $(model)) \
-    --bench $(OWN_RESET_BENCH) --spare-pattern '$(OWN_SPARE_PATTERN)' --output $(3)
+    --bench $(OWN_RESET_BENCH) --spare-pattern '$(OWN_SPARE_PATTERN)' --output $(3) \
+    $(if $(4),$(call own_used_options,$(4)) --used-module $(or $(5),$(OWN_TOP)))
 
 # $(call own_reset_run,file list,log)
 define own_reset_run
@@ -244,7 +264,7 @@ endef
 $(OWN_RESET_BUILD)/%.done: FORCE
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	$(call own_reset_list,$(if $(OWN_RESET_SOURCES_$*),,$(OWN_TOP_DESIGN)),$(OWN_RESET_SOURCES_$*),$(dir $@)$*.f) \
+	$(call own_reset_list,$(if $(OWN_RESET_SOURCES_$*),,$(OWN_TOP_DESIGN)),$(OWN_RESET_SOURCES_$*),$(dir $@)$*.f,$(OWN_RESET_USED_$*)) \
 	    | tee $(dir $@)$*.list.txt; exit $${PIPESTATUS[0]}
 	$(foreach seed,$(OWN_RESET_SEEDS),$(call own_reset_run,$(dir $@)$*.f,$(dir $@)$*.log))
 	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)$$(sed -n 's/^reset_xcheck: note, /; /p' $(dir $@)$*.list.txt)" | tee $@
@@ -261,14 +281,16 @@ OWN_SPARES ?= 0
 OWN_SPARE_SETTINGS := eco/spare_cells/settings.tcl
 OWN_SPARE_LIBERTY := $(firstword $(LIB_SLOW))
 
-# $(call own_spare_check,level,DEF,result)
+# $(call own_spare_check,level,DEF,result,mappings of the level's fixes)
 own_spare_check = python3 scripts/spare_cells.py --level $(1) --def $(2) --settings $(OWN_SPARE_SETTINGS) \
-    --liberty $(OWN_SPARE_LIBERTY) $(foreach lef,$(SC_LEF) $(OWN_MACRO_LEFS_$(1)),--lef $(lef)) --result $(3)
+    --liberty $(OWN_SPARE_LIBERTY) $(foreach lef,$(SC_LEF) $(OWN_MACRO_LEFS_$(1)),--lef $(lef)) --result $(3) \
+    $(call own_used_options,$(4))
 
 # dont_touch lives only in the database, so that part reads the level's final database in a layout
 # session.
-# $(call own_spare_dont_touch,level,database,result)
-own_spare_dont_touch = export CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_RESULT=$(3) SPARE_PATTERN='$(OWN_SPARE_PATTERN)'; \
+# $(call own_spare_dont_touch,level,database,result,mappings of the level's fixes)
+own_spare_dont_touch = export CHECK_LEVEL=$(1) CHECK_LAYOUT=$(2) CHECK_RESULT=$(3) SPARE_PATTERN='$(OWN_SPARE_PATTERN)' \
+    USED_MAPPINGS='$(4)'; \
     $(call place_and_route,scripts/spare_dont_touch.tcl,$(3:.txt=.log))
 
 OWN_SPARE_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/spare_cells/$(level).txt \
@@ -276,11 +298,11 @@ OWN_SPARE_RESULTS := $(foreach level,$(OWN_LEVELS),$(OWN_RESULTS)/spare_cells/$(
 
 $(OWN_RESULTS)/spare_cells/%.txt: FORCE
 	@mkdir -p $(dir $@)
-	@$(call own_spare_check,$*,$(call own_def,$*),$@)
+	@$(call own_spare_check,$*,$(call own_def,$*),$@,$(OWN_USED_$*))
 
 $(OWN_RESULTS)/spare_dont_touch/%.txt: FORCE
 	@mkdir -p $(dir $@)
-	@$(call own_spare_dont_touch,$*,$(OWN_FINAL_$*)/$*.odb,$@)
+	@$(call own_spare_dont_touch,$*,$(OWN_FINAL_$*)/$*.odb,$@,$(OWN_USED_$*))
 
 own-spare-cells:
 	@$(call own_run_all,$(OWN_SPARE_RESULTS),$(OWN_SPARE_RESULTS))
@@ -305,8 +327,17 @@ own-checks-segment-count:
 own-checks-spare-cells:
 	@$(own_make) own-checks OWN_TOP_RUN=track_finder_spare_cells OWN_PARTITION_RUN=hough_quadrant_spare_cells OWN_SPARES=1
 
+# Release 1.3, the configuration flag's top over the 1.2 partition, after the top's sign-off run. The
+# flag's spares come from its mapping, and the top's chains are held to their lengths in the 1.2 run of
+# own-checks-spare-cells, which must have run first.
+OWN_CONFIG_FLAG_MAPPING := $(BUILD)/config_flag/map/spares.tsv
+OWN_SPARE_CELLS_CHAINS := $(OWN_BUILD)/track_finder_spare_cells/signoff/scan_shift/$(OWN_TOP).chains.tsv
+own-checks-config-flag:
+	@$(own_make) own-checks OWN_TOP_RUN=track_finder_config_flag OWN_PARTITION_RUN=hough_quadrant_spare_cells OWN_SPARES=1 \
+	    OWN_USED=config_flag=$(OWN_CONFIG_FLAG_MAPPING) OWN_SCAN_REFERENCE=$(OWN_SPARE_CELLS_CHAINS)
+
 .PHONY: own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck own-spare-cells
-.PHONY: own-checks own-checks-placed own-checks-segment-count own-checks-spare-cells
+.PHONY: own-checks own-checks-placed own-checks-segment-count own-checks-spare-cells own-checks-config-flag
 
 # Bad inputs
 # Each check runs once on a faulty copy of the placed stand-in or on a small netlist of its own, and
@@ -338,6 +369,13 @@ test-own-checks: $(OWN_CELL_MODELS)
 	$(call own_expect_failure,reset check on a layout netlist,$(own_make) own-reset-layout-bad,seg_ready is unknown,$(OWN_BAD)/reset_layout.out)
 	$(call own_expect_failure,scan shift with a spare flop,$(own_make) own-scan-spare-bad,spare flop spare_c00_flop1 is in a chain,$(OWN_BAD)/scan_spare.out)
 	$(call own_expect_failure,reset check with a spare flop,$(call own_reset_list,,$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/reset_spare.f),spare flops with Q loaded,$(OWN_BAD)/reset_spare.out)
+	@$(own_make) own-scan-taken
+	$(call own_expect_failure,scan shift with a taken spare flop in no chain,$(own_make) own-scan-taken-outside,spare flop spare_c00_flop2$(comma) taken by scratch$(comma) is in no chain,$(OWN_BAD)/scan_taken_outside.out)
+	$(call own_expect_failure,scan shift against a reference that already counts the taken flop,$(own_make) own-scan-taken-reference,chain 1 is 3 flops long$(comma) the reference 3 with 1 taken spares makes 4,$(OWN_BAD)/scan_taken_reference.out)
+	$(call own_reset_list,,$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/reset_taken.f,$(OWN_TAKEN_IN_CHAIN),$(OWN_PARTITION)) \
+	    | tee $(OWN_BAD)/reset_taken.out
+	@grep -q "spare flop spare_c00_flop1 of scratch is logic" $(OWN_BAD)/reset_taken.out
+	$(call own_expect_failure,reset check with a taken spare flop on its tie,$(call own_reset_list,,$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/reset_taken_tie.f,$(OWN_TAKEN_OUTSIDE),$(OWN_PARTITION)),taken spare flops without a reset,$(OWN_BAD)/reset_taken_tie.out)
 	@$(own_make) test-own-spare-cells
 	@echo "test-own-checks: every check rejects its bad input"
 test-own-checks own-scan-bad: OWN_LAYOUT_ROOT := $(OWN_STAND_IN)
@@ -369,12 +407,39 @@ own-reset-layout-bad:
 	    $(OWN_BAD)/reset/in_event_unreset.v u_event_ctl.in_event
 	$(call own_reset_list,,$(firstword $(OWN_RESET_BAD_NETLISTS)) $(OWN_BAD)/reset/in_event_unreset.v,$(OWN_BAD)/reset/layout.f)
 	$(foreach seed,1,$(call own_reset_run,$(OWN_BAD)/reset/layout.f,$(OWN_BAD)/reset/layout.log))
+
+# The same chains with a fix that has taken the middle flop of chain 1, which must pass and be reported
+# with its chain, a fix that has also taken the spare outside the chains, and a reference table in which
+# chain 1 already has its spare
+OWN_TAKEN_IN_CHAIN := scratch=$(OWN_CASES)/scan_shift/spare_in_chain_taken.tsv
+OWN_TAKEN_OUTSIDE := scratch=$(OWN_CASES)/scan_shift/spare_outside_taken.tsv
+OWN_TAKEN_REFERENCE := $(OWN_CASES)/scan_shift/spare_in_chain_before.tsv
+own-scan-taken own-scan-taken-reference: OWN_USED_$(OWN_PARTITION) := $(OWN_TAKEN_IN_CHAIN)
+own-scan-taken-outside: OWN_USED_$(OWN_PARTITION) := $(OWN_TAKEN_OUTSIDE)
+own-scan-taken: OWN_SCAN_REFERENCE_$(OWN_PARTITION) := $(OWN_TAKEN_REFERENCE)
+own-scan-taken-reference: OWN_SCAN_REFERENCE_$(OWN_PARTITION) := $(OWN_BAD)/scan_taken_reference/before.tsv
+
+own-scan-taken: $(OWN_CELL_MODELS)
+	$(call own_scan_shift,$(OWN_PARTITION),$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/scan_taken)
+	@grep "chain 1 holds spare flop spare_c00_flop1 of scratch at place 2, 3 flops long, 2 before the fixes" \
+	    $(OWN_BAD)/scan_taken/$(OWN_PARTITION).trace.txt
+
+own-scan-taken-outside: $(OWN_CELL_MODELS)
+	$(call own_scan_shift,$(OWN_PARTITION),$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/scan_taken_outside)
+
+own-scan-taken-reference: $(OWN_CELL_MODELS)
+	@mkdir -p $(OWN_BAD)/scan_taken_reference
+	awk -F '\t' -v OFS='\t' '$$1 == 1 { $$2 += 1 } 1' $(OWN_TAKEN_REFERENCE) > $(OWN_BAD)/scan_taken_reference/before.tsv
+	$(call own_scan_shift,$(OWN_PARTITION),$(OWN_CASES)/scan_shift/hough_quadrant_spare_in_chain.v,$(OWN_BAD)/scan_taken_reference)
 .PHONY: own-scan-bad own-scan-spare-bad own-reset-bad own-reset-layout-bad
+.PHONY: own-scan-taken own-scan-taken-outside own-scan-taken-reference
 
 # Spare-cell check on a small layout of two full clusters, which must pass, and on eight faulty copies:
 # a nand input moved to a register's D net, an inverter driving another, a cluster without its xor,
 # a nor input on the nand's tie, every spare flop 5 mm away, a spare flop clocked by a clock gate or on
-# an SRAM's leaf, and a line that is not DEF. A missing DEF must fail too.
+# an SRAM's leaf, and a line that is not DEF. A missing DEF must fail too. A copy in which a fix has
+# wired a flop and an xor passes with the fix's mapping, and fails with a mapping that leaves out the
+# xor; the untouched layout fails with that mapping, whose spares it still ties.
 # OWN_SPARE_BAD_DEF and OWN_SPARE_BAD_LEVEL put a level's final DEF in place of the small layout.
 # The dont_touch part runs on databases of the small layout, one of them with a spare that lacks it.
 OWN_SPARE_BAD := $(OWN_BAD)/spare_cells
@@ -400,11 +465,21 @@ test-own-spare-cells:
 	@echo "spare cells: $(OWN_SPARE_BAD_DEF) passes as it must"
 	$(foreach fault,$(OWN_SPARE_FAULTS),$(call own_spare_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
 	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/absent.def,$(OWN_SPARE_BAD)/absent.txt),No such file,$(OWN_SPARE_BAD)/absent.out)
+	python3 $(OWN_CASES)/spare_cells/mutate_spares.py taken $(OWN_SPARE_BAD_DEF) $(OWN_SPARE_BAD)/taken.def
+	@$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/taken.def,$(OWN_SPARE_BAD)/taken_good.txt,scratch=$(OWN_SPARE_BAD)/taken.tsv) \
+	    > $(OWN_SPARE_BAD)/taken_good.out || { cat $(OWN_SPARE_BAD)/taken_good.out; echo "spare cells: fails a fix that its mapping names"; exit 1; }
+	@grep "used: PASS" $(OWN_SPARE_BAD)/taken_good.out
+	grep -v _xor $(OWN_SPARE_BAD)/taken.tsv > $(OWN_SPARE_BAD)/taken_short.tsv
+	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/taken.def,$(OWN_SPARE_BAD)/taken_short.txt,scratch=$(OWN_SPARE_BAD)/taken_short.tsv),but in no fix's mapping,$(OWN_SPARE_BAD)/taken_short.out)
+	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD_DEF),$(OWN_SPARE_BAD)/taken_tied.txt,scratch=$(OWN_SPARE_BAD)/taken.tsv),but still tied as the plan has it,$(OWN_SPARE_BAD)/taken_tied.out)
 	@export MACRO_LEFS='$(MACRO_LEFS)' SMALL_DEF=$(OWN_SPARE_BAD)/small.def CASE_DIR=$(OWN_SPARE_BAD); \
 	    $(call place_and_route,$(OWN_CASES)/spare_cells/dont_touch_case.tcl,$(OWN_SPARE_BAD)/dont_touch_case.log)
 	@$(call own_spare_dont_touch,small,$(OWN_SPARE_BAD)/small.odb,$(OWN_SPARE_BAD)/dont_touch_good.txt) \
 	    || { echo "spare cells: the small database fails its dont_touch check"; exit 1; }
 	$(call own_expect_failure,spare cells,$(call own_spare_dont_touch,small,$(OWN_SPARE_BAD)/small_touchable.odb,$(OWN_SPARE_BAD)/dont_touch.txt),spare cells small dont_touch: FAIL,$(OWN_SPARE_BAD)/dont_touch.out)
+	@$(call own_spare_dont_touch,small,$(OWN_SPARE_BAD)/small_touchable.odb,$(OWN_SPARE_BAD)/dont_touch_taken.txt,scratch=$(OWN_CASES)/spare_cells/touchable_taken.tsv) \
+	    || { echo "spare cells: the dont_touch check fails a spare that a fix has taken"; exit 1; }
+	$(call own_expect_failure,spare cells,$(call own_spare_dont_touch,small,$(OWN_SPARE_BAD)/small.odb,$(OWN_SPARE_BAD)/dont_touch_absent.txt,scratch=$(OWN_CASES)/spare_cells/absent_taken.tsv),0 of the 1 spares that fixes have taken are in,$(OWN_SPARE_BAD)/dont_touch_absent.out)
 .PHONY: test-own-spare-cells
 
 comma := ,

@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
-"""Holds a level's final DEF to the spare-cell plan: mix, reach, ties, open outputs, scan and clock."""
+"""Holds a level's final DEF to the spare-cell plan: mix, reach, ties, open outputs, scan and clock, and the
+spares that a fix has wired to its mapping."""
 
 import argparse
+import collections
 import math
 import os
 import re
 import subprocess
 import sys
+
+from used_spares import MappingError, read_fixes
 
 SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z]+)(\d+)$")
 TIE_NET_NAME = re.compile(r"^spare_c(\d+)_(low\d+|high)$")
@@ -409,6 +413,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard cells, for registers, buffers and clock gates")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--clock-port", action="append", default=[], help="clock ports, besides nets marked as clocks")
+    parser.add_argument("--used", action="append", default=[], metavar="FIX=MAPPING",
+                        help="spares that a fix has wired, from its map/spares.tsv")
     parser.add_argument("--result", required=True)
     arguments = parser.parse_args()
 
@@ -418,9 +424,10 @@ def main():
         plan = plan_of(read_settings(arguments.settings), masters, arguments.level)
         kinds = read_liberty(arguments.liberty)
         layout = read_def(arguments.def_path)
-    except (PlanError, OSError, ValueError, IndexError) as error:
+        used = read_fixes(arguments.used)
+    except (PlanError, MappingError, OSError, ValueError, IndexError) as error:
         return finish(report, arguments.result, f"spare cells {arguments.level}: FAIL, {error}")
-    check(report, plan, masters, kinds, layout, set(arguments.clock_port))
+    check(report, plan, masters, kinds, layout, set(arguments.clock_port), used)
     verdict = "FAIL" if report.failures else "PASS"
     summary = f"spare cells {arguments.level}: {verdict}, {len(report.lines)} items, {report.failures} failed"
     return finish(report, arguments.result, summary)
@@ -434,7 +441,28 @@ def finish(report, path, summary):
     return 0 if summary.split(": ", 1)[1].startswith("PASS") else 1
 
 
-def check(report, plan, masters, kinds, layout, clock_ports):
+def wiring(layout, masters, plan, spares, name):
+    """Pins of a spare that are wired into the logic: an input that no tie of its own cluster drives,
+    besides a flop's clock, and an output on a net."""
+    cluster, function = spares[name]
+    wired = []
+    if function in ("tielo", "tiehi"):
+        return wired
+    for pin, direction in masters[layout.cells[name][0]]["pins"].items():
+        net = layout.net_of.get((name, pin))
+        if net is None or (function == "flop" and pin == plan["clock_pin"]):
+            continue
+        if direction == "OUTPUT":
+            wired.append(f"{pin} drives {net}")
+        elif direction == "INPUT":
+            driver = driver_of(layout, masters, net)
+            tie = spares.get(driver[0]) if driver else None
+            if not tie or tie[0] != cluster or tie[1] not in ("tielo", "tiehi"):
+                wired.append(f"{pin} is on {net}")
+    return wired
+
+
+def check(report, plan, masters, kinds, layout, clock_ports, used):
     mix = plan["mix"]
 
     # Layout read
@@ -493,8 +521,32 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     if not spares:
         return
 
+    # Spares that a fix has wired
+    # A spare in a fix's mapping may be wired; the items below hold only the free ones to the plan.
+    # Any other spare with a wired pin fails here as well as in those items.
+    problems = []
+    wired = {name: wiring(layout, masters, plan, spares, name) for name in spares}
+    for name, (fix, master) in sorted(used.items()):
+        if name not in spares:
+            problems.append(f"{name} of the mapping of {fix} is no spare cell of this layout")
+        elif layout.cells[name][0] != master:
+            problems.append(f"{name} is a {layout.cells[name][0]}, the mapping of {fix} has {master}")
+        elif not wired[name]:
+            problems.append(f"{name} is in the mapping of {fix} but still tied as the plan has it")
+    for name in sorted(spares):
+        if wired[name] and name not in used:
+            problems.append(f"{name} is wired ({'; '.join(wired[name][:2])}) but in no fix's mapping")
+    taken = collections.Counter(spares[name][1] for name in used if name in spares)
+    functions = ", ".join(f"{count} {function}" for function, count in sorted(taken.items()))
+    free = {name: entry for name, entry in spares.items() if name not in used}
+    fixes = sorted({fix for fix, _ in used.values()})
+    taken_by = f"by {', '.join(fixes)} ({functions})" if fixes else "by no fix"
+    count = len(spares) - len(free)
+    report.item("used", problems, f"{count} {'spare' if count == 1 else 'spares'} taken {taken_by}, {len(free)} free and held "
+                f"to the plan in the items below, the clock of every spare flop")
+
     # Reach of every register
-    flops = [centre(layout, masters, name) for name, (_, function) in spares.items() if function == "flop"]
+    flops = [centre(layout, masters, name) for name, (_, function) in free.items() if function == "flop"]
     registers = [name for name, (master, _) in layout.cells.items()
                  if kinds.get(master, (None,))[0] == "register" and not name.startswith("spare_")]
     # The reach is held in a straight line, centre to centre. The Manhattan figure is only reported:
@@ -516,7 +568,7 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     if not registers:
         problems.append("no register found")
     report.item("reach", problems, f"{len(registers)} registers, the farthest {farthest:.1f} um in a straight line "
-                f"from a spare flop ({farthest_name}), limit {plan['distance']:g} um; {manhattan:.1f} um at most "
+                f"from a free spare flop ({farthest_name}), limit {plan['distance']:g} um; {manhattan:.1f} um at most "
                 f"along x and y")
 
     # Ties
@@ -524,7 +576,7 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     # cluster: the plan's high pins on the tiehi and every other input on a tielo.
     problems = []
     inputs = 0
-    for name, (cluster, function) in spares.items():
+    for name, (cluster, function) in free.items():
         master = layout.cells[name][0]
         for pin, direction in masters[master]["pins"].items():
             if direction != "INPUT" or (function == "flop" and pin == plan["clock_pin"]):
@@ -574,7 +626,7 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     # Outputs
     problems = []
     outputs = 0
-    for name, (cluster, function) in spares.items():
+    for name, (cluster, function) in free.items():
         if function in ("tielo", "tiehi"):
             continue
         for pin, direction in masters[layout.cells[name][0]]["pins"].items():
@@ -589,7 +641,8 @@ def check(report, plan, masters, kinds, layout, clock_ports):
     # Scan
     problems = []
     spare_flops = [name for name, (_, function) in spares.items() if function == "flop"]
-    for name in spare_flops:
+    free_flops = [name for name in spare_flops if name in free]
+    for name in free_flops:
         for pin in ("SCE", "SCD"):
             net = layout.net_of.get((name, pin))
             driver = driver_of(layout, masters, net) if net else None
@@ -597,7 +650,7 @@ def check(report, plan, masters, kinds, layout, clock_ports):
                 problems.append(f"{name}/{pin} is not tied low")
         if layout.net_of.get((name, "Q")) is not None:
             problems.append(f"{name}/Q is connected")
-    report.item("scan", problems, f"{len(spare_flops)} spare flops, to have SCE and SCD tied low and Q open, in no chain")
+    report.item("scan", problems, f"{len(free_flops)} free spare flops, to have SCE and SCD tied low and Q open, in no chain")
 
     # Clock
     # A spare flop's clock is a leaf of the spare clock's tree: a net that a buffer drives, that the

@@ -3,8 +3,12 @@
 
 import argparse
 import fnmatch
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from used_spares import MappingError, read_fixes  # noqa: E402
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{}:;,.=#]")
@@ -338,9 +342,10 @@ def trace(modules, top, liberty, in_port, out_port):
     return chains, unknown, (graph, loads, drivers)
 
 
-def outside_chains(modules, top, liberty, chains, connectivity, spare_pattern):
-    """Problems with the scan flops that no chain reaches, and the number of spares among them. Spares
-    must have SCE and SCD tied and Q unloaded; every other scan flop must be in a chain."""
+def outside_chains(modules, top, liberty, chains, connectivity, spare_pattern, used):
+    """Problems with the scan flops that no chain reaches, and the number of free spares among them. Free
+    spares must have SCE and SCD tied and Q unloaded; every other scan flop must be in a chain, a spare
+    flop that a fix has taken (used, by instance path) among them."""
     graph, loads, drivers = connectivity
     ports = {graph.find(bit) for port in modules[top].ports for bit in bits_of(modules[top], port, None)}
     chained = {flop for chain in chains for flop in chain["flops"]}
@@ -361,6 +366,10 @@ def outside_chains(modules, top, liberty, chains, connectivity, spare_pattern):
         if "SCD" not in liberty.get(cell, {}):
             continue
         is_spare = fnmatch.fnmatchcase(path.split("/")[-1], spare_pattern)
+        if path in used:
+            if path not in chained:
+                problems.append(f"spare flop {path}, taken by {used[path][0]}, is in no chain")
+            continue
         if path in chained:
             if is_spare:
                 problems.append(f"spare flop {path} is in a chain")
@@ -378,6 +387,15 @@ def outside_chains(modules, top, liberty, chains, connectivity, spare_pattern):
     if others:
         problems.append(f"{len(others)} scan flops are in no chain, such as {', '.join(others[:3])}")
     return problems, spares, spare_problems
+
+
+def read_lengths(path):
+    """{chain: length} from a chain table that this script wrote."""
+    with open(path) as handle:
+        rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    if not rows or rows[0][:2] != ["chain", "length"]:
+        raise ValueError(f"{path} is no chain table")
+    return {int(row[0]): int(row[1]) for row in rows[1:]}
 
 
 def passes(chain):
@@ -399,6 +417,9 @@ def main():
     parser.add_argument("--lengths", required=True, help="chain table to write")
     parser.add_argument("--plusargs", required=True, help="simulator arguments to write")
     parser.add_argument("--spare-pattern", default="spare_*", help="instance names of spare cells")
+    parser.add_argument("--used", action="append", default=[], metavar="FIX=MAPPING",
+                        help="spare flops that a fix has taken, from its map/spares.tsv")
+    parser.add_argument("--reference", help="chain table of the level before the fixes, for the lengths")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -408,16 +429,34 @@ def main():
             raise NetlistError(f"no module {arguments.top}")
         liberty = read_liberty_pins(arguments.liberty)
         chains, unknown, connectivity = trace(modules, arguments.top, liberty, arguments.in_port, arguments.out_port)
-    except (NetlistError, OSError, ValueError, IndexError) as error:
+        used = read_fixes(arguments.used)
+        reference = read_lengths(arguments.reference) if arguments.reference else {}
+    except (NetlistError, MappingError, OSError, ValueError, IndexError) as error:
         print(f"scan chains: FAIL {error}")
         return 1
 
-    # Spare flops hold SCE and SCD at a tie cell and drive nothing, so they stay out of every chain.
+    # Free spare flops hold SCE and SCD at a tie cell and drive nothing, so they stay out of every chain.
     failures, spares, spare_problems = outside_chains(modules, arguments.top, liberty, chains, connectivity,
-                                                      arguments.spare_pattern)
+                                                      arguments.spare_pattern, used)
     if not spare_problems:
-        print(f"scan chains: note, {spares} spare flops ({arguments.spare_pattern}) outside every chain, "
+        print(f"scan chains: note, {spares} free spare flops ({arguments.spare_pattern}) outside every chain, "
               f"with SCE and SCD tied and Q unloaded")
+    for chain in chains:
+        for place, flop in enumerate(chain["flops"], 1):
+            if flop in used:
+                before = reference.get(chain["index"])
+                was = f", {before} before the fixes" if before is not None else ""
+                print(f"scan chains: note, chain {chain['index']} holds spare flop {flop} of {used[flop][0]} "
+                      f"at place {place}, {len(chain['flops'])} flops long{was}")
+    # Against the level before the fixes, each chain grows by its taken spares alone.
+    if reference and sorted(reference) != sorted(chain["index"] for chain in chains):
+        failures.append(f"{len(chains)} chains, the reference has {len(reference)}")
+    for chain in chains if reference else []:
+        taken = sum(flop in used for flop in chain["flops"])
+        expected = reference.get(chain["index"], 0) + taken
+        if len(chain["flops"]) != expected:
+            failures.append(f"chain {chain['index']} is {len(chain['flops'])} flops long, the reference "
+                            f"{reference.get(chain['index'])} with {taken} taken spares makes {expected}")
     for chain in chains:
         expected = chain["in"].replace(arguments.in_port, arguments.out_port, 1)
         if chain["out"] != expected:

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Copies a DEF with one spare-cell fault: an input on a functional net, a loaded output, a cluster short of
 a cell, two spares on one low tie, spare flops far from every register, a spare flop clocked behind a
-clock gate or beside an SRAM, or a net line that is not DEF."""
+clock gate or beside an SRAM, a net line that is not DEF, or a flop and a gate that a fix has wired."""
 
 import re
 import sys
@@ -85,6 +85,36 @@ elif fault in ("gated", "macro"):
         sys.exit(f"mutate_spares: no {pin} pin in {source}")
     text = text[:net.end()] + f" ( {cell} CLK )" + text[net.end():]
     print(f"mutate_spares: {cell}/CLK joined to {net.group(1)}")
+elif fault == "taken":
+    # A fix takes the first xor and the first flop of a cluster: the xor joins the Q nets of two registers
+    # and drives the flop's D, and the flop's Q takes over a register's scan input. The fix's mapping is
+    # written beside the copy, with the target's name and .tsv.
+    flop, xor = first_spare("flop"), first_spare("xor")
+    registers = re.findall(r"^\s*- ((?!spare_)\S+) sg13g2_sdfrbpq_1 ", text, re.M)
+    if len(registers) < 3:
+        sys.exit(f"mutate_spares: fewer than three registers in {source}")
+
+    def join(text, net_of_pin, cell, pin):
+        net = re.search(rf"^    - (\S+) [^\n]*?\( {re.escape(net_of_pin[0])} {net_of_pin[1]} \)", text, re.M)
+        if not net:
+            sys.exit(f"mutate_spares: {net_of_pin[0]}/{net_of_pin[1]} is on no net in {source}")
+        return text[:net.end()] + f" ( {cell} {pin} )" + text[net.end():]
+
+    for pin in ("A", "B", "X"):
+        if pin != "X":
+            text = take_pin(text, xor, pin)
+    text = join(text, (registers[0], "Q"), xor, "A")
+    text = join(text, (registers[1], "Q"), xor, "B")
+    text = take_pin(text, flop, "D")
+    text = take_pin(text, registers[2], "SCD")
+    text = re.sub(r"^END NETS", f"    - {xor}_out ( {xor} X ) ( {flop} D ) + USE SIGNAL ;\n"
+                  f"    - {flop}_q ( {flop} Q ) ( {registers[2]} SCD ) + USE SIGNAL ;\nEND NETS", text, count=1, flags=re.M)
+    text = recount(text, "NETS", 2)
+    with open(re.sub(r"\.def$", "", target) + ".tsv", "w") as handle:
+        handle.write("spare\tmaster\tfunction\tfor\tfor_master\tx_um\ty_um\tdistance_um\n")
+        handle.write(f"{flop}\tsg13g2_sdfrbpq_1\tsdfrbpq\tnew_flag\tsg13g2_dfrbpq_1\t0\t0\t0\n")
+        handle.write(f"{xor}\tsg13g2_xor2_1\txor2\tnew_gate\tsg13g2_xor2_1\t0\t0\t0\n")
+    print(f"mutate_spares: {xor} and {flop} wired between {', '.join(registers[:3])}")
 elif fault == "garbled":
     # A line that no DEF writer gives goes after the first net.
     text, count = re.subn(r"^(NETS \d+ ;\n    - .*\n)", r"\1    spare nets follow\n", text, count=1, flags=re.M)
