@@ -174,8 +174,11 @@ arrived.
      - candidates that got no slot, saturating at 255
    * - 18:11
      - edge candidates removed by the edge rule, saturating at 255
-   * - 10:9
+   * - 10
      - 0
+   * - 9
+     - configuration flag, 1 in the first trailer after a configuration
+       load (release 1.3 on; releases before 1.3 give 0)
    * - 8:0
      - segment words of this event that were accepted and stored, 0 to
        256 (release 1.1 on; release 1.0 gives 0)
@@ -307,6 +310,14 @@ committed set, sends it to the partitions and opens the input again. Every
 event is therefore processed with exactly one configuration: the events
 that arrived before the input closed use the old set and all later events
 use the new one.
+
+Bit 9 of the trailer marks the first event that uses a newly loaded set.
+The linker sets the flag when a load is applied and clears it when the next
+trailer is taken by the fitter, so that trailer alone carries it. Two loads
+with no event between them therefore give one flagged trailer, and after a
+core reset or a ring reset the first trailer is flagged even if the set has
+not changed. An event that is in flight when a commit arrives keeps the flag
+at 0, and the flag goes to the first event behind the load.
 
 The copy is a four-phase request and acknowledge between the clocks, each
 direction through a two-flop synchroniser. The core raises its request only
