@@ -41,9 +41,20 @@ metal_eco_plan_wires $eco_top_layer
 set held [metal_eco_hold_wires]
 set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
 global_route -congestion_report_file [flow_report_path metal_eco.congestion.rpt] -verbose
-set antennas [eco_route_checked metal_eco $eco_bottom_layer $eco_top_layer]
+detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
+    -output_drc [flow_report_path metal_eco.drc.rpt]
+puts "metal_eco: [detailed_route_num_drvs] router violations with the wires held"
 metal_eco_release_wires $held
 metal_eco_merge_taps
+
+# The check runs once the held copies are gone and the taps are merged, since a held net's copy
+# sits on its own wire and no router run saw a tap together with its net.
+detailed_route -check_only -output_drc [flow_report_path metal_eco.checked.drc.rpt]
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+    error "metal_eco: $violations router violations on the changed layout"
+}
+set antennas [check_antennas -report_file [flow_report_path metal_eco.antenna.rpt]]
 if {$antennas > 0} {
     error "metal_eco: $antennas antenna violations, which a metal-only change cannot mend with diodes"
 }

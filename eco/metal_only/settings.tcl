@@ -14,3 +14,7 @@ set eco_layers {Metal1 Metal2 Metal3}
 
 # Layers whose masks the change keeps, as sign-off's frozen check compares them
 set eco_held_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1}
+
+# Track pitches in database units, as the level's route settings make the tracks
+set metal_eco_track_x 480
+set metal_eco_track_y 420

@@ -571,7 +571,8 @@ proc eco_load_routed {path} {
 proc eco_route_checked {name bottom_layer top_layer} {
     set report [flow_report_path $name.drc.rpt]
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report
-    set violations [detailed_route -check_only -output_drc $report]
+    detailed_route -check_only -output_drc $report
+    set violations [detailed_route_num_drvs]
     if {$violations > 0} {
         error "$name: $violations router violations left"
     }

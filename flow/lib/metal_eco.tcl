@@ -221,34 +221,49 @@ proc metal_eco_mark_spares {pattern} {
 # Each routed net that the change leaves alone gets a special copy of its shapes, so that the router
 # takes them as fixed and neither moves nor rips them. The regular wire stays and the copies go
 # once the changed nets are routed. A net's Metal1 and Via1 shapes on the cell pin where a tap
-# starts are not copied: held, they would belong to another net than the tap for the moment, and the
-# router would reach the pin off its usual access point. The tap then lands where the old wire does,
-# and the two merge without a notch.
+# starts are held as the tap's own: held with the net, they would be another net's to the router
+# for the moment, and the tap would land beside them in a way that breaks spacing once the two
+# merge. Returns the tap net that owns the shape, or an empty string.
 proc metal_eco_on_anchor {shape anchors} {
     if {[llength $anchors] == 0} {
-        return 0
+        return ""
     }
     if {[$shape isVia]} {
         set via [$shape getTechVia]
         set bottom [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
         if {[$bottom getRoutingLevel] != 1} {
-            return 0
+            return ""
         }
     } elseif {[[$shape getTechLayer] getRoutingLevel] != 1} {
-        return 0
+        return ""
     }
-    foreach box $anchors {
-        lassign $box x0 y0 x1 y1
+    foreach anchor $anchors {
+        lassign $anchor x0 y0 x1 y1 tap
         if {[$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0} {
-            return 1
+            return $tap
         }
     }
-    return 0
+    return ""
 }
+proc metal_eco_copy_shape {swire shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+            [$shape xMax] [$shape yMax] NONE
+    }
+}
+
 proc metal_eco_hold_wires {} {
     set held {}
     set shapes 0
-    set freed 0
+    set moved 0
+    set tap_wires {}
     foreach net [[eco_block] getNets] {
         if {[$net isSpecial] || [dict exists $::eco::touched_nets [$net getName]]} {
             continue
@@ -264,27 +279,22 @@ proc metal_eco_hold_wires {} {
         set shape [odb::dbShape]
         $iterator begin $wire
         while {[$iterator next $shape]} {
-            if {[metal_eco_on_anchor $shape $anchors]} {
-                incr freed
+            set owner [metal_eco_on_anchor $shape $anchors]
+            if {$owner ne ""} {
+                if {![dict exists $tap_wires $owner]} {
+                    dict set tap_wires $owner [odb::dbSWire_create $owner FIXED]
+                }
+                metal_eco_copy_shape [dict get $tap_wires $owner] $shape
+                incr moved
                 continue
             }
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lassign [$shape getViaXY] x y
-                odb::dbSBox_create $swire $via $x $y NONE
-            } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
-            }
+            metal_eco_copy_shape $swire $shape
             incr shapes
         }
         $net setSpecial
         lappend held $net
     }
-    puts "metal_eco: [llength $held] nets held with $shapes shapes, $freed shapes on tap pins left free"
+    puts "metal_eco: [llength $held] nets held with $shapes shapes, $moved shapes on tap pins held with their taps"
     return $held
 }
 
@@ -354,6 +364,20 @@ proc metal_eco_iterm_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The router reaches a pin on the track grid where it can, so a tap lands on the old wire's Via1
+# when that Via1 sits on the grid, and the tap's own copy of it is then left out. Pins whose old
+# Via1 is off the grid are taken only where no other pin has one on it.
+proc metal_eco_on_track_access {iterm vias} {
+    set box [$iterm getBBox]
+    foreach point $vias {
+        lassign $point x y
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return [expr {$x % $::metal_eco_track_x == 0 && $y % $::metal_eco_track_y == 0}]
+        }
+    }
+    return 0
+}
+
 proc metal_eco_plan_wires {top_layer} {
     set cleared 0
     set kept 0
@@ -371,11 +395,21 @@ proc metal_eco_plan_wires {top_layer} {
             error "metal_eco: $name loses $pins, and its wire reaches above $top_layer"
         }
         set gained [dict get $::metal_eco::gained $name]
+        set vias [metal_eco_via_points [$net getWire]]
         set anchors {}
+        set others {}
         foreach iterm [$net getITerms] {
-            if {[lsearch -exact $gained $iterm] < 0 && ![[[$iterm getInst] getMaster] isBlock]} {
-                lappend anchors $iterm
+            if {[lsearch -exact $gained $iterm] >= 0 || [[[$iterm getInst] getMaster] isBlock]} {
+                continue
             }
+            if {[metal_eco_on_track_access $iterm $vias]} {
+                lappend anchors $iterm
+            } else {
+                lappend others $iterm
+            }
+        }
+        if {[llength $anchors] == 0} {
+            set anchors $others
         }
         if {[llength $anchors] == 0} {
             error "metal_eco: $name has no cell pin to tap"
@@ -401,7 +435,7 @@ proc metal_eco_plan_wires {top_layer} {
             $iterm connect $tap
             lappend ::metal_eco::taps [list $net $tap $anchor $iterm]
             set box [$anchor getBBox]
-            dict lappend ::metal_eco::anchors $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            dict lappend ::metal_eco::anchors $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $tap]
             puts "metal_eco: $name keeps its wire, tap from [metal_eco_term_name $anchor] to\
                 [metal_eco_term_name $iterm], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um"
         }
@@ -427,13 +461,129 @@ proc metal_eco_merge_taps {} {
         if {$wire eq "NULL"} {
             error "metal_eco: tap [$tap getName] was not routed"
         }
+        set box [$anchor getBBox]
+        set skip {}
+        foreach point [metal_eco_via_points [$net getWire]] {
+            lassign $point x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend skip $point
+            }
+        }
+        set trimmed [odb::dbWire_create [odb::dbNet_create [eco_block] "[$tap getName]_trimmed"]]
+        set dropped [metal_eco_copy_wire $wire $trimmed $skip]
+        puts "metal_eco: tap [$tap getName] reaches its anchor's old Via1 [expr {$dropped ? "and leaves out its own copy" : "beside it"}]"
         foreach term [list $anchor $iterm] {
             $term disconnect
             $term connect $net
         }
-        [$net getWire] append $wire
+        [$net getWire] append $trimmed
+        odb::dbNet_destroy [$trimmed getNet]
+        foreach swire [$tap getSWires] {
+            odb::dbSWire_destroy $swire
+        }
         odb::dbNet_destroy $tap
         eco_touch $net
     }
     puts "metal_eco: [llength $::metal_eco::taps] taps merged into their nets"
+}
+
+# Copy of a wire into an empty one, without the paths that are a lone Via1 at one of the listed
+# points. Only what the router writes is handled: plain and junction paths, points, tech vias and
+# patches.
+proc metal_eco_copy_wire {source target skip} {
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    $decoder begin $source
+    $encoder begin $target
+    set ids {}
+    set pending ""
+    set held ""
+    set dropped 0
+    while {1} {
+        set op [$decoder next]
+
+        # A path held back as a possible lone via at a listed point
+        if {$held ne ""} {
+            lassign $held layer type point point_id via via_id
+            set ends [expr {$op == $odb::dbWireDecoder_END_DECODE || $op == $odb::dbWireDecoder_PATH
+                            || $op == $odb::dbWireDecoder_JUNCTION}]
+            if {$via eq "" && $op == $odb::dbWireDecoder_TECH_VIA} {
+                set held [list $layer $type $point $point_id [$decoder getTechVia] [$decoder getJunctionId]]
+                continue
+            }
+            set held ""
+            if {$via ne "" && $ends} {
+                incr dropped
+            } else {
+                $encoder newPath $layer $type
+                dict set ids $point_id [$encoder addPoint {*}$point]
+                if {$via ne ""} {
+                    dict set ids $via_id [$encoder addTechVia $via]
+                }
+            }
+        }
+
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op == $odb::dbWireDecoder_PATH} {
+            set pending [list path [$decoder getLayer] [$decoder getWireType]]
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_JUNCTION} {
+            set value [$decoder getJunctionValue]
+            if {![dict exists $ids $value]} {
+                error "metal_eco: a path of [[$source getNet] getName] starts on a left-out via"
+            }
+            set pending [list junction [dict get $ids $value] [$decoder getWireType]]
+            continue
+        }
+        if {$op == $odb::dbWireDecoder_POINT && $pending ne ""} {
+            set point [$decoder getPoint]
+            lassign $pending kind first type
+            set pending ""
+            if {$kind eq "path" && [$first getRoutingLevel] == 1 && [lsearch -exact $skip $point] >= 0} {
+                set held [list $first $type $point [$decoder getJunctionId] "" ""]
+                continue
+            }
+            $encoder newPath $first $type
+            dict set ids [$decoder getJunctionId] [$encoder addPoint {*}$point]
+            continue
+        }
+        if {$pending ne ""} {
+            error "metal_eco: a path of [[$source getNet] getName] starts with an element ($op) that the copy does not take"
+        }
+        if {$op == $odb::dbWireDecoder_POINT} {
+            dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            dict set ids [$decoder getJunctionId] [$encoder addTechVia [$decoder getTechVia]]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            $encoder addRect {*}[$decoder getRect]
+        } elseif {$op == $odb::dbWireDecoder_ITERM} {
+            $encoder addITerm [$decoder getITerm]
+        } else {
+            error "metal_eco: wire of [[$source getNet] getName] holds an element ($op) that the copy does not take"
+        }
+    }
+    $encoder end
+    return $dropped
+}
+
+# Via1 places of a net's wire
+proc metal_eco_via_points {wire} {
+    set points {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via ne "NULL" && [[$via getBottomLayer] getRoutingLevel] == 1} {
+                lappend points [$shape getViaXY]
+            }
+        }
+    }
+    return $points
 }
