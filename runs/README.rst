@@ -305,3 +305,35 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855, 648,643, 513,401, 664,965
      - release_1_2.rst
+   * - configuration flag, first layout (``18e3115``)
+     - top 1.3
+     - metal-only ECO to GDS; sign-off frozen, equiv and antenna pass,
+       routing fails on 4 markers at two tap anchors
+     - +0.839
+     - 0
+     - +0.060
+     - 0
+     - 4
+     - not measured
+     - config_flag.rst
+   * - configuration flag, taps through the old Via1 (``bc83f10``)
+     - top 1.3
+     - metal-only ECO to GDS; the stage's router check finds no marker,
+       sign-off not finished
+     - +0.839
+     - 0
+     - +0.060
+     - 0
+     - 0 (stage check)
+     - not measured
+     - config_flag.rst
+   * - extra DRC rules on release 1.2's top GDS, drc alone
+     - top 1.2
+     - drc stopped by sign-off's 180-minute limit on KLayout
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not finished
+     - 664,965
+     - config_flag.rst

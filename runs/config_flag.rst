@@ -1,0 +1,127 @@
+Configuration flag: the metal-only ECO of release 1.3, first runs
+=================================================================
+
+Release 1.3 puts a configuration-loaded flag in trailer bit 9, made as a
+metal-only ECO on release 1.2's routed top (``doc/specification.rst``,
+Configuration flag). These are the first runs of the change in the working
+tree, on the build of release 1.2 that rebuilt to its recorded checksums.
+Release 1.3 is not cut, and none of these runs is a sign-off of it.
+
+Mapping
+-------
+
+Synthesis of the patched copy gives one new register,
+``u_linker.config_loaded``, and one changed next state,
+``u_fitter.record_bits[9]`` at ``D``. The cone needs an AND-OR gate with a
+true output (``sg13g2_a21o_1``), which no spare has, so the mapping builds it
+from the cluster's ``a21oi`` and an inverter. 143 of the top's 1,300 spare
+cells were left out first, because a net on one of their tied pins is routed
+above Metal3, and taking the spare would change that net's upper wire.
+
+==================  ==================  =====================================  ==========
+spare               cell                takes                                  from the
+                                                                               cone's
+                                                                               centre
+==================  ==================  =====================================  ==========
+``spare_c30_flop1``  ``sdfrbpq_1``      ``config_loaded``                      173.3 um
+``spare_c25_aoi0``   ``a21oi_1``        the AND-OR term, inverted              121.9 um
+``spare_c30_inv0``   ``inv_1``          the term's polarity                    147.4 um
+``spare_c29_nand0``  ``nand2_1``        ``!(record load & trailer)``           16.4 um
+``spare_c33_mux0``   ``mux2_1``         ``record_bits[9]`` in a trailer record 88.1 um
+==================  ==================  =====================================  ==========
+
+The flop's reset joins ``net5665``, a leaf of the core's synchronized reset,
+and it joins a core chain after ``u_cfg_xfer.u_holding.window[13]`` and
+ahead of ``window[54]``, with scan enable on ``net1100``. The two new hops
+are 21.4 and 38.2 um, where the chain's hop had been 16.8 um.
+
+Layout
+------
+
+The stage reads the 1.2 top's DEF, applies the 28-line edit list, and holds
+every other net's wire as fixed special shapes (31,754 nets, 506,749
+shapes) while the changed nets are routed on Metal1 to Metal3. Of the 19
+changed nets, 11 are routed again whole. Three old nets reach Metal4 and
+gain a pin (the load pulse ``cfg_applied``, the record's load enable
+``_00875_`` and the linker's ``fit_y[9]``), so they keep their wires, and
+each new pin is joined by a tap from the net's nearest suitable cell pin:
+91.9, 153.2 and 113.1 um long. The stage takes about 3 minutes at four
+threads.
+
+The first layout's taps merged badly. Sign-off's routing check found a Via1
+cut short and three Metal1 spacing markers at two tap anchors, where the
+tap reached the pin beside the old wire's Via1. The router's own check in
+the stage had not stopped it, because the value that the check command
+returns is not a count. Two changes followed. The check now counts from the
+router's tally and runs on the whole layout after the taps are merged, and
+it found the same four markers plus a point overlap. A tap is now anchored
+on a pin whose old Via1 sits on the track grid, where the router reaches
+the pin at the same place, and the tap's copy of that Via1 is left out. The
+stage's check then found no marker. A sign-off routing run on that layout
+had not finished when this record was written.
+
+Timing at the final stage, against release 1.2's top:
+
+==========================  ==========  ==========
+figure                      1.2         1.3 trial
+==========================  ==========  ==========
+setup at slow               0.839 ns    0.839 ns
+hold at slow                0.190 ns    0.190 ns
+hold at fast                0.059 ns    0.060 ns
+core insertion              4.268 ns    4.268 ns
+skew                        0.283 ns    0.284 ns
+==========================  ==========  ==========
+
+The change's own ends, on the final stage's extraction
+(``metal_eco.ends.rpt``), all met with room:
+
+============================================  ====  ==============  ==============
+end                                           mode  slow setup,     fast setup,
+                                                    hold (ns)       hold (ns)
+============================================  ====  ==============  ==============
+``u_fitter.record_bits[9]/D``                 func  3.907, 1.372    5.865, 0.467
+``spare_c30_flop1/D``                         func  2.950, 1.215    5.562, 0.415
+``spare_c30_flop1/SCD``                       shift 39.027, 0.548   39.485, 0.188
+``u_cfg_xfer.u_holding.window[54]/SCD``       shift 38.509, 0.984   39.329, 0.310
+============================================  ====  ==============  ==============
+
+Sign-off runs so far
+--------------------
+
+Partial runs of ``signoff/track_finder_config_flag.toml`` on the first
+layout (``--only frozen,equiv,routing,antenna,lvs,goals``):
+
+::
+
+   PASS  antenna      1 of 1 items passed, 63 s
+   PASS  equiv        6 of 6 items passed, 149 s
+   PASS  frozen       13 of 13 items passed, 189 s
+   FAIL  routing      5 of 7 items passed, 413 s
+           fail rules/Cut_Short/Via1: 1 ... u_cfg_xfer.cfg_applied at 3602.880 1026.480 um
+           fail rules/Metal_Spacing/Metal1: 3 ... _00875_ and inst:u_fitter.u_record_gate.u_cell ...
+
+``frozen`` passed with ``base_layers`` and with ``layers`` set to Via3,
+Metal4, Via4, Metal5, TopVia1 and TopMetal1, so the first layout kept those
+masks. ``goals`` gave errors because the bench figure and die area come from
+checks that the partial run left out. ``lvs`` gave an error on the
+partition (nothing showed that it is clean), although the configuration
+names the 1.2 partition's sign-off report as release 1.2's top does, and the
+cause was not looked into. Neither
+the bench, mutants and coverage on the patched copy nor a full sign-off run
+of the 1.3 top has run yet.
+
+Extra DRC rules on release 1.2's top
+------------------------------------
+
+``make signoff-extra-drc-track_finder_spare_cells SIGNOFF_CORES=4`` ran the
+kit's extra DRC rules on the 1.2 top's GDS, drc alone, beside the runs
+above. KLayout had not finished after sign-off's limit of 180 minutes:
+
+::
+
+   ERROR drc          2 of 3 items passed, 14102 s
+           error run: klayout had not finished after 180 minutes
+
+On release 1.0's top the same rules took 32 minutes on an idle machine. This
+run shared the machine with synthesis, layout and bench runs, so the cause
+of the difference is not known. The check has not passed on the 1.2 top.
