@@ -210,24 +210,77 @@ MO_SCRATCH_$(TF) := $(MO_BUILD)/$(TF)
 $(eval $(call metal_eco,$(MO)-$(HQ),$(HQ),$(MO_DIR)/scratch_$(HQ).patch,$(MO_SCRATCH_$(HQ)),$(MO_START_$(HQ)),$(MO_BASE_PATCHES_$(HQ)),$(MO_RELEASED_$(HQ)),$(MO_SIGNOFF_$(HQ))))
 $(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCRATCH_$(TF)),$(MO_START_$(TF)),$(MO_BASE_PATCHES_$(TF)),$(MO_RELEASED_$(TF)),$(MO_SIGNOFF_$(TF))))
 
+# Second fix on release 1.3's top
+# A scratch change on top of the configuration flag reports the flag one cycle late in trailer bit 9.
+# It is made on the routed top that the flag's change built. Its new register and the record bit's
+# new next state need a spare flop and a MUX2, as the flag's did. The configuration flag's make file
+# is read after this one, so its folder, patches and configuration are named here again, and the test
+# checks that both name the same.
+MO_CF_BUILD := $(BUILD)/config_flag
+MO_CF_PATCHES := $(sort $(wildcard eco/config_flag/*.patch))
+MO_CF_SIGNOFF := signoff/$(TF)_config_flag.toml
+MO_SECOND := $(MO_BUILD)/config_flag_fix
+$(eval $(call metal_eco,$(MO)-config-flag-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_SECOND),$(MO_CF_BUILD),$(MO_BASE_PATCHES_$(TF)) $(MO_CF_PATCHES),$(MO_CF_BUILD)/synth/$(TF).v,$(MO_CF_SIGNOFF)))
+
 # The stage's test
-# Both scratch changes pass sign-off's frozen and equivalence checks. The mapping must refuse a change
-# whose cone holds a gate that no spare has (the partition's with the tag taken from the queue
-# pointers, which synthesis builds as an XNOR), and the partition's scratch change on a layout whose
-# XOR spares are all taken.
+# The three scratch changes pass sign-off's frozen and equivalence checks, and the second fix takes no
+# spare that the configuration flag took, though one such spare lies nearer. The partition's change
+# with the tag taken from the queue pointers, which synthesis builds as an XNOR, maps onto an XOR and
+# an inverter. The mapping must refuse:
+#   - a rule table with a wrong rule
+#   - a gate with no rule (that change with every XNOR made a NAND4)
+#   - the partition's scratch change on a layout whose XOR spares are all taken
+#   - a new flop on a layout with no scan chain link to join (every scan input on one net)
+#   - a new flop whose nearby scan enable nets are full and routed above the change's layers (every
+#     scan input of a flop on the scan_en port's net, which reaches Metal4)
 MO_TEST := $(MO_BUILD)/test
 $(eval $(call metal_eco,$(MO)-no-spare,$(HQ),$(MO_DIR)/no_spare_$(HQ).patch,$(MO_TEST)/no_spare,$(MO_START_$(HQ)),$(MO_BASE_PATCHES_$(HQ)),$(MO_RELEASED_$(HQ)),$(MO_SIGNOFF_$(HQ))))
 
-test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO_TEST)/no_spare/changes/changes.txt
-	mkdir -p $(MO_TEST)/no_spare/map $(MO_TEST)/taken
-	if $(call metal_eco_map,$(HQ),$(MO_TEST)/no_spare,$(MO_START_$(HQ))/final/$(HQ).v,$(MO_TEST)/no_spare/map/edits.tcl,$(MO_START_$(HQ)),$(MO_RELEASED_$(HQ))) \
-	    > $(MO_TEST)/no_spare.log 2>&1; then echo "test-$(MO): a cone with a gate that no spare has was mapped"; exit 1; fi
-	grep 'map_spares: no spare has the function' $(MO_TEST)/no_spare.log
-	@echo "test-$(MO): the mapping refuses a gate that no spare has, as expected"
+# $(call metal_eco_refused,name,level,build folder,layout netlist,expected message)
+metal_eco_refused = \
+	if $(call metal_eco_map,$(2),$(3),$(4),$(MO_TEST)/$(1)/edits.tcl,$(MO_START_$(2)),$(MO_RELEASED_$(2))) \
+	    > $(MO_TEST)/$(1).log 2>&1; then echo "test-$(MO): $(1) was mapped"; exit 1; fi; \
+	grep '$(5)' $(MO_TEST)/$(1).log
+
+test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signoff $(MO_TEST)/no_spare/changes/changes.txt
+	test "$(MO_CF_BUILD) $(MO_CF_PATCHES) $(MO_CF_SIGNOFF)" = "$(CF_BUILD) $(CF_PATCHES) $(CF_SIGNOFF)"
+	rm -rf $(MO_TEST)/no_rule $(MO_TEST)/taken $(MO_TEST)/unchained $(MO_TEST)/enable_full
+	mkdir -p $(MO_TEST)/no_spare/map $(MO_TEST)/no_rule/synth $(MO_TEST)/no_rule/changes $(MO_TEST)/taken \
+	    $(MO_TEST)/unchained $(MO_TEST)/enable_full
+	if PYTHONPATH=flow/eco python3 -B -c 'import liberty, map_spares; \
+	    map_spares.DECOMPOSITIONS["or3"][2] = ("nor2", {"A": 1, "B": 2}); \
+	    map_spares.check_decompositions(liberty.read(["$(firstword $(LIB_SLOW))"]))' > $(MO_TEST)/rules.log 2>&1; \
+	    then echo "test-$(MO): a wrong rule was taken"; exit 1; fi
+	grep 'map_spares: the rule for or3 is wrong' $(MO_TEST)/rules.log
+	@echo "test-$(MO): the mapping refuses a wrong rule, as expected"
+	$(call metal_eco_map,$(HQ),$(MO_TEST)/no_spare,$(MO_START_$(HQ))/final/$(HQ).v,$(MO_TEST)/no_spare/map/edits.tcl,$(MO_START_$(HQ)),$(MO_RELEASED_$(HQ))) \
+	    > $(MO_TEST)/no_spare.log 2>&1 || { cat $(MO_TEST)/no_spare.log; exit 1; }
+	awk -F'\t' '$$5 == "sg13g2_xnor2_1" && $$9 == "xor2(A,B)" {xor[$$4] = 1} \
+	    $$5 == "sg13g2_xnor2_1" && $$9 == "inv(xor2(A,B))" {inv[$$4] = 1} \
+	    END {for (gate in xor) if (gate in inv) {print "test-$(MO): XNOR " gate " on an XOR and an inverter"; found = 1}; \
+	    exit !found}' $(MO_TEST)/no_spare/map/spares.tsv
+	sed '/^  sg13g2_xnor2_1 /,/^  );/{s/sg13g2_xnor2_1/sg13g2_nand4_1/;s/^\(    \.B(\(.*\))\)$$/\1,\n    .C(\2),\n    .D(\2)/}' \
+	    $(MO_TEST)/no_spare/synth/$(HQ).v > $(MO_TEST)/no_rule/synth/$(HQ).v
+	test $$(grep -c '^  sg13g2_nand4_1 ' $(MO_TEST)/no_rule/synth/$(HQ).v) -eq $$(grep -c '^  sg13g2_xnor2_1 ' $(MO_TEST)/no_spare/synth/$(HQ).v)
+	cp $(MO_TEST)/no_spare/changes/changes.txt $(MO_TEST)/no_rule/changes/
+	$(call metal_eco_refused,no_rule,$(HQ),$(MO_TEST)/no_rule,$(MO_START_$(HQ))/final/$(HQ).v,map_spares: no spare has the function nand4 of gate)
+	@echo "test-$(MO): the mapping refuses a gate that no spare has and no rule builds, as expected"
 	sed 's/^\( sg13g2_xor2_1 spare_c[0-9]*_xor[0-9]* (\)/\1.X(spare_taken),/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/taken/$(HQ).v
 	test $$(grep -c '(.X(spare_taken)' $(MO_TEST)/taken/$(HQ).v) -eq $$(grep -c 'sg13g2_xor2_1' $(MO_SPARES_$(HQ)))
-	if $(call metal_eco_map,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/taken/$(HQ).v,$(MO_TEST)/taken/edits.tcl,$(MO_START_$(HQ)),$(MO_RELEASED_$(HQ))) \
-	    > $(MO_TEST)/taken.log 2>&1; then echo "test-$(MO): a change was mapped onto taken spares"; exit 1; fi
-	grep 'map_spares: every one of the .* xor2 spares is used' $(MO_TEST)/taken.log
+	$(call metal_eco_refused,taken,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/taken/$(HQ).v,map_spares: every one of the .* xor2 spares is used)
 	@echo "test-$(MO): the mapping refuses a change when every spare of a function is taken, as expected"
+	sed 's/\.SCD([^)]*)/.SCD(unchained)/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/unchained/$(HQ).v
+	$(call metal_eco_refused,unchained,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/unchained/$(HQ).v,joins no scan chain)
+	@echo "test-$(MO): the mapping refuses a new flop with no scan chain link to join, as expected"
+	sed '/\.SCE(spare_/!s/\.SCE([^)]*)/.SCE(scan_en)/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/enable_full/$(HQ).v
+	$(call metal_eco_refused,enable_full,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/enable_full/$(HQ).v,map_spares: no scan enable net that the change may route again)
+	@echo "test-$(MO): the mapping refuses a new flop with no scan enable net to join, as expected"
+	awk -F'\t' 'NR > 1 {print $$1}' $(MO_CF_BUILD)/map/spares.tsv | sort > $(MO_SECOND)/map/flag_spares.txt
+	awk -F'\t' 'NR > 1 {print $$1}' $(MO_SECOND)/map/spares.tsv | sort | comm -12 - $(MO_SECOND)/map/flag_spares.txt \
+	    > $(MO_SECOND)/map/taken_again.txt
+	if [ -s $(MO_SECOND)/map/taken_again.txt ]; then \
+	    echo "test-$(MO): the second fix took spares of the flag:"; cat $(MO_SECOND)/map/taken_again.txt; exit 1; fi
+	awk -F'\t' 'NR == FNR {flag[$$1] = 1; next} FNR > 1 {n = split($$15, nearer, ","); \
+	    for (i = 1; i <= n; i++) if (nearer[i] in flag) {print "test-$(MO): " $$1 " taken, " nearer[i] " of the flag passed over"; found = 1}} \
+	    END {exit !found}' $(MO_SECOND)/map/flag_spares.txt $(MO_SECOND)/map/spares.tsv
 .PHONY: test-$(MO)

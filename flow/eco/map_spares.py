@@ -9,6 +9,7 @@ whose function no spare has is first built from spare functions by the rules bel
 joins the nearest scan chain of its clock."""
 
 import argparse
+import os
 import re
 from collections import defaultdict
 
@@ -163,6 +164,19 @@ def read_layers(path):
     return layers
 
 
+# Registers that an earlier metal-only change put on spare flops, from that change's report. On its
+# layout such a register has the spare's name, so it is known by the register's name here.
+def read_earlier(path):
+    aliases = {}
+    for line in open(path):
+        words = line.rstrip("\n").split("\t")
+        if len(words) < 5 or words[0] == "spare":
+            continue
+        if words[4] in SCAN_TWINS or words[4] in SCAN_TWINS.values():
+            aliases[words[0]] = register_key(words[3])
+    return aliases
+
+
 def read_spares(path):
     spares = []
     for line in open(path):
@@ -193,6 +207,7 @@ class Item:
         self.centre = None
         self.sibling = None
         self.stitch = None
+        self.passed = []
 
 
 class Mapper:
@@ -208,12 +223,14 @@ class Mapper:
         self.released_keys = set(registers(released, self.cells))
         self.patched_registers = registers(self.patched, self.cells)
         self.new_keys = set(self.patched_registers) - self.released_keys
-        self.layout_registers = registers(self.layout, self.cells)
+        self.aliases = read_earlier(arguments.earlier) if arguments.earlier else {}
+        self.layout_registers = {self.layout_key(instance.name): instance
+                                 for instance in registers(self.layout, self.cells).values()}
 
         numbering = {}
         self.patched_signatures = Signatures(self.patched, self.cells, register_key, numbering,
                                              fresh_registers=self.new_keys, tag="patched:")
-        self.layout_signatures = Signatures(self.layout, self.cells, register_key, numbering, tag="layout:")
+        self.layout_signatures = Signatures(self.layout, self.cells, self.layout_key, numbering, tag="layout:")
         self.width = self.patched_signatures.width
         self.patched_drivers = self.drivers(self.patched)
         self.layout_drivers = self.drivers(self.layout)
@@ -252,6 +269,10 @@ class Mapper:
         self.scan_inputs = {}
         self.count = 0
         self.roots = {}
+        self.taken = {}
+
+    def layout_key(self, name):
+        return self.aliases.get(name, register_key(name))
 
     def direction(self, instance, pin):
         cell = self.cells.get(instance.master)
@@ -283,8 +304,12 @@ class Mapper:
             spare["centre"] = self.centres[spare["name"]]
             self.spare_outputs[spare["function"]] = self.cells[instance.master].outputs()[0]
 
+    # An earlier change on the layout may have used the same prefix, so its nets' names are skipped.
     def new_net(self):
         self.count += 1
+        while "%s_net_%d" % (self.prefix, self.count) in self.layout_drivers or \
+                "%s_net_%d" % (self.prefix, self.count) in self.layout_loads:
+            self.count += 1
         return "%s_net_%d" % (self.prefix, self.count)
 
     def loads(self, bit):
@@ -542,6 +567,19 @@ class Mapper:
             item.spare["free"] = False
             waiting.remove(item)
 
+    # Spares of the item's function that an earlier change took and that lie nearer than the chosen one
+    # are kept with the item for the report. They are looked up in the layout, since the spare list
+    # may leave out spares that can no longer be taken.
+    def taken_spares(self, function):
+        if function not in self.taken:
+            self.taken[function] = []
+            for instance in self.layout.instances.values():
+                cell = self.cells.get(instance.master)
+                if instance.name.startswith("spare_") and function_of(instance.master) == function and \
+                        instance.name in self.centres and any(instance.pins.get(pin) for pin in cell.outputs()):
+                    self.taken[function].append({"name": instance.name, "centre": self.centres[instance.name]})
+        return self.taken[function]
+
     def nearest(self, item):
         kind = [spare for spare in self.spares if spare["function"] == item.function]
         free = [spare for spare in kind if spare["free"]]
@@ -551,8 +589,12 @@ class Mapper:
                 raise SystemExit("map_spares: no spare has the function %s of %s" % (item.function, what))
             raise SystemExit("map_spares: every one of the %d %s spares is used, none is left for %s" %
                              (len(kind), item.function, what))
-        x, y = item.centre
-        return min(free, key=lambda spare: (abs(spare["centre"][0] - x) + abs(spare["centre"][1] - y), spare["name"]))
+        def rank(spare):
+            return (self.distance(spare["centre"], item.centre), spare["name"])
+
+        best = min(free, key=rank)
+        item.passed = [spare["name"] for spare in sorted(self.taken_spares(item.function), key=rank) if rank(spare) < rank(best)]
+        return best
 
     # Tree pins of new registers join the net of the nearest register that shares the pin's net in
     # the patched netlist, among those with room under the fanout limit.
@@ -777,14 +819,15 @@ class Mapper:
             handle.write("\n".join(lines) + "\n")
         with open(report, "w") as handle:
             handle.write("spare\tmaster\tfunction\tfor\tfor_master\tx_um\ty_um\tdistance_um\tpart"
-                         "\tscan_previous\tscan_next\tscan_enable\thop_in_um\thop_out_um\n")
+                         "\tscan_previous\tscan_next\tscan_enable\thop_in_um\thop_out_um\tnearer_taken\n")
             for item in self.items:
                 spare = item.spare
                 x, y = spare["centre"]
                 distance = abs(x - item.centre[0]) + abs(y - item.centre[1])
                 stitch = "-\t-\t-\t-\t-" if item.stitch is None else "%s\t%s\t%s\t%.1f\t%.1f" % item.stitch[:5]
-                handle.write("%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.1f\t%s\t%s\n" % (spare["name"], spare["master"],
-                             spare["function"], item.source, item.master, x, y, distance, item.part, stitch))
+                handle.write("%s\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%.1f\t%s\t%s\t%s\n" % (spare["name"], spare["master"],
+                             spare["function"], item.source, item.master, x, y, distance, item.part, stitch,
+                             ",".join(item.passed) or "-"))
 
 
 def read_changes(path):
@@ -820,12 +863,21 @@ def main():
     parser.add_argument("--fanout-limit", type=int, required=True)
     parser.add_argument("--layers", nargs="+", help="the layers that the change may route; a net routed above "
                         "them keeps every pin")
+    parser.add_argument("--earlier", help="the report of the metal-only change that the layout was made by, if any; "
+                        "by default map/spares.tsv in the folder above the DEF's, where there is one")
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    if arguments.earlier is None:
+        report = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(arguments.defs))), "map", "spares.tsv")
+        if os.path.exists(report):
+            arguments.earlier = report
 
     mapper = Mapper(arguments)
+    if mapper.aliases:
+        print("map_spares: %d registers on spare flops of an earlier change, from %s: %s" % (
+            len(mapper.aliases), arguments.earlier, ", ".join("%s on %s" % (key, spare) for spare, key in sorted(mapper.aliases.items()))))
     if mapper.patched_signatures.loops or mapper.layout_signatures.loops:
         raise SystemExit("map_spares: combinational loops through %s" %
                          ", ".join((mapper.patched_signatures.loops + mapper.layout_signatures.loops)[:5]))
