@@ -319,7 +319,7 @@ records beside this table give causes and fixes.
    * - configuration flag, taps through the old Via1 (``bc83f10``)
      - top 1.3
      - metal-only ECO to GDS; the stage's router check finds no marker,
-       sign-off not finished
+       sign-off frozen, routing and antenna pass (partial run)
      - +0.839
      - 0
      - +0.060

@@ -57,8 +57,8 @@ router's tally and runs on the whole layout after the taps are merged, and
 it found the same four markers plus a point overlap. A tap is now anchored
 on a pin whose old Via1 sits on the track grid, where the router reaches
 the pin at the same place, and the tap's copy of that Via1 is left out. The
-stage's check then found no marker. A sign-off routing run on that layout
-had not finished when this record was written.
+stage's check then found no marker, and sign-off's routing check passed on
+that layout (below).
 
 Timing at the final stage, against release 1.2's top:
 
