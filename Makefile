@@ -71,12 +71,13 @@ ci-own-checks: ci-early
 .PHONY: ci-own-checks
 .PHONY: ci
 
-ci-function: $(SC_SRC)/applied
+ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied
 	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
 	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
 	$(SIGNOFF) run signoff/track_finder_segment_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_segment_count
 	$(SIGNOFF) run signoff/hough_quadrant_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant_spare_cells
 	$(SIGNOFF) run signoff/track_finder_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/track_finder_spare_cells
+	$(SIGNOFF) run $(CF_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_config_flag
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
