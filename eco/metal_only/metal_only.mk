@@ -211,7 +211,7 @@ $(eval $(call metal_eco,$(MO)-$(HQ),$(HQ),$(MO_DIR)/scratch_$(HQ).patch,$(MO_SCR
 $(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCRATCH_$(TF)),$(MO_START_$(TF)),$(MO_BASE_PATCHES_$(TF)),$(MO_RELEASED_$(TF)),$(MO_SIGNOFF_$(TF))))
 
 # Second fix on release 1.3's top
-# A scratch change on top of the configuration flag reports the flag one cycle late in trailer bit 9.
+# A scratch change on top of the configuration flag reports the flag one cycle late in trailer bit 10.
 # It is made on the routed top that the flag's change built. Its new register and the record bit's
 # new next state need a spare flop and a MUX2, as the flag's did. The configuration flag's make file
 # is read after this one, so its folder, patches and configuration are named here again, and the test
