@@ -3,36 +3,59 @@
 # Release
 # Release 1.2 adds spare cells to both levels, each as a stage on that level's routed database: the
 # partition's of release 1.0 and the top's of release 1.1, which is the segment-count ECO on release
-# 1.0's routed top. HANDOFF_SOURCE may name any folder that holds a routed top as the final stage
+# 1.0's routed top. Release 1.3 is the configuration flag, a metal-only fix on release 1.2's routed top
+# over the 1.2 partition. HANDOFF_SOURCE may name any folder that holds a routed top as the final stage
 # leaves it, and HANDOFF_PARTITION_SOURCE one that holds a routed partition with its views.
-HANDOFF_RELEASE ?= 1.2
+HANDOFF_RELEASE ?= 1.3
 SPARE_BUILD ?= $(BUILD)/spare_cells
 SPARE_HQ_BUILD ?= $(SPARE_BUILD)/$(HQ)
 SPARE_TF_BUILD ?= $(SPARE_BUILD)/$(TF)
+HANDOFF_CONFIG_FLAG_BUILD := $(BUILD)/config_flag
 HANDOFF_SOURCE_1.0 := $(TF_BUILD)
 HANDOFF_SOURCE_1.1 := $(SC_BUILD)
 HANDOFF_SOURCE_1.2 := $(SPARE_TF_BUILD)
+HANDOFF_SOURCE_1.3 := $(HANDOFF_CONFIG_FLAG_BUILD)
 HANDOFF_PARTITION_SOURCE_1.0 := $(HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.1 := $(HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.2 := $(SPARE_HQ_BUILD)
+HANDOFF_PARTITION_SOURCE_1.3 := $(SPARE_HQ_BUILD)
 HANDOFF_SOURCE ?= $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
 HANDOFF_PARTITION_SOURCE ?= $(HANDOFF_PARTITION_SOURCE_$(HANDOFF_RELEASE))
 ifeq ($(strip $(HANDOFF_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, or HANDOFF_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, or HANDOFF_SOURCE must name a build folder)
 endif
 ifeq ($(strip $(HANDOFF_PARTITION_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1 or 1.2, or HANDOFF_PARTITION_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, or HANDOFF_PARTITION_SOURCE must name a build folder)
 endif
 
 # Levels whose spare cells the hand-off lists
 HANDOFF_SPARE_LEVELS_1.2 := $(HQ) $(TF)
+HANDOFF_SPARE_LEVELS_1.3 := $(HQ) $(TF)
 HANDOFF_SPARE_LEVELS ?= $(HANDOFF_SPARE_LEVELS_$(HANDOFF_RELEASE))
+
+# Fixes of each level, as FIX=MAPPING, whose mappings (map/spares.tsv) name the spares that they take
+HANDOFF_FIXES_1.3_$(TF) := config_flag=$(HANDOFF_CONFIG_FLAG_BUILD)/map/spares.tsv
+handoff_fixes = $(HANDOFF_FIXES_$(HANDOFF_RELEASE)_$(1))
+HANDOFF_MAPPINGS := $(foreach level,$(HANDOFF_SPARE_LEVELS),$(foreach fix,$(call handoff_fixes,$(level)),$(lastword $(subst =, ,$(fix)))))
+
+# Masks
+# A metal-only release is compared layer by layer with the release that it changes, and the masks
+# whose shapes differ are the ones to order. Its changed nets are routed on Metal1 to Metal3, so no
+# other mask may change.
+HANDOFF_MASK_RELEASE_1.3 := 1.2
+HANDOFF_MASK_BASE_1.3 := $(SPARE_TF_BUILD)/final/$(TF).gds
+HANDOFF_MASKS_ALLOWED_1.3 := Metal1 Via1 Metal2 Via2 Metal3
+HANDOFF_MASK_RELEASE ?= $(HANDOFF_MASK_RELEASE_$(HANDOFF_RELEASE))
+HANDOFF_MASK_BASE ?= $(HANDOFF_MASK_BASE_$(HANDOFF_RELEASE))
+HANDOFF_MASKS_ALLOWED ?= $(HANDOFF_MASKS_ALLOWED_$(HANDOFF_RELEASE))
+HANDOFF_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(HANDOFF)/$(TF)
 HANDOFF_PARTITION := $(HANDOFF)/$(HQ)
 HANDOFF_CELLS := $(HANDOFF)/cells
 HANDOFF_SPARES := $(HANDOFF)/spare_cells.tsv
+HANDOFF_MASKS := $(HANDOFF)/masks.tsv
 HANDOFF_WORK := $(TF_BUILD)/handoff
 HANDOFF_PARTITION_INSTANCES := u_quad0 u_quad1 u_quad2 u_quad3
 HANDOFF_VIEWS := $(HANDOFF_SOURCE)/views
@@ -86,29 +109,44 @@ endif
 
 # Spare-cell list
 # One row a spare cell of each level, read from the level's routed database, with the cluster that its
-# spare stage recorded and whether a change has used it. The session stops where the database and
-# that record disagree.
+# spare stage recorded, whether a change has used it and the fix whose mapping takes it. The session
+# stops where the database and that record or a mapping disagree.
 HANDOFF_SPARES := $(HANDOFF)/spare_cells.tsv
-HANDOFF_SPARE_COLUMNS := level instance cell x_um y_um orientation cluster state
+HANDOFF_SPARE_COLUMNS := level instance cell x_um y_um orientation cluster state fix
 HANDOFF_SPARE_CLOCK_PIN := $(shell sed -n 's/^set spare_clock_pin //p' eco/spare_cells/settings.tcl 2>/dev/null)
 HANDOFF_SPARE_HEADER := \# Spare cells of both levels, written by flow/handoff/spare_list.tcl from their routed databases. \
     x_um and y_um are the lower-left corner of the placed cell in its own level's coordinates, the orientation is DEF's, \
-    and a used spare is one that a change has wired into the logic. Every spare of $(HQ) is present in each of $(HANDOFF_PARTITION_INSTANCES).
+    a used spare is one that a change has wired into the logic, and fix names the change whose mapping takes it (- for a free spare). \
+    Every spare of $(HQ) is present in each of $(HANDOFF_PARTITION_INSTANCES).
 handoff_spare_source = $(if $(filter $(HQ),$(1)),$(HANDOFF_PARTITION_SOURCE),$(HANDOFF_SOURCE))
+
+# A metal-only fix places no spare, so the record of the top's spares stays with the spare stage of 1.2.
+HANDOFF_SPARE_STAGE_1.3 := $(SPARE_TF_BUILD)
+HANDOFF_SPARE_STAGE ?= $(or $(HANDOFF_SPARE_STAGE_$(HANDOFF_RELEASE)),$(HANDOFF_SOURCE))
+handoff_spare_record = $(if $(filter $(HQ),$(1)),$(HANDOFF_PARTITION_SOURCE),$(HANDOFF_SPARE_STAGE))/spares/cells.tsv
 
 # $(call spare_session,level,stage's record,output,log)
 spare_session = ( export SPARE_LEVEL=$(1) SPARE_CLOCK_PIN=$(HANDOFF_SPARE_CLOCK_PIN) SPARE_ODB=$(abspath $(call handoff_spare_source,$(1)))/final.odb \
-    SPARE_RECORD=$(abspath $(2)) SPARE_OUTPUT=$(abspath $(3)); $(call place_and_route,flow/handoff/spare_list.tcl,$(4)) )
+    SPARE_RECORD=$(abspath $(2)) SPARE_OUTPUT=$(abspath $(3)) \
+    SPARE_FIXES='$(foreach fix,$(call handoff_fixes,$(1)),$(firstword $(subst =, ,$(fix)))=$(abspath $(lastword $(subst =, ,$(fix)))))'; \
+    $(call place_and_route,flow/handoff/spare_list.tcl,$(4)) )
 
 # $(call spare_list,output)
 spare_list = mkdir -p $(HANDOFF_WORK)/spares \
-    && $(foreach level,$(HANDOFF_SPARE_LEVELS),$(call spare_session,$(level),$(call handoff_spare_source,$(level))/spares/cells.tsv,$(HANDOFF_WORK)/spares/$(level).tsv,$(HANDOFF_WORK)/spares/$(level).log) && ) \
+    && $(foreach level,$(HANDOFF_SPARE_LEVELS),$(call spare_session,$(level),$(call handoff_spare_record,$(level)),$(HANDOFF_WORK)/spares/$(level).tsv,$(HANDOFF_WORK)/spares/$(level).log) && ) \
     { echo "$(HANDOFF_SPARE_HEADER)"; echo $(HANDOFF_SPARE_COLUMNS) | tr ' ' '\t'; cat $(HANDOFF_SPARE_LEVELS:%=$(HANDOFF_WORK)/spares/%.tsv); } > $(1)
 
 # $(call check_spares,spare list,summary)
 check_spares = ( set -o pipefail; python3 flow/handoff/check_spares.py --list $(1) \
     --def $(foreach level,$(HANDOFF_SPARE_LEVELS),$(level)=$(call handoff_spare_source,$(level))/final/$(level).def) \
+    --clock-pin $(HANDOFF_SPARE_CLOCK_PIN) $(foreach level,$(HANDOFF_SPARE_LEVELS),$(foreach fix,$(call handoff_fixes,$(level)),--used $(level):$(fix))) \
     | tee -a $(2) )
+
+# Each layer of the top's GDS against the release before: the table, and the masks that may change
+# $(call compare_masks,GDS before,GDS after,table,summary,table to hold in place of writing one)
+compare_masks = $(KLAYOUT) -b -r flow/handoff/compare_masks.py -rd before_gds=$(1) -rd after_gds=$(2) \
+    -rd layer_properties=$(HANDOFF_LAYER_PROPERTIES) -rd table=$(3) -rd allowed='$(HANDOFF_MASKS_ALLOWED)' \
+    -rd summary=$(4) $(if $(5),-rd claim=$(5))
 
 # The block's GDS must hold the partition exactly as the partition's own GDS draws it.
 # $(call check_gds,block GDS,partition GDS,summary)
@@ -170,13 +208,15 @@ HANDOFF_DESCRIPTIONS := \
     --describe 'cells/approved_cells.txt=approved cells of the kit (flow/cells/approved_cells.tcl)' \
     --describe 'cells/dont_use_cells.txt=cells left out, for synthesis and repair (flow/cells/approved_cells.tcl)' \
     --describe 'cells/cell_kinds.tsv=every cell with its kind and verdict (flow/cells/approved_cells.tcl)' \
-    --describe 'spare_cells.tsv=spare cells of both levels with their places and clusters (router, flow/handoff/spare_list.tcl)' \
-    --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl, check_views.py, check_gds.py, check_spares.py)'
+    --describe 'spare_cells.tsv=spare cells of both levels with their places, clusters, state and fix (router, flow/handoff/spare_list.tcl)' \
+    --describe 'masks.tsv=each GDS layer of the top against release $(HANDOFF_MASK_RELEASE) with the masks that change (flow/handoff/compare_masks.py)' \
+    --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl, check_views.py, check_gds.py, check_spares.py, compare_masks.py)'
 
 handoff: $(APPROVED_LIST) $(HQ_VIEW_FILES) $(HANDOFF_PARTITION_GDS) $(HANDOFF_PARTITION_VIEW_FILES) $(HANDOFF_GDS) \
         $(call top_view_files,$(HANDOFF_SOURCE)) $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) \
         flow/handoff/check_views.tcl flow/handoff/check_views.py flow/handoff/check_gds.py flow/handoff/listing.py \
-        $(if $(HANDOFF_SPARE_LEVELS),flow/handoff/spare_list.tcl flow/handoff/check_spares.py)
+        $(if $(HANDOFF_SPARE_LEVELS),flow/handoff/spare_list.tcl flow/handoff/check_spares.py scripts/used_spares.py) \
+        $(HANDOFF_MAPPINGS) $(if $(HANDOFF_MASK_BASE),$(HANDOFF_MASK_BASE) flow/handoff/compare_masks.py)
 	@if [ -e $(HANDOFF_GDS).note ]; then cat $(HANDOFF_GDS).note; exit 1; fi
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_CELLS)
@@ -193,6 +233,9 @@ ifneq ($(strip $(HANDOFF_SPARE_LEVELS)),)
 	$(call spare_list,$(HANDOFF_SPARES))
 	$(call check_spares,$(HANDOFF_SPARES),$(HANDOFF)/checks.txt)
 endif
+ifneq ($(strip $(HANDOFF_MASK_BASE)),)
+	$(call compare_masks,$(HANDOFF_MASK_BASE),$(HANDOFF_TOP)/$(TF).gds,$(HANDOFF_MASKS),$(HANDOFF)/checks.txt)
+endif
 	python3 flow/handoff/listing.py $(HANDOFF) --output $(HANDOFF)/contents.txt \
 	    --release '$(HANDOFF_RELEASE), top from $(HANDOFF_SOURCE), partition from $(HANDOFF_PARTITION_SOURCE)' \
 	    $(HANDOFF_DESCRIPTIONS)
@@ -206,7 +249,10 @@ endif
 # with the final stage's settings. A partition GDS with one placed cell fewer than the block's GDS
 # holds must fail the GDS comparison. A spare list with one spare left out or moved by one site must
 # fail the comparison with the final DEFs, and a spare stage's record with one spare moved must stop
-# the list's session.
+# the list's session. Where a fix has taken spares, a list that takes the fix off one of them must fail.
+# Where the release's masks are compared, a top GDS with one box more on Activ must have that mask
+# reported as changed, which the release may not, and a mask table that claims every layer alike must
+# fail against the GDS files.
 HANDOFF_TEST := $(TF_BUILD)/handoff_test
 HANDOFF_CASES := tests/cases/handoff
 
@@ -264,6 +310,21 @@ ifneq ($(strip $(HANDOFF_SPARE_LEVELS)),)
 	awk -f $(HANDOFF_CASES)/move_spare.awk -v level=$(HQ) $(HANDOFF_PARTITION_SOURCE)/spares/cells.tsv > $(HANDOFF_TEST)/spares/cells.tsv
 	! cmp -s $(HANDOFF_PARTITION_SOURCE)/spares/cells.tsv $(HANDOFF_TEST)/spares/cells.tsv
 	$(call handoff_expect_failure,a spare record with one spare moved by a site,$(call spare_session,$(HQ),$(HANDOFF_TEST)/spares/cells.tsv,$(HANDOFF_TEST)/spares/$(HQ).tsv,$(HANDOFF_TEST)/spares/record.log),in the database but at,$(HANDOFF_TEST)/spares/record.out)
+endif
+ifneq ($(strip $(HANDOFF_MAPPINGS)),)
+	awk -f $(HANDOFF_CASES)/drop_fix.awk -v level=$(TF) $(HANDOFF_SPARES) > $(HANDOFF_TEST)/spares/unfixed.tsv
+	! cmp -s $(HANDOFF_SPARES) $(HANDOFF_TEST)/spares/unfixed.tsv
+	$(call handoff_expect_failure,a spare list with the fix taken off a used spare,$(call check_spares,$(HANDOFF_TEST)/spares/unfixed.tsv,$(HANDOFF_TEST)/spares/unfixed.txt),names the fix - in unfixed.tsv,$(HANDOFF_TEST)/spares/unfixed.out)
+endif
+ifneq ($(strip $(HANDOFF_MASK_BASE)),)
+	rm -rf $(HANDOFF_TEST)/masks && mkdir -p $(HANDOFF_TEST)/masks
+	$(KLAYOUT) -b -r $(HANDOFF_CASES)/add_shape.py -rd input=$(HANDOFF_TOP)/$(TF).gds -rd output=$(HANDOFF_TEST)/masks/$(TF).gds \
+	    -rd layer=1 -rd datatype=0
+	$(call handoff_expect_failure,a top GDS with a box more on Activ,$(call compare_masks,$(HANDOFF_MASK_BASE),$(HANDOFF_TEST)/masks/$(TF).gds,$(HANDOFF_TEST)/masks/masks.tsv,$(HANDOFF_TEST)/masks/checks.txt),the Activ mask changes,$(HANDOFF_TEST)/masks/activ.out)
+	awk -F '\t' '$$2 == "1/0" && $$8 == "yes" { found = 1 } END { exit !found }' $(HANDOFF_TEST)/masks/masks.tsv
+	sed -f $(HANDOFF_CASES)/claim_alike.sed $(HANDOFF_MASKS) > $(HANDOFF_TEST)/masks/alike.tsv
+	! cmp -s $(HANDOFF_MASKS) $(HANDOFF_TEST)/masks/alike.tsv
+	$(call handoff_expect_failure,a mask table that claims every layer alike,$(call compare_masks,$(HANDOFF_MASK_BASE),$(HANDOFF_TOP)/$(TF).gds,$(HANDOFF_TEST)/masks/unused.tsv,$(HANDOFF_TEST)/masks/alike.txt,$(HANDOFF_TEST)/masks/alike.tsv),alike.tsv gives Metal2.drawing (10/0) shapes_differ no and changes no$(handoff_comma) but it changes,$(HANDOFF_TEST)/masks/alike.out)
 endif
 	@echo "test-handoff: the read-back check rejects every bad input"
 .PHONY: test-handoff

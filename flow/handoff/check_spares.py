@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The hand-off's spare-cell list against each level's final DEF."""
+"""The hand-off's spare-cell list against each level's final DEF and the mappings of the fixes."""
 
 import argparse
 import collections
@@ -7,26 +7,52 @@ import pathlib
 import re
 import sys
 
-COLUMNS = ["level", "instance", "cell", "x_um", "y_um", "orientation", "cluster", "state"]
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+from used_spares import MappingError, read_fixes  # noqa: E402
+
+COLUMNS = ["level", "instance", "cell", "x_um", "y_um", "orientation", "cluster", "state", "fix"]
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 NAME = re.compile(r"spare_c(\d+)_(flop|mux|nand|nor|xor|inv|buf|aoi|oai|tielo|tiehi)(\d+)$")
 PLACE = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 
 
-def read_def(path):
-    """Spare components of a DEF: {name: (cell, x, y, orientation)} in DEF units, and the units."""
+def read_def(path, clock_pin):
+    """Spare components of a DEF: {name: (cell, x, y, orientation)} in DEF units, the units, and the spares
+    in use. A spare is in use once a pin other than a flop's clock is on a net that reaches a port or a
+    cell other than a spare, or that is not named as a spare's net."""
     units, spares, section = None, {}, []
+    nets = []
     with path.open() as handle:
-        inside = False
+        inside = None
         for line in handle:
-            if not inside:
+            if inside is None:
                 match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
                 if match:
                     units = int(match.group(1))
-                inside = re.match(r"\s*COMPONENTS\s+\d+", line) is not None
+                match = re.match(r"\s*(COMPONENTS|NETS)\s+\d+", line)
+                inside = match.group(1) if match else None
                 continue
-            if re.match(r"\s*END\s+COMPONENTS", line):
-                break
-            section.append(line)
+            if re.match(rf"\s*END\s+{inside}", line):
+                inside = None
+                continue
+            if inside == "COMPONENTS":
+                section.append(line)
+                continue
+            # A net's pins come before its first +, and only spares' nets matter here.
+            words = line.split()
+            if words and words[0] == "-":
+                nets.append([words[1], [], True])
+                line = line.split(None, 2)[2] if len(words) > 2 else ""
+            if nets and nets[-1][2]:
+                head, plus, _ = line.partition("+")
+                nets[-1][1].extend(PIN.findall(head))
+                if plus or ";" in head:
+                    nets[-1][2] = False
+    used = set()
+    for name, pins, _ in nets:
+        owners = {owner for owner, pin in pins if owner.startswith("spare_") and pin != clock_pin}
+        if owners and (not name.startswith("spare_") or any(not owner.startswith("spare_") for owner, _ in pins)):
+            used |= owners
     if units is None:
         raise ValueError(f"{path} gives no UNITS DISTANCE MICRONS")
     if not section:
@@ -37,7 +63,7 @@ def read_def(path):
             continue
         place = PLACE.search(statement)
         spares[words[1]] = (words[2], *(place.group(2, 3, 4) if place else (None, None, None)))
-    return units, spares
+    return units, spares, used
 
 
 def read_list(path, failures):
@@ -64,9 +90,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--list", type=pathlib.Path, required=True)
     parser.add_argument("--def", dest="defs", nargs="+", required=True, metavar="LEVEL=DEF")
+    parser.add_argument("--clock-pin", required=True, help="the spare flops' clock pin, which a spare in use keeps")
+    parser.add_argument("--used", action="append", default=[], metavar="LEVEL:FIX=MAPPING",
+                        help="a level's fix and its map/spares.tsv")
     args = parser.parse_args()
 
     failures, notes = [], []
+    fixes = collections.defaultdict(list)
+    for entry in args.used:
+        level, _, mapping = entry.partition(":")
+        fixes[level].append(mapping)
     rows = read_list(args.list, failures)
     levels = dict(entry.split("=", 1) for entry in args.defs)
     for level in sorted({level for level, _ in rows} - set(levels)):
@@ -75,8 +108,9 @@ def main():
     for level, def_file in levels.items():
         path = pathlib.Path(def_file)
         try:
-            units, placed = read_def(path)
-        except (OSError, ValueError) as error:
+            units, placed, in_use = read_def(path, args.clock_pin)
+            taken = read_fixes(fixes.get(level, []))
+        except (OSError, ValueError, MappingError) as error:
             failures.append(f"{level}: {error}")
             continue
         if not placed:
@@ -112,14 +146,26 @@ def main():
                 continue
             if re.sub(r"\D", "", row["cluster"]).lstrip("0") != match.group(1).lstrip("0"):
                 failures.append(f"{level}: {name} is in cluster {row['cluster']} in {args.list.name}")
-            if row["state"] not in ("free", "used"):
-                failures.append(f"{level}: {name} is {row['state']}, neither free nor used")
+            state = "used" if name in in_use else "free"
+            if row["state"] != state:
+                failures.append(f"{level}: {name} is {row['state']} in {args.list.name} but {state} in {path.name}")
+            fix = taken[name][0] if name in taken else "-"
+            if row["fix"] != fix:
+                owner = f"{fix} takes it" if fix != "-" else "no fix takes it"
+                failures.append(f"{level}: {name} names the fix {row['fix']} in {args.list.name}, but {owner}")
+            if (state == "used") != (fix != "-"):
+                failures.append(f"{level}: {name} is {state} in {path.name}, and "
+                                f"{'a fix takes it' if fix != '-' else 'no fix takes it'}")
             kinds[match.group(2)] += 1
             clusters.add(match.group(1))
             used += row["state"] == "used"
+        for name in sorted(set(taken) - set(placed)):
+            failures.append(f"{level}: {name} of the mapping of {taken[name][0]} is no spare of {path.name}")
         counts = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
-        verdict = f"each listed once and placed as in {path.name}" if len(failures) == before else "with faults"
-        notes.append(f"{level}: {len(listed)} spare cells in {len(clusters)} clusters ({counts}), {used} used, {verdict}")
+        taken_by = ", ".join(sorted({fix for fix, _ in taken.values()})) or "no fix"
+        verdict = f"each listed once, placed and in use as in {path.name}" if len(failures) == before else "with faults"
+        notes.append(f"{level}: {len(listed)} spare cells in {len(clusters)} clusters ({counts}), {used} used by "
+                     f"{taken_by}, {verdict}")
 
     lines = [f"check_spares: {note}" for note in notes]
     lines += [f"check_spares: FAIL {failure}" for failure in failures]

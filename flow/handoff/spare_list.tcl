@@ -1,4 +1,5 @@
 # Spare cells of one level's routed database, with the cluster that the spare stage recorded for each
+# and the fix that has taken it
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 
@@ -30,6 +31,31 @@ while {[gets $handle line] >= 0} {
     dict set record [lindex $fields $index(instance)] $row
 }
 close $handle
+
+# Fixes' mappings
+# SPARE_FIXES lists the level's fixes as FIX=MAPPING; the first column of a mapping names the spare.
+set fix_of [dict create]
+if {[info exists ::env(SPARE_FIXES)]} {
+    foreach entry $::env(SPARE_FIXES) {
+        lassign [split $entry =] fix path
+        set handle [open $path r]
+        if {[lindex [split [gets $handle] \t] 0] ne "spare"} {
+            error "spare_list: $path does not begin with the column spare"
+        }
+        while {[gets $handle line] >= 0} {
+            set spare [lindex [split $line \t] 0]
+            if {$spare eq ""} {
+                continue
+            }
+            if {[dict exists $fix_of $spare]} {
+                error "spare_list: $spare is taken by [dict get $fix_of $spare] and by $fix"
+            }
+            dict set fix_of $spare $fix
+        }
+        close $handle
+    }
+}
+set unlisted $fix_of
 
 # The database's orientations, in the names that DEF gives them
 set def_orientations {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
@@ -89,10 +115,18 @@ foreach inst [$block getInsts] {
             set state used
         }
     }
-    lappend rows [join [list $level $name $cell $x $y $orientation [dict get $recorded cluster] $state] \t]
+    set fix -
+    if {[dict exists $fix_of $name]} {
+        set fix [dict get $fix_of $name]
+        dict unset unlisted $name
+    }
+    lappend rows [join [list $level $name $cell $x $y $orientation [dict get $recorded cluster] $state $fix] \t]
 }
 foreach name [dict keys $record] {
     lappend faults "$name is in the stage's record but not in the database"
+}
+dict for {name fix} $unlisted {
+    lappend faults "$name is in the mapping of $fix but not among the database's spares"
 }
 if {[llength $rows] == 0} {
     lappend faults "the database holds no spare cell"
