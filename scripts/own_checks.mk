@@ -267,7 +267,7 @@ $(OWN_RESET_BUILD)/%.done: FORCE
 	$(call own_reset_list,$(if $(OWN_RESET_SOURCES_$*),,$(OWN_TOP_DESIGN)),$(OWN_RESET_SOURCES_$*),$(dir $@)$*.f,$(OWN_RESET_USED_$*)) \
 	    | tee $(dir $@)$*.list.txt; exit $${PIPESTATUS[0]}
 	$(foreach seed,$(OWN_RESET_SEEDS),$(call own_reset_run,$(dir $@)$*.f,$(dir $@)$*.log))
-	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)$$(sed -n 's/^reset_xcheck: note, /; /p' $(dir $@)$*.list.txt)" | tee $@
+	@echo "reset_xcheck $*: PASS, seeds $(OWN_RESET_SEEDS)$$(sed -n 's/^reset_xcheck: note, /; /p' $(dir $@)$*.list.txt | tr -d '\n')" | tee $@
 
 OWN_RESET_RESULTS := $(foreach source,rtl netlist final,$(OWN_RESET_BUILD)/$(source).done)
 
