@@ -17,10 +17,11 @@ committed files. Each figure below says which run gave it.
 Deliverables
 ------------
 
-``make handoff`` writes the views of the current release, 1.2, into
-``build/handoff/`` from a clean checkout, after the layouts that it depends
-on. ``make handoff HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0`` writes
-that release's views into the same folder instead (see `Release 1.2`_ and
+``make handoff`` writes the views of release 1.3 into ``build/handoff/``
+from a clean checkout, after the layouts that it depends on. Release 1.3 is
+not signed off yet, so until it is, ``make handoff HANDOFF_RELEASE=1.2``
+gives the current release. ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0``
+writes that release's views into the same folder instead (see `Release 1.2`_ and
 `Release 1.1`_). No view needs this repository or the sign-off installation.
 The folder also holds ``contents.txt``, which lists every file with its
 size, what wrote it, the commit and the release, and ``checks.txt`` with the
