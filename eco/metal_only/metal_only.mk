@@ -223,26 +223,33 @@ MO_SECOND := $(MO_BUILD)/config_flag_fix
 $(eval $(call metal_eco,$(MO)-config-flag-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_SECOND),$(MO_CF_BUILD),$(MO_BASE_PATCHES_$(TF)) $(MO_CF_PATCHES),$(MO_CF_BUILD)/synth/$(TF).v,$(MO_CF_SIGNOFF)))
 
 # The stage's test
-# The three scratch changes pass sign-off's frozen and equivalence checks, and the second fix takes no
-# spare that the configuration flag took, though one such spare lies nearer. The partition's change
-# with the tag taken from the queue pointers, which synthesis builds as an XNOR, maps onto an XOR and
-# an inverter. The mapping must refuse:
+# The top's scratch change and the second fix pass sign-off's frozen and equivalence checks, and the
+# second fix takes no spare that the configuration flag took, though one such spare lies nearer. The
+# partition's change with the tag taken from the queue pointers, which synthesis builds as an XNOR,
+# maps onto an XOR and an inverter. The mapping must refuse:
 #   - a rule table with a wrong rule
-#   - a gate with no rule (that change with every XNOR made a NAND4)
-#   - the partition's scratch change on a layout whose XOR spares are all taken
-#   - a new flop on a layout with no scan chain link to join (every scan input on one net)
-#   - a new flop whose nearby scan enable nets are full and routed above the change's layers (every
-#     scan input of a flop on the scan_en port's net, which reaches Metal4)
+#   - the partition's scratch change, whose two new loads on u_peak_tx.ready_pending need a load of
+#     that full net to move behind a spare buffer, while the net reaches Metal4
+#   - a gate with no rule (the XNOR change with every XNOR made a NAND4)
+#   - the top's scratch change on a layout whose XOR spares are all taken
+#   - its new flop on a layout with no scan chain link to join (every scan input on one net)
+#   - its new flop where the nearby scan enable nets are full and routed above the change's layers
+#     (every scan enable of a flop on the scan_en port's net, which reaches Metal4)
 MO_TEST := $(MO_BUILD)/test
+
+# The XNOR change reads u_peak_tx.ready_pending, which is full and reaches Metal4, so it cannot be
+# made on the change's layers. Its two checks are of the mapping alone and allow every layer.
+MO_ALL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 $(eval $(call metal_eco,$(MO)-no-spare,$(HQ),$(MO_DIR)/no_spare_$(HQ).patch,$(MO_TEST)/no_spare,$(MO_START_$(HQ)),$(MO_BASE_PATCHES_$(HQ)),$(MO_RELEASED_$(HQ)),$(MO_SIGNOFF_$(HQ))))
 
-# $(call metal_eco_refused,name,level,build folder,layout netlist,expected message)
+# $(call metal_eco_refused,name,level,build folder,layout netlist,expected message,more mapping arguments)
 metal_eco_refused = \
-	if $(call metal_eco_map,$(2),$(3),$(4),$(MO_TEST)/$(1)/edits.tcl,$(MO_START_$(2)),$(MO_RELEASED_$(2))) \
+	if $(call metal_eco_map,$(2),$(3),$(4),$(MO_TEST)/$(1)/edits.tcl,$(MO_START_$(2)),$(MO_RELEASED_$(2))) $(6) \
 	    > $(MO_TEST)/$(1).log 2>&1; then echo "test-$(MO): $(1) was mapped"; exit 1; fi; \
 	grep '$(5)' $(MO_TEST)/$(1).log
 
-test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signoff $(MO_TEST)/no_spare/changes/changes.txt
+test-$(MO): $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signoff $(MO_SCRATCH_$(HQ))/changes/changes.txt \
+    $(MO_TEST)/no_spare/changes/changes.txt
 	test "$(MO_CF_BUILD) $(MO_CF_PATCHES) $(MO_CF_SIGNOFF)" = "$(CF_BUILD) $(CF_PATCHES) $(CF_SIGNOFF)"
 	rm -rf $(MO_TEST)/no_rule $(MO_TEST)/taken $(MO_TEST)/unchained $(MO_TEST)/enable_full
 	mkdir -p $(MO_TEST)/no_spare/map $(MO_TEST)/no_rule/synth $(MO_TEST)/no_rule/changes $(MO_TEST)/taken \
@@ -253,8 +260,10 @@ test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signof
 	    then echo "test-$(MO): a wrong rule was taken"; exit 1; fi
 	grep 'map_spares: the rule for or3 is wrong' $(MO_TEST)/rules.log
 	@echo "test-$(MO): the mapping refuses a wrong rule, as expected"
+	$(call metal_eco_refused,partition,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_START_$(HQ))/final/$(HQ).v,map_spares: layout net u_peak_tx.ready_pending is at the fanout limit)
+	@echo "test-$(MO): the mapping refuses the partition's change, whose full net reaches above the change's layers, as expected"
 	$(call metal_eco_map,$(HQ),$(MO_TEST)/no_spare,$(MO_START_$(HQ))/final/$(HQ).v,$(MO_TEST)/no_spare/map/edits.tcl,$(MO_START_$(HQ)),$(MO_RELEASED_$(HQ))) \
-	    > $(MO_TEST)/no_spare.log 2>&1 || { cat $(MO_TEST)/no_spare.log; exit 1; }
+	    --layers $(MO_ALL_LAYERS) > $(MO_TEST)/no_spare.log 2>&1 || { cat $(MO_TEST)/no_spare.log; exit 1; }
 	awk -F'\t' '$$5 == "sg13g2_xnor2_1" && $$9 == "xor2(A,B)" {xor[$$4] = 1} \
 	    $$5 == "sg13g2_xnor2_1" && $$9 == "inv(xor2(A,B))" {inv[$$4] = 1} \
 	    END {for (gate in xor) if (gate in inv) {print "test-$(MO): XNOR " gate " on an XOR and an inverter"; found = 1}; \
@@ -263,17 +272,17 @@ test-$(MO): $(MO)-$(HQ)-signoff $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signof
 	    $(MO_TEST)/no_spare/synth/$(HQ).v > $(MO_TEST)/no_rule/synth/$(HQ).v
 	test $$(grep -c '^  sg13g2_nand4_1 ' $(MO_TEST)/no_rule/synth/$(HQ).v) -eq $$(grep -c '^  sg13g2_xnor2_1 ' $(MO_TEST)/no_spare/synth/$(HQ).v)
 	cp $(MO_TEST)/no_spare/changes/changes.txt $(MO_TEST)/no_rule/changes/
-	$(call metal_eco_refused,no_rule,$(HQ),$(MO_TEST)/no_rule,$(MO_START_$(HQ))/final/$(HQ).v,map_spares: no spare has the function nand4 of gate)
+	$(call metal_eco_refused,no_rule,$(HQ),$(MO_TEST)/no_rule,$(MO_START_$(HQ))/final/$(HQ).v,map_spares: no spare has the function nand4 of gate,--layers $(MO_ALL_LAYERS))
 	@echo "test-$(MO): the mapping refuses a gate that no spare has and no rule builds, as expected"
-	sed 's/^\( sg13g2_xor2_1 spare_c[0-9]*_xor[0-9]* (\)/\1.X(spare_taken),/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/taken/$(HQ).v
-	test $$(grep -c '(.X(spare_taken)' $(MO_TEST)/taken/$(HQ).v) -eq $$(grep -c 'sg13g2_xor2_1' $(MO_SPARES_$(HQ)))
-	$(call metal_eco_refused,taken,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/taken/$(HQ).v,map_spares: every one of the .* xor2 spares is used)
+	sed 's/^\( sg13g2_xor2_1 spare_c[0-9]*_xor[0-9]* (\)/\1.X(spare_taken),/' $(MO_START_$(TF))/final/$(TF).v > $(MO_TEST)/taken/$(TF).v
+	test $$(grep -c '(.X(spare_taken)' $(MO_TEST)/taken/$(TF).v) -eq $$(grep -c 'sg13g2_xor2_1' $(MO_SPARES_$(TF)))
+	$(call metal_eco_refused,taken,$(TF),$(MO_SCRATCH_$(TF)),$(MO_TEST)/taken/$(TF).v,map_spares: every one of the .* xor2 spares is used)
 	@echo "test-$(MO): the mapping refuses a change when every spare of a function is taken, as expected"
-	sed 's/\.SCD([^)]*)/.SCD(unchained)/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/unchained/$(HQ).v
-	$(call metal_eco_refused,unchained,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/unchained/$(HQ).v,joins no scan chain)
+	sed 's/\.SCD([^)]*)/.SCD(unchained)/' $(MO_START_$(TF))/final/$(TF).v > $(MO_TEST)/unchained/$(TF).v
+	$(call metal_eco_refused,unchained,$(TF),$(MO_SCRATCH_$(TF)),$(MO_TEST)/unchained/$(TF).v,joins no scan chain)
 	@echo "test-$(MO): the mapping refuses a new flop with no scan chain link to join, as expected"
-	sed '/\.SCE(spare_/!s/\.SCE([^)]*)/.SCE(scan_en)/' $(MO_START_$(HQ))/final/$(HQ).v > $(MO_TEST)/enable_full/$(HQ).v
-	$(call metal_eco_refused,enable_full,$(HQ),$(MO_SCRATCH_$(HQ)),$(MO_TEST)/enable_full/$(HQ).v,map_spares: no scan enable net that the change may route again)
+	sed '/\.SCE(spare_/!s/\.SCE([^)]*)/.SCE(scan_en)/' $(MO_START_$(TF))/final/$(TF).v > $(MO_TEST)/enable_full/$(TF).v
+	$(call metal_eco_refused,enable_full,$(TF),$(MO_SCRATCH_$(TF)),$(MO_TEST)/enable_full/$(TF).v,map_spares: no scan enable net that the change may route again)
 	@echo "test-$(MO): the mapping refuses a new flop with no scan enable net to join, as expected"
 	awk -F'\t' 'NR > 1 {print $$1}' $(MO_CF_BUILD)/map/spares.tsv | sort > $(MO_SECOND)/map/flag_spares.txt
 	awk -F'\t' 'NR > 1 {print $$1}' $(MO_SECOND)/map/spares.tsv | sort | comm -12 - $(MO_SECOND)/map/flag_spares.txt \

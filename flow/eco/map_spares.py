@@ -378,7 +378,20 @@ class Mapper:
         if self.loads(best) < self.limit:
             self.added[best] += 1
             return ("net", best)
-        return ("new", self.buffer(value, best))
+        if self.may_lose(best):
+            return ("new", self.buffer(value, best))
+
+        # A full net routed above the change's layers cannot give up a load, so another net of the
+        # same function takes the load, or the buffer.
+        for name in candidates:
+            if self.loads(name) < self.limit:
+                self.added[name] += 1
+                return ("net", name)
+        for name in candidates:
+            if self.may_lose(name):
+                return ("new", self.buffer(value, name))
+        raise SystemExit("map_spares: layout net %s is at the fanout limit of %d and routed above the change's layers, "
+                         "and no other net of its function can take a load" % (best, self.limit))
 
     def buffer(self, key, name):
         buffer = self.buffers.get(key)
