@@ -106,9 +106,40 @@ masks. ``goals`` gave errors because the bench figure and die area come from
 checks that the partial run left out. ``lvs`` gave an error on the
 partition (nothing showed that it is clean), although the configuration
 names the 1.2 partition's sign-off report as release 1.2's top does, and the
-cause was not looked into. Neither
-the bench, mutants and coverage on the patched copy nor a full sign-off run
-of the 1.3 top has run yet.
+cause was not looked into.
+
+On the fixed layout (taps through the old Via1), a second partial run
+(``--only frozen,routing,antenna,lvs``) gave:
+
+::
+
+   PASS  antenna      1 of 1 items passed, 69 s
+   PASS  frozen       13 of 13 items passed, 248 s
+   PASS  routing      6 of 6 items passed, 453 s
+
+Its ``lvs`` had not finished when this record was written.
+
+Function
+--------
+
+The function was checked on the patched copy with the same configuration
+in runs of its own: ``lock``, ``design`` and ``bench`` passed (16 of 16
+bench items in 12 runs, with a new ``loads`` run of two commits in a row and
+a commit while an event comes in), ``coverage`` passed with every line and
+branch, and ``mutants`` passed with the two survivors known from release
+1.1 (``pred``'s reset in ``linker_slot`` and ``ready_word`` in
+``merge_quadrant``). The bench failed on four wrong copies of the flag: one
+never set, one never cleared, one cleared on any taken word and one cleared
+without ``fit_ready``. No mutant that sign-off drew landed on the flag's
+lines, so those copies stand in for that. Mutant runs at seeds 2 and 3
+passed their bars but left survivors outside the flag's logic
+(``peak_scan`` line 254, the clock gate's ``scan_en``, ``reset_sync`` line
+21, the resets of ``bcast``'s ``bc_valid`` and of ``seg_input``'s
+``count``, ``linker`` line 353, ``fit_divider``'s ``iterate``, ``bcast``
+line 61 and ``peak_merge`` line 156). None has a better test yet. The bench
+accepts the flag on either of two events that both start within one
+clock-crossing window of a commit, and cannot judge it when no event follows
+such a window. A full sign-off run of the 1.3 top has not run yet.
 
 Extra DRC rules on release 1.2's top
 ------------------------------------
