@@ -251,8 +251,8 @@ metal_eco_refused = \
 test-$(MO): $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signoff $(MO_SCRATCH_$(HQ))/changes/changes.txt \
     $(MO_TEST)/no_spare/changes/changes.txt
 	test "$(MO_CF_BUILD) $(MO_CF_PATCHES) $(MO_CF_SIGNOFF)" = "$(CF_BUILD) $(CF_PATCHES) $(CF_SIGNOFF)"
-	rm -rf $(MO_TEST)/no_rule $(MO_TEST)/taken $(MO_TEST)/unchained $(MO_TEST)/enable_full
-	mkdir -p $(MO_TEST)/no_spare/map $(MO_TEST)/no_rule/synth $(MO_TEST)/no_rule/changes $(MO_TEST)/taken \
+	rm -rf $(MO_TEST)/partition $(MO_TEST)/no_rule $(MO_TEST)/taken $(MO_TEST)/unchained $(MO_TEST)/enable_full
+	mkdir -p $(MO_TEST)/partition $(MO_TEST)/no_spare/map $(MO_TEST)/no_rule/synth $(MO_TEST)/no_rule/changes $(MO_TEST)/taken \
 	    $(MO_TEST)/unchained $(MO_TEST)/enable_full
 	if PYTHONPATH=flow/eco python3 -B -c 'import liberty, map_spares; \
 	    map_spares.DECOMPOSITIONS["or3"][2] = ("nor2", {"A": 1, "B": 2}); \
