@@ -289,3 +289,198 @@ top           c29 flop0, c29 xor0, c33 mux0               13             7 of 7 
 Frozen counted no cell added, removed, moved or resized at either level.
 The two refusals (no XNOR spare, every XOR spare taken) gave the same
 messages. The whole target took about five minutes beside a sign-off run.
+
+Release 1.3: functions without a spare, scan stitch and a second fix
+--------------------------------------------------------------------
+
+The configuration flag of release 1.3 is the first real change made with
+the stage. Its cone holds an ``sg13g2_a21o_1``, a function that no spare
+has, and the mapping stopped with::
+
+   map_spares: no spare has the function a21o of gate _31893_ (sg13g2_a21o_1)
+
+The mapping now builds such a gate from spare functions by a fixed rule,
+applied again to any part whose function no spare has either. The rules
+cover every approved combinational function that synthesis uses at the
+partition and the top and that no spare has:
+
+============  ==============================  ======
+function      built as                        spares
+============  ==============================  ======
+``a21o``      ``inv(a21oi(A1,A2,B1))``        2
+``and2``      ``inv(nand2(A,B))``             2
+``and3``      ``nor2(nand2(A,B),inv(C))``     3
+``nand2b``    ``nand2(inv(A_N),B)``           2
+``nand3``     ``nand2(inv(nand2(A,B)),C)``    3
+``nand3b``    ``inv(nor2(nand2(B,C),A_N))``   3
+``nor2b``     ``nor2(A,inv(B_N))``            2
+``nor3``      ``nor2(inv(nor2(A,B)),C)``      3
+``or2``       ``inv(nor2(A,B))``              2
+``or3``       ``nand2(nor2(A,B),inv(C))``     3
+``xnor2``     ``inv(xor2(A,B))``              2
+============  ==============================  ======
+
+Every run checks each rule against the Liberty functions of its parts over
+all input values, and checks that each input of the gate and each part but
+the last feeds exactly one part. A function with no rule (a four-input NAND,
+say) is refused with the old message and the words "and no rule builds it
+from the spares' functions". The edit list's comment and the new ``part``
+column of ``map/spares.tsv`` name the part that each spare takes, so the
+flag's a21o shows up as two rows for ``_31893_``, one with
+``a21oi(A1,A2,B1)`` and one with ``inv(a21oi(A1,A2,B1))``.
+
+Scan stitch
+~~~~~~~~~~~
+
+A new flop no longer stays out of scan. The mapping reads the layout's
+chain links, from each register whose Q feeds another flop's ``SCD``
+directly to that flop (a register behind a hold buffer is no place to
+join). The new flop goes in after the nearest such register on the same
+clock root (``core_clk`` or ``ring_clk``, traced through buffers and clock
+gates). Its ``SCD`` takes that register's Q net, the successor's ``SCD``
+moves to the new flop's Q, and its ``SCE`` joins the enable net of the
+nearest flop within 50 um whose net has room under the fanout limit of 8.
+Only where none has room does a spare ``buf_2`` take a load off the nearest
+one's net. A net that loses a pin is routed again whole, which the layout
+step allows only for nets that stay on Metal1 to Metal3, so the register
+before the new flop must have its Q net there (``--layers``). The stitch is
+printed, written as ``metal_eco_connect`` lines under "Scan chains" in the
+edit list, and reported in the columns ``scan_previous``, ``scan_next``,
+``scan_enable``, ``hop_in_um`` and ``hop_out_um``. The new flop's reset
+still joins the reset net of the nearest register that shares it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - new flop
+     - after
+     - ahead of
+     - enable
+     - hops
+     - hop before
+   * - configuration flag
+     - ``spare_c30_flop1``
+     - ``u_cfg_xfer.u_holding.window[13]``
+     - ``u_cfg_xfer.u_holding.window[54]``
+     - ``net1100``
+     - 21.4 um, 38.2 um
+     - 16.8 um
+   * - top scratch change
+     - ``spare_c33_flop0``
+     - ``u_linker.fit_y[47]``
+     - ``u_linker.fit_y[46]``
+     - ``net859``
+     - 21.1 um, 23.9 um
+     - 4.7 um
+   * - second fix
+     - ``spare_c33_flop0``
+     - ``u_linker.fit_y[47]``
+     - ``u_linker.fit_y[46]``
+     - ``net859``
+     - 21.1 um, 23.9 um
+     - 4.7 um
+
+Without ``--layers`` the top's scratch flop had gone in after
+``u_fitter.record_bits[43]``, whose Q net reaches Metal5.
+
+A second change on a changed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 1.3 top the flag's register ``u_linker.config_loaded`` is the
+instance ``spare_c30_flop1``, so a later change that reads it found no
+layout net for it. The mapping now reads the registers that the earlier
+change put on spare flops from that change's report, ``map/spares.tsv`` in
+the start folder (or ``--earlier``). It also skips the earlier change's net
+names (``eco_mo_net_1`` to ``_5``), and reports in ``nearer_taken`` the
+spares of the same function that an earlier change took and that lie
+nearer than the one it chose.
+
+The second fix (``scratch_config_flag.patch``, target
+``metal_eco-config-flag-fix``) reports the flag one cycle late in trailer
+bit 10. It needs a spare flop and a MUX2, as the flag did:
+
+===================  ============================  ============  =========================
+spare                takes                         from mean     taken spare passed over
+===================  ============================  ============  =========================
+``spare_c33_flop0``  ``u_linker.config_late``      57.2 um
+``spare_c37_mux0``   record bit 10's next state    153.2 um      ``spare_c33_mux0`` (flag)
+===================  ============================  ============  =========================
+
+The layout step touched 12 nets and kept the wire of the reset net
+``net3031`` with one tap. Sign-off's two checks on
+``signoff/track_finder_config_flag.toml`` passed::
+
+   PASS  equiv        6 of 6 items passed, 77 s
+   PASS  frozen       13 of 13 items passed, 101 s
+
+==========  =================  ===================  =================  ===================
+corner      setup WNS, 1.3     setup WNS, after     hold WNS, 1.3      hold WNS, after
+==========  =================  ===================  =================  ===================
+slow        +0.839 ns          +0.839 ns            +0.190 ns          +0.152 ns
+fast        +2.960 ns          +2.960 ns            +0.060 ns          +0.039 ns
+==========  =================  ===================  =================  ===================
+
+The change's own ends have at least 3.786 ns of setup slack and 0.178 ns
+of hold slack (the new flop's ``SCD`` at fast) in func and shift mode. A
+first version of the fix used bit 9, whose record mux reads
+``u_linker.fit_y[9]`` on Metal5. The layout step kept that wire and tapped
+it at ``_20958_/B``, 138.5 um away, and the router left one Metal1 short
+at the tap's anchor, so the fix moved to bit 10.
+
+The test
+~~~~~~~~
+
+The partition's scratch change can no longer be made. Its two new loads on
+``u_peak_tx.ready_pending`` need a load of that full net to move behind a
+spare buffer, and the net reaches Metal4, so the layout step refused it::
+
+   metal_eco: u_peak_tx.ready_pending loses {u_scan.centre\[0\]$_DFFE_PP0P_/SCD}, and its wire reaches above Metal3
+
+The mapping now takes another net of the same function or a buffer on a
+net that may lose a load, and refuses otherwise, and the test expects that
+refusal. The XNOR change reads the same net, so its two checks are run on
+the mapping alone with every layer allowed. The refusals of taken XOR
+spares, a missing chain link and a full scan enable moved to the top's
+scratch change.
+
+``make test-metal_eco`` ran with the 1.3 top's synthesis, edit list and
+final database held as they were (``-o``) and took 8 min 1 s with 4
+threads beside other runs. Both layouts passed ``equiv`` (6 of 6) and
+``frozen`` (13 of 13), and the test printed:
+
+.. code-block:: text
+
+   map_spares: the rule for or3 is wrong at A=1, B=0, C=0
+   map_spares: layout net u_peak_tx.ready_pending is at the fanout limit of 8 and routed above the
+               change's layers, and no other net of its function can take a load
+   test-metal_eco: XNOR _24266_ on an XOR and an inverter
+   map_spares: no spare has the function nand4 of gate _24266_ (sg13g2_nand4_1), and no rule builds
+               it from the spares' functions
+   map_spares: every one of the 50 xor2 spares is used, none is left for gate _32602_ (sg13g2_xor2_1)
+   map_spares: no register on the core_clk clock feeds a scan input directly on a net that the change
+               may route again, so new register u_linker.trailer_tag$_DFF_PP0_ joins no scan chain
+   map_spares: no scan enable net that the change may route again is left for new register
+               u_linker.trailer_tag$_DFF_PP0_
+   test-metal_eco: spare_c37_mux0 taken, spare_c33_mux0 of the flag passed over
+
+The two checks on the second fix's report were seen to fail once by hand:
+the overlap check on the flag's own report, and the passed-over check on
+the flag's mapping on the 1.2 top, where no spare was taken.
+
+Not checked
+~~~~~~~~~~~
+
+- Of the rules, only ``a21o`` (the flag, through sign-off) and ``xnor2``
+  (the mapping alone) ran on a real change.
+- No change needed a spare buffer on a scan enable net, so that path ran
+  only as the refusal in the test.
+- The chain trace of the own checks and sign-off's scan checks did not run
+  on the stitched scratch layouts. The new hops were timed only by
+  ``ends.tcl``.
+- Only the start folder's own report is read, so a third change on the
+  second fix's layout would not know the flag's register.
+- The path behind the second fix's lower hold WNS (0.060 ns to 0.039 ns at
+  fast) was not looked up.
+- The partition has no scratch change that the Metal1 to Metal3 layout step
+  can make.
