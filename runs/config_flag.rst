@@ -117,7 +117,9 @@ On the fixed layout (taps through the old Via1), a second partial run
    PASS  frozen       13 of 13 items passed, 248 s
    PASS  routing      6 of 6 items passed, 453 s
 
-Its ``lvs`` had not finished when this record was written.
+Its ``lvs`` passed 11 of 12 items and gave the same error on the partition
+as the first run (``error inside/hough_quadrant: nothing shows that this
+macro is clean``), so LVS of the 1.3 top is not yet shown.
 
 Function
 --------
