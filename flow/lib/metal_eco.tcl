@@ -217,6 +217,19 @@ proc metal_eco_mark_spares {pattern} {
     puts "metal_eco: dont_touch on $cells spare cells and $nets nets that they drive"
 }
 
+# A via shape's cut sits between these two routing layers; a wire shape's are its own layer twice.
+proc metal_eco_shape_layers {shape} {
+    if {![$shape isVia]} {
+        set layer [$shape getTechLayer]
+        return [list $layer $layer]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [$shape getVia]
+    }
+    return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+
 # Held wires
 # Each routed net that the change leaves alone gets a special copy of its shapes, so that the router
 # takes them as fixed and neither moves nor rips them. The regular wire stays and the copies go
@@ -228,13 +241,7 @@ proc metal_eco_on_anchor {shape anchors} {
     if {[llength $anchors] == 0} {
         return ""
     }
-    if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        set bottom [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
-        if {[$bottom getRoutingLevel] != 1} {
-            return ""
-        }
-    } elseif {[[$shape getTechLayer] getRoutingLevel] != 1} {
+    if {[[lindex [metal_eco_shape_layers $shape] 0] getRoutingLevel] != 1} {
         return ""
     }
     foreach anchor $anchors {
@@ -245,6 +252,7 @@ proc metal_eco_on_anchor {shape anchors} {
     }
     return ""
 }
+
 proc metal_eco_copy_shape {swire shape} {
     if {[$shape isVia]} {
         set via [$shape getTechVia]
@@ -319,13 +327,8 @@ proc metal_eco_wire_layers {net} {
     set shape [odb::dbShape]
     $iterator begin $wire
     while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set name [expr {$via eq "NULL" ? [[[$shape getVia] getBottomLayer] getName] : [[$via getBottomLayer] getName]}]
-            dict set layers "via above $name" 1
-        } else {
-            dict set layers [[$shape getTechLayer] getName] 1
-        }
+        set name [[lindex [metal_eco_shape_layers $shape] 0] getName]
+        dict set layers [expr {[$shape isVia] ? "via above $name" : $name}] 1
     }
     return [dict keys $layers]
 }
@@ -346,13 +349,7 @@ proc metal_eco_reaches_above {net top_layer} {
     set shape [odb::dbShape]
     $iterator begin $wire
     while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            set layer [expr {$via eq "NULL" ? [[$shape getVia] getTopLayer] : [$via getTopLayer]}]
-        } else {
-            set layer [$shape getTechLayer]
-        }
-        if {[$layer getRoutingLevel] > $limit} {
+        if {[[lindex [metal_eco_shape_layers $shape] 1] getRoutingLevel] > $limit} {
             return 1
         }
     }
@@ -368,14 +365,25 @@ proc metal_eco_iterm_centre {iterm} {
 # when that Via1 sits on the grid, and the tap's own copy of it is then left out. Pins whose old
 # Via1 is off the grid are taken only where no other pin has one on it.
 proc metal_eco_on_track_access {iterm vias} {
+    set points [metal_eco_points_on $iterm $vias]
+    if {[llength $points] == 0} {
+        return 0
+    }
+    lassign [lindex $points 0] x y
+    return [expr {$x % $::metal_eco_track_x == 0 && $y % $::metal_eco_track_y == 0}]
+}
+
+# The points that lie on a pin's bounding box
+proc metal_eco_points_on {iterm points} {
     set box [$iterm getBBox]
-    foreach point $vias {
+    set inside {}
+    foreach point $points {
         lassign $point x y
         if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-            return [expr {$x % $::metal_eco_track_x == 0 && $y % $::metal_eco_track_y == 0}]
+            lappend inside $point
         }
     }
-    return 0
+    return $inside
 }
 
 proc metal_eco_plan_wires {top_layer} {
@@ -461,14 +469,7 @@ proc metal_eco_merge_taps {} {
         if {$wire eq "NULL"} {
             error "metal_eco: tap [$tap getName] was not routed"
         }
-        set box [$anchor getBBox]
-        set skip {}
-        foreach point [metal_eco_via_points [$net getWire]] {
-            lassign $point x y
-            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-                lappend skip $point
-            }
-        }
+        set skip [metal_eco_points_on $anchor [metal_eco_via_points [$net getWire]]]
         set trimmed [odb::dbWire_create [odb::dbNet_create [eco_block] "[$tap getName]_trimmed"]]
         set dropped [metal_eco_copy_wire $wire $trimmed $skip]
         puts "metal_eco: tap [$tap getName] reaches its anchor's old Via1 [expr {$dropped ? "and leaves out its own copy" : "beside it"}]"
