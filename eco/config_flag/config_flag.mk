@@ -21,3 +21,10 @@ $(CF_GDS): $(CF_BUILD)/final.odb $(TF_FLOW)/merge_gds.py $(SPARE_HQ_GDS)
 
 $(CF)-gds: $(CF_GDS) $(CF_BUILD)/reports/metal_eco.ends.rpt
 .PHONY: $(CF)-gds
+
+# Second fix on release 1.3's top, for the metal-only stage's test
+# A scratch change on top of the configuration flag reports the flag one cycle late in trailer bit 10.
+# It is made on the routed top that the flag's change built. Its new register and the record bit's
+# new next state need a spare flop and a MUX2, as the flag's did.
+MO_SECOND := $(MO_BUILD)/config_flag_fix
+$(eval $(call metal_eco,$(MO)-config-flag-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_SECOND),$(CF_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES),$(CF_BUILD)/synth/$(TF).v,$(CF_SIGNOFF)))

@@ -210,17 +210,8 @@ MO_SCRATCH_$(TF) := $(MO_BUILD)/$(TF)
 $(eval $(call metal_eco,$(MO)-$(HQ),$(HQ),$(MO_DIR)/scratch_$(HQ).patch,$(MO_SCRATCH_$(HQ)),$(MO_START_$(HQ)),$(MO_BASE_PATCHES_$(HQ)),$(MO_RELEASED_$(HQ)),$(MO_SIGNOFF_$(HQ))))
 $(eval $(call metal_eco,$(MO)-$(TF),$(TF),$(MO_DIR)/scratch_$(TF).patch,$(MO_SCRATCH_$(TF)),$(MO_START_$(TF)),$(MO_BASE_PATCHES_$(TF)),$(MO_RELEASED_$(TF)),$(MO_SIGNOFF_$(TF))))
 
-# Second fix on release 1.3's top
-# A scratch change on top of the configuration flag reports the flag one cycle late in trailer bit 10.
-# It is made on the routed top that the flag's change built. Its new register and the record bit's
-# new next state need a spare flop and a MUX2, as the flag's did. The configuration flag's make file
-# is read after this one, so its folder, patches and configuration are named here again, and the test
-# checks that both name the same.
-MO_CF_BUILD := $(BUILD)/config_flag
-MO_CF_PATCHES := $(sort $(wildcard eco/config_flag/*.patch))
-MO_CF_SIGNOFF := signoff/$(TF)_config_flag.toml
-MO_SECOND := $(MO_BUILD)/config_flag_fix
-$(eval $(call metal_eco,$(MO)-config-flag-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_SECOND),$(MO_CF_BUILD),$(MO_BASE_PATCHES_$(TF)) $(MO_CF_PATCHES),$(MO_CF_BUILD)/synth/$(TF).v,$(MO_CF_SIGNOFF)))
+# The second fix on release 1.3's top, which the test below runs, is defined with the configuration
+# flag's change in eco/config_flag/config_flag.mk.
 
 # The stage's test
 # The top's scratch change and the second fix pass sign-off's frozen and equivalence checks, and the
@@ -250,7 +241,6 @@ metal_eco_refused = \
 
 test-$(MO): $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signoff $(MO_SCRATCH_$(HQ))/changes/changes.txt \
     $(MO_TEST)/no_spare/changes/changes.txt
-	test "$(MO_CF_BUILD) $(MO_CF_PATCHES) $(MO_CF_SIGNOFF)" = "$(CF_BUILD) $(CF_PATCHES) $(CF_SIGNOFF)"
 	rm -rf $(MO_TEST)/partition $(MO_TEST)/no_rule $(MO_TEST)/taken $(MO_TEST)/unchained $(MO_TEST)/enable_full
 	mkdir -p $(MO_TEST)/partition $(MO_TEST)/no_spare/map $(MO_TEST)/no_rule/synth $(MO_TEST)/no_rule/changes $(MO_TEST)/taken \
 	    $(MO_TEST)/unchained $(MO_TEST)/enable_full
@@ -284,7 +274,7 @@ test-$(MO): $(MO)-$(TF)-signoff $(MO)-config-flag-fix-signoff $(MO_SCRATCH_$(HQ)
 	sed '/\.SCE(spare_/!s/\.SCE([^)]*)/.SCE(scan_en)/' $(MO_START_$(TF))/final/$(TF).v > $(MO_TEST)/enable_full/$(TF).v
 	$(call metal_eco_refused,enable_full,$(TF),$(MO_SCRATCH_$(TF)),$(MO_TEST)/enable_full/$(TF).v,map_spares: no scan enable net that the change may route again)
 	@echo "test-$(MO): the mapping refuses a new flop with no scan enable net to join, as expected"
-	awk -F'\t' 'NR > 1 {print $$1}' $(MO_CF_BUILD)/map/spares.tsv | sort > $(MO_SECOND)/map/flag_spares.txt
+	awk -F'\t' 'NR > 1 {print $$1}' $(CF_BUILD)/map/spares.tsv | sort > $(MO_SECOND)/map/flag_spares.txt
 	awk -F'\t' 'NR > 1 {print $$1}' $(MO_SECOND)/map/spares.tsv | sort | comm -12 - $(MO_SECOND)/map/flag_spares.txt \
 	    > $(MO_SECOND)/map/taken_again.txt
 	if [ -s $(MO_SECOND)/map/taken_again.txt ]; then \
