@@ -107,6 +107,59 @@ release 1.2 it also shows the check failing on a spare list with one
 partition spare left out, on one with a top spare moved by one site, and on
 a spare stage's record with one spare moved.
 
+Release 1.3
+-----------
+
+Release 1.3 adds one bit to the trailer word. Bit 9 is 1 in the first
+trailer after a configuration load and 0 in every other trailer, and bit 10
+stays 0 (*Track finder interfaces*, Track and trailer words and
+Configuration loads). Releases before 1.3 give 0 in bit 9. Track words and
+every other trailer field are as in release 1.2. A reader that ignores the
+bit sees release 1.2's output.
+
+The change is a metal-only fix on release 1.2's routed top (`Metal-only
+fixes`_). Five spare cells of one top cluster take the new logic: a spare
+flop holds the flag, and a NAND, an AND-OR-invert, an inverter and a
+multiplexer form its next state and load it into the trailer record. No
+cell was added, removed, moved or resized, and the fill, the clock tree and
+the four partitions are release 1.2's. The changed nets are routed on Metal1
+to Metal3 while every other wire stays, so the chip orders new Metal1,
+Via1, Metal2, Via2 and Metal3 masks and reuses every other mask of release
+1.2. ``make handoff`` writes ``masks.tsv``, which compares the two GDS files
+layer by layer and names the masks that differ.
+
+The chip's floorplan, grid and timing constraints need no change. The flag's
+flop joins a core scan chain, which is one flop longer than in release 1.2,
+so the chip's scan patterns must be generated again.
+
+.. list-table:: Views of release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - view
+     - release 1.3
+   * - GDS
+     - written again from the metal-only stage. Only Metal1 to Metal3, Via1
+       and Via2 differ from release 1.2 (``masks.tsv``).
+   * - netlist, SPEF
+     - written again. The netlist wires five spares of release 1.2 into the
+       logic, under their spare names.
+   * - LEF
+     - the same pins, shapes, outline and obstructions as release 1.2's.
+       The supply pins are written in another order, because the stage reads
+       the routed top from its DEF.
+   * - Liberty, func and shift
+     - written again on the new layout's own parasitics, with the same pins
+       and kinds of arc
+   * - SDC, func and shift
+     - written again from the block's unchanged constraints, with the port
+       delays taken from the new layout's clock arrivals
+   * - partition LEF, Liberty and GDS
+     - release 1.2's
+   * - spare list
+     - gives each spare as free or used, with the fix that uses it
+   * - cell list
+     - unchanged
+
 Release 1.2
 -----------
 
@@ -763,22 +816,29 @@ database, the partition's or the top's. It works in these steps:
    state it changes. Their cones of new logic are the change.
 #. Mapping. Each new gate and flop of those cones is assigned to a free
    spare of its function, named in the edit list by its instance (for
-   example ``spare_c07_nand1``). A new ``core_clk`` register keeps the
-   clock leaf of the spare flop that it takes. Logic that the spare
-   functions cannot express, or that needs more spares than the clusters
-   near it hold, cannot be made this way.
+   example ``spare_c07_nand1``). A gate whose function no spare has is
+   built from spare functions, an AND-OR gate for example from an
+   AND-OR-invert and an inverter. A new ``core_clk`` register keeps the
+   clock leaf of the spare flop that it takes, its reset pin moves from the
+   tie-high to a leaf of the core's synchronized reset, and it joins the
+   nearest scan chain. Spares that an earlier fix used are never taken
+   again. Logic that needs more spares than the clusters near it hold
+   cannot be made this way.
 #. Reconnection. The router takes each used spare's inputs off their tie
    net, joins them to the change's nets, connects the spare's output to its
    new loads and disconnects the released drivers that the change replaces.
    No cell is added, removed, resized or moved, and every changed net stays
    within the fanout limit of 8.
-#. Reroute. Only the nets whose pins changed are routed again, and every
-   other wire stays.
+#. Reroute. Only the nets whose pins changed are routed again, on Metal1
+   to Metal3, while every other net's wires are held as fixed shapes. A
+   changed net whose wire reaches Metal4 keeps it and gets a tap to each
+   new pin. Via3 and every layer above therefore keep release 1.2's
+   shapes.
 #. Sign-off. The level's released final stage writes the DEF, netlist and
-   parasitics, and the level's spare-cell sign-off configuration checks the
-   result with its frozen check set to the base layers. That check fails
-   if any cell, any place or any base-layer shape differs from release
-   1.2's.
+   parasitics, and the fix's own sign-off configuration checks the result
+   with its frozen check set to the base layers and to the upper layers
+   that stayed. That check fails if any cell, any place, any base-layer
+   shape or any shape on those layers differs from release 1.2's.
 
 The hand-off of such a fix is written as for any release. Its LEF keeps the
 pins and outline, its spare list marks the spares that the fix used, and
