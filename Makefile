@@ -157,6 +157,9 @@ signoff-config-flag:
 # GDS as built, with the partitions taken as judged by their own run under build/signoff. The
 # configuration is the named one with that one setting changed, written into the build.
 # make signoff-extra-drc-track_finder_spare_cells runs them on release 1.2's top.
+# The partitions count as black boxes only if their report was made on the same GDS file: a GDS
+# streamed again after the partition's run has new timestamps, and the top's drc then checks every
+# partition flat, which the extra rules do not finish within sign-off's time-outs.
 signoff-extra-drc-%: signoff/%.toml
 	mkdir -p $(BUILD)/extra_drc/$*
 	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $(BUILD)/extra_drc/$*/$*.toml

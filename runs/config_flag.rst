@@ -155,6 +155,24 @@ above. KLayout had not finished after sign-off's limit of 180 minutes:
    ERROR drc          2 of 3 items passed, 14102 s
            error run: klayout had not finished after 180 minutes
 
-On release 1.0's top the same rules took 32 minutes on an idle machine. This
-run shared the machine with synthesis, layout and bench runs, so the cause
-of the difference is not known. The check has not passed on the 1.2 top.
+On release 1.0's top the same rules took 32 minutes. The cause was not the
+shared machine. Earlier that day the partition's spare-cell stage had run
+again after edits to its scripts and written its GDS again. The shapes were
+the same (KLayout's layout comparison found no difference from the release
+run's file), but GDS records carry the time of writing, so the file's hash
+no longer matched the partition's sign-off report. The top's drc then took
+nothing as showing the partition clean and checked all four partitions flat
+(a 123 MB checked GDS against 92 MB with the partitions as black boxes), and
+the first extra deck alone had not finished after 180 minutes. The same
+mismatch gave the 1.3 top's ``lvs`` error on the partition above.
+
+The rules then ran on the release run's own files, from a checkout of
+``c6dc788`` over that run's build, where the partition's report matches its
+GDS. They passed in 36 minutes at 12 cores, beside other runs
+(``release_1_2_extra_drc.txt``)::
+
+   PASS  drc          3 of 3 items passed, 2182 s
+           note: black boxes, not checked inside: hough_quadrant (passed in build/signoff/hough_quadrant_spare_cells/report.json)
+
+The kit's extra rules (862 KLayout rules with the main ones) therefore pass
+on release 1.2's delivered top.
