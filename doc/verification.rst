@@ -385,3 +385,128 @@ the project, on the sign-off run's mutated netlist and on the RTL:
        ``partition_ready`` never other than 0 or 15
    * - test_exit with the synchroniser's mutant, four-state
      - fails at the ring reset pulses, as in two-state
+
+Configuration-flag ECO
+----------------------
+
+Release 1.3 marks the first trailer after every configuration load in
+trailer bit 9 ("Configuration flag" in *Track finder specification*). As in
+release 1.1, the testbench, model and generator changes are patches, in
+``eco/config_flag/``, applied after the segment-count ones. The bench checks
+the flag in every trailer of every run, and the loads run places loads
+after power-up, after commits in several positions, after a ring reset and
+after a core reset.
+
+Survivors at seeds 2 and 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutant runs at seeds 2 and 3 left nine survivors besides the two of the
+default seed that are argued above. The bench already has the twelve runs
+that sign-off allows, so we added the new stimulus to three existing runs
+instead of adding runs. Seven of the nine are now caught, and the other two
+change nothing that the ports show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - run
+     - new stimulus
+   * - ``above[48]`` of quadrant 2's peak scan stuck at 0, the count-3 bit
+       of the neighbour above at bit 23 of the word
+     - edges
+     - count-3 bins of quadrant 2 at row 9 bin 311 and row 10 bin 312, and no
+       other bin of 3 or more. Only the first in scan order is a maximum.
+   * - ``scan_en`` stuck at 1 on the clock gate of quadrant 2's queue entry
+       5, half 0, bank 0, upper class
+     - edges
+     - an event in half 0 whose sixth upper-class segment of bank 0 belongs
+       to a count-3 track, with only far segments after it. A stale entry
+       loses the track.
+   * - ``cand_row != 5'd0`` stuck at 1 in ``four_prev`` of the peak merge
+     - edges
+     - a count-4 candidate at row 0, bin 0 of quadrant 2 and a count-4 edge
+       entry at row 31, bin 127 of quadrant 1. Both must stay tracks.
+   * - ``bank_distance[166]`` of the linker stuck at 0, bit 6 of slot 2's
+       superlayer 4 distance
+     - loads
+     - the second set of the pair of commits widens superlayer 4's window
+       from 24 to 100, and slot 2 of the second event after the pair links
+       superlayer 4 at a distance of 64 or more
+   * - ``rst_n_in`` inverted in the ``test_mode`` bypass of
+       ``u_core_rst_sync`` and of ``u_quad0.u_reset``
+     - test_exit
+     - a core reset and two events with ``test_mode`` high. The mutants hold
+       the core or a partition in reset, and ``seg_ready`` never rises.
+   * - ``bc_valid`` of ``u_bcast`` never reset
+     - test_exit
+     - a core reset pulse with ``test_mode`` high, then an event with exactly
+       eight bank 0 segments in quadrant 0's own class
+   * - ``count`` of ``u_seg_input`` never reset
+     - test_exit
+     - the same pulse, which cuts an event about 20 words in
+
+A ``count`` without its reset holds its value through a reset, because no
+word is taken meanwhile. It shows only when a reset cuts an event after its
+first word, which none of the earlier core resets did. The pulse cuts an
+event about 20 words in, and the count left over shifts the next event's
+store addresses and its trailer count.
+
+``bc_valid`` needs the pulse to be short. In functional mode a core reset
+passes the two-stage synchroniser, so it spans at least two ``core_clk``
+edges, and at the first of them ``bc_valid`` loads 0 because its inputs are
+held in reset. With ``test_mode`` high the pin reaches the registers
+directly, so test_exit drops ``core_rst_n`` for a quarter period between two
+edges while axial segments stream at full rate. An unreset ``bc_valid``
+then stays high, and the partitions take one more broadcast word after the
+reset, a segment of bank 0 at azimuth 0 because ``bc_kind`` and ``bc_data``
+are reset. It lands in quadrant 0's own class ahead of the next event's
+eight segments, so the class overflows and the trailer shows it.
+
+The two survivors left are these:
+
+* ``iterate`` of the fit divider stuck at 1. The round counter then wraps
+  from 0 to 15 and finishes a second time 16 cycles after each division,
+  which rewrites ``inverse``. The fitter's steps never pause before step 39,
+  and it reads ``inverse`` only at steps 20, 21, 25 and 26 (the circle
+  division, finished at step 18) and 31, 32, 34 and 35 (the z division,
+  finished at step 27). Each division's setup reloads the counter to 8.
+  The second finish of the
+  z division falls 16 cycles after step 27, past its last use, and the
+  second finish of the circle division never comes, because the z setup at
+  step 19 reloads the counter. The next fit's circle division rewrites
+  ``inverse`` at its step 18, before the read at step 20.
+* Bit 4 of the end word's data inverted in ``bcast`` (``bc_data`` is 0x0010
+  instead of 0 when ``seg_end`` is set). The partitions read the data of an
+  end word only into ``put_bank``, ``put_class`` and ``put_azimuth``, which
+  reach a queue entry only through the entry's clock gate. Its enable needs
+  ``put_valid``, which is 0 for an end word. Only ``scan_en`` opens the
+  gates without it, and test_exit raises ``scan_en`` with no traffic and
+  resets every entry before any event, while the gate-level runs hold it at
+  0.
+
+We checked the new stimulus first in a scratch copy of the RTL, which is not
+part of the project, with each of the nine mutants switched in by a
+plusarg. Each of the seven failed the run named in the table and no other,
+and the two left passed all twelve runs. These sign-off runs were then made
+on a patched copy of the sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - mutants at seed 2
+     - 30 of 30 and 20 of 20 caught, no survivor (before: 26 of 30 and 20
+       of 20), in 605 s
+   * - mutants at seed 3
+     - 28 of 30 and 20 of 20 caught (before: 26 of 30 and 18 of 20), the
+       divider and end-word mutants left, in 680 s
+   * - mutants at the default seed
+     - 28 of 30 and 20 of 20 caught, with the two survivors argued above
+       (slot 0's ``pred`` and quadrant 0's ``ready_word``), in 590 s
+   * - lock, design, bench and coverage
+     - every check passed, lines 100% (1,625) and branches 100% (627),
+       ``bench_cycles_per_event`` 367, 22.5 s for the twelve runs
+
+Gate-level runs of the new stimulus were not part of these runs.

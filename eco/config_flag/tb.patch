@@ -1,14 +1,31 @@
 --- a/tb/track_finder_tb.sv
 +++ b/tb/track_finder_tb.sv
-@@ -53,7 +53,17 @@
+@@ -24,7 +24,10 @@
+ // than slots, and eight tracks in one quadrant. The edge rule compares across the edge in scan order,
+ // so the ridge gives exactly one track, as one wrapped histogram would. Then edge candidates that lose
+ // only to row c+1 across the edge, a maximum on bin 127 with a count of 4 on bin 0 of the next row,
+-// and fill reads of bank 2 that forward the write-back of three cycles before.
++// and fill reads of bank 2 that forward the write-back of three cycles before. Then a count-4
++// candidate on row 0 of an edge bin beside a count-4 entry on row 31 across the edge, two count-3
++// bins of quadrant 2 in rows c-1 and c where the upper one is bit 23 of its word, and a track through
++// the sixth upper-class queue entry of quadrant 2's bank 0.
+ //
+ // commit: commits one set while idle, then writes and commits another in mid-traffic, with random gaps
+ // on seg_valid and trk_ready. Every event must
+@@ -52,8 +55,22 @@
+ // then both resets together. Events must then match the reset values. Then, with test_mode high again,
  // eight ring resets that hold no ring_clk edge, each followed at once by a read of the event count,
  // which must still read 0 because the status copy cannot reload before the frame's third edge.
- //
++// Still in test mode, a core reset and two events, then a core reset pulse that holds no core_clk
++// edge while axial segments come in, and an event with exactly eight segments in one bank class.
++//
 +// loads: two events after each of these loads, with a random trk_ready: power-up, a commit while idle,
 +// two commits with no event between them (the second changes the threshold), a commit while a full
 +// event comes in, which the load must wait for, a ring reset with an empty event after it, and a core
-+// reset. Only the first trailer after each load carries the configuration flag.
-+//
++// reset. Only the first trailer after each load carries the configuration flag. The pair of commits
++// widens the superlayer 4 window to 100, and slot 2 of the second event after them links superlayer 4
++// at a distance of 64 or more.
+ //
  // Every run ends by checking that no word is left in flight and that every sent event came out.
 +//
 +// The flag in trailer bit 9 is expected where the vectors set it and where the bench's own record
@@ -18,7 +35,7 @@
  
  `timescale 1ns / 1ps
  
-@@ -214,7 +224,7 @@
+@@ -214,7 +231,7 @@
      string base;
      int words;
      int index;
@@ -27,7 +44,7 @@
      void'($value$plusargs("vectors=%s", base));
      $readmemh({base, "_meta.hex"}, meta_mem);
      $readmemh({base, "_seg.hex"}, seg_mem);
-@@ -263,6 +273,77 @@
+@@ -263,6 +280,77 @@
      end
    endtask
  
@@ -105,7 +122,7 @@
    // Segment stream driver
    localparam int GAP_NONE = 0;
    localparam int GAP_PACED = 1;
-@@ -311,6 +392,7 @@
+@@ -311,6 +399,7 @@
        if (offering && seg_ready === 1'b1) begin
          if (word_index == seg_start[send_next]) begin
            first_cycle[send_next] = cycle + 1;
@@ -113,7 +130,7 @@
            expect_queue.push_back(send_next);
            in_event = 1'b1;
          end
-@@ -370,34 +452,75 @@
+@@ -370,34 +459,75 @@
      end
    endtask
  
@@ -190,7 +207,7 @@
        event_mask[e] = int'(live_mask);
        advance_pattern(e, int'(live_mask));
        void'(expect_queue.pop_front());
-@@ -466,6 +589,7 @@
+@@ -466,6 +596,7 @@
      #(core_half / 2);
      core_rst_n = 1'b0;
      forget_in_flight();
@@ -198,7 +215,7 @@
      repeat (cycles) @(posedge core_clk);
      #(core_half / 2);
      core_rst_n = 1'b1;
-@@ -476,6 +600,7 @@
+@@ -476,6 +607,7 @@
  
    task automatic ring_reset(input int cycles);
      ring_watch = 1'b0;
@@ -206,7 +223,7 @@
      @(posedge ring_clk);
      #(ring_half / 2);
      ring_rst_n = 1'b0;
-@@ -502,6 +627,7 @@
+@@ -502,6 +634,7 @@
      core_rst_n = 1'b0;
      ring_rst_n = 1'b0;
      forget_in_flight();
@@ -214,7 +231,7 @@
      cut_input();
      fork
        begin
-@@ -586,6 +712,7 @@
+@@ -586,6 +719,7 @@
    endtask
  
    task automatic ring_commit();
@@ -222,7 +239,7 @@
      ring_write(8'h40, 8'h01);
    endtask
  
-@@ -772,6 +899,7 @@
+@@ -772,6 +906,7 @@
      live = 1'b1;
      core_rst_n = 1'b0;
      ring_rst_n = 1'b0;
@@ -230,7 +247,7 @@
      repeat (6) @(posedge ring_clk);
      #(core_half / 2);
      core_rst_n = 1'b1;
-@@ -806,6 +934,9 @@
+@@ -806,6 +941,9 @@
      end
      $display("%s: %0d events sent, %0d completed, %0d words checked, %0d cycles", test_name, sent_events,
               done_events, words_seen, cycle);
@@ -240,7 +257,7 @@
    endtask
  
    // Runs
-@@ -980,9 +1111,12 @@
+@@ -980,9 +1118,12 @@
      ring_busy = 1'b0;
    endtask
  
@@ -254,7 +271,7 @@
      fork
        commit_raw();
        begin
-@@ -1003,6 +1137,7 @@
+@@ -1003,6 +1144,7 @@
    // The length of a load, seen as seg_ready low after a commit while idle
    task automatic measure_load(output int core_cycles, output int ring_cycles);
      longint unsigned limit;
@@ -262,7 +279,7 @@
      commit_raw();
      limit = cycle + 5000;
      while (seg_ready === 1'b1 && cycle < limit) @(negedge core_clk);
-@@ -1146,6 +1281,7 @@
+@@ -1146,6 +1288,7 @@
      // commit, then a core reset at every offset across the handshake
      for (int offset = 0; offset < offsets; offset++) begin
        apply_set(offset == 0 ? 1 : (offset % 2 == 1 ? 2 : 3));
@@ -270,10 +287,58 @@
        commit_raw();
        repeat (offset) @(posedge core_clk);
        core_reset(4);
-@@ -1205,6 +1341,62 @@
+@@ -1185,7 +1328,7 @@
+     wait_ready(20000);
+     ring_expect(8'h00, 8'h03);
+     ring_expect(8'h18, 8'h02);
+-    send(event_count);
++    send(int'(meta_mem[6]));
+     finish_checks();
+ 
+     // Short ring resets through the test_mode bypass
+@@ -1201,10 +1344,100 @@
+       ring_rst_n = 1'b1;
+       ring_expect(8'h50, 8'h00);
+     end
+-    repeat (3) @(negedge ring_clk);
++
++    // Core traffic through the test_mode bypass, after a core reset
++    repeat (60) @(negedge ring_clk);
++    core_reset(4);
++    wait_ready(20000);
++    send(int'(meta_mem[6]) + 2);
++    wait_drain(20000);
++
++    // A core reset pulse between two edges while axial segments stream, then an event that fills
++    // one bank class of quadrant 0 to exactly eight
++    send(event_count);
++    wait_event_started(int'(meta_mem[6]) + 2);
++    wait_cycles(20);
++    core_reset_pulse();
++    wait_ready(20000);
++    finish_checks();
      test_mode = 1'b0;
    endtask
  
++  // With test_mode high the pulse reaches every register without a clock edge in between, so no
++  // register without a reset can be cleared by its own next state. The cut event is dropped here,
++  // because the driver never sees the reset low.
++  task automatic core_reset_pulse();
++    @(posedge core_clk);
++    #(core_half / 4);
++    core_rst_n = 1'b0;
++    forget_in_flight();
++    note_core_reset();
++    if (in_event) begin
++      send_next++;
++      word_index = seg_start[send_next];
++      in_event = 1'b0;
++    end
++    offering = 1'b0;
++    #(core_half / 2);
++    core_rst_n = 1'b1;
++  endtask
++
 +  task automatic wait_event_started(input int e);
 +    while (send_next < e || (send_next == e && !in_event)) begin
 +      @(negedge core_clk);
@@ -333,7 +398,7 @@
    // Watchdog, about twice the longest run
    initial begin
      #(1_000_000);
-@@ -1238,6 +1430,7 @@
+@@ -1238,6 +1471,7 @@
        "commit": run_commit();
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
