@@ -41,6 +41,19 @@ proc draw_eco_picture {} {
         set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
     }
 
+    # Changed nets, drawn whole in a second colour
+    if {[info exists ::env(PICTURE_NETS)]} {
+        set handle [open $::env(PICTURE_NETS) r]
+        set net_names [lsearch -all -inline -not [split [read $handle] \n] ""]
+        close $handle
+        foreach name $net_names {
+            if {[$block findNet $name] eq "NULL"} {
+                error "no net $name"
+            }
+            gui::highlight_net $name 1
+        }
+    }
+
     # Wires and shapes hide the cells at this size, so only cell outlines and the highlight are drawn
     gui::set_display_controls "Layers/*" visible false
     gui::set_display_controls "Nets/*" visible false
