@@ -39,6 +39,20 @@ track_finder,setup_slack_ns,0.919398
 track_finder,synth_cells,23286
 track_finder,timed_endpoints,37318
 track_finder,wire_length_um,1.67376e+06
+track_finder_config_flag,bench_cycles_per_event,367
+track_finder_config_flag,cell_area_um2,664965
+track_finder_config_flag,core_area_um2,8.17296e+06
+track_finder_config_flag,die_area_um2,8.1774e+06
+track_finder_config_flag,excepted_endpoints,1132
+track_finder_config_flag,exceptions,11
+track_finder_config_flag,hold_slack_ns,0.082434
+track_finder_config_flag,max_delays_ns,47.299
+track_finder_config_flag,period_ns,7.299
+track_finder_config_flag,power_mw,118.397
+track_finder_config_flag,setup_slack_ns,0.90016
+track_finder_config_flag,synth_cells,23230
+track_finder_config_flag,timed_endpoints,37432
+track_finder_config_flag,wire_length_um,1.71077e+06
 track_finder_segment_count,bench_cycles_per_event,367
 track_finder_segment_count,cell_area_um2,648643
 track_finder_segment_count,core_area_um2,8.17296e+06
