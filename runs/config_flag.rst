@@ -121,6 +121,31 @@ Its ``lvs`` passed 11 of 12 items and gave the same error on the partition
 as the first run (``error inside/hough_quadrant: nothing shows that this
 macro is clean``), so LVS of the 1.3 top is not yet shown.
 
+The cause of that error is the one described under `Extra DRC rules on
+release 1.2's top`_ below: the partition's GDS had been written again after
+its sign-off run. After a new run of ``hough_quadrant_spare_cells`` on the
+current file (SIGNOFF PASS, 31 checks), a whole run of the 1.3
+configuration with ``--record`` gave::
+
+   PASS  frozen       13 of 13 items passed, 370 s
+   PASS  lvs          11 of 11 items passed, 1032 s
+   PASS  drc          3 of 3 items passed, 2518 s
+           note: black boxes, not checked inside: hough_quadrant (passed in build/signoff/hough_quadrant_spare_cells/report.json)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF FAIL track_finder_config_flag (not signed off): 29 passed; failed: mutants, gatesim; not applicable: rebuilt, faults, record
+
+The drc check ran the kit's extra rules. ``nets_rerouted`` came to 19
+against the goal of 30, with 0 cells added, removed, moved and resized, and
+setup and hold at +0.900 and +0.082 ns (1.2: +0.901 and +0.082). Its 14
+main figures went into ``signoff.csv``. ``mutants`` and ``gatesim`` failed
+in ``test_exit`` because the patched copy's vectors were written again by
+another build while the run was going, with new bench patches that the
+run's compiled bench did not have. On the committed bench patches a run of
+``lock,design,bench,coverage,mutants,gatesim`` then passed every item
+(bench 16 of 16, gatesim 24 of 24, mutants 28 of 30 with the two known
+survivors). The release run is the sign-off of 1.3 (``release_1_3.rst``).
+
 Function
 --------
 
@@ -138,7 +163,11 @@ passed their bars but left survivors outside the flag's logic
 (``peak_scan`` line 254, the clock gate's ``scan_en``, ``reset_sync`` line
 21, the resets of ``bcast``'s ``bc_valid`` and of ``seg_input``'s
 ``count``, ``linker`` line 353, ``fit_divider``'s ``iterate``, ``bcast``
-line 61 and ``peak_merge`` line 156). None has a better test yet. The bench
+line 61 and ``peak_merge`` line 156). The bench then gained stimulus in three runs (``edges``, ``loads`` and
+``test_exit``) that catches seven of them. Seed 2 now leaves no survivor
+and seed 3 leaves two, the divider's ``iterate`` and bit 4 of the end
+word's data, which are argued invisible at the ports in
+``doc/verification.rst``. The bench
 accepts the flag on either of two events that both start within one
 clock-crossing window of a commit, and cannot judge it when no event follows
 such a window. A full sign-off run of the 1.3 top has not run yet.
