@@ -18,11 +18,10 @@ Deliverables
 ------------
 
 ``make handoff`` writes the views of release 1.3 into ``build/handoff/``
-from a clean checkout, after the layouts that it depends on. Release 1.3 is
-not signed off yet, so until it is, ``make handoff HANDOFF_RELEASE=1.2``
-gives the current release. ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0``
-writes that release's views into the same folder instead (see `Release 1.2`_ and
-`Release 1.1`_). No view needs this repository or the sign-off installation.
+from a clean checkout, after the layouts that it depends on.
+``HANDOFF_RELEASE=1.2``, ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0``
+writes that release's views into the same folder instead (see `Release 1.3`_,
+`Release 1.2`_ and `Release 1.1`_). No view needs this repository or the sign-off installation.
 The folder also holds ``contents.txt``, which lists every file with its
 size, what wrote it, the commit and the release, and ``checks.txt`` with the
 read-back checks.
@@ -159,6 +158,38 @@ so the chip's scan patterns must be generated again.
      - gives each spare as free or used, with the fix that uses it
    * - cell list
      - unchanged
+
+The figures come from the release run of 1.3 (``runs/release_1_3.rst``),
+which signed off both tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - setup at slow, func
+     - +0.901 ns
+     - +0.900 ns
+   * - hold, worst of slow and fast
+     - +0.082 ns
+     - +0.082 ns
+   * - flat setup and hold across the partitions, func
+     - +0.862 ns, +0.061 ns
+     - +0.861 ns, +0.062 ns
+   * - core insertion and skew at slow, flat
+     - 4.184 ns, 0.297 ns
+     - 4.184 ns, 0.297 ns
+   * - core scan chains
+     - 6,574, 6,573, 6,564, 6,560
+     - 6,574, 6,574, 6,564, 6,560
+   * - power, sign-off workload
+     - 118.40 mW
+     - 118.40 mW
+
+The new scan hop into the flag's flop is the block's third worst hold path
+at fast (+0.093 ns). It lies between two flops of the block and reaches no
+port, so the models do not carry it.
 
 Release 1.2
 -----------

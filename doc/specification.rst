@@ -911,3 +911,6 @@ estimate.
   again is allowed for the taps' partners and for a different choice of
   spares.
 
+The release run of 1.3 measured 19 nets rerouted and no cell added,
+removed, moved or resized.
+

@@ -337,3 +337,35 @@ records beside this table give causes and fixes.
      - not finished
      - 664,965
      - config_flag.rst
+   * - extra DRC rules on release 1.2's top GDS, on the release run's files
+     - top 1.2
+     - drc PASS with the partitions as black boxes, 2,182 s
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - 0
+     - 664,965
+     - release_1_2_extra_drc.txt
+   * - whole run of the 1.3 configuration with ``--record`` (working tree)
+     - top 1.3
+     - 29 checks pass, drc with the extra rules included; mutants and
+       gatesim fail on vectors rewritten mid-run, then pass alone
+     - +0.900
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 664,965
+     - config_flag.rst
+   * - release run of 1.3 (``08b884d``)
+     - all six levels
+     - SIGNOFF PASS at every level against the release bars, every own
+       check passes, hand-off of 1.3 written and read back
+     - +1.114, +0.919, +0.904, +1.119, +0.901, +0.900
+     - 0
+     - +0.080, +0.094, +0.082, +0.082, +0.082, +0.082
+     - 0
+     - 0
+     - 500,845, 646,855, 648,643, 513,401, 664,965, 664,965
+     - release_1_3.rst
