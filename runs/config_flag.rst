@@ -5,7 +5,8 @@ Release 1.3 puts a configuration-loaded flag in trailer bit 9, made as a
 metal-only ECO on release 1.2's routed top (``doc/specification.rst``,
 Configuration flag). These are the first runs of the change in the working
 tree, on the build of release 1.2 that rebuilt to its recorded checksums.
-Release 1.3 is not cut, and none of these runs is a sign-off of it.
+None of these runs is a sign-off of release 1.3, which ``release_1_3.rst``
+records.
 
 Mapping
 -------
