@@ -42,6 +42,16 @@ $(APPROVED_LIST) $(DONT_USE_LIST) &: flow/cells/approved_cells.tcl $(firstword $
 cells: $(APPROVED_LIST)
 .PHONY: cells
 
+# Picture of an ECO's cells in its routed layout, for the README
+# $(call eco_picture,picture,build folder,DEF,cell list,macro LEFs,more settings)
+define eco_picture
+$(1): $(2)/final.odb flow/lib/eco_picture.tcl
+	PICTURE_DEF=$(3) PICTURE_CELLS=$(4) PICTURE_PNG=$$(abspath $$@) $(6) \
+	    MACRO_LEFS='$(5)' QT_QPA_PLATFORM=offscreen \
+	    $$(OPENROAD) -gui -no_init -no_splash flow/lib/eco_picture.tcl > $(2)/picture.log 2>&1 \
+	    || { tail -20 $(2)/picture.log; exit 1; }
+endef
+
 include flow/hough_quadrant/partition.mk
 -include flow/track_finder.mk
 include eco/segment_count/eco.mk

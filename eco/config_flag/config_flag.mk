@@ -30,12 +30,7 @@ MO_SECOND := $(MO_BUILD)/config_flag_fix
 $(eval $(call metal_eco,$(MO)-config-flag-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_SECOND),$(CF_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES),$(CF_BUILD)/synth/$(TF).v,$(CF_SIGNOFF)))
 
 # Picture of the used spares and the changed nets, for the README
-$(CF_BUILD)/eco.png: $(CF_BUILD)/final.odb flow/lib/eco_picture.tcl
-	PICTURE_DEF=$(CF_BUILD)/final/$(TF).def PICTURE_CELLS=$(CF_BUILD)/metal_eco/used.txt \
-	    PICTURE_NETS=$(CF_BUILD)/metal_eco/nets.txt PICTURE_PNG=$(abspath $@) \
-	    MACRO_LEFS='$(MO_LEFS_$(TF))' QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -gui -no_init -no_splash flow/lib/eco_picture.tcl > $(CF_BUILD)/picture.log 2>&1 \
-	    || { tail -20 $(CF_BUILD)/picture.log; exit 1; }
+$(eval $(call eco_picture,$(CF_BUILD)/eco.png,$(CF_BUILD),$(CF_BUILD)/final/$(TF).def,$(CF_BUILD)/metal_eco/used.txt,$(MO_LEFS_$(TF)),PICTURE_NETS=$(CF_BUILD)/metal_eco/nets.txt))
 
 $(CF)-picture: $(CF_BUILD)/eco.png
 	mkdir -p doc/images

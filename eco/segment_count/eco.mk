@@ -175,11 +175,7 @@ test-$(SC): $(SC_BUILD)/patch.odb $(SC_CHANGES)/registers.tsv
 .PHONY: test-$(SC)
 
 # Picture of the new cells among the released ones, for the README
-$(SC_BUILD)/eco.png: $(SC_BUILD)/final.odb flow/lib/eco_picture.tcl
-	PICTURE_DEF=$(SC_BUILD)/final/$(TF).def PICTURE_CELLS=$(SC_BUILD)/patch/added.txt PICTURE_PNG=$(abspath $@) \
-	    MACRO_LEFS='$(TF_MACRO_LEFS)' QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -gui -no_init -no_splash flow/lib/eco_picture.tcl > $(SC_BUILD)/picture.log 2>&1 \
-	    || { tail -20 $(SC_BUILD)/picture.log; exit 1; }
+$(eval $(call eco_picture,$(SC_BUILD)/eco.png,$(SC_BUILD),$(SC_BUILD)/final/$(TF).def,$(SC_BUILD)/patch/added.txt,$(TF_MACRO_LEFS)))
 
 $(SC)-picture: $(SC_BUILD)/eco.png
 	mkdir -p doc/images

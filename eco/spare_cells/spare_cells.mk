@@ -105,14 +105,13 @@ $(SPARE)-$(TF)-gds: $(SPARE_TF_GDS)
 .PHONY: $(SPARE)-$(TF)-gds
 
 # Pictures of the clusters across each level, for the README
-# $(call spare_picture,build folder,macro LEFs,picture)
+# $(call spare_picture,build folder,macro LEFs)
 define spare_picture
-$(1)/spares.png: $(1)/final.odb flow/lib/eco_picture.tcl
-	tail -n +2 $(1)/spares/cells.tsv | cut -f1 > $(1)/spares/names.txt
-	PICTURE_DEF=$(1)/final/$(notdir $(1)).def PICTURE_CELLS=$(1)/spares/names.txt PICTURE_PNG=$$(abspath $$@) \
-	    PICTURE_WHOLE=1 MACRO_LEFS='$(2)' QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -gui -no_init -no_splash flow/lib/eco_picture.tcl > $(1)/picture.log 2>&1 \
-	    || { tail -20 $(1)/picture.log; exit 1; }
+$(1)/spares/names.txt: $(1)/final.odb
+	tail -n +2 $(1)/spares/cells.tsv | cut -f1 > $$@
+
+$(1)/spares.png: $(1)/spares/names.txt
+$(call eco_picture,$(1)/spares.png,$(1),$(1)/final/$(notdir $(1)).def,$(1)/spares/names.txt,$(2),PICTURE_WHOLE=1)
 endef
 
 $(eval $(call spare_picture,$(SPARE_HQ_BUILD),$(HQ_MACRO_LEFS)))

@@ -1,6 +1,13 @@
 # Picture of an ECO's cells in their routed neighbourhood, the new cells highlighted
 # The viewer waits for input after an error, so every error ends the session.
 
+proc read_names {path} {
+    set handle [open $path r]
+    set names [lsearch -all -inline -not [split [read $handle] \n] ""]
+    close $handle
+    return $names
+}
+
 proc draw_eco_picture {} {
     foreach name {TECH_LEF SC_LEF MACRO_LEFS PICTURE_DEF PICTURE_PNG PICTURE_CELLS} {
         if {![info exists ::env($name)]} {
@@ -15,9 +22,7 @@ proc draw_eco_picture {} {
     set block [ord::get_db_block]
 
     # Window round the new cells, 20 um wider on every side, or the whole die
-    set handle [open $::env(PICTURE_CELLS) r]
-    set names [lsearch -all -inline -not [split [read $handle] \n] ""]
-    close $handle
+    set names [read_names $::env(PICTURE_CELLS)]
     set boxes {}
     foreach name $names {
         set inst [$block findInst $name]
@@ -43,10 +48,7 @@ proc draw_eco_picture {} {
 
     # Changed nets, drawn whole in a second colour
     if {[info exists ::env(PICTURE_NETS)]} {
-        set handle [open $::env(PICTURE_NETS) r]
-        set net_names [lsearch -all -inline -not [split [read $handle] \n] ""]
-        close $handle
-        foreach name $net_names {
+        foreach name [read_names $::env(PICTURE_NETS)] {
             if {[$block findNet $name] eq "NULL"} {
                 error "no net $name"
             }
