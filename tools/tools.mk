@@ -21,7 +21,7 @@ TOOL_VERSIONS := $(shell for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do $$tool 
 synthesize = env SYNTH_TOP='$(1)' SYNTH_RTL='$(2)' SYNTH_SDC='$(3)' SYNTH_OUTPUT='$(4)' \
     SYNTH_BLACKBOX='$(5)' SYNTH_RESETS='$(6)' SYNTH_STAGES='$(dir $(4))stages' \
     SYNTH_LIBERTY='$(LIB_SLOW)' SYNTH_TECH_LEF='$(TECH_LEF)' SYNTH_LEF='$(SC_LEF) $(MACRO_LEFS)' \
-    SYNTH_DONT_USE='$(DONT_USE_LIST)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+    SYNTH_DONT_USE='$(DONT_USE_LIST)' SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_SETTINGS='$(SYNTH_SETTINGS)' \
     $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(7) 2>&1 \
     && $(TOOLS_DIR)/check_log.sh $(7) || { tail -30 $(7); false; }
 
@@ -55,6 +55,9 @@ tools-present:
 # the typical one with fewer levels than the builder's default.
 TREE_BUILDER_OPTIONS_TOP ?= -max_skew 0.3
 TREE_BUILDER_OPTIONS_PARTITION ?= -max_skew 0.15 -max_slew 0.2
+
+# The second base revision's hold repair pads no end that already meets its margin.
+REPAIR_HOOK_REV2 := $(TOOLS_DIR)/repair_hook.tcl
 
 # A stricter log check for sessions that read files we hand over: fails on any warning or error
 # after the first line that begins with the marker, or when no line does. Some warnings about
