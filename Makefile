@@ -58,6 +58,7 @@ include eco/segment_count/eco.mk
 include eco/spare_cells/spare_cells.mk
 include eco/metal_only/metal_only.mk
 include eco/config_flag/config_flag.mk
+include flow/rev2.mk
 
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk

@@ -3,6 +3,7 @@
 TF := track_finder
 TF_BUILD := $(BUILD)/$(TF)
 TF_FLOW := flow/$(TF)
+TF_SETTINGS ?= $(TF_FLOW)/settings
 TF_SDC := constraints/$(TF).sdc
 
 TF_TOP_RTL ?= rtl/$(TF).sv
@@ -17,12 +18,13 @@ TF_MACRO_LEFS := $(MACRO_LEFS) $(TF_VIEWS)/$(HQ).lef
 TF_LIB_SLOW := $(LIB_SLOW) $(TF_VIEWS)/$(HQ)_slow.lib
 TF_LIB_TYP := $(LIB_TYP) $(TF_VIEWS)/$(HQ)_typ.lib
 TF_LIB_FAST := $(LIB_FAST) $(TF_VIEWS)/$(HQ)_fast.lib
-TF_COMMON := flow/lib/flow.tcl $(TF_FLOW)/settings/design.tcl $(TF_SDC) $(DONT_USE_LIST) \
+TF_COMMON := flow/lib/flow.tcl $(TF_SETTINGS)/design.tcl $(TF_SDC) $(DONT_USE_LIST) $(REPAIR_HOOK) \
     $(TF_VIEWS)/$(HQ).lef $(TF_VIEWS)/$(HQ)_slow.lib
 
 $(TF_BUILD)/%: export FLOW_BUILD = $(abspath $(TF_BUILD))
 $(TF_BUILD)/%: export SDC = $(abspath $(TF_SDC))
 $(TF_BUILD)/%: export NETLIST = $(abspath $(TF_NETLIST))
+$(TF_BUILD)/%: export FLOW_SETTINGS = $(abspath $(TF_SETTINGS))
 $(TF_BUILD)/%: export MACRO_LEFS = $(TF_MACRO_LEFS)
 $(TF_BUILD)/%: export LIB_SLOW = $(TF_LIB_SLOW)
 $(TF_BUILD)/%: export LIB_TYP = $(TF_LIB_TYP)
@@ -31,7 +33,7 @@ $(TF_BUILD)/%: export LIB_FAST = $(TF_LIB_FAST)
 # Synthesis
 
 $(TF_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
-	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL))
+	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(TF_NETLIST): $(TF_BUILD)/synth.inputs
 	@mkdir -p $(dir $@)
@@ -57,10 +59,10 @@ $(TF)-$(1): $(TF_BUILD)/$(1).odb
 .PHONY: $(TF)-$(1)
 endef
 
-$(eval $(call top_stage,floorplan,$(TF_NETLIST),$(TF_FLOW)/settings/floorplan.tcl flow/scan/scan.tcl))
-$(eval $(call top_stage,pdn,$(TF_BUILD)/floorplan.odb,$(TF_FLOW)/settings/power.tcl))
-$(eval $(call top_stage,global_place,$(TF_BUILD)/pdn.odb,$(TF_FLOW)/settings/place.tcl flow/scan/scan.tcl flow/lib/top_scan.tcl))
-$(eval $(call top_stage,place,$(TF_BUILD)/global_place.odb,$(TF_FLOW)/settings/place.tcl))
+$(eval $(call top_stage,floorplan,$(TF_NETLIST),$(TF_SETTINGS)/floorplan.tcl flow/scan/scan.tcl))
+$(eval $(call top_stage,pdn,$(TF_BUILD)/floorplan.odb,$(TF_SETTINGS)/power.tcl))
+$(eval $(call top_stage,global_place,$(TF_BUILD)/pdn.odb,$(TF_SETTINGS)/place.tcl flow/scan/scan.tcl flow/lib/top_scan.tcl))
+$(eval $(call top_stage,place,$(TF_BUILD)/global_place.odb,$(TF_SETTINGS)/place.tcl flow/lib/ties.tcl $(wildcard flow/lib/base_spares.tcl $(TF_SETTINGS)/spares.tcl)))
 
 $(TF)-synth: $(TF_NETLIST)
 .PHONY: $(TF)-synth
@@ -68,7 +70,7 @@ $(TF)-synth: $(TF_NETLIST)
 # Checks on the top
 # The floorplan rules run on the placed top, and once on a copy with a store turned the wrong way, which
 # they must reject.
-$(TF_BUILD)/check_floorplan.log: $(TF_BUILD)/place.odb $(TF_FLOW)/check_floorplan.tcl $(TF_FLOW)/settings/floorplan.tcl
+$(TF_BUILD)/check_floorplan.log: $(TF_BUILD)/place.odb $(TF_FLOW)/check_floorplan.tcl $(TF_SETTINGS)/floorplan.tcl
 	$(call place_and_route,$(TF_FLOW)/check_floorplan.tcl,$@)
 
 $(TF)-check-floorplan: $(TF_BUILD)/check_floorplan.log
@@ -113,14 +115,14 @@ $(TF)-picture: $(TF_BUILD)/placed.png
 
 # Clock tree and repair at both corners
 $(TF_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_TOP)
-$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl))
+$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_SETTINGS)/clock.tcl $(TF_SETTINGS)/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl $(wildcard flow/lib/base_spares.tcl $(TF_SETTINGS)/spares.tcl)))
 
 # Routing
-TF_ROUTE_INPUTS := $(TF_FLOW)/settings/route.tcl $(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl
+TF_ROUTE_INPUTS := $(TF_SETTINGS)/route.tcl $(TF_SETTINGS)/clock.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl
 $(eval $(call top_stage,global_route,$(TF_BUILD)/clock.odb,$(TF_ROUTE_INPUTS)))
 $(eval $(call top_stage,route,$(TF_BUILD)/global_route.odb,$(TF_ROUTE_INPUTS)))
-$(eval $(call top_stage,eco,$(TF_BUILD)/route.odb,$(TF_ROUTE_INPUTS) $(TF_FLOW)/settings/eco.tcl))
-$(eval $(call top_stage,final,$(TF_BUILD)/eco.odb,$(TF_FLOW)/settings/clock.tcl flow/lib/top_corners.tcl))
+$(eval $(call top_stage,eco,$(TF_BUILD)/route.odb,$(TF_ROUTE_INPUTS) $(TF_SETTINGS)/eco.tcl))
+$(eval $(call top_stage,final,$(TF_BUILD)/eco.odb,$(TF_SETTINGS)/clock.tcl flow/lib/top_corners.tcl))
 
 # GDS merge
 # Until the partition's own GDS exists, its abstract view stands in for it, and the note beside the GDS
@@ -169,7 +171,7 @@ $(TF)-signoff-timing: $(TF_GDS)
 # min capacitance only. The final stage writes every corner beside the routed database, and the
 # factors are held only by capacitance_scale in its settings, which the hand-off's check reads too.
 TF_SPEF_CORNERS := slow typ fast
-TF_SPEF_SETTINGS := $(TF_FLOW)/settings/final.tcl
+TF_SPEF_SETTINGS := $(TF_SETTINGS)/final.tcl
 
 # $(call top_spefs,build folder)
 top_spefs = $(foreach corner,$(TF_SPEF_CORNERS),$(1)/final/$(TF)_$(corner).spef)

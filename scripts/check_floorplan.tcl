@@ -2,8 +2,12 @@
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow lib flow.tcl]
+set settings [file join $root flow hough_quadrant settings]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    set settings $::env(FLOW_SETTINGS)
+}
 foreach part {design floorplan power place} {
-    source [file join $root flow hough_quadrant settings $part.tcl]
+    source [file join $settings $part.tcl]
 }
 
 set failures {}

@@ -1,8 +1,9 @@
 # Partition clock tree from core_clk at the middle of the port edge
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
+source [flow_settings design.tcl]
+source [flow_settings clock.tcl]
+source [file join [file dirname [info script]] .. lib bank_clock.tcl]
 
 load_stage place {slow fast}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -22,6 +23,17 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
 # Port budgets follow the tree, so the SDC is read again once it stands.
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
+
+if {[info exists bank_clock_advance]} {
+    estimate_parasitics -placement
+    tap_banks_early [macro_instances $bank_clock_pattern] $bank_clock_pins core_clk $bank_clock_advance $tree_cluster_size
+}
+
+if {[file exists [flow_settings spares.tcl]]} {
+    source [flow_settings spares.tcl]
+    source [file join [file dirname [info script]] .. lib base_spares.tcl]
+    hold_spare_flops
+}
 detailed_placement
 check_placement -verbose
 

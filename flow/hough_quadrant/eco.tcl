@@ -1,11 +1,11 @@
 # Partition timing ECO on the routed database, made only where extracted timing misses
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings repair.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings final.tcl]
-source [file join [file dirname [info script]] settings eco.tcl]
+source [flow_settings design.tcl]
+source [flow_settings repair.tcl]
+source [flow_settings route.tcl]
+source [flow_settings final.tcl]
+source [flow_settings eco.tcl]
 
 set ::clock_tree_built 1
 load_stage route {slow fast}

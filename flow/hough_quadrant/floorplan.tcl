@@ -1,8 +1,8 @@
 # Partition floorplan: die, banks, keep-outs, pins, then the scan flop swap
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
+source [flow_settings design.tcl]
+source [flow_settings floorplan.tcl]
 source [file join [file dirname [info script]] .. scan scan.tcl]
 
 read_physical_libraries

@@ -1,10 +1,10 @@
 # Partition global routing, timing on the routes, antenna repair
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
-source [file join [file dirname [info script]] settings repair.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
+source [flow_settings design.tcl]
+source [flow_settings clock.tcl]
+source [flow_settings repair.tcl]
+source [flow_settings route.tcl]
 
 set ::clock_tree_built 1
 load_stage repair {slow fast}
@@ -36,7 +36,7 @@ report_corner_slacks global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $incremental
 check_overflow $incremental

@@ -3,6 +3,7 @@
 HQ := hough_quadrant
 HQ_BUILD := $(BUILD)/$(HQ)
 HQ_FLOW := flow/$(HQ)
+HQ_SETTINGS ?= $(HQ_FLOW)/settings
 HQ_SDC := constraints/$(HQ).sdc
 
 HQ_TOP_RTL ?= rtl/$(HQ).sv
@@ -11,11 +12,12 @@ HQ_RTL := rtl/tf_pkg.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/
     rtl/peak_tx*.sv rtl/quad_*.sv))) $(HQ_TOP_RTL)
 
 HQ_NETLIST := $(HQ_BUILD)/synth/$(HQ).v
-HQ_COMMON := flow/lib/flow.tcl $(HQ_FLOW)/settings/design.tcl $(HQ_SDC) $(DONT_USE_LIST)
+HQ_COMMON := flow/lib/flow.tcl $(HQ_SETTINGS)/design.tcl $(HQ_SDC) $(DONT_USE_LIST) $(REPAIR_HOOK)
 
 $(HQ_BUILD)/%: export FLOW_BUILD = $(abspath $(HQ_BUILD))
 $(HQ_BUILD)/%: export SDC = $(abspath $(HQ_SDC))
 $(HQ_BUILD)/%: export NETLIST = $(abspath $(HQ_NETLIST))
+$(HQ_BUILD)/%: export FLOW_SETTINGS = $(abspath $(HQ_SETTINGS))
 # The top's targets give their prerequisites the top's libraries and macro views, the
 # partition's own among them. The partition keeps its own, wherever its build is asked from,
 # so that its stamps and stages don't change with the target that reaches them.
@@ -42,7 +44,7 @@ endef
 # Synthesis
 
 $(HQ_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
-	$(call stamp,$@,$(HQ_RTL) $(HQ_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(HQ_RTL))
+	$(call stamp,$@,$(HQ_RTL) $(HQ_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(HQ_RTL)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
 
 $(HQ_NETLIST): $(HQ_BUILD)/synth.inputs
 	@mkdir -p $(dir $@)
@@ -69,19 +71,19 @@ $(HQ)-$(1): $(HQ_BUILD)/$(1).odb
 .PHONY: $(HQ)-$(1)
 endef
 
-$(eval $(call layout_stage,floorplan,$(HQ_NETLIST),$(HQ_FLOW)/settings/floorplan.tcl flow/scan/scan.tcl))
-$(eval $(call layout_stage,pdn,$(HQ_BUILD)/floorplan.odb,$(HQ_FLOW)/settings/floorplan.tcl $(HQ_FLOW)/settings/power.tcl))
-$(eval $(call layout_stage,global_place,$(HQ_BUILD)/pdn.odb,$(HQ_FLOW)/settings/place.tcl flow/scan/scan.tcl))
-$(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_FLOW)/settings/place.tcl))
+$(eval $(call layout_stage,floorplan,$(HQ_NETLIST),$(HQ_SETTINGS)/floorplan.tcl flow/scan/scan.tcl))
+$(eval $(call layout_stage,pdn,$(HQ_BUILD)/floorplan.odb,$(HQ_SETTINGS)/floorplan.tcl $(HQ_SETTINGS)/power.tcl))
+$(eval $(call layout_stage,global_place,$(HQ_BUILD)/pdn.odb,$(HQ_SETTINGS)/place.tcl flow/scan/scan.tcl))
+$(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_SETTINGS)/place.tcl flow/lib/ties.tcl $(wildcard flow/lib/base_spares.tcl $(HQ_SETTINGS)/spares.tcl)))
 $(HQ_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_PARTITION)
-$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_FLOW)/settings/clock.tcl tools/tools.mk))
-$(eval $(call layout_stage,repair,$(HQ_BUILD)/clock.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/repair.tcl))
-HQ_ROUTE_SETTINGS := $(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/repair.tcl $(HQ_FLOW)/settings/route.tcl
+$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_SETTINGS)/clock.tcl tools/tools.mk flow/lib/bank_clock.tcl $(wildcard flow/lib/base_spares.tcl $(HQ_SETTINGS)/spares.tcl)))
+$(eval $(call layout_stage,repair,$(HQ_BUILD)/clock.odb,$(HQ_SETTINGS)/clock.tcl $(HQ_SETTINGS)/repair.tcl))
+HQ_ROUTE_SETTINGS := $(HQ_SETTINGS)/clock.tcl $(HQ_SETTINGS)/repair.tcl $(HQ_SETTINGS)/route.tcl
 $(eval $(call layout_stage,global_route,$(HQ_BUILD)/repair.odb,$(HQ_ROUTE_SETTINGS)))
-$(eval $(call layout_stage,fill,$(HQ_BUILD)/global_route.odb,$(HQ_FLOW)/settings/route.tcl))
-$(eval $(call layout_stage,route,$(HQ_BUILD)/fill.odb,$(HQ_FLOW)/settings/route.tcl))
-$(eval $(call layout_stage,eco,$(HQ_BUILD)/route.odb,$(HQ_ROUTE_SETTINGS) $(HQ_FLOW)/settings/final.tcl $(HQ_FLOW)/settings/eco.tcl))
-$(eval $(call layout_stage,final,$(HQ_BUILD)/eco.odb,$(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/final.tcl))
+$(eval $(call layout_stage,fill,$(HQ_BUILD)/global_route.odb,$(HQ_SETTINGS)/route.tcl))
+$(eval $(call layout_stage,route,$(HQ_BUILD)/fill.odb,$(HQ_SETTINGS)/route.tcl))
+$(eval $(call layout_stage,eco,$(HQ_BUILD)/route.odb,$(HQ_ROUTE_SETTINGS) $(HQ_SETTINGS)/final.tcl $(HQ_SETTINGS)/eco.tcl))
+$(eval $(call layout_stage,final,$(HQ_BUILD)/eco.odb,$(HQ_SETTINGS)/clock.tcl $(HQ_SETTINGS)/final.tcl))
 
 # GDS merge
 # The kit's layouts of the cells and banks replace their LEF views.
@@ -110,7 +112,7 @@ HQ_VIEW_SOURCE ?= final
 
 HQ_VIEW_FILES := $(HQ_VIEWS)/$(HQ).lef $(foreach corner,slow typ fast,$(HQ_VIEWS)/$(HQ)_$(corner).lib)
 
-$(HQ_VIEW_FILES) &: $(HQ_BUILD)/$(HQ_VIEW_SOURCE).odb $(HQ_FLOW)/views.tcl $(HQ_SDC) flow/lib/flow.tcl $(HQ_FLOW)/settings/design.tcl
+$(HQ_VIEW_FILES) &: $(HQ_BUILD)/$(HQ_VIEW_SOURCE).odb $(HQ_FLOW)/views.tcl $(HQ_SDC) flow/lib/flow.tcl $(HQ_SETTINGS)/design.tcl
 	@mkdir -p $(HQ_VIEWS)
 	grep -v set_driving_cell $(HQ_SDC) > $(HQ_VIEWS)/$(HQ)_views.sdc
 	for corner in slow typ fast; do \
@@ -133,7 +135,7 @@ $(HQ)-check-cells: $(HQ_BUILD)/final.odb
 # Floorplan and scan targets on one stage's database
 HQ_CHECK_STAGE ?= place
 check-floorplan: $(HQ_BUILD)/$(HQ_CHECK_STAGE).odb
-	export FLOW_BUILD=$(abspath $(HQ_BUILD)) CHECK_STAGE=$(HQ_CHECK_STAGE); \
+	export FLOW_BUILD=$(abspath $(HQ_BUILD)) FLOW_SETTINGS=$(abspath $(HQ_SETTINGS)) CHECK_STAGE=$(HQ_CHECK_STAGE); \
 	$(call place_and_route,scripts/check_floorplan.tcl,$(HQ_BUILD)/check_floorplan_$(HQ_CHECK_STAGE).log) \
 	    && grep '^check_floorplan: PASS' $(HQ_BUILD)/check_floorplan_$(HQ_CHECK_STAGE).log
 .PHONY: check-floorplan

@@ -1,9 +1,9 @@
 # Partition power grid: rails, Metal5 straps, TopMetal1 straps and pins, bank grids
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings power.tcl]
+source [flow_settings design.tcl]
+source [flow_settings floorplan.tcl]
+source [flow_settings power.tcl]
 
 load_stage floorplan
 

@@ -1,9 +1,9 @@
 # Partition repair with the tree in place, slow and fast corners together
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
-source [file join [file dirname [info script]] settings repair.tcl]
+source [flow_settings design.tcl]
+source [flow_settings clock.tcl]
+source [flow_settings repair.tcl]
 
 set ::clock_tree_built 1
 load_stage clock {slow fast}
@@ -18,7 +18,7 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Scan shift paths
 # Sign-off times hold in the shift mode too, where scan_en selects every
@@ -28,7 +28,7 @@ set SIGNOFF_MODE shift
 read_sdc [flow_env SDC]
 estimate_parasitics -placement
 report_corner_slacks repair_shift
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 unset SIGNOFF_MODE
 read_sdc [flow_env SDC]
 

@@ -1,8 +1,8 @@
 # Partition detailed routing
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
+source [flow_settings design.tcl]
+source [flow_settings route.tcl]
 
 set ::clock_tree_built 1
 load_stage fill {slow fast}

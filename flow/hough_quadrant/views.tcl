@@ -1,7 +1,7 @@
 # Partition views for the top: LEF abstract and one Liberty model per corner
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
+source [flow_settings design.tcl]
 
 set corner [flow_env VIEW_CORNER]
 set source_stage [flow_env VIEW_SOURCE]

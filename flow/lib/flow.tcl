@@ -7,6 +7,19 @@ proc flow_env {name} {
     return $::env($name)
 }
 
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+}
+
+# A level's settings folder: FLOW_SETTINGS where a revision has its own,
+# else the settings beside the stage script being sourced
+proc flow_settings {name} {
+    if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+        return [file join $::env(FLOW_SETTINGS) $name]
+    }
+    return [file join [file dirname [info script]] settings $name]
+}
+
 proc flow_stage_path {stage suffix} {
     return [file join [flow_env FLOW_BUILD] $stage.$suffix]
 }
@@ -313,13 +326,23 @@ proc check_supplies {{legal 1} {nets {VDD VSS}}} {
     puts "supplies: every supply pin on [join $nets { or }] and the grid connected"
 }
 
+# Hold repair to a margin. Where the build names a repair hook (REPAIR_HOOK), its
+# repair_hold_ends takes the place of the plain repair.
+proc repair_hold {margin} {
+    if {[info commands repair_hold_ends] ne ""} {
+        repair_hold_ends $margin
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
+}
+
 # Timing ECO on a routed database: repair on the parasitics already read,
 # then route the changed nets, fill again and check
 proc repair_routed_timing {setup_margin hold_margin bottom_layer top_layer fill_cells} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
     detailed_placement
     global_route -end_incremental
     check_placement -verbose

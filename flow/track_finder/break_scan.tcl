@@ -1,8 +1,8 @@
 # Bad input for the scan trace: the stitched top with a ring_clk flop moved into core chain 0
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings place.tcl]
+source [flow_settings design.tcl]
+source [flow_settings place.tcl]
 source [file join [file dirname [info script]] .. scan scan.tcl]
 source [file join [file dirname [info script]] .. lib top_scan.tcl]
 

@@ -1,9 +1,9 @@
 # Top floorplan rules on a saved stage: channels, partition and store sites, pin sides, channel nets
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
+source [flow_settings design.tcl]
+source [flow_settings floorplan.tcl]
+source [flow_settings clock.tcl]
 
 set stage place
 if {[info exists ::env(CHECK_STAGE)]} {

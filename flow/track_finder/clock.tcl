@@ -4,9 +4,9 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
 source [file join [file dirname [info script]] .. lib top_layout.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
+source [flow_settings design.tcl]
+source [flow_settings floorplan.tcl]
+source [flow_settings clock.tcl]
 
 load_stage_corners place
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
@@ -292,13 +292,19 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     }
 }
 
+if {[file exists [flow_settings spares.tcl]]} {
+    source [flow_settings spares.tcl]
+    source [file join [file dirname [info script]] .. lib base_spares.tcl]
+    hold_spare_flops
+}
+
 # Repair with the tree in place
 # Hold into the SRAMs needs the extra margin, and the buffers land beside their pins.
 read_sdc [flow_env SDC]
 estimate_parasitics -placement
 report_corners clock_tree
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

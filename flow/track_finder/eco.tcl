@@ -2,11 +2,11 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
-source [file join [file dirname [info script]] settings eco.tcl]
-source [file join [file dirname [info script]] settings final.tcl]
+source [flow_settings design.tcl]
+source [flow_settings clock.tcl]
+source [flow_settings route.tcl]
+source [flow_settings eco.tcl]
+source [flow_settings final.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners route

@@ -2,9 +2,9 @@
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
-source [file join [file dirname [info script]] settings final.tcl]
+source [flow_settings design.tcl]
+source [flow_settings clock.tcl]
+source [flow_settings final.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners eco

@@ -1,8 +1,8 @@
 # Top floorplan: die, partitions, stores, rows, channel blockage and pins, then the scan flop swap
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings floorplan.tcl]
+source [flow_settings design.tcl]
+source [flow_settings floorplan.tcl]
 source [file join [file dirname [info script]] .. scan scan.tcl]
 source [file join [file dirname [info script]] .. lib top_layout.tcl]
 

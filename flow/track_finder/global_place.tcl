@@ -1,8 +1,8 @@
 # Top global placement, then the scan chains by location
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings place.tcl]
+source [flow_settings design.tcl]
+source [flow_settings place.tcl]
 source [file join [file dirname [info script]] .. scan scan.tcl]
 source [file join [file dirname [info script]] .. lib top_scan.tcl]
 

@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] .. lib flow.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
 source [file join [file dirname [info script]] .. lib top_layout.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings clock.tcl]
-source [file join [file dirname [info script]] settings route.tcl]
+source [flow_settings design.tcl]
+source [flow_settings clock.tcl]
+source [flow_settings route.tcl]
 
 set ::clock_tree_built 1
 load_stage_corners clock
@@ -62,7 +62,7 @@ report_corners global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report_path global_route.incremental.rpt]
 check_placement -verbose

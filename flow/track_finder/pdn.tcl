@@ -1,8 +1,8 @@
 # Top power grid: rails, TopMetal1 straps on the partitions' pins, Metal5 in the top's region, store vias
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings power.tcl]
+source [flow_settings design.tcl]
+source [flow_settings power.tcl]
 source [file join [file dirname [info script]] .. lib top_layout.tcl]
 
 load_stage floorplan

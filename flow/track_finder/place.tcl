@@ -1,8 +1,9 @@
 # Top placement with the partitions and stores fixed: repair, scan enable tree, legalisation
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
-source [file join [file dirname [info script]] settings place.tcl]
+source [flow_settings design.tcl]
+source [flow_settings place.tcl]
+source [file join [file dirname [info script]] .. lib ties.tcl]
 
 load_stage global_place
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -16,6 +17,10 @@ unset_case_analysis [get_ports [list test_mode $scan_enable_port]]
 repair_design
 read_sdc [flow_env SDC]
 
+if {[info exists tie_max_fanout]} {
+    share_tie_cells $tie_cells $tie_max_fanout $tie_max_distance
+}
+
 detailed_placement
 check_placement -verbose
 
@@ -24,6 +29,15 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# Spare cells
+# A revision with a spare plan places its clusters before the clock tree, so that the tree clocks the
+# spare flops like any other register.
+if {[file exists [flow_settings spares.tcl]]} {
+    source [flow_settings spares.tcl]
+    source [file join [file dirname [info script]] .. lib base_spares.tcl]
+    place_spare_clusters $design
+}
 
 # Reports
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # Bad input for the floorplan rules: the placed top with one store turned R90
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
+source [flow_settings design.tcl]
 
 read_physical_libraries
 read_db [flow_stage_path place odb]

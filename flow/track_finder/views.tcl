@@ -1,7 +1,7 @@
 # Block views for chip integration: LEF abstract and one Liberty model per mode and corner
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
-source [file join [file dirname [info script]] settings design.tcl]
+source [flow_settings design.tcl]
 
 set mode [flow_env VIEW_MODE]
 set corner [flow_env VIEW_CORNER]

@@ -1,0 +1,16 @@
+# Partition routing settings
+
+# Global routing keeps part of each layer's tracks for the detailed router.
+# Metal2 carries most pin access and gets the largest cut.
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+
+set antenna_cell sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# Plain fill only, because the kit's decap cells break M1.b beside some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

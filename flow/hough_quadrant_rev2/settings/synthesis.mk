@@ -1,0 +1,2 @@
+# Partition synthesis settings
+SYNTH_SETTINGS_hough_quadrant_rev2 :=

@@ -1,0 +1,28 @@
+# Release 2.0: both levels built again on release 1.3's function, each with settings of its own.
+# The stage scripts are the released ones; a sub-make points them at the revision's settings and
+# build folders, and the top at the revision's partition views and the ECOs' patched RTL.
+
+HQ2 := $(HQ)_rev2
+TF2 := $(TF)_rev2
+HQ2_BUILD := $(BUILD)/$(HQ2)
+TF2_BUILD := $(BUILD)/$(TF2)
+HQ2_SETTINGS := flow/$(HQ2)/settings
+TF2_SETTINGS := flow/$(TF2)/settings
+
+include $(HQ2_SETTINGS)/synthesis.mk $(TF2_SETTINGS)/synthesis.mk
+HQ2_SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(HQ2))
+TF2_SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(TF2))
+
+# The top's RTL is release 1.3's: the segment-count and configuration-flag patches on a copy
+TF2_RTL := $(patsubst rtl/%,$(CF_BUILD)/src/rtl/%,$(TF_RTL))
+
+HQ2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) HQ_SETTINGS=$(HQ2_SETTINGS) \
+    SYNTH_SETTINGS='$(HQ2_SYNTH_SETTINGS)' REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
+TF2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) TF_BUILD=$(TF2_BUILD) TF_SETTINGS=$(TF2_SETTINGS) \
+    TF_RTL='$(TF2_RTL)' SYNTH_SETTINGS='$(TF2_SYNTH_SETTINGS)' REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
+
+$(HQ2)-%: FORCE
+	$(HQ2_MAKE) $(HQ)-$*
+
+$(TF2)-%: $(CF_BUILD)/src/applied FORCE
+	$(TF2_MAKE) $(TF)-$*

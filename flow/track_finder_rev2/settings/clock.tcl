@@ -1,0 +1,37 @@
+# Top clock tree settings
+
+# Trunk: a root at the southwest corner, a turn into the channel at the west border, one tap beside each
+# partition's core_clk pin, and a mouth buffer at the channel's east end that feeds two local roots.
+set trunk_buffer sg13g2_buf_8
+set root_x 5.0
+set tap_row_clearance 3.78
+set mouth_offset 10.0
+
+# The trunk runs on Metal5 at twice the layer's width and spacing, and the riser on Metal4.
+set trunk_layers Metal4-Metal5
+set trunk_layer Metal5
+set trunk_wire_width 0.2
+set trunk_wire_spacing 0.21
+
+# Local trees
+# Liberty's fanout limit of 8 binds the tree too.
+set local_buffer sg13g2_buf_8
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_fanout_limit 8
+set tree_cluster_size 8
+set tree_cluster_diameter 100
+set tree_buffer_distance 160
+set clock_gate_pattern *slgcp*
+
+# Balance between the local trees and the partitions
+set balance_buffer sg13g2_buf_4
+set balance_tolerance 0.1
+set balance_rounds 24
+
+# Repair
+set hold_margin 0.05
+
+# Targets, at the slow corner, from the core_clk port to every register, SRAM clock pin and partition
+# register (through the view's tree delay)
+set insertion_target 5.1
+set skew_target 0.7
