@@ -275,14 +275,19 @@ own-reset-xcheck:
 	@$(call own_run_all,$(OWN_RESET_RESULTS),$(OWN_RESET_RESULTS))
 
 # Spare cells
-# Each level's final DEF against the plan in the spare stage's settings. It runs only on hierarchies
-# that have spares (OWN_SPARES=1).
+# Each level's final DEF against its plan: the spare stage's settings of release 1.2, or a level's own
+# plan in OWN_SPARE_SETTINGS_<level>. A level of the design whose plan gives it no grid fails, because its
+# cluster count would go unchecked. Only the small test layout has no grid. The check runs only on
+# hierarchies that have spares (OWN_SPARES=1).
 OWN_SPARES ?= 0
 OWN_SPARE_SETTINGS := eco/spare_cells/settings.tcl
+OWN_SPARE_SETTINGS_$(OWN_PARTITION) ?= $(OWN_SPARE_SETTINGS)
+OWN_SPARE_SETTINGS_$(OWN_TOP) ?= $(OWN_SPARE_SETTINGS)
 OWN_SPARE_LIBERTY := $(firstword $(LIB_SLOW))
 
 # $(call own_spare_check,level,DEF,result,mappings of the level's fixes)
-own_spare_check = python3 scripts/spare_cells.py --level $(1) --def $(2) --settings $(OWN_SPARE_SETTINGS) \
+own_spare_check = python3 scripts/spare_cells.py --level $(1) --def $(2) \
+    --settings $(or $(OWN_SPARE_SETTINGS_$(1)),$(OWN_SPARE_SETTINGS)) $(if $(filter $(OWN_LEVELS),$(1)),--require-grid) \
     --liberty $(OWN_SPARE_LIBERTY) $(foreach lef,$(SC_LEF) $(OWN_MACRO_LEFS_$(1)),--lef $(lef)) --result $(3) \
     $(call own_used_options,$(4))
 
@@ -336,8 +341,16 @@ own-checks-config-flag:
 	@$(own_make) own-checks OWN_TOP_RUN=track_finder_config_flag OWN_PARTITION_RUN=hough_quadrant_spare_cells OWN_SPARES=1 \
 	    OWN_USED=config_flag=$(OWN_CONFIG_FLAG_MAPPING) OWN_SCAN_REFERENCE=$(OWN_SPARE_CELLS_CHAINS)
 
+# Release 2.0, both levels with the spares of the base flow, each level held to its own plan
+OWN_REV2_SPARES := OWN_SPARE_SETTINGS_$(OWN_PARTITION)=flow/$(OWN_PARTITION)_rev2/settings/spares.tcl \
+    OWN_SPARE_SETTINGS_$(OWN_TOP)=flow/$(OWN_TOP)_rev2/settings/spares.tcl
+own-checks-rev2:
+	@$(own_make) own-checks OWN_TOP_RUN=track_finder_rev2 OWN_PARTITION_RUN=hough_quadrant_rev2 OWN_SPARES=1 \
+	    $(OWN_REV2_SPARES)
+
 .PHONY: own-flat-timing own-clock own-hold-buffers own-utilization own-scan-shift own-reset-xcheck own-spare-cells
 .PHONY: own-checks own-checks-placed own-checks-segment-count own-checks-spare-cells own-checks-config-flag
+.PHONY: own-checks-rev2
 
 # Bad inputs
 # Each check runs once on a faulty copy of the placed stand-in or on a small netlist of its own, and
@@ -440,6 +453,7 @@ own-scan-taken-reference: $(OWN_CELL_MODELS)
 # an SRAM's leaf, and a line that is not DEF. A missing DEF must fail too. A copy in which a fix has
 # wired a flop and an xor passes with the fix's mapping, and fails with a mapping that leaves out the
 # xor; the untouched layout fails with that mapping, whose spares it still ties.
+# A level judged against a plan that gives it no grid (the partition against the 2.0 top's plan) fails.
 # OWN_SPARE_BAD_DEF and OWN_SPARE_BAD_LEVEL put a level's final DEF in place of the small layout.
 # The dont_touch part runs on databases of the small layout, one of them with a spare that lacks it.
 OWN_SPARE_BAD := $(OWN_BAD)/spare_cells
@@ -465,6 +479,9 @@ test-own-spare-cells:
 	@echo "spare cells: $(OWN_SPARE_BAD_DEF) passes as it must"
 	$(foreach fault,$(OWN_SPARE_FAULTS),$(call own_spare_fault,$(word 1,$(subst :, ,$(fault))),$(word 2,$(subst :, ,$(fault)))))
 	$(call own_expect_failure,spare cells,$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/absent.def,$(OWN_SPARE_BAD)/absent.txt),No such file,$(OWN_SPARE_BAD)/absent.out)
+	$(call own_expect_failure,spare cells,python3 scripts/spare_cells.py --level $(OWN_PARTITION) --def $(OWN_SPARE_BAD)/small.def \
+	    --settings flow/$(OWN_TOP)_rev2/settings/spares.tcl --require-grid --liberty $(OWN_SPARE_LIBERTY) --lef $(SC_LEF) \
+	    --lef $(MACRO_LEFS) --result $(OWN_SPARE_BAD)/no_grid.txt,gives $(OWN_PARTITION) no grid,$(OWN_SPARE_BAD)/no_grid.out)
 	python3 $(OWN_CASES)/spare_cells/mutate_spares.py taken $(OWN_SPARE_BAD_DEF) $(OWN_SPARE_BAD)/taken.def
 	@$(call own_spare_check,$(OWN_SPARE_BAD_LEVEL),$(OWN_SPARE_BAD)/taken.def,$(OWN_SPARE_BAD)/taken_good.txt,scratch=$(OWN_SPARE_BAD)/taken.tsv) \
 	    > $(OWN_SPARE_BAD)/taken_good.out || { cat $(OWN_SPARE_BAD)/taken_good.out; echo "spare cells: fails a fix that its mapping names"; exit 1; }

@@ -67,7 +67,7 @@ def setting(values, name, convert=str):
         raise PlanError(f"{name} is {values[name]!r}")
 
 
-def plan_of(values, masters, level):
+def plan_of(values, masters, level, require_grid=False):
     """The plan's cluster as {function: (master, count)}, ties included, with its limits and pins.
 
     Every spare with a low input has a low tie of its own (specification, Spare cells, Connections), and
@@ -110,6 +110,8 @@ def plan_of(values, masters, level):
     grid = setting(values, f"spare_grid({level})").split() if f"spare_grid({level})" in values else []
     if "columns" in grid and "rows" in grid:
         plan["clusters"] = int(grid[grid.index("columns") + 1]) * int(grid[grid.index("rows") + 1])
+    elif require_grid:
+        raise PlanError(f"the plan gives {level} no grid of columns and rows (spare_grid({level}))")
     else:
         plan["clusters"] = None
     return plan
@@ -415,13 +417,15 @@ def main():
     parser.add_argument("--clock-port", action="append", default=[], help="clock ports, besides nets marked as clocks")
     parser.add_argument("--used", action="append", default=[], metavar="FIX=MAPPING",
                         help="spares that a fix has wired, from its map/spares.tsv")
+    parser.add_argument("--require-grid", action="store_true",
+                        help="fail where the plan gives the level no grid, instead of leaving the cluster count open")
     parser.add_argument("--result", required=True)
     arguments = parser.parse_args()
 
     report = Report(arguments.level)
     try:
         masters = read_lefs(arguments.lef)
-        plan = plan_of(read_settings(arguments.settings), masters, arguments.level)
+        plan = plan_of(read_settings(arguments.settings), masters, arguments.level, arguments.require_grid)
         kinds = read_liberty(arguments.liberty)
         layout = read_def(arguments.def_path)
         used = read_fixes(arguments.used)
