@@ -10,6 +10,41 @@ proc setting {name {default ""}} {
     return $default
 }
 
+# Optional settings
+# SYNTH_SETTINGS holds words NAME=VALUE. The first value of each name is the
+# one that the released levels were built with, and it adds no command.
+set setting_values {
+    registers {keep merge}
+    mapping {timing area}
+    effort {medium high}
+    clock_gating {off on}
+}
+set chosen [dict create]
+dict for {name values} $setting_values {
+    dict set chosen $name [lindex $values 0]
+}
+set given {}
+set words [expr {[info exists ::env(SYNTH_SETTINGS)] ? $::env(SYNTH_SETTINGS) : ""}]
+foreach word [regexp -all -inline {\S+} $words] {
+    if {![regexp {^([a-z_]+)=(.+)$} $word -> name value]} {
+        error "synth.tcl: setting '$word' is not NAME=VALUE"
+    }
+    if {![dict exists $setting_values $name]} {
+        error "synth.tcl: unknown setting '$name' (known: [dict keys $setting_values])"
+    }
+    if {$value ni [dict get $setting_values $name]} {
+        error "synth.tcl: setting $name takes [join [dict get $setting_values $name] |], not '$value'"
+    }
+    if {$name in $given} {
+        error "synth.tcl: setting $name is given twice"
+    }
+    lappend given $name
+    dict set chosen $name $value
+}
+if {[llength $given] > 0} {
+    puts "synth.tcl: settings [join [lmap {name value} $chosen {string cat $name = $value}]]"
+}
+
 set top [setting SYNTH_TOP]
 set output [setting SYNTH_OUTPUT]
 set report_dir [file dirname $output]
@@ -46,11 +81,16 @@ foreach box [setting SYNTH_BLACKBOX none] {
 }
 read_rtl {*}$rtl_options {*}[setting SYNTH_RTL]
 
-# Registers stay as written, so that the sign-off register check and the
-# equivalence proof can pair every flop with the RTL.
+# Registers
+# Under keep every register stays as written, so that the sign-off register
+# check and the equivalence proof pair every flop with the RTL. Under merge
+# registers that are constant or equal to another one go, and the rest keep
+# their names. Either way a flop stores its RTL value, never the complement.
 set_design_rules -same_polarity
 set_register_policy keep
-set_keep_registers
+if {[dict get $chosen registers] eq "keep"} {
+    set_keep_registers
+}
 set_reset_inputs [setting SYNTH_RESETS]
 
 # Constraints
@@ -63,7 +103,37 @@ if {[llength $clock_gates] > 0} {
     set_dont_touch $clock_gates
 }
 
-synthesize -stages [setting SYNTH_STAGES]
+# Inferred clock gates
+set clock_gate_cell sg13g2_slgcp_1
+if {[dict get $chosen clock_gating] eq "on"} {
+    set_clock_gating -cells $clock_gate_cell
+}
+
+# Mapping
+set synthesis_options {}
+if {[dict get $chosen mapping] eq "area"} {
+    lappend synthesis_options -goal area
+}
+if {[dict get $chosen effort] ne "medium"} {
+    lappend synthesis_options -effort [dict get $chosen effort]
+}
+synthesize {*}$synthesis_options -stages [setting SYNTH_STAGES]
+
+# Synthesis ties the test enable of a clock gate that it adds low, so scan
+# shift would skip the registers behind it. Such a netlist is refused until
+# the scan insertion ties these pins to scan_en as the RTL's gates have it.
+if {[dict get $chosen clock_gating] eq "on"} {
+    set tied_off {}
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate_cell"] {
+        set test_enable [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $gate]/SCE]]
+        if {$test_enable eq "" || [get_full_name $test_enable] ne "scan_en"} {
+            lappend tied_off [get_full_name $gate]
+        }
+    }
+    if {[llength $tied_off] > 0} {
+        error "synth.tcl: [llength $tied_off] inferred clock gates have no scan_en on SCE, such as [lindex $tied_off 0]"
+    }
+}
 
 report_results > $report_dir/$top.results.rpt
 report_cell_usage > $report_dir/$top.cells.rpt
