@@ -4,6 +4,9 @@ TF := track_finder
 TF_BUILD := $(BUILD)/$(TF)
 TF_FLOW := flow/$(TF)
 TF_SETTINGS ?= $(TF_FLOW)/settings
+# A revision with a spare plan places its spares in the place stage and holds their flops in the clock stage
+TF_SPARE_INPUTS = $(if $(wildcard $(TF_SETTINGS)/spares.tcl),$(TF_SETTINGS)/spares.tcl flow/lib/base_spares.tcl \
+    flow/lib/spare_cells.tcl flow/lib/functional_eco.tcl)
 TF_SDC := constraints/$(TF).sdc
 
 TF_TOP_RTL ?= rtl/$(TF).sv
@@ -62,7 +65,7 @@ endef
 $(eval $(call top_stage,floorplan,$(TF_NETLIST),$(TF_SETTINGS)/floorplan.tcl flow/scan/scan.tcl))
 $(eval $(call top_stage,pdn,$(TF_BUILD)/floorplan.odb,$(TF_SETTINGS)/power.tcl))
 $(eval $(call top_stage,global_place,$(TF_BUILD)/pdn.odb,$(TF_SETTINGS)/place.tcl flow/scan/scan.tcl flow/lib/top_scan.tcl))
-$(eval $(call top_stage,place,$(TF_BUILD)/global_place.odb,$(TF_SETTINGS)/place.tcl flow/lib/ties.tcl $(wildcard flow/lib/base_spares.tcl $(TF_SETTINGS)/spares.tcl)))
+$(eval $(call top_stage,place,$(TF_BUILD)/global_place.odb,$(TF_SETTINGS)/place.tcl flow/lib/ties.tcl $(TF_SPARE_INPUTS)))
 
 $(TF)-synth: $(TF_NETLIST)
 .PHONY: $(TF)-synth
@@ -115,7 +118,7 @@ $(TF)-picture: $(TF_BUILD)/placed.png
 
 # Clock tree and repair at both corners
 $(TF_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_TOP)
-$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_SETTINGS)/clock.tcl $(TF_SETTINGS)/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl $(wildcard flow/lib/base_spares.tcl $(TF_SETTINGS)/spares.tcl)))
+$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_SETTINGS)/clock.tcl $(TF_SETTINGS)/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl $(TF_SPARE_INPUTS)))
 
 # Routing
 TF_ROUTE_INPUTS := $(TF_SETTINGS)/route.tcl $(TF_SETTINGS)/clock.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl

@@ -4,6 +4,9 @@ HQ := hough_quadrant
 HQ_BUILD := $(BUILD)/$(HQ)
 HQ_FLOW := flow/$(HQ)
 HQ_SETTINGS ?= $(HQ_FLOW)/settings
+# A revision with a spare plan places its spares in the place stage and holds their flops in the clock stage
+HQ_SPARE_INPUTS = $(if $(wildcard $(HQ_SETTINGS)/spares.tcl),$(HQ_SETTINGS)/spares.tcl flow/lib/base_spares.tcl \
+    flow/lib/spare_cells.tcl flow/lib/functional_eco.tcl)
 HQ_SDC := constraints/$(HQ).sdc
 
 HQ_TOP_RTL ?= rtl/$(HQ).sv
@@ -74,9 +77,9 @@ endef
 $(eval $(call layout_stage,floorplan,$(HQ_NETLIST),$(HQ_SETTINGS)/floorplan.tcl flow/scan/scan.tcl))
 $(eval $(call layout_stage,pdn,$(HQ_BUILD)/floorplan.odb,$(HQ_SETTINGS)/floorplan.tcl $(HQ_SETTINGS)/power.tcl))
 $(eval $(call layout_stage,global_place,$(HQ_BUILD)/pdn.odb,$(HQ_SETTINGS)/place.tcl flow/scan/scan.tcl))
-$(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_SETTINGS)/place.tcl flow/lib/ties.tcl $(wildcard flow/lib/base_spares.tcl $(HQ_SETTINGS)/spares.tcl)))
+$(eval $(call layout_stage,place,$(HQ_BUILD)/global_place.odb,$(HQ_SETTINGS)/place.tcl flow/lib/ties.tcl $(HQ_SPARE_INPUTS)))
 $(HQ_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_PARTITION)
-$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_SETTINGS)/clock.tcl tools/tools.mk flow/lib/bank_clock.tcl $(wildcard flow/lib/base_spares.tcl $(HQ_SETTINGS)/spares.tcl)))
+$(eval $(call layout_stage,clock,$(HQ_BUILD)/place.odb,$(HQ_SETTINGS)/clock.tcl tools/tools.mk flow/lib/bank_clock.tcl $(HQ_SPARE_INPUTS)))
 $(eval $(call layout_stage,repair,$(HQ_BUILD)/clock.odb,$(HQ_SETTINGS)/clock.tcl $(HQ_SETTINGS)/repair.tcl))
 HQ_ROUTE_SETTINGS := $(HQ_SETTINGS)/clock.tcl $(HQ_SETTINGS)/repair.tcl $(HQ_SETTINGS)/route.tcl
 $(eval $(call layout_stage,global_route,$(HQ_BUILD)/repair.odb,$(HQ_ROUTE_SETTINGS)))
@@ -139,6 +142,9 @@ check-floorplan: $(HQ_BUILD)/$(HQ_CHECK_STAGE).odb
 	$(call place_and_route,scripts/check_floorplan.tcl,$(HQ_BUILD)/check_floorplan_$(HQ_CHECK_STAGE).log) \
 	    && grep '^check_floorplan: PASS' $(HQ_BUILD)/check_floorplan_$(HQ_CHECK_STAGE).log
 .PHONY: check-floorplan
+
+$(HQ)-check-floorplan: check-floorplan
+.PHONY: $(HQ)-check-floorplan
 
 # Equivalence of the global placement netlist with the RTL
 $(HQ_BUILD)/equivalence/proved: $(HQ_BUILD)/global_place.odb $(HQ_RTL) tools/equivalence.sh tools/without_scan_out.tcl

@@ -77,6 +77,12 @@ proc place_spare_clusters {level} {
     puts [format "spares: %d placed cells moved, spares at most %.1f um from their grid point" $moved \
         [spare_um $farthest]]
 
+    # The spares keep their sites from here on, so that the later stages legalize around them and the
+    # lists below stay true to the final layout.
+    foreach inst $spares {
+        $inst setPlacementStatus FIRM
+    }
+
     # Clock
     # The flops join the clock port's own net, from which the tree builder takes its sinks. A net that
     # a cell drives would already be a branch, possibly a gated one.
@@ -142,6 +148,26 @@ proc place_spare_clusters {level} {
     if {$worst > $spare_distance} {
         error "spares: $worst_register lies farther than $spare_distance um from a spare flop"
     }
+
+    # Lists for the checks and the hand-off
+    set folder [file join [flow_env FLOW_BUILD] spares]
+    file mkdir $folder
+    set handle [open [file join $folder clusters.tsv] w]
+    puts $handle "cluster\tgrid_x_um\tgrid_y_um"
+    foreach cluster $clusters {
+        lassign $cluster point cells
+        lassign $point x y
+        puts $handle [format "%s\t%.2f\t%.2f" [lindex [split [[lindex $cells 0] getName] _] 1] [spare_um $x] [spare_um $y]]
+    }
+    close $handle
+    set handle [open [file join $folder cells.tsv] w]
+    puts $handle "instance\tmaster\tx_um\ty_um\tcluster"
+    foreach inst $spares {
+        lassign [$inst getLocation] x y
+        puts $handle [format "%s\t%s\t%.2f\t%.2f\t%s" [$inst getName] [[$inst getMaster] getName] [spare_um $x] \
+            [spare_um $y] [lindex [split [$inst getName] _] 1]]
+    }
+    close $handle
 }
 
 # After the tree

@@ -52,6 +52,7 @@ proc share_tie_cells {tie_masters max_fanout max_distance} {
         set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
 
         set taken [dict create]
+        set used [dict create]
         set kept {}
         foreach seed $loads {
             lassign $seed seed_pin seed_x seed_y
@@ -70,7 +71,28 @@ proc share_tie_cells {tie_masters max_fanout max_distance} {
                 }
             }
             set group [lrange [lsort -integer -index 1 $near] 0 [expr {$max_fanout - 1}]]
-            set tie [dict get $driver_of $seed_pin]
+
+            # The group keeps a tie that drove one of its pins and serves no other group yet.
+            set tie ""
+            foreach member $group {
+                set candidate [dict get $driver_of [lindex $member 0]]
+                if {![dict exists $used $candidate]} {
+                    set tie $candidate
+                    break
+                }
+            }
+            if {$tie eq ""} {
+                foreach candidate [dict values $driver_of] {
+                    if {![dict exists $used $candidate]} {
+                        set tie $candidate
+                        break
+                    }
+                }
+            }
+            if {$tie eq ""} {
+                error "ties: no free $master_name left for the group at [$seed_pin getName]"
+            }
+            dict set used $tie 1
             set net [[tie_output $tie] getNet]
             foreach member $group {
                 set pin [lindex $member 0]
@@ -80,8 +102,10 @@ proc share_tie_cells {tie_masters max_fanout max_distance} {
                     $pin connect $net
                 }
             }
+            lappend kept $net
+        }
+        foreach net $kept {
             $net setDoNotTouch 1
-            lappend kept $tie
         }
 
         foreach inst [$block getInsts] {

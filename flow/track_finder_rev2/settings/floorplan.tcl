@@ -1,11 +1,11 @@
 # Top floorplan settings
 
 # The partitions form a 2x2 array in the west inside the border, and the top's logic and stores take the
-# east 700 um.
+# east 640 um.
 set border 20.0
 set horizontal_channel 25.0
 set vertical_channel 20.0
-set top_region_width 700.0
+set top_region_width 640.0
 
 # Partition sites by quadrant: north row R0, south row MX, so that every port edge faces the horizontal
 # channel
