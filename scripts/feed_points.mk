@@ -35,3 +35,27 @@ test-feed-points-check:
 	@echo "feed-points-check: rejects the stale list as expected"
 
 .PHONY: feed-points feed-points-check test-feed-points-check
+
+# Release 2.0
+# Its outline is its own, so the top's list comes from its own routed top. Its bad input is a copy of
+# that list with one VDD crossing left out and another moved 45 um east, onto a VSS strap.
+FEED_POINTS_REV2 := signoff/$(TF)_rev2.feed_points.toml
+FEED_POINTS_REV2_DEF := $(BUILD)/$(TF)_rev2/final/$(TF).def
+FEED_POINTS_REV2_BUILD := $(FEED_POINTS_BUILD)/rev2
+FEED_POINTS_REV2_MAKE = $(MAKE) --no-print-directory FEED_POINTS=$(FEED_POINTS_REV2) FEED_POINTS_DEF=$(FEED_POINTS_REV2_DEF)
+
+feed-points-rev2 feed-points-check-rev2:
+	$(FEED_POINTS_REV2_MAKE) $(@:-rev2=)
+
+test-feed-points-check-rev2:
+	@mkdir -p $(FEED_POINTS_REV2_BUILD)
+	awk '/^sources\.VDD = \[$$/ { vdd = 1; print; next } \
+	    vdd && !done && gsub(/\["TopMetal1", [-0-9.]+, [-0-9.]+\]/, "&") >= 2 { \
+	        sub(/\["TopMetal1", [-0-9.]+, [-0-9.]+\], /, ""); \
+	        match($$0, /\["TopMetal1", [-0-9.]+,/); x = substr($$0, RSTART + 14, RLENGTH - 15); \
+	        $$0 = substr($$0, 1, RSTART + 13) (x + 45) substr($$0, RSTART + RLENGTH - 1); done = 1 } \
+	    /^\]$$/ { vdd = 0 } { print } END { exit !done }' $(FEED_POINTS_REV2) > $(FEED_POINTS_REV2_BUILD)/stale.feed_points.toml
+	$(FEED_POINTS_REV2_MAKE) test-feed-points-check FEED_POINTS_STALE=$(FEED_POINTS_REV2_BUILD)/stale.feed_points.toml \
+	    FEED_POINTS_BUILD=$(FEED_POINTS_REV2_BUILD)
+
+.PHONY: feed-points-rev2 feed-points-check-rev2 test-feed-points-check-rev2
