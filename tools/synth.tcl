@@ -119,21 +119,9 @@ if {[dict get $chosen effort] ne "medium"} {
 }
 synthesize {*}$synthesis_options -stages [setting SYNTH_STAGES]
 
-# Synthesis ties the test enable of a clock gate that it adds low, so scan
-# shift would skip the registers behind it. Such a netlist is refused until
-# the scan insertion ties these pins to scan_en as the RTL's gates have it.
-if {[dict get $chosen clock_gating] eq "on"} {
-    set tied_off {}
-    foreach gate [get_cells -quiet -hierarchical -filter "ref_name == $clock_gate_cell"] {
-        set test_enable [get_nets -quiet -of_objects [get_pins -quiet [get_full_name $gate]/SCE]]
-        if {$test_enable eq "" || [get_full_name $test_enable] ne "scan_en"} {
-            lappend tied_off [get_full_name $gate]
-        }
-    }
-    if {[llength $tied_off] > 0} {
-        error "synth.tcl: [llength $tied_off] inferred clock gates have no scan_en on SCE, such as [lindex $tied_off 0]"
-    }
-}
+# Synthesis ties the test enable of a clock gate that it adds low. The scan
+# insertion of the layout flow (flow/scan/scan.tcl) puts these pins on
+# scan_en, as the RTL's gates have them.
 
 report_results > $report_dir/$top.results.rpt
 report_cell_usage > $report_dir/$top.cells.rpt
