@@ -8,6 +8,7 @@ HQ2_BUILD := $(BUILD)/$(HQ2)
 TF2_BUILD := $(BUILD)/$(TF2)
 HQ2_SETTINGS := flow/$(HQ2)/settings
 TF2_SETTINGS := flow/$(TF2)/settings
+HQ2_SDC := constraints/$(HQ2).sdc
 
 include $(HQ2_SETTINGS)/synthesis.mk $(TF2_SETTINGS)/synthesis.mk
 HQ2_SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(HQ2))
@@ -16,10 +17,12 @@ TF2_SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(TF2))
 # The top's RTL is release 1.3's: the segment-count and configuration-flag patches on a copy
 TF2_RTL := $(patsubst rtl/%,$(CF_BUILD)/src/rtl/%,$(TF_RTL))
 
-HQ2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) HQ_SETTINGS=$(HQ2_SETTINGS) \
-    SYNTH_SETTINGS='$(HQ2_SYNTH_SETTINGS)' REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
-TF2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) TF_BUILD=$(TF2_BUILD) TF_SETTINGS=$(TF2_SETTINGS) \
-    TF_RTL='$(TF2_RTL)' SYNTH_SETTINGS='$(TF2_SYNTH_SETTINGS)' REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
+HQ2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) HQ_SETTINGS=$(HQ2_SETTINGS) HQ_SDC=$(HQ2_SDC) \
+    HQ_SYNTH_SETTINGS='$(HQ2_SYNTH_SETTINGS)' REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
+TF2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) HQ_SETTINGS=$(HQ2_SETTINGS) HQ_SDC=$(HQ2_SDC) \
+    TF_BUILD=$(TF2_BUILD) TF_SETTINGS=$(TF2_SETTINGS) \
+    TF_RTL='$(TF2_RTL)' HQ_SYNTH_SETTINGS='$(HQ2_SYNTH_SETTINGS)' TF_SYNTH_SETTINGS='$(TF2_SYNTH_SETTINGS)' \
+    REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
 
 $(HQ2)-%: FORCE
 	$(HQ2_MAKE) $(HQ)-$*

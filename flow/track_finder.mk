@@ -36,8 +36,10 @@ $(TF_BUILD)/%: export LIB_FAST = $(TF_LIB_FAST)
 # Synthesis
 
 $(TF_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
-	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
+	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL)$(if $(TF_SYNTH_SETTINGS), $(TF_SYNTH_SETTINGS)))
 
+TF_SYNTH_SETTINGS ?=
+$(TF_NETLIST): SYNTH_SETTINGS = $(TF_SYNTH_SETTINGS)
 $(TF_NETLIST): $(TF_BUILD)/synth.inputs
 	@mkdir -p $(dir $@)
 	@echo "synthesis: $(TF)"

@@ -79,9 +79,13 @@ foreach bank $banks {
 
 set west_box [[$block findInst $inner_west] getBBox]
 set east_box [[$block findInst $inner_east] getBBox]
+set corridor_top [$west_box yMax]
+if {[info exists corridor_extension]} {
+    set corridor_top [expr {$corridor_top + [ord::microns_to_dbu $corridor_extension]}]
+}
 set corridor [odb::dbBlockage_create $block \
     [expr {[$west_box xMax] + $side}] [$west_box yMin] \
-    [expr {[$east_box xMin] - $side}] [$west_box yMax]]
+    [expr {[$east_box xMin] - $side}] $corridor_top]
 $corridor setMaxDensity $corridor_max_density
 
 cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side

@@ -47,8 +47,11 @@ endef
 # Synthesis
 
 $(HQ_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
-	$(call stamp,$@,$(HQ_RTL) $(HQ_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(HQ_RTL)$(if $(SYNTH_SETTINGS), $(SYNTH_SETTINGS)))
+	$(call stamp,$@,$(HQ_RTL) $(HQ_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(HQ_RTL)$(if $(HQ_SYNTH_SETTINGS), $(HQ_SYNTH_SETTINGS)))
 
+# A revision's synthesis settings, none for the released levels
+HQ_SYNTH_SETTINGS ?=
+$(HQ_NETLIST): SYNTH_SETTINGS = $(HQ_SYNTH_SETTINGS)
 $(HQ_NETLIST): $(HQ_BUILD)/synth.inputs
 	@mkdir -p $(dir $@)
 	@echo "synthesis: $(HQ)"

@@ -14,6 +14,9 @@ report_corner_slacks repair_before
 # Setup, then hold
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[info exists recover_power_percent]} {
+    repair_timing -recover_power $recover_power_percent
+}
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1

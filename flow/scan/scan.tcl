@@ -70,6 +70,29 @@ proc swap_scan_flops {enable_port} {
         incr swapped
     }
     puts "scan: $swapped flops swapped for their scan twins"
+
+    # Clock gates that synthesis inferred come with their test enable tied low, so that shift would
+    # skip the registers behind them. They take the enable port as the RTL's gates do.
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match *slgcp* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set test_enable [$inst findITerm SCE]
+        set net [$test_enable getNet]
+        if {$net eq $enable_net} {
+            continue
+        }
+        $test_enable disconnect
+        $test_enable connect $enable_net
+        if {$net ne "NULL"} {
+            remove_if_unloaded $net
+        }
+        incr gates
+    }
+    if {$gates > 0} {
+        puts "scan: $gates clock gates take $enable_port on their test enable"
+    }
     return $swapped
 }
 

@@ -28,7 +28,10 @@ set halo_other_sides 8.0
 
 # The corridor between the inner banks carries every wire between the port
 # strip and the middle band, so its cell density is capped.
-set corridor_max_density 50
+set corridor_max_density 35
+# The cap reaches this far into the middle band, where the corridor's wires turn beside the east inner
+# bank's first pins and global routing overflowed by a track or two.
+set corridor_extension 40.0
 
 # Pins: the south edge, grouped towards the east in interface order, with
 # core_clk at the middle of the edge. The edge is horizontal, so the pins

@@ -1,11 +1,14 @@
 # Partition routing settings
 
 # Global routing keeps part of each layer's tracks for the detailed router.
-# Metal2 carries most pin access and gets the largest cut.
+# Metal2 carries most pin access and gets the largest cut. Against release
+# 1.0's 0.65, 0.5 and 0.15 these give global routing room at the corridor's
+# north end beside the east inner bank, where one edge overflowed by a track;
+# detailed routing still ends clean.
 set layer_adjustments {
-    Metal2 0.65
-    Metal3 0.5
-    Metal4 0.15
+    Metal2 0.6
+    Metal3 0.4
+    Metal4 0.1
     Metal5 0.15
 }
 
