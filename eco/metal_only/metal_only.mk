@@ -54,6 +54,8 @@ MO_VIEWS_$(HQ) :=
 MO_VIEWS_$(TF) := $(MO_SPARE_VIEWS)/$(HQ).lef $(MO_SPARE_VIEWS)/$(HQ)_slow.lib $(MO_SPARE_VIEWS)/$(HQ)_fast.lib
 MO_FLOW_$(HQ) := $(HQ_FLOW)
 MO_FLOW_$(TF) := $(TF_FLOW)
+MO_SETTINGS_$(HQ) := $(HQ_FLOW)/settings
+MO_SETTINGS_$(TF) := $(TF_FLOW)/settings
 MO_FINAL_INPUTS_$(HQ) := $(HQ_FLOW)/settings/clock.tcl $(HQ_FLOW)/settings/final.tcl
 MO_FINAL_INPUTS_$(TF) := $(TF_FLOW)/settings/clock.tcl $(TF_FLOW)/settings/final.tcl flow/lib/top_corners.tcl
 MO_SIGNOFF_$(HQ) := signoff/$(HQ)_spare_cells.toml
@@ -67,29 +69,34 @@ MO_LAYERS := $(shell sed -n 's/^set eco_layers {\(.*\)}/\1/p' $(MO_DIR)/settings
 MO_HELD_LAYERS := $(shell sed -n 's/^set eco_held_layers {\(.*\)}/\1/p' $(MO_DIR)/settings.tcl)
 MO_SPARE_CLOCK_PIN := $(shell sed -n 's/^set spare_clock_pin //p' eco/spare_cells/settings.tcl)
 
-# $(call metal_eco_map,level,build folder,layout netlist,edit list,start folder,released netlist)
+# $(call metal_eco_map,level,build folder,layout netlist,edit list,start folder,released netlist[,key])
 # Spares whose tied pins sit on nets routed above the change's layers are left out first.
-metal_eco_map = python3 flow/eco/usable_spares.py --def $(5)/final/$(1).def --spares $(MO_SPARES_$(1)) \
+metal_eco_map = python3 flow/eco/usable_spares.py --def $(5)/final/$(1).def --spares $(MO_SPARES_$(or $(7),$(1))) \
     --layers $(MO_LAYERS) --clock-pin $(MO_SPARE_CLOCK_PIN) --output $(dir $(4))usable_spares.tsv \
     > $(dir $(4))usable_spares.log && tail -1 $(dir $(4))usable_spares.log && \
-    python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(1)) --lef $(SC_LEF) $(MO_LEFS_$(1)) \
+    python3 flow/eco/map_spares.py --liberty $(MO_LIB_SLOW_$(or $(7),$(1))) --lef $(SC_LEF) $(MO_LEFS_$(or $(7),$(1))) \
     --released $(6) --patched $(2)/synth/$(1).v --changes $(2)/changes/changes.txt \
     --layout $(3) --def $(5)/final/$(1).def \
     --spares $(dir $(4))usable_spares.tsv --spare-clock $(MO_SPARE_CLOCK) --fanout-limit $(MO_FANOUT_LIMIT) --layers $(MO_LAYERS) \
     --prefix $(MO_PREFIX) --report $(dir $(4))spares.tsv --output $(4)
 
 # One metal-only change on one level
-# $(call metal_eco,name,level,change patches,build folder,start folder,base patches,released netlist,base configuration)
+# $(call metal_eco,name,level,change patches,build folder,start folder,base patches,released netlist,base configuration[,key])
 # The start folder holds the routed level that the change is made on, the released netlist gives the
 # register names of that level's function, and the base configuration is that level's sign-off.
+# The key names the set of MO_*_KEY variables (views, libraries, settings, spare list) that the start
+# was built with, the level's own by default.
 # Targets: NAME-sources, NAME-synth, NAME-changes, NAME-map, NAME-eco, NAME-final, NAME-signoff
-define metal_eco
-$(4)/%: export MACRO_LEFS = $(MO_LEFS_$(2))
-$(4)/%: export LIB_SLOW = $(MO_LIB_SLOW_$(2))
-$(4)/%: export LIB_TYP = $(MO_LIB_TYP_$(2))
-$(4)/%: export LIB_FAST = $(MO_LIB_FAST_$(2))
+metal_eco = $(call metal_eco_keyed,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),$(or $(9),$(2)))
+
+define metal_eco_keyed
+$(4)/%: export MACRO_LEFS = $(MO_LEFS_$(9))
+$(4)/%: export LIB_SLOW = $(MO_LIB_SLOW_$(9))
+$(4)/%: export LIB_TYP = $(MO_LIB_TYP_$(9))
+$(4)/%: export LIB_FAST = $(MO_LIB_FAST_$(9))
 $(4)/%: export FLOW_BUILD = $(abspath $(4))
-$(4)/%: export SDC = $(abspath $(MO_SDC_$(2)))
+$(4)/%: export SDC = $(abspath $(MO_SDC_$(9)))
+$(4)/%: export FLOW_SETTINGS = $(abspath $(MO_SETTINGS_$(9)))
 
 # Patched sources
 # The released RTL, bench, model and vector generator are copied and patched, the level's base
@@ -114,15 +121,16 @@ $(1)-sources: $(4)/src/applied
 
 # Synthesis of the patched copy with the level's released settings
 $(4)/synth.inputs: FORCE $(4)/src/applied $(DONT_USE_LIST)
-	$$(call stamp,$$@,$(patsubst rtl/%,$(4)/src/rtl/%,$(MO_RTL_$(2))) $(MO_SDC_$(2)) $(DONT_USE_LIST) tools/synth.tcl,$$(TOOL_VERSIONS) $(MO_SYNTH_LIBS_$(2)))
+	$$(call stamp,$$@,$(patsubst rtl/%,$(4)/src/rtl/%,$(MO_RTL_$(9))) $(MO_SDC_$(9)) $(DONT_USE_LIST) tools/synth.tcl,$$(TOOL_VERSIONS) $(MO_SYNTH_LIBS_$(9))$(if $(MO_SYNTH_SETTINGS_$(9)), $(MO_SYNTH_SETTINGS_$(9))))
 
-$(4)/synth/$(2).v $(4)/changes/changes.txt: export LIB_SLOW = $(MO_SYNTH_LIBS_$(2))
-$(4)/synth/$(2).v: export MACRO_LEFS = $(MO_SYNTH_LEFS_$(2))
+$(4)/synth/$(2).v $(4)/changes/changes.txt: export LIB_SLOW = $(MO_SYNTH_LIBS_$(9))
+$(4)/synth/$(2).v: export MACRO_LEFS = $(MO_SYNTH_LEFS_$(9))
+$(4)/synth/$(2).v: SYNTH_SETTINGS = $(MO_SYNTH_SETTINGS_$(9))
 $(4)/synth/$(2).v: $(4)/synth.inputs
 	@mkdir -p $$(dir $$@)
 	@echo "synthesis: $(2) with $(notdir $(3))"
-	$$(call synthesize,$(2),$(patsubst rtl/%,$(4)/src/rtl/%,$(MO_RTL_$(2))),$(MO_SDC_$(2)),$$@,$(MO_BOXES_$(2)),$(MO_RESETS_$(2)),$(4)/synth/synth.log)
-	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$@ $(MO_MACROS_$(2))
+	$$(call synthesize,$(2),$(patsubst rtl/%,$(4)/src/rtl/%,$(MO_RTL_$(9))),$(MO_SDC_$(9)),$$@,$(MO_BOXES_$(9)),$(MO_RESETS_$(9)),$(4)/synth/synth.log)
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $$@ $(MO_MACROS_$(9))
 
 $(1)-synth: $(4)/synth/$(2).v
 .PHONY: $(1)-synth
@@ -130,11 +138,11 @@ $(1)-synth: $(4)/synth/$(2).v
 # Registers that the change adds or changes, against the level's released netlist
 $(4)/changes/registers.tsv: $(4)/synth/$(2).v $(7) flow/eco/cut_registers.py flow/eco/netlist.py flow/eco/liberty.py
 	@mkdir -p $$(dir $$@)
-	python3 flow/eco/cut_registers.py --liberty $(MO_SYNTH_LIBS_$(2)) --released $(7) --patched $(4)/synth/$(2).v \
+	python3 flow/eco/cut_registers.py --liberty $(MO_SYNTH_LIBS_$(9)) --released $(7) --patched $(4)/synth/$(2).v \
 	    --released-out $(4)/changes/released_cut.v --patched-out $(4)/changes/patched_cut.v --list $$@
 
 $(4)/changes/changes.txt: $(4)/changes/registers.tsv tools/changed_registers.sh
-	$$(call changed_registers,$(2),$(4)/changes/released_cut.v,$(4)/changes/patched_cut.v,$(MO_CLOCKS_$(2)),$(4)/changes/compare,$(4)/changes/changed.txt,$(4)/changes/compare.log)
+	$$(call changed_registers,$(2),$(4)/changes/released_cut.v,$(4)/changes/patched_cut.v,$(MO_CLOCKS_$(9)),$(4)/changes/compare,$(4)/changes/changed.txt,$(4)/changes/compare.log)
 	@cat $(4)/changes/compare.log
 	{ grep -v '^paired' $(4)/changes/registers.tsv; cat $(4)/changes/changed.txt; } > $$@
 
@@ -142,17 +150,17 @@ $(1)-changes: $(4)/changes/changes.txt
 .PHONY: $(1)-changes
 
 # Edit list: each new gate and flop of the change's cones on a free spare cell of its function
-$(4)/map/edits.tcl: $(4)/changes/changes.txt $(5)/final.odb $(MO_SPARES_$(2)) $(MO_MAP) $(MO_DIR)/settings.tcl
+$(4)/map/edits.tcl: $(4)/changes/changes.txt $(5)/final.odb $(MO_SPARES_$(9)) $(MO_MAP) $(MO_DIR)/settings.tcl
 	@mkdir -p $$(dir $$@)
-	$$(call metal_eco_map,$(2),$(4),$(5)/final/$(2).v,$$@,$(5),$(7))
+	$$(call metal_eco_map,$(2),$(4),$(5)/final/$(2).v,$$@,$(5),$(7),$(9))
 
 $(1)-map: $(4)/map/edits.tcl
 .PHONY: $(1)-map
 
 # Layout: the spares rewired and the touched nets routed again on the 1.2 database
 MO_COMMON_$(1) := flow/lib/flow.tcl flow/lib/functional_eco.tcl flow/lib/metal_eco.tcl $(MO_DIR)/settings.tcl \
-    $(MO_FLOW_$(2))/settings/design.tcl $(MO_FLOW_$(2))/settings/clock.tcl $(MO_FLOW_$(2))/settings/route.tcl \
-    $(MO_SDC_$(2)) $(DONT_USE_LIST) $(MO_VIEWS_$(2))
+    $(MO_SETTINGS_$(9))/design.tcl $(MO_SETTINGS_$(9))/clock.tcl $(MO_SETTINGS_$(9))/route.tcl \
+    $(MO_SDC_$(9)) $(DONT_USE_LIST) $(MO_VIEWS_$(9))
 
 $(4)/eco.inputs: FORCE $(DONT_USE_LIST) $(4)/map/edits.tcl $(5)/final.odb
 	$$(call stamp,$$@,$(4)/map/edits.tcl $(5)/final/$(2).def $(MO_DIR)/layout.tcl $$(MO_COMMON_$(1)),$$(TOOL_VERSIONS))
@@ -161,24 +169,24 @@ $(4)/eco.odb: $(4)/eco.inputs
 	@echo "layout: $(1) eco"
 	@start=$$$$(date +%s); \
 	export ECO_START_DEF=$(abspath $(5))/final/$(2).def ECO_EDITS=$(abspath $(4))/map/edits.tcl \
-	    ECO_SETTINGS=$(abspath $(MO_DIR))/settings.tcl ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))); \
+	    ECO_SETTINGS=$(abspath $(MO_DIR))/settings.tcl ECO_LEVEL_FLOW=$(abspath $(MO_SETTINGS_$(9))/..); \
 	$$(call place_and_route,$(MO_DIR)/layout.tcl,$(4)/eco.log) || exit 1; \
 	echo "eco $$$$(( $$$$(date +%s) - start )) s" >> $(4)/stage_times.txt
-	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(4)/eco.v $(MO_MACROS_$(2))
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(4)/eco.v $(MO_MACROS_$(9))
 
 $(1)-eco: $(4)/eco.odb
 .PHONY: $(1)-eco
 
 # The level's released final stage on the ECO's database
 $(4)/final.inputs: FORCE $(DONT_USE_LIST) $(4)/eco.odb
-	$$(call stamp,$$@,$(4)/eco.odb $(MO_FLOW_$(2))/final.tcl $$(MO_COMMON_$(1)) $(MO_FINAL_INPUTS_$(2)),$$(TOOL_VERSIONS))
+	$$(call stamp,$$@,$(4)/eco.odb $(MO_FLOW_$(9))/final.tcl $$(MO_COMMON_$(1)) $(MO_FINAL_INPUTS_$(9)),$$(TOOL_VERSIONS))
 
 $(4)/final.odb: $(4)/final.inputs
 	@echo "layout: $(1) final"
 	@start=$$$$(date +%s); \
-	$$(call place_and_route,$(MO_FLOW_$(2))/final.tcl,$(4)/final.log) || exit 1; \
+	$$(call place_and_route,$(MO_FLOW_$(9))/final.tcl,$(4)/final.log) || exit 1; \
 	echo "final $$$$(( $$$$(date +%s) - start )) s" >> $(4)/stage_times.txt
-	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(4)/final/$(2).v $(MO_MACROS_$(2))
+	tclsh flow/cells/check_netlist.tcl $(APPROVED_LIST) $(4)/final/$(2).v $(MO_MACROS_$(9))
 
 $(1)-final: $(4)/final.odb
 .PHONY: $(1)-final
@@ -186,7 +194,7 @@ $(1)-final: $(4)/final.odb
 # Slack at the change's own ends, on the final stage's extraction
 $(4)/reports/metal_eco.ends.rpt: $(4)/final.odb $(MO_DIR)/ends.tcl
 	for mode in func shift; do \
-	    export ECO_LEVEL_FLOW=$(abspath $(MO_FLOW_$(2))) SIGNOFF_MODE=$$$$mode; \
+	    export ECO_LEVEL_FLOW=$(abspath $(MO_SETTINGS_$(9))/..) SIGNOFF_MODE=$$$$mode; \
 	    $$(call place_and_route,$(MO_DIR)/ends.tcl,$(4)/ends.$$$$mode.log) || exit 1; done
 	cat $(4)/reports/metal_eco.ends.func.rpt $(4)/reports/metal_eco.ends.shift.rpt > $$@
 
