@@ -60,6 +60,26 @@ include eco/metal_only/metal_only.mk
 include eco/config_flag/config_flag.mk
 include flow/rev2.mk
 
+# Metal-only stage on release 2.0's top
+# The stage's second fix of release 1.3 (the flag one cycle late in trailer bit 10) is made on the 2.0
+# top, whose function is 1.3's. That top was built with the 2.0 partition's views and with settings
+# and synthesis settings of its own, and its spare list is the one that its place stage wrote.
+$(foreach name,RTL SDC BOXES RESETS CLOCKS MACROS FLOW,$(eval MO_$(name)_$(TF2) := $(MO_$(name)_$(TF))))
+MO_SETTINGS_$(TF2) := $(TF2_SETTINGS)
+MO_SYNTH_SETTINGS_$(TF2) := $(TF2_SYNTH_SETTINGS)
+MO_SYNTH_LIBS_$(TF2) := $(LIB_SLOW) $(HQ2_BUILD)/views/$(HQ)_slow.lib
+MO_SYNTH_LEFS_$(TF2) := $(MACRO_LEFS) $(HQ2_BUILD)/views/$(HQ).lef
+MO_LEFS_$(TF2) := $(MO_SYNTH_LEFS_$(TF2))
+MO_LIB_SLOW_$(TF2) := $(MO_SYNTH_LIBS_$(TF2))
+MO_LIB_TYP_$(TF2) := $(LIB_TYP) $(HQ2_BUILD)/views/$(HQ)_typ.lib
+MO_LIB_FAST_$(TF2) := $(LIB_FAST) $(HQ2_BUILD)/views/$(HQ)_fast.lib
+MO_VIEWS_$(TF2) := $(HQ2_BUILD)/views/$(HQ).lef $(HQ2_BUILD)/views/$(HQ)_slow.lib $(HQ2_BUILD)/views/$(HQ)_fast.lib
+MO_FINAL_INPUTS_$(TF2) := $(TF2_SETTINGS)/clock.tcl $(TF2_SETTINGS)/final.tcl flow/lib/top_corners.tcl
+MO_SPARES_$(TF2) := $(TF2_BUILD)/spares/cells.tsv
+MO_REV2_FIX ?= $(MO_BUILD)/$(TF2)_fix
+
+$(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_REV2_FIX),$(TF2_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES),$(TF2_BUILD)/synth/$(TF).v,signoff/$(TF2).toml,$(TF2)))
+
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
@@ -104,10 +124,13 @@ ci-early: $(HQ_BUILD)/global_place.odb
 # top, then the segment-count ECO on the released top's database, then the
 # spare-cell ECOs on the released partition and on the segment-count top,
 # then the configuration flag's metal-only ECO on the spare-cell top, then
-# the project's own checks across the four hierarchies. Every step runs
-# even after one fails, and the target fails if any did.
+# the project's own checks across the four hierarchies, then release 2.0's
+# partition and top, their own checks and the metal-only stage's second fix
+# on the 2.0 top. Every step runs even after one fails, and the target
+# fails if any did.
 SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
-    signoff-config-flag own-checks own-checks-segment-count own-checks-spare-cells own-checks-config-flag
+    signoff-config-flag own-checks own-checks-segment-count own-checks-spare-cells own-checks-config-flag \
+    signoff-rev2-partition signoff-rev2-top own-checks-rev2 $(MO)-rev2-fix-signoff
 
 # RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
 # run's main figures into runs/signoff.csv, which the record check compares later runs with.
@@ -163,6 +186,20 @@ signoff-config-flag:
 	$(MAKE) --no-print-directory test-metal_eco
 .PHONY: signoff-config-flag
 
+# Release 2.0: both levels built again with settings of their own, the partition's sign-off first,
+# since the top's levels check reads its report. The top's outline is its own, and so are its feed points.
+signoff-rev2-partition:
+	$(MAKE) --no-print-directory $(HQ2)-gds
+	$(MAKE) --no-print-directory $(HQ2)-views
+	$(SIGNOFF) run signoff/$(HQ2).toml $(SIGNOFF_RUN_FLAGS)
+.PHONY: signoff-rev2-partition
+
+signoff-rev2-top:
+	$(MAKE) --no-print-directory $(TF2)-gds
+	$(MAKE) --no-print-directory feed-points-check-rev2 test-feed-points-check-rev2
+	$(SIGNOFF) run signoff/$(TF2).toml $(SIGNOFF_RUN_FLAGS)
+.PHONY: signoff-rev2-top
+
 # The kit's extra DRC rules at a top, which the top's configurations up to release 1.2 leave out
 # for time and a release of over 10,000 cells leaves out too: drc alone, on that configuration's
 # GDS as built, with the partitions taken as judged by their own run under build/signoff. The
@@ -204,6 +241,11 @@ help:
 	@echo "own-checks-segment-count    own checks on the partition and the ECO's top"
 	@echo "own-checks-spare-cells      own checks on the 1.2 partition and top, the spare-cell plan check among them"
 	@echo "own-checks-config-flag      own checks on the 1.2 partition and the 1.3 top, the flag's spares from its mapping"
+	@echo "own-checks-rev2             own checks on the 2.0 partition and top, spares against each level's 2.0 plan"
+	@echo "signoff-rev2-partition      release 2.0: the partition to GDS and views, and its sign-off run"
+	@echo "signoff-rev2-top            release 2.0: the top to GDS, its feed points and their bad input, its sign-off run"
+	@echo "feed-points-rev2            the 2.0 top's feed points, written again from its routed DEF"
+	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.0 top, with frozen and equiv sign-off"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"
 	@echo "spare_cells-picture         README pictures of the spare clusters at both levels"
 	@echo "test-metal_eco              metal-only ECO on scratch changes at both levels: frozen and equiv sign-off, and the mapping's refusals"
