@@ -58,6 +58,9 @@ TREE_BUILDER_OPTIONS_PARTITION ?= -max_skew 0.15 -max_slew 0.2
 
 # The second base revision's hold repair pads no end that already meets its margin.
 REPAIR_HOOK_REV2 := $(TOOLS_DIR)/repair_hook.tcl
+# Its top's local trees aim at 0.2 ns of slew at the slow corner like the partition's, where the
+# builder's own aim of 92.5 ps put a buf_8 in three of every four tree cells.
+TREE_BUILDER_OPTIONS_TOP_REV2 ?= -max_skew 0.3 -max_slew 0.2
 
 # A stricter log check for sessions that read files we hand over: fails on any warning or error
 # after the first line that begins with the marker, or when no line does. Some warnings about
