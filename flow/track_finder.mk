@@ -120,7 +120,7 @@ $(TF)-picture: $(TF_BUILD)/placed.png
 
 # Clock tree and repair at both corners
 $(TF_BUILD)/clock.odb: export TREE_BUILDER_OPTIONS = $(TREE_BUILDER_OPTIONS_TOP)
-$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_SETTINGS)/clock.tcl $(TF_SETTINGS)/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl $(TF_SPARE_INPUTS)))
+$(eval $(call top_stage,clock,$(TF_BUILD)/place.odb,$(TF_SETTINGS)/clock.tcl $(TF_SETTINGS)/floorplan.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl tools/tools.mk $(TF_SPARE_INPUTS)))
 
 # Routing
 TF_ROUTE_INPUTS := $(TF_SETTINGS)/route.tcl $(TF_SETTINGS)/clock.tcl flow/lib/top_corners.tcl flow/lib/top_layout.tcl

@@ -178,8 +178,12 @@ if {[info exists ::env(TREE_BUILDER_OPTIONS)]} {
     set tree_options $::env(TREE_BUILDER_OPTIONS)
 }
 puts "clock: [llength $gated_nets] gated nets, then [llength $root_nets] root nets, options {$tree_options}"
+set tree_root $local_buffer
+if {[info exists tree_root_buffer]} {
+    set tree_root $tree_root_buffer
+}
 foreach nets [list $gated_nets $root_nets] {
-    clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf $local_buffer \
+    clock_tree_synthesis -clk_nets $nets -buf_list $tree_buffers -root_buf $tree_root \
         -sink_clustering_size $tree_cluster_size -sink_clustering_max_diameter $tree_cluster_diameter \
         -distance_between_buffers $tree_buffer_distance -apply_ndr none {*}$tree_options
 }

@@ -17,8 +17,11 @@ set trunk_wire_spacing 0.21
 # Liberty's fanout limit of 8 binds the tree too.
 set local_buffer sg13g2_buf_8
 # Without buf_8 in the local trees: release 1.3's top had 1,283 of them, 30,000 um2 of its
-# 38,000 um2 of clock cells, where the partition's slower tree leaves room within the insertion limit.
+# 38,000 um2 of clock cells.
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
+# The trees of the gated nets and of the local root start from buf_4 too; the local root cell itself
+# stays local_buffer.
+set tree_root_buffer sg13g2_buf_4
 set tree_fanout_limit 8
 set tree_cluster_size 8
 set tree_cluster_diameter 100
