@@ -1,0 +1,71 @@
+# Cells, area and power of each level by unit, class and group
+
+# Release 1.3's layouts lie where a release run leaves them. AREA_POWER_BUILD can point at another
+# run's build folder.
+AREA_POWER_BUILD ?= $(BUILD)
+AREA_POWER_OUT := $(BUILD)/analysis
+AREA_POWER_THREADS ?= 2
+
+area_power = python3 scripts/area_power.py --threads $(AREA_POWER_THREADS) --lef $(MACRO_LEFS)
+
+AREA_POWER_PARTITION_STAGES := synth/hough_quadrant.v floorplan.v global_place.v place.v clock.v repair.v \
+    global_route.v fill.v route.v eco.v final.v
+AREA_POWER_TOP_STAGES := synth/track_finder.v floorplan.v global_place.v place.v clock.v global_route.v \
+    route.v eco.v final=final/track_finder.v
+
+# Release 1.3
+# The partition is release 1.2's spare-cell stage on the base layout. The top adds the segment-count
+# ECO, the spare cells and the configuration flag, and the ECO's new cells count as its own logic.
+AREA_POWER_REL := $(AREA_POWER_BUILD)
+AREA_POWER_REL_TOP_STAGES := $(AREA_POWER_TOP_STAGES) \
+    segment_count/patch=../segment_count/patch.v segment_count/eco=../segment_count/eco.v \
+    segment_count/final=../segment_count/final/track_finder.v \
+    spare_cells/eco=../spare_cells/track_finder/eco.v spare_cells/final=../spare_cells/track_finder/final/track_finder.v \
+    config_flag/eco=../config_flag/eco.v config_flag/final=../config_flag/final/track_finder.v
+
+area-power-release:
+	$(area_power) --build $(AREA_POWER_REL)/hough_quadrant \
+	    --stages $(AREA_POWER_PARTITION_STAGES) spares=../spare_cells/hough_quadrant/final/hough_quadrant.v \
+	    --signoff $(AREA_POWER_REL)/signoff/hough_quadrant_spare_cells --out $(AREA_POWER_OUT)/release_hough_quadrant
+	$(area_power) --build $(AREA_POWER_REL)/track_finder --stages $(AREA_POWER_REL_TOP_STAGES) \
+	    --eco-stage segment_count/patch --lef $(AREA_POWER_REL)/spare_cells/hough_quadrant/views/hough_quadrant.lef \
+	    --partition hough_quadrant=$(AREA_POWER_REL)/signoff/hough_quadrant_spare_cells \
+	    --signoff $(AREA_POWER_REL)/signoff/track_finder_config_flag --out $(AREA_POWER_OUT)/release_track_finder
+
+# Release 2.0
+area-power-rev2:
+	$(area_power) --build $(BUILD)/hough_quadrant_rev2 --stages $(AREA_POWER_PARTITION_STAGES) \
+	    --signoff $(BUILD)/signoff/hough_quadrant_rev2 --out $(AREA_POWER_OUT)/rev2_hough_quadrant
+	$(area_power) --build $(BUILD)/track_finder_rev2 --stages $(AREA_POWER_TOP_STAGES) \
+	    --lef $(BUILD)/hough_quadrant_rev2/views/hough_quadrant.lef \
+	    --partition hough_quadrant=$(BUILD)/signoff/hough_quadrant_rev2 \
+	    --signoff $(BUILD)/signoff/track_finder_rev2 --out $(AREA_POWER_OUT)/rev2_track_finder
+
+# The script on the release partition's sign-off files with instances.tsv cut short, once at a line
+# end and once inside a line. Both runs must fail, each for its own reason.
+AREA_POWER_TEST := $(AREA_POWER_OUT)/test
+AREA_POWER_TEST_SIGNOFF := $(AREA_POWER_REL)/signoff/hough_quadrant_spare_cells
+area_power_test = $(area_power) --build $(AREA_POWER_REL)/hough_quadrant \
+    --stages synth/hough_quadrant.v spares=../spare_cells/hough_quadrant/final/hough_quadrant.v \
+    --signoff $(AREA_POWER_TEST)/$(1) --out $(AREA_POWER_TEST)/$(1)_out > $(AREA_POWER_TEST)/$(1).log 2>&1
+
+test-area-power:
+	@rm -rf $(AREA_POWER_TEST) && mkdir -p $(AREA_POWER_TEST)
+	@for cut in lines bytes; do \
+	    mkdir -p $(AREA_POWER_TEST)/$$cut/power; \
+	    ln -s $(abspath $(AREA_POWER_TEST_SIGNOFF))/report.json $(AREA_POWER_TEST)/$$cut/report.json; \
+	    ln -s $(abspath $(AREA_POWER_TEST_SIGNOFF))/activity $(abspath $(AREA_POWER_TEST_SIGNOFF))/parasitics \
+	        $(AREA_POWER_TEST)/$$cut/; \
+	done
+	@head -n 40000 $(AREA_POWER_TEST_SIGNOFF)/power/instances.tsv > $(AREA_POWER_TEST)/lines/power/instances.tsv
+	@head -c 2000000 $(AREA_POWER_TEST_SIGNOFF)/power/instances.tsv > $(AREA_POWER_TEST)/bytes/power/instances.tsv
+	@if $(call area_power_test,lines); then echo "test-area-power: passed a short instances.tsv"; exit 1; fi
+	@grep -q "instances.tsv lacks [0-9]* instances of the final netlist" $(AREA_POWER_TEST)/lines.log \
+	    || { echo "test-area-power: failed for another reason"; cat $(AREA_POWER_TEST)/lines.log; exit 1; }
+	@if $(call area_power_test,bytes); then echo "test-area-power: passed an instances.tsv cut inside a line"; exit 1; fi
+	@grep -q "instances.tsv:[0-9]*: unparsed line" $(AREA_POWER_TEST)/bytes.log \
+	    || { echo "test-area-power: failed for another reason"; cat $(AREA_POWER_TEST)/bytes.log; exit 1; }
+	@cat $(AREA_POWER_TEST)/lines.log $(AREA_POWER_TEST)/bytes.log
+	@echo "test-area-power: rejects both short files as expected"
+
+.PHONY: area-power-release area-power-rev2 test-area-power
