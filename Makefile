@@ -84,6 +84,7 @@ $(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
 include scripts/feed_points.mk
+include scripts/area_power.mk
 
 # Continuous integration: function and coverage at both levels, the partition through
 # global placement with its checks and equivalence, early sign-off of both
@@ -109,6 +110,8 @@ ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied
 	$(SIGNOFF) run signoff/hough_quadrant_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant_spare_cells
 	$(SIGNOFF) run signoff/track_finder_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/track_finder_spare_cells
 	$(SIGNOFF) run $(CF_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_config_flag
+	$(SIGNOFF) run signoff/$(HQ2).toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/$(HQ2)
+	$(SIGNOFF) run signoff/$(TF2).toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/$(TF2)
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
