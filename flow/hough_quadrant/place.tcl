@@ -14,6 +14,9 @@ estimate_parasitics -placement
 # The scan inputs would otherwise reach the scan mux of their chain's first
 # flop directly.
 buffer_ports -inputs
+if {[info exists buffer_outputs] && $buffer_outputs} {
+    buffer_ports -outputs
+}
 
 # Design repair
 # Case analysis holds test_mode and scan_en, and repair leaves such nets

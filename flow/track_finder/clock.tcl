@@ -280,6 +280,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         continue
     }
     set partition_earliest [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $view_delay_min}]
+    if {[info exists partition_register_spread]} {
+        set partition_earliest [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $view_delay - $partition_register_spread}]
+    }
     set partition_latest [expr {$latest + $view_delay}]
     lassign [arrival_range $register_names] top_earliest top_latest
     set gap [expr {($partition_earliest + $partition_latest - $top_earliest - $top_latest) / 2}]

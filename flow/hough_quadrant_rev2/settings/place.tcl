@@ -8,3 +8,7 @@ set place_density 0.62
 set tie_cells {sg13g2_tielo sg13g2_tiehi}
 set tie_max_fanout 8
 set tie_max_distance 60
+
+# Output ports get buffers of their own. Release 1.0's outputs had them only as repair's leftovers,
+# which the 2.0 netlist did not leave on pk_data.
+set buffer_outputs 1

@@ -32,6 +32,11 @@ set clock_gate_pattern *slgcp*
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.1
 set balance_rounds 24
+# The partition view's shortest tree path is its banks' early tap, not a register, so the balance takes
+# the partition's registers as spreading this far below the view's longest path (1.356 to 1.706 ns at
+# slow in the 2.0 partition). Balanced to the banks, the top's registers came out early against the
+# flat block's mean arrival, and its track outputs missed hold in flat timing by up to 0.085 ns.
+set partition_register_spread 0.35
 
 # Repair
 set hold_margin 0.05
