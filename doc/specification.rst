@@ -861,15 +861,15 @@ bit and the flag, selected by the trailer select. No spare is an AND-OR
 gate with a true output, so that gate is built as the cluster's
 ``sg13g2_a21oi_1`` followed by an inverter.
 
-==================  =====  ==============================================
-spare               count  use
-==================  =====  ==============================================
-``sg13g2_sdfrbpq_1`` 1     ``config_loaded``
-``sg13g2_nand2_1``  1      ``!(record load & trailer)``
-``sg13g2_a21oi_1``  1      the AND-OR term, inverted
-``sg13g2_inv_1``    1      the term's output polarity
-``sg13g2_mux2_1``   1      ``record_bits[9]`` in a trailer record
-==================  =====  ==============================================
+====================  =====  ==============================================
+spare                 count  use
+====================  =====  ==============================================
+``sg13g2_sdfrbpq_1``  1      ``config_loaded``
+``sg13g2_nand2_1``    1      ``!(record load & trailer)``
+``sg13g2_a21oi_1``    1      the AND-OR term, inverted
+``sg13g2_inv_1``      1      the term's output polarity
+``sg13g2_mux2_1``     1      ``record_bits[9]`` in a trailer record
+====================  =====  ==============================================
 
 The flag's flop keeps its clock on the ungated ``core_clk`` leaf that the
 spare stage joined it to. Its reset pin moves from the cluster's tie-high
@@ -914,3 +914,119 @@ estimate.
 The release run of 1.3 measured 19 nets rerouted and no cell added,
 removed, moved or resized.
 
+
+Release 2.0
+-----------
+
+Release 2.0 is a second base revision of both levels, ``hough_quadrant_rev2``
+and ``track_finder_rev2``. It keeps release 1.3's function and ports (the
+RTL with the segment-count and configuration-flag patches, unchanged), and
+every mask is new. Its purpose is to recover the cell area and power that
+the implementation of releases 1.0 to 1.3 spent, and to draw a smaller
+outline.
+
+Targets
+~~~~~~~
+
+The targets are measured against release 1.3's release run. The partition
+of 1.3 is the spare-cell partition of 1.2.
+
+=========================================  ==============  ==============
+figure                                     partition       block (top)
+=========================================  ==============  ==============
+cell area with spares, ``cell_area_um2``   <= 487,700 um2  <= 631,700 um2
+power at typical on the workload           <= 22.67 mW     <= 112.48 mW
+placed instances, spares left out          <= 22,085       <= 27,999
+=========================================  ==============  ==============
+
+The area and power limits are 5% under 1.3's (513,401 and 664,965 um2,
+23.86 and 118.40 mW) and the instance limits 10% under (24,539 and 31,110).
+The block's power includes its four partitions. The partition is a
+rectangle at 52% starting utilization of its own netlist, with its port
+edge on a long side facing the channel. The top is about 2:1, with the 2x2
+array in the west, channels of at most 25 um, the stores on the east edge
+and the clock entering at the southwest corner. Every other target of this
+specification holds as in release 1.3, and the spare cells follow the plan
+in `Spare cells`_, placed with the base layers.
+
+Where 1.3's area and power go
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record *Area and power of release 1.3* has the tables. The
+partition's 25,539 placed instances are 17,352 synthesized cells and about
+8,200 that the layout adds. By area its 5,179 scan flops with reset take
+329,000 um2 (64%), which no layout measure can touch. Of the rest, the
+buffer trees that placement builds for nets over Liberty's fanout limit of
+8 take 25,500 um2 (the scan enable and the core reset alone 13,800), the
+clock tree 19,500, the spares 12,600, the hold buffers 12,100 and the 1,016
+tie cells 7,400. There is one tie for each constant pin of the banks (BIST
+and mask pins), and three quarters of the hold buffers stand in chains in
+front of the banks' ``B_DIN`` and address pins. The top is alike, with
+2,297 clock cells of 47,100 um2 (1,207 of its leaves are ``buf_8``) and
+1,703 hold buffers, most before flops' scan and data inputs.
+
+Of the partition's 23.86 mW, the clock network with the flops' clock pins
+takes 14.5 mW, the banks 3.7, the rest of the flops' power 3.8, the
+combinational logic 1.3 and the spare flops with their branches 0.5. The
+1,537 flops that no clock gate serves draw 8.5 mW at their clock pins, the
+3,642 gated ones 1.2. The block's 118.40 mW is 95.5 in its four
+partitions, 1.1 in the stores and 21.8 in the top's own logic, of which the
+clock network takes 17.3.
+
+Measures
+~~~~~~~~
+
+Each measure was judged at placement or global routing before it went into
+the flow. The estimates are from those trials.
+
+==========================================  ===========================================
+measure                                     estimate
+==========================================  ===========================================
+ties shared by up to 8 pins within 60 um    partition 1,018 to 136 ties, -6,400 um2;
+                                            top 526 to about 76, -3,300 um2
+banks' clock taps 0.35 ns earlier           hold buffers at the partition's repair
+                                            1,352 to about 800 (-4,000 um2)
+hold repaired to 0.05 ns, no padding        about 130 fewer hold buffers a partition,
+                                            more at the top
+clock leaves up to 150 um across            about 300 fewer tree cells a partition
+top's trees at 0.2 ns of leaf slew          top clock cells 47,100 to about 36,500 um2
+buffers on the partition's outputs          +12 cells, for sign-off's port-buffer rule
+longer mapping search in synthesis          -1% of synthesized area at both levels
+constant and equal registers dropped (top)  37 registers
+clock gates for register enables            56 gates for 250 bits, about -1.2 mW
+                                            a partition
+downsizing on positive slack                about -1,700 um2 a partition
+spares placed before the clock tree         spare flop branches 73 to 37 um
+                                            (partition) and 88 to 23 um (top) on
+                                            average, at about 140 more tree cells
+top region 640 um wide instead of 700       block outline 8.18 to 8.05 mm2
+==========================================  ===========================================
+
+The clock gates need ``test_mode`` timed: it bypasses the reset
+synchronizers, and synthesis takes a register's clear for a reset only
+where that path has a timing. The partition's constraints of 2.0 give
+``test_mode`` an input delay, which times no path because case analysis
+holds the port in both modes. Synthesis ties the gates' test enable low,
+and the scan insertion moves it onto ``scan_en``.
+
+The hold margin follows from the constraints. They already hold 50 ps of
+hold uncertainty, so the flow's margin only covers the step from placement
+estimates to extracted wires, and the timing ECO stage mends what
+extraction shows below 20 ps.
+
+The banks' early taps trade the flat skew budget for hold buffers. A bank
+clocked 0.35 ns early loses that much on the paths into it (the address
+paths have 5 ns to spare) and gains it on its read paths. The partition's
+own skew grows to about 0.5 ns, and the block's flat skew must stay under
+0.7 ns. The top balances its registers to the partition's registers rather
+than to its earliest tree path, which is now a bank's.
+
+Outline
+~~~~~~~
+
+Synthesis found no constant or equal register in the partition, and the
+longer mapping search and the clock gates take 1% of its synthesized area.
+At 52% starting utilization that gives the same outline as release 1.0's,
+1,600 x 1,000 um, so the partition keeps it. The block is smaller because
+its top's region east of the partitions is 640 um wide instead of 700:
+3,900 x 2,065 um (1.89:1).

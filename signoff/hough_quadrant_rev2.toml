@@ -59,7 +59,7 @@ workload = "test=workload"
 [decks]
 extra_rules = true
 
-# Area and power goals of release 2.0, against release 1.3's release run (doc/specification.rst,
+# Area and power goals of release 2.0: 5% under release 1.3's release run (the specification's
 # Release 2.0)
 [[goal]]
 figure = "cell_area_um2"
