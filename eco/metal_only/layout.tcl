@@ -38,21 +38,29 @@ close $handle
 set eco_bottom_layer [lindex $eco_layers 0]
 set eco_top_layer [lindex $eco_layers end]
 metal_eco_plan_wires $eco_top_layer
-set held [metal_eco_hold_wires]
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
-global_route -congestion_report_file [flow_report_path metal_eco.congestion.rpt] -verbose
-detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
-    -output_drc [flow_report_path metal_eco.drc.rpt]
-puts "metal_eco: [detailed_route_num_drvs] router violations with the wires held"
-metal_eco_release_wires $held
-metal_eco_merge_taps
+metal_eco_route $eco_bottom_layer $eco_top_layer metal_eco
 
 # The check runs once the held copies are gone and the taps are merged, since a held net's copy
 # sits on its own wire and no router run saw a tap together with its net.
-detailed_route -check_only -output_drc [flow_report_path metal_eco.checked.drc.rpt]
+set checked [flow_report_path metal_eco.checked.drc.rpt]
+detailed_route -check_only -output_drc $checked
 set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    error "metal_eco: $violations router violations on the changed layout"
+
+# Taps made again
+# Where the router cannot reach an anchor through its old Via1, the tap lands beside it on the pin,
+# and there it can break spacing to the cell's own shapes (the VDD finger beside a scan flop's Q,
+# say). Such a tap is made again from the next anchor of its net and routed alone with every
+# other wire held. Each failed check keeps its report under the number of its route.
+set route 1
+while {$violations > 0} {
+    if {$route == $tap_routes || ![metal_eco_retap [metal_eco_markers $checked]]} {
+        error "metal_eco: $violations router violations on the changed layout after $route routes"
+    }
+    file rename -force $checked [flow_report_path metal_eco.checked.route$route.drc.rpt]
+    incr route
+    metal_eco_route $eco_bottom_layer $eco_top_layer metal_eco.route$route
+    detailed_route -check_only -output_drc $checked
+    set violations [detailed_route_num_drvs]
 }
 set antennas [check_antennas -report_file [flow_report_path metal_eco.antenna.rpt]]
 if {$antennas > 0} {

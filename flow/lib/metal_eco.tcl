@@ -9,6 +9,8 @@ namespace eval metal_eco {
     variable gained {}
     variable lost {}
     variable taps {}
+    variable made 0
+    variable merged {}
     variable anchors {}
 }
 
@@ -231,12 +233,13 @@ proc metal_eco_shape_layers {shape} {
 }
 
 # Held wires
-# Each routed net that the change leaves alone gets a special copy of its shapes, so that the router
-# takes them as fixed and neither moves nor rips them. The regular wire stays and the copies go
-# once the changed nets are routed. A net's Metal1 and Via1 shapes on the cell pin where a tap
-# starts are held as the tap's own: held with the net, they would be another net's to the router
-# for the moment, and the tap would land beside them in a way that breaks spacing once the two
-# merge. Returns the tap net that owns the shape, or an empty string.
+# Each net that has a wire gets a special copy of its shapes, so that the router takes them as fixed
+# and neither moves nor rips them. The regular wire stays and the copies go once the nets without a
+# wire are routed: on the first route the changed nets, whose wires the plan removed, and the taps,
+# on a later one only the taps made again. A net's Metal1 and Via1 shapes on the cell pin where a
+# tap starts are held as the tap's own: held with the net, they would be another net's to the
+# router for the moment, and the tap would land beside them in a way that breaks spacing once the
+# two merge. Returns the tap net that owns the shape, or an empty string.
 proc metal_eco_on_anchor {shape anchors} {
     if {[llength $anchors] == 0} {
         return ""
@@ -273,7 +276,7 @@ proc metal_eco_hold_wires {} {
     set moved 0
     set tap_wires {}
     foreach net [[eco_block] getNets] {
-        if {[$net isSpecial] || [dict exists $::eco::touched_nets [$net getName]]} {
+        if {[$net isSpecial]} {
             continue
         }
         set wire [$net getWire]
@@ -363,7 +366,7 @@ proc metal_eco_iterm_centre {iterm} {
 
 # The router reaches a pin on the track grid where it can, so a tap lands on the old wire's Via1
 # when that Via1 sits on the grid, and the tap's own copy of it is then left out. Pins whose old
-# Via1 is off the grid are taken only where no other pin has one on it.
+# Via1 is off the grid are tried only after every pin that has one on it.
 proc metal_eco_on_track_access {iterm vias} {
     set points [metal_eco_points_on $iterm $vias]
     if {[llength $points] == 0} {
@@ -404,54 +407,77 @@ proc metal_eco_plan_wires {top_layer} {
         }
         set gained [dict get $::metal_eco::gained $name]
         set vias [metal_eco_via_points [$net getWire]]
-        set anchors {}
+        set on_track {}
         set others {}
         foreach iterm [$net getITerms] {
             if {[lsearch -exact $gained $iterm] >= 0 || [[[$iterm getInst] getMaster] isBlock]} {
                 continue
             }
             if {[metal_eco_on_track_access $iterm $vias]} {
-                lappend anchors $iterm
+                lappend on_track $iterm
             } else {
                 lappend others $iterm
             }
         }
-        if {[llength $anchors] == 0} {
-            set anchors $others
-        }
-        if {[llength $anchors] == 0} {
+        if {[llength $on_track] + [llength $others] == 0} {
             error "metal_eco: $name has no cell pin to tap"
         }
+
+        # Anchors in the order they are tried, the nearest first and the on-grid ones ahead
         foreach iterm $gained {
             if {[$iterm getNet] ne $net} {
                 continue
             }
-            lassign [metal_eco_iterm_centre $iterm] x y
-            set best ""
-            foreach anchor $anchors {
-                lassign [metal_eco_iterm_centre $anchor] ax ay
-                set distance [expr {abs($ax - $x) + abs($ay - $y)}]
-                if {$best eq "" || $distance < [lindex $best 0]} {
-                    set best [list $distance $anchor]
-                }
-            }
-            set anchor [lindex $best 1]
-            set tap [odb::dbNet_create [eco_block] "[eco_name ${name}]_tap[llength $::metal_eco::taps]"]
-            $anchor disconnect
-            $anchor connect $tap
-            $iterm disconnect
-            $iterm connect $tap
-            lappend ::metal_eco::taps [list $net $tap $anchor $iterm]
-            set box [$anchor getBBox]
-            dict lappend ::metal_eco::anchors $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $tap]
-            puts "metal_eco: $name keeps its wire, tap from [metal_eco_term_name $anchor] to\
-                [metal_eco_term_name $iterm], [format %.1f [expr {[lindex $best 0] / 1000.0}]] um"
+            set candidates [concat [metal_eco_by_distance $on_track $iterm] \
+                [metal_eco_by_distance $others $iterm]]
+            metal_eco_make_tap $net [lindex $candidates 0] $iterm $candidates
         }
         dict unset ::eco::touched_nets $name
         incr kept
     }
     puts "metal_eco: $cleared changed nets routed again whole, $kept keep their wires with\
         [llength $::metal_eco::taps] taps"
+}
+
+# Pins by their distance from one pin, nearest first; pins at the same distance keep their order.
+proc metal_eco_by_distance {iterms to} {
+    lassign [metal_eco_iterm_centre $to] x y
+    set ranked {}
+    foreach iterm $iterms {
+        lassign [metal_eco_iterm_centre $iterm] ax ay
+        lappend ranked [list [expr {abs($ax - $x) + abs($ay - $y)}] $iterm]
+    }
+    return [lmap pair [lsort -integer -index 0 $ranked] {lindex $pair 1}]
+}
+
+proc metal_eco_make_tap {net anchor iterm candidates} {
+    set name [$net getName]
+    set tap [odb::dbNet_create [eco_block] "[eco_name ${name}]_tap$::metal_eco::made"]
+    incr ::metal_eco::made
+    metal_eco_move_pin $anchor $tap
+    metal_eco_move_pin $iterm $tap
+    lappend ::metal_eco::taps [list $net $tap $anchor $iterm $candidates]
+    set box [$anchor getBBox]
+    dict lappend ::metal_eco::anchors $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $tap]
+    lassign [metal_eco_iterm_centre $anchor] ax ay
+    lassign [metal_eco_iterm_centre $iterm] x y
+    puts "metal_eco: $name keeps its wire, tap from [metal_eco_term_name $anchor] to\
+        [metal_eco_term_name $iterm], [format %.1f [expr {(abs($ax - $x) + abs($ay - $y)) / 1000.0}]] um"
+}
+
+# A spare that an earlier change took keeps dont_touch, which is lifted while its pin moves, since a
+# tap only borrows an anchor and gives it back to the same net.
+proc metal_eco_move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    if {$kept} {
+        $inst setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    if {$kept} {
+        $inst setDoNotTouch 1
+    }
 }
 
 proc metal_eco_term_name {term} {
@@ -461,10 +487,11 @@ proc metal_eco_term_name {term} {
     return "[$inst getName]/[[$term getMTerm] getName]"
 }
 
-# Taps go into the wires of their nets, and their pins back to those nets.
+# Taps go into the wires of their nets, and their pins back to those nets. Each merged tap keeps the
+# range of its paths in the net's wire and the boxes of its shapes, so that it can be taken out again.
 proc metal_eco_merge_taps {} {
     foreach entry $::metal_eco::taps {
-        lassign $entry net tap anchor iterm
+        lassign $entry net tap anchor iterm candidates
         set wire [$tap getWire]
         if {$wire eq "NULL"} {
             error "metal_eco: tap [$tap getName] was not routed"
@@ -474,10 +501,13 @@ proc metal_eco_merge_taps {} {
         set dropped [metal_eco_copy_wire $wire $trimmed $skip]
         puts "metal_eco: tap [$tap getName] reaches its anchor's old Via1 [expr {$dropped ? "and leaves out its own copy" : "beside it"}]"
         foreach term [list $anchor $iterm] {
-            $term disconnect
-            $term connect $net
+            metal_eco_move_pin $term $net
         }
+        set first [metal_eco_wire_paths [$net getWire]]
+        set boxes [metal_eco_wire_boxes $trimmed]
         [$net getWire] append $trimmed
+        lappend ::metal_eco::merged [list $net $anchor $iterm $candidates $first \
+            [metal_eco_wire_paths [$net getWire]] $boxes]
         odb::dbNet_destroy [$trimmed getNet]
         foreach swire [$tap getSWires] {
             odb::dbSWire_destroy $swire
@@ -486,12 +516,154 @@ proc metal_eco_merge_taps {} {
         eco_touch $net
     }
     puts "metal_eco: [llength $::metal_eco::taps] taps merged into their nets"
+    set ::metal_eco::taps {}
+}
+
+# One route of the nets that have no wire, every other wire held, and the taps merged after it
+proc metal_eco_route {bottom_layer top_layer name} {
+    set held [metal_eco_hold_wires]
+    set_routing_layers -signal $bottom_layer-$top_layer
+    global_route -congestion_report_file [flow_report_path $name.congestion.rpt] -verbose
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc [flow_report_path $name.drc.rpt]
+    puts "metal_eco: [detailed_route_num_drvs] router violations with the wires held"
+    metal_eco_release_wires $held
+    metal_eco_merge_taps
+}
+
+# Paths of a wire, counted as the copy below counts them
+proc metal_eco_wire_paths {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+            incr paths
+        }
+    }
+    return $paths
+}
+
+proc metal_eco_wire_boxes {wire} {
+    set boxes {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $boxes
+}
+
+# Boxes of the router's markers in a report, in database units
+proc metal_eco_markers {path} {
+    set scale [[eco_block] getDbUnitsPerMicron]
+    set handle [open $path r]
+    set markers {}
+    set number {\s*(-?[0-9.]+)\s*}
+    foreach line [split [read $handle] \n] {
+        if {[regexp "bbox = \\(${number},${number}\\) - \\(${number},${number}\\)" $line -> x0 y0 x1 y1]} {
+            lappend markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $scale)}}]
+        }
+    }
+    close $handle
+    return $markers
+}
+
+# Taps made again
+# Where every marker of the changed layout touches the shapes of a merged tap, each such tap is taken
+# out of its net's wire and made again from the next anchor in its list, for one more route. Returns
+# the number of taps made again, or 0 where the markers cannot all be put down to taps or a tap has
+# no anchor left.
+proc metal_eco_retap {markers} {
+    if {[llength $markers] == 0} {
+        puts "metal_eco: no marker could be read from the check's report"
+        return 0
+    }
+    set failing {}
+    set loose 0
+    foreach marker $markers {
+        lassign $marker mx0 my0 mx1 my1
+        set found 0
+        set index 0
+        foreach record $::metal_eco::merged {
+            foreach box [lindex $record 6] {
+                lassign $box x0 y0 x1 y1
+                if {$mx0 <= $x1 && $mx1 >= $x0 && $my0 <= $y1 && $my1 >= $y0} {
+                    dict set failing $index 1
+                    set found 1
+                }
+            }
+            incr index
+        }
+        if {!$found} {
+            incr loose
+        }
+    }
+    if {$loose > 0 || [dict size $failing] == 0} {
+        puts "metal_eco: $loose of [llength $markers] markers touch no tap, so no tap is made again"
+        return 0
+    }
+
+    set next {}
+    foreach index [dict keys $failing] {
+        lassign [lindex $::metal_eco::merged $index] net anchor iterm candidates
+        set anchor_next [lindex $candidates [expr {[lsearch -exact $candidates $anchor] + 1}]]
+        if {$anchor_next eq ""} {
+            puts "metal_eco: the tap of [$net getName] to [metal_eco_term_name $iterm] has markers at\
+                [metal_eco_term_name $anchor], its last anchor"
+            return 0
+        }
+        dict set next $index $anchor_next
+    }
+
+    # Wires of the nets as they were before those taps merged. A tap merged later on the same net
+    # moves down by the paths left out ahead of it.
+    set ranges {}
+    dict for {index anchor_next} $next {
+        lassign [lindex $::metal_eco::merged $index] net anchor iterm candidates first last
+        dict lappend ranges $net [list $first $last]
+        puts "metal_eco: the tap of [$net getName] to [metal_eco_term_name $iterm] has markers at\
+            [metal_eco_term_name $anchor], so it is made again from [metal_eco_term_name $anchor_next]"
+    }
+    dict for {net drop} $ranges {
+        set scratch [odb::dbNet_create [eco_block] "[$net getName]_restored"]
+        metal_eco_copy_wire [$net getWire] [odb::dbWire_create $scratch] {} $drop
+        odb::dbWire_destroy [$net getWire]
+        metal_eco_copy_wire [$scratch getWire] [odb::dbWire_create $net] {}
+        odb::dbNet_destroy $scratch
+    }
+
+    set ::metal_eco::anchors {}
+    set kept {}
+    set index 0
+    foreach record $::metal_eco::merged {
+        lassign $record net anchor iterm candidates first last boxes
+        if {[dict exists $next $index]} {
+            metal_eco_make_tap $net [dict get $next $index] $iterm $candidates
+        } else {
+            if {[dict exists $ranges $net]} {
+                foreach range [dict get $ranges $net] {
+                    if {[lindex $range 1] <= $first} {
+                        set shift [expr {[lindex $range 1] - [lindex $range 0]}]
+                        incr first -$shift
+                        incr last -$shift
+                    }
+                }
+            }
+            lappend kept [list $net $anchor $iterm $candidates $first $last $boxes]
+        }
+        incr index
+    }
+    set ::metal_eco::merged $kept
+    return [dict size $next]
 }
 
 # Copy of a wire into an empty one, without the paths that are a lone Via1 at one of the listed
-# points. Only what the router writes is handled: plain and junction paths, points, tech vias and
+# points and without the paths whose numbers fall in one of the ranges to drop (first included, last
+# not). Only what the router writes is handled: plain and junction paths, points, tech vias and
 # patches.
-proc metal_eco_copy_wire {source target skip} {
+proc metal_eco_copy_wire {source target skip {drop {}}} {
     set decoder [odb::dbWireDecoder]
     set encoder [odb::dbWireEncoder]
     $decoder begin $source
@@ -500,6 +672,8 @@ proc metal_eco_copy_wire {source target skip} {
     set pending ""
     set held ""
     set dropped 0
+    set path -1
+    set dropping 0
     while {1} {
         set op [$decoder next]
 
@@ -527,6 +701,21 @@ proc metal_eco_copy_wire {source target skip} {
         if {$op == $odb::dbWireDecoder_END_DECODE} {
             break
         }
+
+        # Paths in a range to drop, with every element up to the next path
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION} {
+            incr path
+            set dropping 0
+            foreach range $drop {
+                if {$path >= [lindex $range 0] && $path < [lindex $range 1]} {
+                    set dropping 1
+                }
+            }
+        }
+        if {$dropping} {
+            continue
+        }
+
         if {$op == $odb::dbWireDecoder_PATH} {
             set pending [list path [$decoder getLayer] [$decoder getWireType]]
             continue
