@@ -484,3 +484,112 @@ Not checked
   fast) was not looked up.
 - The partition has no scratch change that the Metal1 to Metal3 layout step
   can make.
+
+Release 2.0's top: a tap made again from the next anchor
+--------------------------------------------------------
+
+The second fix of release 1.3 (the flag one cycle late in trailer bit 10)
+is also made on release 2.0's top (``make metal_eco-rev2-fix-signoff``).
+The 2.0 top was rebuilt with a new clock balance while we worked, so the
+fix ran on two starts::
+
+   010ae0371f754a2301019ac9959414674b5fab1075085f29694af425a711d328  track_finder_rev2/final/track_finder.def, first
+   665cf11974f6bcdfc0cef5b61c09d3a8de264bf7deacbdd3641e66ff290905c8  track_finder_rev2/final/track_finder.def, rebuilt
+
+On the first one the mapping took ``spare_c33_flop0`` and
+``spare_c33_mux0`` as on 1.3, but the layout step stopped at its router
+check::
+
+   metal_eco: tap u_linker.fit_y\[10\]_tap1 reaches its anchor's old Via1 beside it
+   violation type: Metal Spacing
+           srcs: net:VDD net:u_linker.fit_y\[10\]
+           bbox = (3428.3500, 1363.6350) - (3428.4950, 1363.8450) on Layer Metal1
+
+The mux's ``A1`` joins ``u_linker.fit_y[10]``, whose wire reaches Metal4, so
+the net keeps its wire and the new pin gets a tap. The nearest anchor was
+the driver's own ``Q`` (an ``sdfrbpq_1``), whose old Via1 at
+(3428.64, 1362.06) um lies on the track grid. The old wire leaves that Via1
+southwards on Metal2. That Metal2 is held with the net, which to the router
+is another net than the tap, so the one Metal2 track over ``Q`` could not
+reach the old Via1 without touching it. The router put the tap's Via1 four
+tracks higher, at y = 1363.74 um, on the narrow upper part of ``Q``, where
+the Via1's Metal1 pad ends 0.145 um from the cell's own VDD finger and
+Metal1 needs 0.18 um. The router's own route already ended with that
+marker. Whether an anchor is safe depends on the cell's shapes and on the
+way the old wire leaves its Via1, which the plan does not see, so we now
+let the check decide and try the next anchor.
+
+The layout step reads the markers of its whole-layout check. Where every
+marker touches the shapes of a merged tap, each such tap is taken out of
+its net's wire again (the paths it added are dropped, which gives back the
+old wire) and made from the next anchor of its list. That list holds the
+net's pins whose old Via1 is on the grid, nearest first, and then the
+others. The new tap is routed alone with every other wire held, and the
+check runs again, for at most three routes (``tap_routes`` in the stage's
+settings). A marker that touches no tap, a tap with no anchor left or a
+third failed route stops the stage as before, and each failed check keeps
+its report as ``metal_eco.checked.routeN.drc.rpt``. Nothing changes while
+the first check passes, so every layout that passed before comes out the
+same. A spare that an earlier change took keeps ``dont_touch`` and can
+still be an anchor, since its pin is only lent to the tap and given back to
+the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first route
+     - tap made again from
+     - result
+   * - second fix, first 2.0 top
+     - 1 marker, VDD to the tap at ``u_linker.fit_y[10]/Q``
+     - ``u_linker.fit_count4/SCD``, 111.9 um
+     - check clean, ``equiv`` 6 of 6, ``frozen`` 13 of 13, ``routing`` 6 of 6
+   * - second fix, rebuilt 2.0 top
+     - clean, tap from ``u_linker.fit_y[9]/SCD``, 65.5 um
+     - (none)
+     - ``equiv`` 6 of 6, ``frozen`` 13 of 13, ``routing`` 6 of 6
+   * - second fix in bit 9, 1.3 top (scratch)
+     - 1 short at ``_20958_/B``
+     - ``spare_c33_mux0/A0`` (the flag's mux), 171.1 um
+     - check clean, ``equiv`` 6 of 6, ``frozen`` 13 of 13, ``routing`` 6 of 6
+
+Each run rerouted 12 nets with no cell added, removed, moved or resized.
+Sign-off's ``routing`` check ran on each layout as a run of its own
+(``--only routing``) beside the target's ``frozen`` and ``equiv``.
+On the rebuilt top the new path does not run. There the scan stitch goes
+ahead of ``u_cfg_xfer.u_applied.slope[23]``, and the final stage's figures
+stay as the start's (setup WNS +0.721 ns at slow, hold WNS +0.050 ns at
+fast). The change's own ends have at least 3.625 ns of setup slack and
+0.193 ns of hold slack there. The bit-9 variant is the first version of
+1.3's second fix, which had been moved to bit 10 because its tap on
+``u_linker.fit_y[9]`` left a Metal1 short at its anchor. It ran from a make
+file outside the repository.
+
+The results of release 1.3 stay as they were. The layout and final steps,
+run with the new scripts into scratch copies over the 1.3 mappings, gave
+the recorded DEFs exactly::
+
+   41bde3f5e5c2673ba7f343f9537b3ad0570a206e19388d8a6dabf5ce78463b53  config_flag/final/track_finder.def
+   145823e036721cafb5a8e65d4869cd9f1f63d593cf7d6972d6f035f3e019e5c0  metal_eco/config_flag_fix/final/track_finder.def
+
+Not checked
+~~~~~~~~~~~
+
+- ``make test-metal_eco`` did not run again, and none of its cases makes a
+  tap again. The bit-9 variant was run by hand.
+- A third route ran once, forced by a made-up marker in a copy of the
+  layout step on the first 2.0 top. The router routed the third tap, from
+  ``_22277_/B_N``, which left a Metal2 spacing marker, and the stage
+  stopped as it should. That copy predates the last changes to the
+  scripts, and the first 2.0 top's run predates the lent anchors, which it
+  did not need.
+- A net with two taps of which one is made again was tried only in a
+  script on the 2.0 top's DEF outside the flow. The later tap's paths were
+  kept and the old wire came back shape for shape.
+- A tap made again can be far longer than the first. Before spares of an
+  earlier change could be anchors, the bit-9 case's next anchor was
+  ``rebuffer4562/A``, 1,031.6 um away. Nothing bounds that length, and only
+  the ends' slack report shows its effect.
+- Sign-off checks other than ``frozen``, ``equiv`` and ``routing`` did not
+  run on these layouts.
