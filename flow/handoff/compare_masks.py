@@ -1,8 +1,9 @@
 # Layer-by-layer comparison of two GDS of one block, in KLayout: the masks that a change needs
 #
 # Variables (klayout -rd): before_gds, after_gds, layer_properties (the kit's .lyp), table, allowed (the
-# masks that the change may touch), and optionally claim (a table to hold against the comparison
-# instead of writing one) and summary (a file that the result lines are added to).
+# masks that the change may touch, or all), and optionally required (the masks that it must change, or
+# all that either file draws), threads (for the area of the differences), claim (a table to hold against
+# the comparison instead of writing one) and summary (a file that the result lines are added to).
 
 import collections
 import hashlib
@@ -14,6 +15,7 @@ import pya
 # Purposes and layers that never reach a mask: names, labels, boundaries and markers for the checks
 UNMASKED_PURPOSES = {"text", "label", "net", "boundary", "nofill", "noqrc", "lvs", "iOPC", "res", "diode"}
 UNMASKED_LAYERS = {"TEXT", "DigiBnd", "Recog", "SRAM", "prBoundary", "Substrate"}
+TILE_UM = 200
 COLUMNS = ["layer", "gds", "mask", "shapes_before", "shapes_after", "shapes_differ", "xor_area_um2", "changes"]
 
 
@@ -105,21 +107,41 @@ def difference_boxes(before, after, cell_before, cell_after, key, trans, table_b
                 boxes.append(inst.bbox_per_layer(index).transformed(trans))
 
 
+class AreaSum(pya.TileOutputReceiver):
+    def __init__(self):
+        self.total = 0
+
+    def put(self, ix, iy, tile, area, dbu, clip):
+        self.total += area
+
+
 def xor_area(before, after, key, boxes):
-    """Area in um2 of the shapes on the layer that one file draws and the other does not, taken only
-    inside the boxes, which hold every difference."""
+    """Area in um2 of the shapes on the layer that one file draws and the other does not. Every
+    difference lies inside the boxes, so only the tiles that meet them are compared. The tiles are
+    shared among the threads, because a new layout differs everywhere."""
     window = pya.Region()
     for box in boxes:
         window.insert(box.enlarged(1, 1))
     window.merge()
-    drawn = []
-    for layout in (before, after):
+    if window.is_empty():
+        return 0.0
+    processor = pya.TilingProcessor()
+    for name, layout in (("before", before), ("after", after)):
         index = layout.find_layer(*key)
-        region = pya.Region()
-        if index is not None:
-            region = pya.Region(pya.RecursiveShapeIterator(layout, layout.top_cell(), index, window, True))
-        drawn.append(region & window)
-    return (drawn[0] ^ drawn[1]).area() * before.dbu * before.dbu
+        if index is None:
+            processor.input(name, pya.Region())
+        else:
+            processor.input(name, layout, layout.top_cell().cell_index(), index)
+    processor.input("window", window)
+    processor.dbu = before.dbu
+    processor.frame = window.bbox().to_dtype(before.dbu)
+    processor.tile_size(TILE_UM, TILE_UM)
+    processor.threads = int(threads) if "threads" in globals() else 1
+    total = AreaSum()
+    processor.output("area", total)
+    processor.queue("_output(area, (window & _tile).is_empty ? 0 : ((before & _tile) ^ (after & _tile)).area)")
+    processor.execute(f"compare_masks: {key[0]}/{key[1]}")
+    return total.total * before.dbu * before.dbu
 
 
 def read_claim(path):
@@ -185,13 +207,22 @@ def compare():
 rows, faults, masks = compare()
 lines = []
 allowed_masks = allowed.split() if "allowed" in globals() else []
+required_masks = required.split() if "required" in globals() else []
 if rows:
     differing = [row["layer"] for row in rows if row["shapes_differ"] == "yes"]
+    drawn = sorted({row["mask"] for row in rows if row["mask"] != "-"})
+    alike = [mask for mask in drawn if mask not in masks]
     lines.append(f"compare_masks: {len(rows)} layers of {before_gds} and {after_gds}, shapes differ on "
-                 f"{len(differing)} ({' '.join(differing) or 'none'}), masks that change: {' '.join(masks) or 'none'}")
+                 f"{len(differing)} ({' '.join(differing) or 'none'}), masks that change: {' '.join(masks) or 'none'}"
+                 f"{', masks alike: ' + (' '.join(alike) or 'none') if required_masks else ''}")
     for mask in masks:
-        if mask not in allowed_masks:
+        if mask not in allowed_masks and "all" not in allowed_masks:
             faults.append(f"the {mask} mask changes, which this change may not touch (it may: {' '.join(allowed_masks) or 'none'})")
+    for mask in (drawn if "all" in required_masks else required_masks):
+        if mask not in drawn:
+            faults.append(f"the {mask} mask is drawn in neither file, but this change must replace it")
+        elif mask not in masks:
+            faults.append(f"the {mask} mask is drawn alike in both files, but this change must replace it")
     if "claim" in globals():
         try:
             claimed = read_claim(claim)
