@@ -4,9 +4,11 @@
 # Release 1.2 adds spare cells to both levels, each as a stage on that level's routed database: the
 # partition's of release 1.0 and the top's of release 1.1, which is the segment-count ECO on release
 # 1.0's routed top. Release 1.3 is the configuration flag, a metal-only fix on release 1.2's routed top
-# over the 1.2 partition. HANDOFF_SOURCE may name any folder that holds a routed top as the final stage
-# leaves it, and HANDOFF_PARTITION_SOURCE one that holds a routed partition with its views.
-HANDOFF_RELEASE ?= 1.3
+# over the 1.2 partition. Release 2.0 is a second base revision of both levels with 1.3's function, built
+# by flow/rev2.mk, whose base flow places the spares. HANDOFF_SOURCE may name any folder that holds a
+# routed top as the final stage leaves it, and HANDOFF_PARTITION_SOURCE one that holds a routed partition
+# with its views.
+HANDOFF_RELEASE ?= 2.0
 SPARE_BUILD ?= $(BUILD)/spare_cells
 SPARE_HQ_BUILD ?= $(SPARE_BUILD)/$(HQ)
 SPARE_TF_BUILD ?= $(SPARE_BUILD)/$(TF)
@@ -15,22 +17,31 @@ HANDOFF_SOURCE_1.0 := $(TF_BUILD)
 HANDOFF_SOURCE_1.1 := $(SC_BUILD)
 HANDOFF_SOURCE_1.2 := $(SPARE_TF_BUILD)
 HANDOFF_SOURCE_1.3 := $(HANDOFF_CONFIG_FLAG_BUILD)
+HANDOFF_SOURCE_2.0 := $(TF2_BUILD)
 HANDOFF_PARTITION_SOURCE_1.0 := $(HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.1 := $(HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.2 := $(SPARE_HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.3 := $(SPARE_HQ_BUILD)
+HANDOFF_PARTITION_SOURCE_2.0 := $(HQ2_BUILD)
 HANDOFF_SOURCE ?= $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
 HANDOFF_PARTITION_SOURCE ?= $(HANDOFF_PARTITION_SOURCE_$(HANDOFF_RELEASE))
 ifeq ($(strip $(HANDOFF_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, or HANDOFF_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.0, or HANDOFF_SOURCE must name a build folder)
 endif
 ifeq ($(strip $(HANDOFF_PARTITION_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2 or 1.3, or HANDOFF_PARTITION_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.0, or HANDOFF_PARTITION_SOURCE must name a build folder)
 endif
+
+# The top's settings: the final stage's capacitance scales, which the SPEF check reads, and the folder
+# that the view sessions of a revision with settings of its own are pointed at
+HANDOFF_SETTINGS_2.0 := $(TF2_SETTINGS)
+HANDOFF_SETTINGS ?= $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(TF_SETTINGS))
+HANDOFF_SPEF_SETTINGS := $(HANDOFF_SETTINGS)/final.tcl
 
 # Levels whose spare cells the hand-off lists
 HANDOFF_SPARE_LEVELS_1.2 := $(HQ) $(TF)
 HANDOFF_SPARE_LEVELS_1.3 := $(HQ) $(TF)
+HANDOFF_SPARE_LEVELS_2.0 := $(HQ) $(TF)
 HANDOFF_SPARE_LEVELS ?= $(HANDOFF_SPARE_LEVELS_$(HANDOFF_RELEASE))
 
 # Fixes of each level, as FIX=MAPPING, whose mappings (map/spares.tsv) name the spares that they take
@@ -45,9 +56,24 @@ HANDOFF_MAPPINGS := $(foreach level,$(HANDOFF_SPARE_LEVELS),$(foreach fix,$(call
 HANDOFF_MASK_RELEASE_1.3 := 1.2
 HANDOFF_MASK_BASE_1.3 := $(SPARE_TF_BUILD)/final/$(TF).gds
 HANDOFF_MASKS_ALLOWED_1.3 := Metal1 Via1 Metal2 Via2 Metal3
+# A new base is compared with the release that it replaces as well. Its cells and wires are all placed
+# again, so every mask must change, and a mask drawn alike in both would mean that the hand-off holds
+# the old layout on that layer.
+HANDOFF_MASK_RELEASE_2.0 := 1.3
+HANDOFF_MASK_BASE_2.0 := $(HANDOFF_CONFIG_FLAG_BUILD)/final/$(TF).gds
+HANDOFF_MASKS_ALLOWED_2.0 := all
+HANDOFF_MASKS_REQUIRED_2.0 := all
 HANDOFF_MASK_RELEASE ?= $(HANDOFF_MASK_RELEASE_$(HANDOFF_RELEASE))
 HANDOFF_MASK_BASE ?= $(HANDOFF_MASK_BASE_$(HANDOFF_RELEASE))
 HANDOFF_MASKS_ALLOWED ?= $(HANDOFF_MASKS_ALLOWED_$(HANDOFF_RELEASE))
+HANDOFF_MASKS_REQUIRED ?= $(HANDOFF_MASKS_REQUIRED_$(HANDOFF_RELEASE))
+
+# A new base builds nothing of the releases before it. The released partition's views, which the
+# released top's stage stamps hash, are no prerequisite of its hand-off, and the earlier GDS that its
+# masks are compared with is read as it lies. A change to the released flow therefore never sends
+# releases 1.0 to 1.3 back through their stages from here.
+HANDOFF_NEW_BASE_2.0 := yes
+HANDOFF_NEW_BASE ?= $(HANDOFF_NEW_BASE_$(HANDOFF_RELEASE))
 HANDOFF_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 HANDOFF := $(BUILD)/handoff
@@ -100,6 +126,9 @@ TF_LIB_FAST := $(LIB_FAST) $(HANDOFF_PARTITION_VIEWS)/$(HQ)_fast.lib
 HQ_VIEW_FILES := $(HANDOFF_PARTITION_VIEW_FILES)
 $(eval $(call top_views,$(HANDOFF_SOURCE)))
 $(eval $(call top_mode_constraints,$(HANDOFF_SOURCE)))
+ifneq ($(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),)
+$(call top_view_files,$(HANDOFF_SOURCE)): export FLOW_SETTINGS = $(abspath $(HANDOFF_SETTINGS))
+endif
 TF_MACRO_LEFS := $(handoff_released_macro_lefs)
 TF_LIB_SLOW := $(handoff_released_lib_slow)
 TF_LIB_TYP := $(handoff_released_lib_typ)
@@ -109,8 +138,8 @@ endif
 
 # Spare-cell list
 # One row a spare cell of each level, read from the level's routed database, with the cluster that its
-# spare stage recorded, whether a change has used it and the fix whose mapping takes it. The session
-# stops where the database and that record or a mapping disagree.
+# spare stage (in a base revision, its place stage) recorded, whether a change has used it and the fix
+# whose mapping takes it. The session stops where the database and that record or a mapping disagree.
 HANDOFF_SPARES := $(HANDOFF)/spare_cells.tsv
 HANDOFF_SPARE_COLUMNS := level instance cell x_um y_um orientation cluster state fix
 HANDOFF_SPARE_CLOCK_PIN := $(shell sed -n 's/^set spare_clock_pin //p' eco/spare_cells/settings.tcl 2>/dev/null)
@@ -142,11 +171,13 @@ check_spares = ( set -o pipefail; python3 flow/handoff/check_spares.py --list $(
     --clock-pin $(HANDOFF_SPARE_CLOCK_PIN) $(foreach level,$(HANDOFF_SPARE_LEVELS),$(foreach fix,$(call handoff_fixes,$(level)),--used $(level):$(fix))) \
     | tee -a $(2) )
 
-# Each layer of the top's GDS against the release before: the table, and the masks that may change
+# Each layer of the top's GDS against the release before: the table, the masks that may change and
+# those that must
 # $(call compare_masks,GDS before,GDS after,table,summary,table to hold in place of writing one)
+HANDOFF_MASK_THREADS ?= 4
 compare_masks = $(KLAYOUT) -b -r flow/handoff/compare_masks.py -rd before_gds=$(1) -rd after_gds=$(2) \
-    -rd layer_properties=$(HANDOFF_LAYER_PROPERTIES) -rd table=$(3) -rd allowed='$(HANDOFF_MASKS_ALLOWED)' \
-    -rd summary=$(4) $(if $(5),-rd claim=$(5))
+    -rd layer_properties=$(HANDOFF_LAYER_PROPERTIES) -rd table=$(3) -rd allowed='$(HANDOFF_MASKS_ALLOWED)' -rd threads=$(HANDOFF_MASK_THREADS) \
+    $(if $(HANDOFF_MASKS_REQUIRED),-rd required='$(HANDOFF_MASKS_REQUIRED)') -rd summary=$(4) $(if $(5),-rd claim=$(5))
 
 # The block's GDS must hold the partition exactly as the partition's own GDS draws it.
 # $(call check_gds,block GDS,partition GDS,summary)
@@ -182,7 +213,7 @@ check_handoff = rm -rf $(3) && mkdir -p $(3) \
     python3 flow/handoff/check_views.py --work $(3) --top $(TF) --partition $(HQ) --block-dir $(1) --partition-dir $(2) \
         --block-models $(HANDOFF_BLOCK_MODELS) --partition-models $(HANDOFF_PARTITION_MODELS) \
         --sdc $(TF_MODES:%=$(1)/$(TF)_%.sdc) --spef $(foreach corner,$(TF_SPEF_CORNERS),$(corner)=$(1)/$(TF)_$(corner).spef) \
-        --capacitance-settings $(TF_SPEF_SETTINGS) --summary $(4) \
+        --capacitance-settings $(HANDOFF_SPEF_SETTINGS) --summary $(4) \
     && grep -h '^check_views: .*worst setup' $(3)/model_*.log $(3)/netlist_*.log >> $(4) \
     && grep -h '^check_views: .*annotates' $(3)/netlist_func.log >> $(4)
 
@@ -212,12 +243,16 @@ HANDOFF_DESCRIPTIONS := \
     --describe 'masks.tsv=each GDS layer of the top against release $(HANDOFF_MASK_RELEASE) with the masks that change (flow/handoff/compare_masks.py)' \
     --describe 'checks.txt=read-back checks of these views (flow/handoff/check_views.tcl, check_views.py, check_gds.py, check_spares.py, compare_masks.py)'
 
-handoff: $(APPROVED_LIST) $(HQ_VIEW_FILES) $(HANDOFF_PARTITION_GDS) $(HANDOFF_PARTITION_VIEW_FILES) $(HANDOFF_GDS) \
+handoff: $(APPROVED_LIST) $(if $(HANDOFF_NEW_BASE),,$(HQ_VIEW_FILES)) $(HANDOFF_PARTITION_GDS) $(HANDOFF_PARTITION_VIEW_FILES) $(HANDOFF_GDS) \
         $(call top_view_files,$(HANDOFF_SOURCE)) $(call top_spefs,$(HANDOFF_SOURCE)) $(call top_mode_sdcs,$(HANDOFF_SOURCE)) \
         flow/handoff/check_views.tcl flow/handoff/check_views.py flow/handoff/check_gds.py flow/handoff/listing.py \
         $(if $(HANDOFF_SPARE_LEVELS),flow/handoff/spare_list.tcl flow/handoff/check_spares.py scripts/used_spares.py) \
-        $(HANDOFF_MAPPINGS) $(if $(HANDOFF_MASK_BASE),$(HANDOFF_MASK_BASE) flow/handoff/compare_masks.py)
+        $(HANDOFF_MAPPINGS) $(if $(HANDOFF_MASK_BASE),$(if $(HANDOFF_NEW_BASE),,$(HANDOFF_MASK_BASE)) flow/handoff/compare_masks.py)
 	@if [ -e $(HANDOFF_GDS).note ]; then cat $(HANDOFF_GDS).note; exit 1; fi
+ifneq ($(strip $(HANDOFF_NEW_BASE)),)
+	@if [ -n "$(HANDOFF_MASK_BASE)" ] && [ ! -f $(HANDOFF_MASK_BASE) ]; then \
+	    echo "handoff: $(HANDOFF_MASK_BASE) is missing; make handoff HANDOFF_RELEASE=$(HANDOFF_MASK_RELEASE) builds it"; exit 1; fi
+endif
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_PARTITION) $(HANDOFF_CELLS)
 	cp $(HANDOFF_GDS) $(HANDOFF_VIEWS)/$(TF).lef $(HANDOFF_BLOCK_MODELS:%=$(HANDOFF_VIEWS)/%.lib) \
@@ -252,7 +287,8 @@ endif
 # the list's session. Where a fix has taken spares, a list that takes the fix off one of them must fail.
 # Where the release's masks are compared, a top GDS with one box more on Activ must have that mask
 # reported as changed, which the release may not, and a mask table that claims every layer alike must
-# fail against the GDS files.
+# fail against the GDS files. A new base may change every mask and must, so there the earlier release's
+# own GDS, given as the new one, must fail instead of the Activ case.
 HANDOFF_TEST := $(TF_BUILD)/handoff_test
 HANDOFF_CASES := tests/cases/handoff
 
@@ -318,10 +354,15 @@ ifneq ($(strip $(HANDOFF_MAPPINGS)),)
 endif
 ifneq ($(strip $(HANDOFF_MASK_BASE)),)
 	rm -rf $(HANDOFF_TEST)/masks && mkdir -p $(HANDOFF_TEST)/masks
+ifeq ($(strip $(HANDOFF_MASKS_REQUIRED)),)
 	$(KLAYOUT) -b -r $(HANDOFF_CASES)/add_shape.py -rd input=$(HANDOFF_TOP)/$(TF).gds -rd output=$(HANDOFF_TEST)/masks/$(TF).gds \
 	    -rd layer=1 -rd datatype=0
 	$(call handoff_expect_failure,a top GDS with a box more on Activ,$(call compare_masks,$(HANDOFF_MASK_BASE),$(HANDOFF_TEST)/masks/$(TF).gds,$(HANDOFF_TEST)/masks/masks.tsv,$(HANDOFF_TEST)/masks/checks.txt),the Activ mask changes,$(HANDOFF_TEST)/masks/activ.out)
 	awk -F '\t' '$$2 == "1/0" && $$8 == "yes" { found = 1 } END { exit !found }' $(HANDOFF_TEST)/masks/masks.tsv
+else
+	$(call handoff_expect_failure,release $(HANDOFF_MASK_RELEASE)'s top GDS as the new one,$(call compare_masks,$(HANDOFF_MASK_BASE),$(HANDOFF_MASK_BASE),$(HANDOFF_TEST)/masks/masks.tsv,$(HANDOFF_TEST)/masks/checks.txt),the Activ mask is drawn alike,$(HANDOFF_TEST)/masks/reused.out)
+	awk -F '\t' 'NR > 2 && $$3 != "-" && $$8 == "yes" { changed = 1 } END { exit changed }' $(HANDOFF_TEST)/masks/masks.tsv
+endif
 	sed -f $(HANDOFF_CASES)/claim_alike.sed $(HANDOFF_MASKS) > $(HANDOFF_TEST)/masks/alike.tsv
 	! cmp -s $(HANDOFF_MASKS) $(HANDOFF_TEST)/masks/alike.tsv
 	$(call handoff_expect_failure,a mask table that claims every layer alike,$(call compare_masks,$(HANDOFF_MASK_BASE),$(HANDOFF_TOP)/$(TF).gds,$(HANDOFF_TEST)/masks/unused.tsv,$(HANDOFF_TEST)/masks/alike.txt,$(HANDOFF_TEST)/masks/alike.tsv),alike.tsv gives Metal2.drawing (10/0) shapes_differ no and changes no$(handoff_comma) but it changes,$(HANDOFF_TEST)/masks/alike.out)
