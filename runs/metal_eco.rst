@@ -490,11 +490,12 @@ Release 2.0's top: a tap made again from the next anchor
 
 The second fix of release 1.3 (the flag one cycle late in trailer bit 10)
 is also made on release 2.0's top (``make metal_eco-rev2-fix-signoff``).
-The 2.0 top was rebuilt with a new clock balance while we worked, so the
-fix ran on two starts::
+The 2.0 top was rebuilt twice with new clock balances while we worked, so
+the fix ran on three starts::
 
    010ae0371f754a2301019ac9959414674b5fab1075085f29694af425a711d328  track_finder_rev2/final/track_finder.def, first
-   665cf11974f6bcdfc0cef5b61c09d3a8de264bf7deacbdd3641e66ff290905c8  track_finder_rev2/final/track_finder.def, rebuilt
+   665cf11974f6bcdfc0cef5b61c09d3a8de264bf7deacbdd3641e66ff290905c8  track_finder_rev2/final/track_finder.def, second
+   8f6e16353c4be322d39d60a7a69d8c3211c4ee60cba20b6f013fed9205592487  track_finder_rev2/final/track_finder.def, third
 
 On the first one the mapping took ``spare_c33_flop0`` and
 ``spare_c33_mux0`` as on 1.3, but the layout step stopped at its router
@@ -545,7 +546,11 @@ the same net.
      - 1 marker, VDD to the tap at ``u_linker.fit_y[10]/Q``
      - ``u_linker.fit_count4/SCD``, 111.9 um
      - check clean, ``equiv`` 6 of 6, ``frozen`` 13 of 13, ``routing`` 6 of 6
-   * - second fix, rebuilt 2.0 top
+   * - second fix, second 2.0 top
+     - clean, tap from ``u_linker.fit_y[9]/SCD``, 65.5 um
+     - (none)
+     - ``equiv`` 6 of 6, ``frozen`` 13 of 13, ``routing`` 6 of 6
+   * - second fix, third 2.0 top
      - clean, tap from ``u_linker.fit_y[9]/SCD``, 65.5 um
      - (none)
      - ``equiv`` 6 of 6, ``frozen`` 13 of 13, ``routing`` 6 of 6
@@ -557,14 +562,17 @@ the same net.
 Each run rerouted 12 nets with no cell added, removed, moved or resized.
 Sign-off's ``routing`` check ran on each layout as a run of its own
 (``--only routing``) beside the target's ``frozen`` and ``equiv``.
-On the rebuilt top the new path does not run. There the scan stitch goes
-ahead of ``u_cfg_xfer.u_applied.slope[23]``, and the final stage's figures
-stay as the start's (setup WNS +0.721 ns at slow, hold WNS +0.050 ns at
-fast). The change's own ends have at least 3.625 ns of setup slack and
-0.193 ns of hold slack there. The bit-9 variant is the first version of
-1.3's second fix, which had been moved to bit 10 because its tap on
-``u_linker.fit_y[9]`` left a Metal1 short at its anchor. It ran from a make
-file outside the repository.
+On the two rebuilt tops the new path does not run. There the scan stitch
+goes ahead of ``u_cfg_xfer.u_applied.slope[23]``. On the third top, the
+last one we had, the final stage gives setup WNS +0.768 ns at slow
+(start +0.767 ns) and hold WNS +0.048 ns at fast (start +0.048 ns), and
+the change's own ends have at least 3.650 ns of setup slack and 0.196 ns
+of hold slack. The final DEF of that run has the checksum
+``99e4847b38a98928c22ff34dcc392aa637735702a8da0f8cd4b3eb7912329cf7``.
+
+The bit-9 variant is the first version of 1.3's second fix, which had been
+moved to bit 10 because its tap on ``u_linker.fit_y[9]`` left a Metal1
+short at its anchor. It ran from a make file outside the repository.
 
 The results of release 1.3 stay as they were. The layout and final steps,
 run with the new scripts into scratch copies over the 1.3 mappings, gave
