@@ -32,11 +32,12 @@ set clock_gate_pattern *slgcp*
 set balance_buffer sg13g2_buf_4
 set balance_tolerance 0.1
 set balance_rounds 24
-# The partition view's shortest tree path is its banks' early tap, not a register, so the balance takes
-# the partition's registers as spreading this far below the view's longest path (1.356 to 1.706 ns at
-# slow in the 2.0 partition). Balanced to the banks, the top's registers came out early against the
-# flat block's mean arrival, and its track outputs missed hold in flat timing by up to 0.085 ns.
-set partition_register_spread 0.35
+# The top's registers are balanced to the partition registers' mean arrival, which lies this far after
+# the view's longest tree path at its sharpest edge (1.573 against 1.547 ns at slow in the 2.0
+# partition). The view's shortest path is a bank's early tap, so the middle of the view's range came
+# 0.2 ns early, and the top's track outputs missed hold in flat timing, where port budgets count from
+# the mean arrival of every register of the block, by up to 0.085 ns.
+set partition_register_mean 0.026
 
 # Repair
 set hold_margin 0.05
