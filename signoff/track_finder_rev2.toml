@@ -71,3 +71,9 @@ max = 631700
 [[goal]]
 figure = "power_mw"
 max = 112.48
+
+# The 2.0 outline, fixed once the first placement confirmed it: 3,900 x 2,065 um, with the top's region
+# east of the partitions 640 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 8053500
