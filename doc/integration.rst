@@ -6,7 +6,9 @@ single supply pair, two asynchronous clocks and two asynchronous resets. It
 sits between the segment receiver on its east edge and the track serializer
 on the same edge, and it is one node of the chip's register ring on its
 north edge. Its ports and their behaviour are defined in *Track finder
-interfaces*, which is binding wherever these notes repeat it.
+interfaces*, which is binding wherever these notes repeat it. Release 2.0
+narrows the block to 3,900 x 2,065 um and moves the pins on three of its
+edges (`Release 2.0`_).
 
 Both levels signed off (SIGNOFF PASS) in one ``make signoff`` on commit
 ``a208849``, recorded in *Closure: one make signoff at both levels*, and our
@@ -17,11 +19,16 @@ committed files. Each figure below says which run gave it.
 Deliverables
 ------------
 
-``make handoff`` writes the views of release 1.3 into ``build/handoff/``
-from a clean checkout, after the layouts that it depends on.
+``make handoff`` writes the views of release 2.0 into ``build/handoff/``
+from the routed layouts in ``build/hough_quadrant_rev2/`` and
+``build/track_finder_rev2/``. It does not build those layouts, so ``make
+signoff`` or ``make hough_quadrant_rev2-gds hough_quadrant_rev2-views
+track_finder_rev2-gds`` must come first. ``HANDOFF_RELEASE=1.3``,
 ``HANDOFF_RELEASE=1.2``, ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0``
-writes that release's views into the same folder instead (see `Release 1.3`_,
-`Release 1.2`_ and `Release 1.1`_). No view needs this repository or the sign-off installation.
+writes that release's views into the same folder instead, from a clean
+checkout after the layouts that it depends on (see `Release 2.0`_,
+`Release 1.3`_, `Release 1.2`_ and `Release 1.1`_). No view needs this
+repository or the sign-off installation.
 The folder also holds ``contents.txt``, which lists every file with its
 size, what wrote it, the commit and the release, and ``checks.txt`` with the
 read-back checks.
@@ -104,7 +111,188 @@ path takes, on one that lost an output's load, on a hand-off whose slow SPEF
 is the typical one and on a partition GDS with one placed cell fewer. On
 release 1.2 it also shows the check failing on a spare list with one
 partition spare left out, on one with a top spare moved by one site, and on
-a spare stage's record with one spare moved.
+a spare stage's record with one spare moved. Where the masks are compared,
+it shows the comparison failing on a mask table that claims every layer
+alike and, for release 1.3, on a top GDS with one box more on Activ. For
+release 2.0, where every mask must change, release 1.3's own GDS given as
+the new one must fail instead.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second base revision of both levels. The RTL did not
+change, so the function, ports, clocks, constraints and port budgets are
+release 1.3's, configuration flag included. Both levels were synthesized,
+placed and routed again with settings of their own, and no cell or wire of
+release 1.3 was kept. Every mask is therefore new, and the chip orders a
+full mask set. The spare cells are placed by the levels' own flow rather
+than by a later stage, in clusters with the mix and names of `Spare
+cells`_, and every spare of release 2.0 is free.
+
+The figures in this section come from the development layouts that ``make
+handoff`` read (final DEFs ``b0c8185f21af`` of the partition and
+``8f6e16353c4b`` of the top, by SHA-256). ``make handoff`` and ``make
+test-handoff`` passed on them, with every bad input rejected. Release 2.0
+has no release run yet, and its figures must be replaced by that run's.
+
+The partition keeps its outline of 1,600 x 1,000 um and its pins, whose
+shapes in the 2.0 LEF are release 1.3's. The block is 3,900 x 2,065 um, 60 um
+narrower than release 1.3's 3,960 x 2,065 um, because the top's region east
+of the partitions is 640 um wide instead of 700 um. The four partitions keep
+their places, and the two segment stores move 60 um west with the east
+edge. Every pin keeps its layer and its shape of 0.2 by 0.72 um. The pins on
+the west edge stay, those on the east edge move with the edge, and those on
+the north and south edges move with the logic that they serve. The
+positions are pin centres, from the 2.0 LEF.
+
+.. list-table:: Pin positions of release 2.0 against release 1.3
+   :header-rows: 1
+
+   * - ports
+     - edge, layer
+     - release 1.3 (um)
+     - release 2.0 (um)
+   * - ``core_clk``, ``core_rst_n``
+     - west, Metal3
+     - y = 5.88 and 12.18
+     - unchanged
+   * - ``seg_valid``, ``seg_ready``, ``seg_data``
+     - east, Metal3
+     - x = 3,959.64, y = 224 to 294
+     - x = 3,899.64, y = 224 to 294
+   * - ``trk_valid``, ``trk_ready``, ``trk_data``
+     - east, Metal3
+     - x = 3,959.64, y = 1,772 to 1,908
+     - x = 3,899.64, y = 1,772 to 1,908
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north, Metal4
+     - x = 3,295 to 3,432
+     - x = 3,530 to 3,698
+   * - ``ring_clk``
+     - north, Metal4
+     - x = 3,381.12
+     - x = 3,609.12
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south, Metal4
+     - x = 3,280 to 3,304
+     - unchanged
+   * - ``test_mode``, ``scan_en``
+     - south, Metal4
+     - x = 3,306.72 and 3,575.52
+     - x = 3,390.72 and 3,489.12
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - south, Metal4
+     - x = 3,901.92 and 3,345.12
+     - x = 3,306.72 and 3,585.12
+
+Within ``seg_data`` and ``trk_data``, nine bits each have changed tracks
+(``seg_data[0]`` is at y = 278.88 um instead of 276.78 um, for example), so
+the chip must take every pin from the 2.0 LEF rather than shift release
+1.3's. The TopMetal1 supply straps keep their width, pitch and offset, and
+the narrower outline drops the VSS strap at x = 3,915 um, so 43 VDD and 42
+VSS straps cross the block (43 of each in release 1.3). The chip's
+TopMetal2 grid is as `Supplies and grid`_ describes it, over the narrower
+block. The top's spare grid is still 4 by 13 clusters over the region east
+of the partitions, which now ends at x = 3,900 um.
+
+``masks.tsv`` compares the 2.0 top's GDS with release 1.3's layer by layer,
+the partitions merged in. On the development layouts, shapes differ on 35
+of the 36 layers (all but the TopMetal1 labels), and all 16 masks change:
+Activ, GatPoly, Cont, NWell, pSD, Metal1 to Metal5, Via1 to Via4, TopVia1
+and TopMetal1. The hand-off fails if a mask is drawn alike in both
+releases, since the layout would then hold release 1.3's shapes on that
+layer.
+
+The chip's floorplan must take the new outline and pin positions, and the
+chip's timing must be run again on the 2.0 models and SDC files. The scan
+chains are stitched in the new placement order, so the test patterns must
+be generated again from the 2.0 netlist.
+
+.. list-table:: Views of release 2.0 against release 1.3
+   :header-rows: 1
+
+   * - view
+     - release 2.0
+   * - GDS
+     - new at both levels. Every mask differs from release 1.3's
+       (``masks.tsv``).
+   * - netlist, SPEF
+     - new, with the same ports and partition instances
+   * - LEF
+     - new outline, pin positions and obstructions, as above
+   * - Liberty, func and shift
+     - the same pins and arcs, with new figures (below)
+   * - SDC, func and shift
+     - the block's unchanged constraints, with the port delays taken from
+       the new layout's clock arrivals
+   * - partition LEF, Liberty and GDS
+     - new, with release 1.3's outline and pins
+   * - spare list
+     - new places and clusters at both levels, every spare free
+   * - cell list
+     - unchanged
+
+Every model of release 2.0, func and shift at each corner, has release
+1.3's 134 pins with the same directions and the same timing arcs, by kind
+and related pin (266 in each func model and 268 in each shift model). The
+figures moved with the new layout. The table gives each figure at the slow
+corner unless it names another, as the first entry of its tables (the
+sharpest edges and the smallest load), over the ports of each group.
+
+.. list-table:: Block models of release 2.0 against release 1.3
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.0
+   * - ``core_clk`` clock tree path, minimum to maximum
+     - 3.679 to 4.043 ns
+     - 3.497 to 4.122 ns
+   * - ``ring_clk`` clock tree path, minimum to maximum
+     - 1.802 to 1.925 ns
+     - 1.882 to 2.143 ns
+   * - ``core_clk`` minimum period
+     - 6.460 ns
+     - 6.532 ns
+   * - clock to output, ``seg_ready``, ``trk_valid``, ``trk_data``
+     - 4.645 to 5.394 ns
+     - 4.474 to 5.395 ns
+   * - clock to output, ``ring_out_*``
+     - 2.721 to 4.087 ns
+     - 2.664 to 3.558 ns
+   * - clock to output, ``scan_out``
+     - 3.729 to 5.834 ns
+     - 4.393 to 6.500 ns
+   * - setup, ``seg_valid``, ``seg_data``, ``trk_ready``
+     - -2.650 to -1.155 ns
+     - -2.737 to -1.090 ns
+   * - hold at fast, the same ports
+     - 1.208 to 1.425 ns
+     - 1.180 to 1.396 ns
+   * - setup and hold at fast, ``ring_in_*``
+     - 1.100 to 2.971 ns, 0.441 to 0.627 ns
+     - 1.141 to 2.732 ns, 0.542 to 0.721 ns
+   * - input capacitance, ``seg_valid``, ``seg_data``, ``trk_ready``
+     - 2.6 to 90.9 fF
+     - 2.6 to 4.4 fF
+   * - input capacitance, ``ring_in_*``
+     - 2.9 to 105.2 fF
+     - 2.9 to 104.5 fF
+   * - input capacitance, ``ring_clk``, ``ring_rst_n``
+     - 22.7 fF, 9.8 fF
+     - 25.1 fF, 3.3 fF
+   * - ``core_clk`` arrival in the SDC, slow late and fast early
+     - 4.118 ns, 1.503 ns
+     - 4.159 ns, 1.494 ns
+   * - worst setup of the func SDC on the slow model and on the netlist
+     - +1.210 ns, +0.839 ns
+     - +1.106 ns, +0.767 ns
+
+The setup figures count from the clock edge at the block's pin, so they are
+negative where the block's latency exceeds the path inside it. The largest
+input load of release 1.3, ``seg_data[31]`` at 90.9 fF, is gone, but the
+ring inputs still reach 104.5 fF. The last row is the read-back check's, on
+the slow model and on the routed netlist with the slow SPEF.
 
 Release 1.3
 -----------
