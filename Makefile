@@ -239,7 +239,6 @@ help:
 	@echo "handoff HANDOFF_RELEASE=1.3  the views of release 1.3 (or 1.2, 1.1, 1.0) instead of 2.0"
 	@echo "hough_quadrant_rev2-STAGE   release 2.0's partition through a stage (synth to final, gds, views)"
 	@echo "track_finder_rev2-STAGE     release 2.0's top through a stage"
-	@echo "own-checks-rev2             own checks on the 2.0 partition and top"
 	@echo "area-power-release, area-power-rev2  cells, area and power by unit, class and group"
 	@echo "segment_count-gds           release 1.1: the segment-count ECO on the released top, to GDS"
 	@echo "test-segment_count          the ECO's checks on bad inputs and a run of its repair branch"
