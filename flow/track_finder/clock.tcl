@@ -279,12 +279,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         puts "clock: round $round, taps padded up to [format %.3f $latest] ns"
         continue
     }
-    set partition_earliest [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $view_delay_min}]
-    set partition_latest [expr {$latest + $view_delay}]
     if {[info exists partition_register_mean]} {
         set tap_mean [expr {[tcl::mathop::+ {*}$tap_arrivals] / [llength $tap_arrivals]}]
         set partition_earliest [expr {$tap_mean + $view_delay + $partition_register_mean}]
         set partition_latest $partition_earliest
+    } else {
+        set partition_earliest [expr {[tcl::mathfunc::min {*}$tap_arrivals] + $view_delay_min}]
+        set partition_latest [expr {$latest + $view_delay}]
     }
     lassign [arrival_range $register_names] top_earliest top_latest
     set gap [expr {($partition_earliest + $partition_latest - $top_earliest - $top_latest) / 2}]
