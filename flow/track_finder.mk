@@ -21,7 +21,7 @@ TF_MACRO_LEFS := $(MACRO_LEFS) $(TF_VIEWS)/$(HQ).lef
 TF_LIB_SLOW := $(LIB_SLOW) $(TF_VIEWS)/$(HQ)_slow.lib
 TF_LIB_TYP := $(LIB_TYP) $(TF_VIEWS)/$(HQ)_typ.lib
 TF_LIB_FAST := $(LIB_FAST) $(TF_VIEWS)/$(HQ)_fast.lib
-TF_COMMON := flow/lib/flow.tcl $(TF_SETTINGS)/design.tcl $(TF_SDC) $(DONT_USE_LIST) $(REPAIR_HOOK) \
+TF_COMMON := flow/lib/flow.tcl flow/lib/ports.tcl $(TF_SETTINGS)/design.tcl $(TF_SDC) $(DONT_USE_LIST) $(REPAIR_HOOK) \
     $(TF_VIEWS)/$(HQ).lef $(TF_VIEWS)/$(HQ)_slow.lib
 
 $(TF_BUILD)/%: export FLOW_BUILD = $(abspath $(TF_BUILD))

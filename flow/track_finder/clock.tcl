@@ -2,6 +2,7 @@
 # tree balanced to the partitions' latency, stores on the register tree, ring_clk tree, then repair
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib ports.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
 source [file join [file dirname [info script]] .. lib top_layout.tcl]
 source [flow_settings design.tcl]
@@ -314,7 +315,9 @@ read_sdc [flow_env SDC]
 estimate_parasitics -placement
 report_corners clock_tree
 repair_timing -setup
+set budget [port_hold_budget]
 repair_hold $hold_margin
+port_hold_release $budget
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # Top timing ECO on the routed database, made only where extracted timing misses
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib ports.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
 source [flow_settings design.tcl]
 source [flow_settings clock.tcl]
@@ -17,6 +18,8 @@ file mkdir $folder
 read_extracted_parasitics $extraction_rules $folder route $capacitance_scale
 report_corners eco_before
 
+# The output ports' hold budget of the flow counts in the margins below, as in the repair.
+set budget [port_hold_budget]
 set misses {}
 foreach corner {slow fast} {
     if {[sta::worst_slack -corner $corner -max] < $eco_setup_margin} {
@@ -40,5 +43,6 @@ if {[llength $misses] == 0} {
     puts "eco: repairing [join $misses {, }]"
 
     repair_routed_timing $eco_setup_margin $hold_margin $min_signal_layer $max_signal_layer $fill_cells
+    port_hold_release $budget
     save_stage eco
 }

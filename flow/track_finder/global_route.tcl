@@ -1,6 +1,7 @@
 # Top global routing: antenna diodes at the partitions, global route, repair on the routes, antenna repair
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib ports.tcl]
 source [file join [file dirname [info script]] .. lib top_corners.tcl]
 source [file join [file dirname [info script]] .. lib top_layout.tcl]
 source [flow_settings design.tcl]
@@ -62,7 +63,9 @@ report_corners global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
+set budget [port_hold_budget]
 repair_hold $hold_margin
+port_hold_release $budget
 detailed_placement
 global_route -end_incremental -congestion_report_file [flow_report_path global_route.incremental.rpt]
 check_placement -verbose

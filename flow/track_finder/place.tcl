@@ -1,6 +1,7 @@
 # Top placement with the partitions and stores fixed: repair, scan enable tree, legalisation
 
 source [file join [file dirname [info script]] .. lib flow.tcl]
+source [file join [file dirname [info script]] .. lib ports.tcl]
 source [flow_settings design.tcl]
 source [flow_settings place.tcl]
 source [file join [file dirname [info script]] .. lib ties.tcl]
@@ -18,6 +19,25 @@ repair_design
 read_sdc [flow_env SDC]
 
 if {[info exists tie_max_fanout]} {
+    # With tie_share_macro_pins 0, each tie on a macro pin is kept as repair gave it: sharing passes
+    # over dont_touch ties.
+    if {[info exists tie_share_macro_pins] && !$tie_share_macro_pins} {
+        set held 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ni $tie_cells} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[[[$load getInst] getMaster] isBlock]} {
+                        $inst setDoNotTouch 1
+                        incr held
+                        break
+                    }
+                }
+            }
+        }
+        puts "ties: $held ties on macro pins kept as they are"
+    }
     share_tie_cells $tie_cells $tie_max_fanout $tie_max_distance
 }
 
@@ -27,6 +47,9 @@ check_placement -verbose
 # Setup repair
 estimate_parasitics -placement
 repair_timing -setup
+if {[info exists port_buffer_cell]} {
+    mend_port_buffers $port_buffer_cell $port_buffer_pattern $port_buffer_skip
+}
 detailed_placement
 check_placement -verbose
 
