@@ -122,18 +122,23 @@ ci-early: $(HQ_BUILD)/global_place.odb
 	$(SIGNOFF) run signoff/track_finder.toml --early $(BUILD)/track_finder/place.def -j $(SIGNOFF_CORES) --out $(CI)/track_finder.early
 .PHONY: ci-early
 
-# Sign-off of every level from a clean checkout: the partition to GDS and
-# its views from the routed database, its sign-off run, then the released
-# top, then the segment-count ECO on the released top's database, then the
-# spare-cell ECOs on the released partition and on the segment-count top,
-# then the configuration flag's metal-only ECO on the spare-cell top, then
-# the project's own checks across the four hierarchies, then release 2.0's
-# partition and top, their own checks and the metal-only stage's second fix
-# on the 2.0 top. Every step runs even after one fails, and the target
-# fails if any did.
-SIGNOFF_STEPS := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
-    signoff-config-flag own-checks own-checks-segment-count own-checks-spare-cells own-checks-config-flag \
-    signoff-rev2-partition signoff-rev2-top own-checks-rev2 $(MO)-rev2-fix-signoff
+# Sign-off of every level from a clean checkout, in two lines that run side by side once the
+# shared inputs (the approved cell list and the ECOs' patched sources) stand:
+#  - releases 1.0 to 1.3: the partition to GDS and its views from the routed database, its sign-off
+#    run, then the released top, then the segment-count ECO on the released top's database, then the
+#    spare-cell ECOs on the released partition and on the segment-count top, then the configuration
+#    flag's metal-only ECO on the spare-cell top, then the project's own checks across the four
+#    hierarchies;
+#  - release 2.0: the partition, then the top.
+# Release 2.0's own checks and the metal-only stage's second fix on the 2.0 top follow once both lines
+# have ended, since the own checks of the two lines share their cell models. Every step runs even
+# after one fails, and the target fails if any did. SIGNOFF_LINES=1 runs every step in one line.
+SIGNOFF_STEPS_RELEASED := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
+    signoff-config-flag own-checks own-checks-segment-count own-checks-spare-cells own-checks-config-flag
+SIGNOFF_STEPS_REV2 := signoff-rev2-partition signoff-rev2-top
+SIGNOFF_STEPS_AFTER := own-checks-rev2 $(MO)-rev2-fix-signoff
+SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_REV2) $(SIGNOFF_STEPS_AFTER)
+SIGNOFF_LINES ?= 2
 
 # RELEASE=1 runs both levels against the release bars, with nothing left open. RECORD=1 writes the
 # run's main figures into runs/signoff.csv, which the record check compares later runs with.
@@ -141,9 +146,28 @@ RELEASE ?= 0
 RECORD ?= 0
 SIGNOFF_RUN_FLAGS := -j $(SIGNOFF_CORES)$(if $(filter 1,$(RELEASE)), --release)$(if $(filter 1,$(RECORD)), --record)
 
+# $(call signoff_steps,steps): each step in turn and each alone (-j 1), every one even after one fails
+signoff_steps = status=0; for step in $(1); do $(MAKE) --no-print-directory -j 1 $$step || status=1; done; exit $$status
+
 signoff:
-	status=0; for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || status=1; done; exit $$status
+ifeq ($(SIGNOFF_LINES),1)
+	$(call signoff_steps,$(SIGNOFF_STEPS))
+else
+	$(MAKE) --no-print-directory cells $(SC_SRC)/applied $(CF_BUILD)/src/applied
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-line-released signoff-line-rev2 || status=1; \
+	$(MAKE) --no-print-directory signoff-line-after || status=1; \
+	exit $$status
+endif
 .PHONY: signoff
+
+signoff-line-released:
+	@$(call signoff_steps,$(SIGNOFF_STEPS_RELEASED))
+signoff-line-rev2:
+	@$(call signoff_steps,$(SIGNOFF_STEPS_REV2))
+signoff-line-after:
+	@$(call signoff_steps,$(SIGNOFF_STEPS_AFTER))
+.PHONY: signoff-line-released signoff-line-rev2 signoff-line-after
 
 signoff-partition:
 	$(MAKE) --no-print-directory $(HQ)-gds
