@@ -2,7 +2,7 @@
 """Tables of one level in two releases, side by side, for a run record.
 
 Reads each release's sign-off report.json, the cell and power tables of scripts/area_power.py
-(table4.txt and table5.txt of its output folder) and the result lines of the own checks, and
+(sections c and d of its area_power.rst) and the result lines of the own checks, and
 writes reStructuredText list tables. A figure that is missing stops the script."""
 
 import argparse
@@ -23,16 +23,20 @@ def read(path):
         fail(f"{path}: {error.strerror}")
 
 
-def simple_table(path):
-    rows = []
+def simple_table(path, heading):
+    """The first simple table after the line that starts with heading."""
     lines = read(path).splitlines()
-    rules = [index for index, line in enumerate(lines) if re.fullmatch(r"=+( +=+)*", line)]
+    starts_at = [index for index, line in enumerate(lines) if line.startswith(heading)]
+    if not starts_at:
+        fail(f"{path}: no section '{heading}'")
+    rules = [index for index, line in enumerate(lines)
+             if index > starts_at[0] and re.fullmatch(r"=+( +=+)*", line)]
     if len(rules) < 3:
-        fail(f"{path}: not a simple table")
+        fail(f"{path}: no table after '{heading}'")
     starts = [match.start() for match in re.finditer(r"=+", lines[rules[0]])]
+    rows = []
     for line in lines[rules[1] + 1:rules[2]]:
-        cells = [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
-        rows.append(cells)
+        rows.append([line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])])
     return rows
 
 
@@ -49,12 +53,11 @@ class Release:
         self.report = json.loads(read(report))
         self.report_path = report
         self.classes = {}
-        table = Path(analysis) / "table4.txt"
-        for row in simple_table(table):
+        table = Path(analysis) / "area_power.rst"
+        for row in simple_table(table, "c. "):
             self.classes[row[0]] = (number(row[1], table), number(row[2], table), number(row[4], table))
         self.groups = {}
-        table = Path(analysis) / "table5.txt"
-        for row in simple_table(table):
+        for row in simple_table(table, "d. "):
             self.groups[row[0]] = number(row[1], table)
         self.own = []
         for path in own:
