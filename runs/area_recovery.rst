@@ -95,6 +95,23 @@ Tried and dropped
   and ``buf_4``.
 - A wider keep-out on the banks' pin side (8 um): global routing overflowed
   at the east end of the port strip instead.
+- The top's gated trees put back at the sizes of the tree builder's first
+  call, after its second call (a fourth measure on the top's area, on the
+  build of ``b428f2c`` in a scratch folder). The second call had turned all
+  1,161 of their ``buf_2`` and ``buf_4`` into ``buf_8``. Put back, the
+  gated registers came up to 0.4 ns later than the ungated ones, so the
+  whole top arrived later, and the balance padded the partitions' taps in 14
+  rounds to follow it. Insertion rose to 5.047 ns at the clock stage against
+  the 5.1 ns limit. The final netlist lost 6,300 um2 (648,046 to 641,744 um2
+  counted from the netlist, spares included) but gained 754 cells, and the
+  top stays 10,000 um2 over its goal.
+- The router's own settings that give slack beyond the target to area and
+  lower the price of speed, in placement and in every repair (a fourth
+  measure on the partition's area, in a scratch folder with a hook of its
+  own, not committed). Setup at
+  slow fell from +0.875 to +0.159 ns at the final stage, and the partition
+  grew by 79 cells and 1,100 um2 (500,346 to 501,462 um2 counted from the
+  netlist, spares included).
 
 Development runs
 ----------------
