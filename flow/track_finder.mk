@@ -35,8 +35,9 @@ $(TF_BUILD)/%: export LIB_FAST = $(TF_LIB_FAST)
 
 # Synthesis
 
+# Synthesis reads the partition's abstract and slow view as well, so a new partition synthesizes the top again.
 $(TF_BUILD)/synth.inputs: FORCE $(DONT_USE_LIST)
-	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL)$(if $(TF_SYNTH_SETTINGS), $(TF_SYNTH_SETTINGS)))
+	$(call stamp,$@,$(TF_RTL) $(TF_SDC) $(DONT_USE_LIST) tools/synth.tcl $(TF_VIEWS)/$(HQ).lef $(TF_VIEWS)/$(HQ)_slow.lib,$(TOOL_VERSIONS) $(LIB_SLOW) $(TF_RTL)$(if $(TF_SYNTH_SETTINGS), $(TF_SYNTH_SETTINGS)))
 
 TF_SYNTH_SETTINGS ?=
 $(TF_NETLIST): SYNTH_SETTINGS = $(TF_SYNTH_SETTINGS)
