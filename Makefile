@@ -254,6 +254,15 @@ pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png fl
 	convert $(HQ_BUILD)/routed.png -resize 800x -colors 48 -strip doc/images/hough_quadrant.png
 .PHONY: pictures
 
+# Release 2.0's pictures, the same way
+pictures-rev2:
+	$(MAKE) --no-print-directory $(TF2)-gds $(HQ2)-routed-picture
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/gds_picture.py \
+	    -rd gds=$(TF2_BUILD)/final/track_finder.gds -rd png=doc/images/track_finder_rev2.png -rd width=1200
+	convert $(HQ2_BUILD)/routed.png -resize 800x -colors 48 -strip doc/images/hough_quadrant_rev2.png
+.PHONY: pictures-rev2
+
 help:
 	@echo "handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC for chip integration"
 	@echo "pictures                  README pictures from the merged GDS and the routed partition"
@@ -274,6 +283,7 @@ help:
 	@echo "own-checks-rev2             own checks on the 2.0 partition and top, spares against each level's 2.0 plan"
 	@echo "signoff-rev2-partition      release 2.0: the partition to GDS and views, and its sign-off run"
 	@echo "signoff-rev2-top            release 2.0: the top to GDS, its feed points and their bad input, its sign-off run"
+	@echo "pictures-rev2               release 2.0's pictures in doc/images: the merged block GDS and the routed partition"
 	@echo "feed-points-rev2            the 2.0 top's feed points, written again from its routed DEF"
 	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.0 top, with frozen and equiv sign-off"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"

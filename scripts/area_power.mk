@@ -68,4 +68,24 @@ test-area-power:
 	@cat $(AREA_POWER_TEST)/lines.log $(AREA_POWER_TEST)/bytes.log
 	@echo "test-area-power: rejects both short files as expected"
 
-.PHONY: area-power-release area-power-rev2 test-area-power
+# Release 2.0's record: 1.3 against 2.0 at both levels, from the two release runs' build folders, after
+# area-power-release (AREA_POWER_BUILD at the 1.3 run) and area-power-rev2 (in the 2.0 run)
+RELEASE_1_3_BUILD ?= $(BUILD)
+RELEASE_2_0_BUILD ?= $(BUILD)
+release_own_results = $(subst $(eval) ,$(comma),$(sort $(wildcard $(1)/own_checks/$(2)/signoff/*/*.txt)))
+comma := ,
+release-2-0-figures:
+	python3 scripts/release_compare.py --labels 1.3 2.0 --out runs/release_2_0_figures.rst \
+	    --source "the release runs of 1.3 (commit 08b884d) and 2.0 (commit f556154): sign-off reports, scripts/area_power.py on each run's files, and the own checks" \
+	    --level $(HQ) $(RELEASE_1_3_BUILD)/signoff/$(HQ)_spare_cells/report.json $(AREA_POWER_OUT)/release_$(HQ) \
+	        $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag) \
+	        $(RELEASE_2_0_BUILD)/signoff/$(HQ)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(HQ) \
+	        $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2) \
+	    --level $(TF) $(RELEASE_1_3_BUILD)/signoff/$(TF)_config_flag/report.json $(AREA_POWER_OUT)/release_$(TF) \
+	        $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag) \
+	        $(RELEASE_2_0_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(TF) \
+	        $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2) \
+	    --flat $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag) \
+	        $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2)
+
+.PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures

@@ -94,8 +94,9 @@ def rows_for(before, after, level):
 
     add("sign-off verdict", before.report["verdict"], after.report["verdict"])
 
-    classes = sorted(set(before.classes) | set(after.classes),
-                     key=lambda name: list(after.classes).index(name) if name in after.classes else 99)
+    classes = [name for name in before.classes if not name.startswith("all ") and name != "macros"]
+    classes += [name for name in after.classes if name not in before.classes]
+    classes += [name for name in before.classes if name not in classes]
     for name in classes:
         if name.startswith("standard cells") or name.startswith("total"):
             continue
