@@ -129,11 +129,14 @@ full mask set. The spare cells are placed by the levels' own flow rather
 than by a later stage, in clusters with the mix and names of `Spare
 cells`_, and every spare of release 2.0 is free.
 
-The figures in this section come from the development layouts that ``make
-handoff`` read (final DEFs ``b0c8185f21af`` of the partition and
-``8f6e16353c4b`` of the top, by SHA-256). ``make handoff`` and ``make
-test-handoff`` passed on them, with every bad input rejected. Release 2.0
-has no release run yet, and its figures must be replaced by that run's.
+The figures in this section come from the release run of commit
+``f556154`` (*Release 2.0 run*), whose final DEFs are ``b0c8185f21af`` of
+the partition and ``cf80edc52726`` of the top, by SHA-256. Release 2.0 is
+not signed off, because both levels miss their cell-area goals (*Track
+finder specification*, Release 2.0, Targets). The views were written and
+read back all the same. ``make handoff`` wrote them from that run's
+layouts, and its read-back checks of the views, the partition's GDS, the
+spare list and the masks passed.
 
 The partition keeps its outline of 1,600 x 1,000 um and its pins, whose
 shapes in the 2.0 LEF are release 1.3's. The block is 3,900 x 2,065 um, 60 um
@@ -141,8 +144,8 @@ narrower than release 1.3's 3,960 x 2,065 um, because the top's region east
 of the partitions is 640 um wide instead of 700 um. The four partitions keep
 their places, and the two segment stores move 60 um west with the east
 edge. Every pin keeps its layer and its shape of 0.2 by 0.72 um. The pins on
-the west edge stay, those on the east edge move with the edge, and those on
-the north and south edges move with the logic that they serve. The
+the west edge stay, those on the east edge move with the edge, and most of
+those on the north and south edges move with the logic that they serve. The
 positions are pin centres, from the 2.0 LEF.
 
 .. list-table:: Pin positions of release 2.0 against release 1.3
@@ -167,11 +170,11 @@ positions are pin centres, from the 2.0 LEF.
    * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north, Metal4
      - x = 3,295 to 3,432
-     - x = 3,530 to 3,698
+     - x = 3,523 to 3,679
    * - ``ring_clk``
      - north, Metal4
      - x = 3,381.12
-     - x = 3,609.12
+     - x = 3,613.92
    * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - south, Metal4
      - x = 3,280 to 3,304
@@ -179,14 +182,14 @@ positions are pin centres, from the 2.0 LEF.
    * - ``test_mode``, ``scan_en``
      - south, Metal4
      - x = 3,306.72 and 3,575.52
-     - x = 3,390.72 and 3,489.12
+     - x = 3,306.72 (unchanged) and 3,481.92
    * - ``scan_in[4]``, ``scan_out[4]``
      - south, Metal4
      - x = 3,901.92 and 3,345.12
-     - x = 3,306.72 and 3,585.12
+     - x = 3,309.12 and 3,568.32
 
-Within ``seg_data`` and ``trk_data``, nine bits each have changed tracks
-(``seg_data[0]`` is at y = 278.88 um instead of 276.78 um, for example), so
+Eight bits of ``seg_data`` and 16 of ``trk_data`` have changed tracks
+(``seg_data[0]`` is at y = 280.98 um instead of 276.78 um, for example), so
 the chip must take every pin from the 2.0 LEF rather than shift release
 1.3's. The TopMetal1 supply straps keep their width, pitch and offset, and
 the narrower outline drops the VSS strap at x = 3,915 um, so 43 VDD and 42
@@ -196,8 +199,8 @@ block. The top's spare grid is still 4 by 13 clusters over the region east
 of the partitions, which now ends at x = 3,900 um.
 
 ``masks.tsv`` compares the 2.0 top's GDS with release 1.3's layer by layer,
-the partitions merged in. On the development layouts, shapes differ on 35
-of the 36 layers (all but the TopMetal1 labels), and all 16 masks change:
+the partitions merged in. In the release run, shapes differ on 35 of the
+36 layers (all but the TopMetal1 labels), and all 16 masks change:
 Activ, GatPoly, Cont, NWell, pSD, Metal1 to Metal5, Via1 to Via4, TopVia1
 and TopMetal1. The hand-off fails if a mask is drawn alike in both
 releases, since the layout would then hold release 1.3's shapes on that
@@ -237,7 +240,8 @@ Every model of release 2.0, func and shift at each corner, has release
 and related pin (266 in each func model and 268 in each shift model). The
 figures moved with the new layout. The table gives each figure at the slow
 corner unless it names another, as the first entry of its tables (the
-sharpest edges and the smallest load), over the ports of each group.
+sharpest edges and the smallest load), over the ports of each group. Clock
+to output is read from the late arcs, the ones without an ``sdf_cond``.
 
 .. list-table:: Block models of release 2.0 against release 1.3
    :header-rows: 1
@@ -247,52 +251,54 @@ sharpest edges and the smallest load), over the ports of each group.
      - release 2.0
    * - ``core_clk`` clock tree path, minimum to maximum
      - 3.679 to 4.043 ns
-     - 3.497 to 4.122 ns
+     - 3.132 to 3.768 ns
    * - ``ring_clk`` clock tree path, minimum to maximum
      - 1.802 to 1.925 ns
-     - 1.882 to 2.143 ns
+     - 2.203 to 2.385 ns
    * - ``core_clk`` minimum period
      - 6.460 ns
-     - 6.532 ns
+     - 6.535 ns
    * - clock to output, ``seg_ready``, ``trk_valid``, ``trk_data``
      - 4.645 to 5.394 ns
-     - 4.474 to 5.395 ns
+     - 4.449 to 4.737 ns
    * - clock to output, ``ring_out_*``
      - 2.721 to 4.087 ns
-     - 2.664 to 3.558 ns
+     - 3.085 to 4.502 ns
    * - clock to output, ``scan_out``
      - 3.729 to 5.834 ns
-     - 4.393 to 6.500 ns
+     - 4.370 to 5.792 ns
    * - setup, ``seg_valid``, ``seg_data``, ``trk_ready``
      - -2.650 to -1.155 ns
-     - -2.737 to -1.090 ns
+     - -2.533 to -0.831 ns
    * - hold at fast, the same ports
      - 1.208 to 1.425 ns
-     - 1.180 to 1.396 ns
+     - 1.099 to 1.247 ns
    * - setup and hold at fast, ``ring_in_*``
      - 1.100 to 2.971 ns, 0.441 to 0.627 ns
-     - 1.141 to 2.732 ns, 0.542 to 0.721 ns
+     - 0.516 to 2.800 ns, 0.579 to 0.750 ns
    * - input capacitance, ``seg_valid``, ``seg_data``, ``trk_ready``
      - 2.6 to 90.9 fF
-     - 2.6 to 4.4 fF
+     - 2.7 to 3.6 fF
    * - input capacitance, ``ring_in_*``
      - 2.9 to 105.2 fF
-     - 2.9 to 104.5 fF
+     - 2.9 to 56.5 fF
    * - input capacitance, ``ring_clk``, ``ring_rst_n``
      - 22.7 fF, 9.8 fF
-     - 25.1 fF, 3.3 fF
+     - 25.6 fF, 22.2 fF
    * - ``core_clk`` arrival in the SDC, slow late and fast early
      - 4.118 ns, 1.503 ns
-     - 4.159 ns, 1.494 ns
+     - 3.876 ns, 1.391 ns
    * - worst setup of the func SDC on the slow model and on the netlist
      - +1.210 ns, +0.839 ns
-     - +1.106 ns, +0.767 ns
+     - +1.130 ns, +0.764 ns
 
 The setup figures count from the clock edge at the block's pin, so they are
 negative where the block's latency exceeds the path inside it. The largest
-input load of release 1.3, ``seg_data[31]`` at 90.9 fF, is gone, but the
-ring inputs still reach 104.5 fF. The last row is the read-back check's, on
-the slow model and on the routed netlist with the slow SPEF.
+input loads of release 1.3, ``seg_data[31]`` at 90.9 fF and
+``ring_in_data[2]`` at 105.2 fF, are gone. The ring inputs now reach
+56.5 fF at most (``ring_in_data[1]``), while ``ring_rst_n`` grows from
+9.8 to 22.2 fF. The last row is the read-back check's, on the slow model
+and on the routed netlist with the slow SPEF.
 
 Release 1.3
 -----------
