@@ -340,6 +340,14 @@ an antenna violation. The next attempt is a finer balance step (a smaller
 pad buffer) or hold margin for the top's output registers against the
 block's mean, before the release run.
 
+All three findings were mended in commit ``b428f2c``. Ties on macro pins
+are kept one a pin, the place stage buffers a port net again where setup
+repair left logic on it, and the flow repairs hold at the track outputs to
+0.1 ns more than the constraints ask. In the release run of 2.0 the top's
+drc and electrical checks passed and flat hold at fast is +0.018 ns. The
+run's record is ``release_2_0.rst``, and its verdicts at both 2.0 levels
+fail only on the cell-area goals (and the top's ``levels`` with them).
+
 Candidates for a later derivative, which need RTL changes: clock gates on
 the fill engines' pipeline registers (1,220 flops that no gate serves take
 most of the partition's ungated clock power), and the broadcast queues
@@ -349,8 +357,8 @@ Not run or not checked
 ----------------------
 
 - The kit's extra DRC rules ran in the partition's and the top's whole runs
-  above; the release bars leave them out at the top, so the release run
-  will need ``make signoff-extra-drc-track_finder_rev2`` afterwards.
+  above; the release bars left them out at both levels in the release run,
+  and they passed there afterwards, drc alone (``release_2_0.rst``).
 - Flat timing and the clock check ran in ``make own-checks-rev2`` on these
   layouts (results below); the hand-off's read-back ran on the development
   builds.
