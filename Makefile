@@ -283,6 +283,7 @@ help:
 	@echo "own-checks-rev2             own checks on the 2.0 partition and top, spares against each level's 2.0 plan"
 	@echo "signoff-rev2-partition      release 2.0: the partition to GDS and views, and its sign-off run"
 	@echo "signoff-rev2-top            release 2.0: the top to GDS, its feed points and their bad input, its sign-off run"
+	@echo "test-port-buffers           the port-buffer mend on the 2.0 top's placement, with two ports broken on purpose"
 	@echo "pictures-rev2               release 2.0's pictures in doc/images: the merged block GDS and the routed partition"
 	@echo "feed-points-rev2            the 2.0 top's feed points, written again from its routed DEF"
 	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.0 top, with frozen and equiv sign-off"

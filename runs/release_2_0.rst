@@ -126,7 +126,9 @@ none of the new settings and rebuilt as before.
   port's buffer into a buffer tree. The place stage now buffers a port net
   again where repair left logic on it (``flow/lib/ports.tcl``); it
   buffered ``ring_in_data[0]`` and no other port, and ``electrical``
-  passed.
+  passed. ``make test-port-buffers`` breaks an output port and an input
+  port on the placed 2.0 top and sees each buffered again; it passed after
+  the run, and it is not part of ``make ci``.
 - Flat hold at fast missed by 0.001 ns on ``trk_data[8]``. Port budgets in
   flat timing count from every register's mean arrival, which lay 0.07 ns
   after the top's own at fast. The flow now repairs hold at the 66 track
@@ -140,7 +142,9 @@ The synthesized top also differs from the development one. The
 development top's netlist had been made against an earlier 2.0
 partition's views, because the top's synthesis stamp did not name them
 (22,866 cells against 22,696 from this clean build). Commit ``5227c1d``
-adds them to the stamp. A clean build was never affected.
+adds them to the stamp. A clean build was never affected: after that
+commit the working tree's top synthesized again to the release run's
+netlist and placement, byte for byte.
 
 Extra DRC rules
 ---------------

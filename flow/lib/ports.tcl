@@ -38,7 +38,7 @@ proc port_hold_release {budget} {
 # Setup repair can take an input port's buffer into a new buffer tree and leave the port net
 # driving registers directly. Each input port net whose loads are not all buffers gets a buffer
 # after the port again, and each output port whose net has another load, or a driver that is not a
-# buffer, gets a buffer before the port. Clock ports and constant ports are left out.
+# buffer, gets a buffer before the port. The ports named in skip_ports (the clocks) are left out.
 proc mend_port_buffers {buffer_cell buffer_pattern skip_ports} {
     set block [ord::get_db_block]
     set mended 0

@@ -72,3 +72,11 @@ test-equivalence: $(HQ_BUILD)/equivalence/proved
 
 test-flow: test-cells test-stage-checks test-check-floorplan test-equivalence
 .PHONY: test-flow
+
+# Port-buffer mend of release 2.0's top, on its placed database with two ports broken on purpose
+test-port-buffers:
+	$(MAKE) --no-print-directory $(TF2)-place
+	$(call expect_pass,port_buffers,env PORT_TEST_DB=$(abspath $(TF2_BUILD)/place.odb) MACRO_LEFS='$(MACRO_LEFS) $(HQ2_BUILD)/views/$(HQ).lef' \
+	    LIB_SLOW='$(LIB_SLOW) $(HQ2_BUILD)/views/$(HQ)_slow.lib' \
+	    $(LAYPNR) -exit -no_init -no_splash $(FLOW_TESTS)/port_buffers.tcl)
+.PHONY: test-port-buffers
