@@ -247,20 +247,22 @@ signoff-top-extra-drc: signoff-extra-drc-$(TF)
 include flow/handoff.mk
 
 # README pictures, drawn from the merged GDS and the routed partition
-pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png flow/lib/gds_picture.py
+# $(call draw_pictures,block GDS,routed partition PNG,name suffix)
+define draw_pictures
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/gds_picture.py \
-	    -rd gds=$(BUILD)/track_finder/final/track_finder.gds -rd png=doc/images/track_finder.png -rd width=1200
-	convert $(HQ_BUILD)/routed.png -resize 800x -colors 48 -strip doc/images/hough_quadrant.png
+	    -rd gds=$(1) -rd png=doc/images/track_finder$(3).png -rd width=1200
+	convert $(2) -resize 800x -colors 48 -strip doc/images/hough_quadrant$(3).png
+endef
+
+pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png flow/lib/gds_picture.py
+	$(call draw_pictures,$(BUILD)/track_finder/final/track_finder.gds,$(HQ_BUILD)/routed.png,)
 .PHONY: pictures
 
-# Release 2.0's pictures, the same way
+# Release 2.0's pictures; both levels are built by sub-makes
 pictures-rev2:
 	$(MAKE) --no-print-directory $(TF2)-gds $(HQ2)-routed-picture
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/lib/gds_picture.py \
-	    -rd gds=$(TF2_BUILD)/final/track_finder.gds -rd png=doc/images/track_finder_rev2.png -rd width=1200
-	convert $(HQ2_BUILD)/routed.png -resize 800x -colors 48 -strip doc/images/hough_quadrant_rev2.png
+	$(call draw_pictures,$(TF2_BUILD)/final/track_finder.gds,$(HQ2_BUILD)/routed.png,_rev2)
 .PHONY: pictures-rev2
 
 help:

@@ -72,20 +72,17 @@ test-area-power:
 # area-power-release (AREA_POWER_BUILD at the 1.3 run) and area-power-rev2 (in the 2.0 run)
 RELEASE_1_3_BUILD ?= $(BUILD)
 RELEASE_2_0_BUILD ?= $(BUILD)
-release_own_results = $(subst $(eval) ,$(comma),$(sort $(wildcard $(1)/own_checks/$(2)/signoff/*/*.txt)))
 comma := ,
+release_own_results = $(subst $(eval) ,$(comma),$(sort $(wildcard $(1)/own_checks/$(2)/signoff/*/*.txt)))
+RELEASE_1_3_OWN = $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag)
+RELEASE_2_0_OWN = $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2)
 release-2-0-figures:
 	python3 scripts/release_compare.py --labels 1.3 2.0 --out runs/release_2_0_figures.rst \
 	    --source "the release runs of 1.3 (commit 08b884d) and 2.0 (commit f556154): sign-off reports, scripts/area_power.py on each run's files, and the own checks" \
-	    --level $(HQ) $(RELEASE_1_3_BUILD)/signoff/$(HQ)_spare_cells/report.json $(AREA_POWER_OUT)/release_$(HQ) \
-	        $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag) \
-	        $(RELEASE_2_0_BUILD)/signoff/$(HQ)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(HQ) \
-	        $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2) \
-	    --level $(TF) $(RELEASE_1_3_BUILD)/signoff/$(TF)_config_flag/report.json $(AREA_POWER_OUT)/release_$(TF) \
-	        $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag) \
-	        $(RELEASE_2_0_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(TF) \
-	        $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2) \
-	    --flat $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag) \
-	        $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2)
+	    --level $(HQ) $(RELEASE_1_3_BUILD)/signoff/$(HQ)_spare_cells/report.json $(AREA_POWER_OUT)/release_$(HQ) $(RELEASE_1_3_OWN) \
+	        $(RELEASE_2_0_BUILD)/signoff/$(HQ)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(HQ) $(RELEASE_2_0_OWN) \
+	    --level $(TF) $(RELEASE_1_3_BUILD)/signoff/$(TF)_config_flag/report.json $(AREA_POWER_OUT)/release_$(TF) $(RELEASE_1_3_OWN) \
+	        $(RELEASE_2_0_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(TF) $(RELEASE_2_0_OWN) \
+	    --flat $(RELEASE_1_3_OWN) $(RELEASE_2_0_OWN)
 
 .PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures

@@ -47,6 +47,23 @@ def number(text, path):
         fail(f"{path}: '{text}' is not a number")
 
 
+class OwnChecks:
+    """The result lines of one release's own checks."""
+
+    def __init__(self, label, paths):
+        self.label = label
+        self.lines = []
+        for path in paths:
+            self.lines += [line for line in read(path).splitlines()
+                           if re.search(r": (PASS|FAIL|REPORTED)", line)]
+
+    def line(self, pattern):
+        found = [line for line in self.lines if re.search(pattern, line)]
+        if not found:
+            fail(f"{self.label}: no own-check line matches '{pattern}'")
+        return found[0]
+
+
 class Release:
     def __init__(self, label, report, analysis, own):
         self.label = label
@@ -59,10 +76,7 @@ class Release:
         self.groups = {}
         for row in simple_table(table, "d. "):
             self.groups[row[0]] = number(row[1], table)
-        self.own = []
-        for path in own:
-            self.own += [line for line in read(path).splitlines()
-                         if re.search(r": (PASS|FAIL|REPORTED)", line)]
+        self.own = OwnChecks(label, own)
 
     def figure(self, name):
         figures = self.report.get("figures", {})
@@ -70,18 +84,13 @@ class Release:
             fail(f"{self.report_path}: no figure {name}")
         return figures[name]
 
-    def own_line(self, pattern):
-        found = [line for line in self.own if re.search(pattern, line)]
-        if not found:
-            fail(f"{self.label}: no own-check line matches '{pattern}'")
-        return found[0]
 
 
-def own_figure(release, pattern, value):
-    line = release.own_line(pattern)
+def own_figure(checks, pattern, value):
+    line = checks.line(pattern)
     match = re.search(value, line)
     if not match:
-        fail(f"{release.label}: '{value}' not in '{line}'")
+        fail(f"{checks.label}: '{value}' not in '{line}'")
     verdict = re.search(r": (PASS|FAIL|REPORTED)", line).group(1)
     return match, verdict
 
@@ -98,8 +107,6 @@ def rows_for(before, after, level):
     classes += [name for name in after.classes if name not in before.classes]
     classes += [name for name in before.classes if name not in classes]
     for name in classes:
-        if name.startswith("standard cells") or name.startswith("total"):
-            continue
         first = before.classes.get(name)
         second = after.classes.get(name)
         add(f"{name}: cells, area", f"{first[0]:,.0f}, {first[1]:,.0f} um2" if first else "none",
@@ -129,7 +136,7 @@ def rows_for(before, after, level):
     hold = rf"hold buffers {level}: "
     cells = []
     for release in (before, after):
-        match, verdict = own_figure(release, hold, r"(\d+) buffers of (\d+) um2, ([0-9.]+)%")
+        match, verdict = own_figure(release.own, hold, r"(\d+) buffers of (\d+) um2, ([0-9.]+)%")
         cells.append(f"{int(match.group(1)):,}, {int(match.group(2)):,} um2, {match.group(3)}% ({verdict})")
     add("hold buffers (own check)", *cells)
     return rows
@@ -140,15 +147,15 @@ def flat_rows(before, after):
     for mode in ("func", "shift"):
         for corner in ("slow", "fast"):
             cells = []
-            for release in (before, after):
-                match, verdict = own_figure(release, rf"flat timing {mode} {corner}: ",
+            for checks in (before, after):
+                match, verdict = own_figure(checks, rf"flat timing {mode} {corner}: ",
                                             r"setup (-?[0-9.]+) ns, hold (-?[0-9.]+) ns")
                 cells.append(f"setup {float(match.group(1)):+.3f}, hold {float(match.group(2)):+.3f} ns ({verdict})")
             rows.append((f"flat timing, {mode}, {corner}", *cells))
     for corner in ("slow", "fast"):
         cells = []
-        for release in (before, after):
-            match, verdict = own_figure(release, rf"clock core_clk func {corner}: ",
+        for checks in (before, after):
+            match, verdict = own_figure(checks, rf"clock core_clk func {corner}: ",
                                         r"insertion ([0-9.]+) ns .*skew ([0-9.]+) ns")
             cells.append(f"{match.group(1)}, {match.group(2)} ns ({verdict})")
         rows.append((f"core_clk insertion and skew, flat, {corner}", *cells))
@@ -184,16 +191,10 @@ def main():
         after = Release(args.labels[1], report_after, analysis_after, own_after.split(","))
         text.append(list_table(f"{level}, {args.labels[0]} against {args.labels[1]}", args.labels,
                                rows_for(before, after, level)))
-    top_before = Release.__new__(Release)
-    top_after = Release.__new__(Release)
-    for release, files, label in ((top_before, args.flat[0], args.labels[0]), (top_after, args.flat[1], args.labels[1])):
-        release.label = label
-        release.own = []
-        for path in files.split(","):
-            release.own += [line for line in read(path).splitlines()
-                            if re.search(r": (PASS|FAIL|REPORTED)", line)]
+    flat_before = OwnChecks(args.labels[0], args.flat[0].split(","))
+    flat_after = OwnChecks(args.labels[1], args.flat[1].split(","))
     text.append(list_table(f"flat block, {args.labels[0]} against {args.labels[1]}", args.labels,
-                           flat_rows(top_before, top_after)))
+                           flat_rows(flat_before, flat_after)))
     Path(args.out).write_text("\n".join(text))
 
 
