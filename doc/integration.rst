@@ -19,15 +19,18 @@ committed files. Each figure below says which run gave it.
 Deliverables
 ------------
 
-``make handoff`` writes the views of release 2.0 into ``build/handoff/``
-from the routed layouts in ``build/hough_quadrant_rev2/`` and
-``build/track_finder_rev2/``. It does not build those layouts, so ``make
-signoff`` or ``make hough_quadrant_rev2-gds hough_quadrant_rev2-views
-track_finder_rev2-gds`` must come first. ``HANDOFF_RELEASE=1.3``,
-``HANDOFF_RELEASE=1.2``, ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0``
-writes that release's views into the same folder instead, from a clean
-checkout after the layouts that it depends on (see `Release 2.0`_,
-`Release 1.3`_, `Release 1.2`_ and `Release 1.1`_). No view needs this
+The signed-off hand-off is release 1.3, the newest release that passed
+sign-off at every level. ``make handoff`` writes its views into
+``build/handoff/`` from the routed layouts of the 1.2 partition and the
+1.3 top. It does not build those layouts, so ``make signoff`` must come
+first. Release 2.0 did not sign off (its cell area is over the goals at
+both levels, see `Release 2.0`_), so its views are written only when it is
+named: ``HANDOFF_RELEASE=2.0`` takes them from ``build/hough_quadrant_rev2/``
+and ``build/track_finder_rev2/``. ``HANDOFF_RELEASE=1.2``,
+``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0`` writes an earlier
+release's views into the same folder instead, from a clean checkout after
+the layouts that it depends on (see `Release 1.3`_, `Release 1.2`_ and
+`Release 1.1`_). No view needs this
 repository or the sign-off installation.
 The folder also holds ``contents.txt``, which lists every file with its
 size, what wrote it, the commit and the release, and ``checks.txt`` with the

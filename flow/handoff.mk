@@ -8,7 +8,11 @@
 # by flow/rev2.mk, whose base flow places the spares. HANDOFF_SOURCE may name any folder that holds a
 # routed top as the final stage leaves it, and HANDOFF_PARTITION_SOURCE one that holds a routed partition
 # with its views.
-HANDOFF_RELEASE ?= 2.0
+#
+# Without HANDOFF_RELEASE the hand-off is the newest release that signed off at every level. A release
+# that did not, such as 2.0 (cell area over its goals at both levels), is built only when it is named.
+HANDOFF_SIGNED_OFF := 1.3
+HANDOFF_RELEASE ?= $(HANDOFF_SIGNED_OFF)
 SPARE_BUILD ?= $(BUILD)/spare_cells
 SPARE_HQ_BUILD ?= $(SPARE_BUILD)/$(HQ)
 SPARE_TF_BUILD ?= $(SPARE_BUILD)/$(TF)
