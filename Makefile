@@ -58,6 +58,7 @@ include eco/segment_count/eco.mk
 include eco/spare_cells/spare_cells.mk
 include eco/metal_only/metal_only.mk
 include eco/config_flag/config_flag.mk
+include eco/area_revision/area_revision.mk
 include flow/rev2.mk
 
 # Metal-only stage on release 2.0's top
@@ -78,13 +79,14 @@ MO_FINAL_INPUTS_$(TF2) := $(TF2_SETTINGS)/clock.tcl $(TF2_SETTINGS)/final.tcl fl
 MO_SPARES_$(TF2) := $(TF2_BUILD)/spares/cells.tsv
 MO_REV2_FIX ?= $(MO_BUILD)/$(TF2)_fix
 
-$(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_REV2_FIX),$(TF2_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES),$(TF2_BUILD)/synth/$(TF).v,signoff/$(TF2).toml,$(TF2)))
+$(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_REV2_FIX),$(TF2_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES) $(AR_PATCHES),$(TF2_BUILD)/synth/$(TF).v,signoff/$(TF2).toml,$(TF2)))
 
 # Own checks, each shown to fail on a bad input
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
 include scripts/feed_points.mk
 include scripts/area_power.mk
+include scripts/port_compare.mk
 
 # Continuous integration: function and coverage at both levels, the partition through
 # global placement with its checks and equivalence, early sign-off of both
@@ -103,7 +105,7 @@ ci-own-checks: ci-early
 .PHONY: ci-own-checks
 .PHONY: ci
 
-ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied
+ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied
 	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
 	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
 	$(SIGNOFF) run signoff/track_finder_segment_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_segment_count
@@ -153,7 +155,7 @@ signoff:
 ifeq ($(SIGNOFF_LINES),1)
 	$(call signoff_steps,$(SIGNOFF_STEPS))
 else
-	$(MAKE) --no-print-directory cells $(SC_SRC)/applied $(CF_BUILD)/src/applied
+	$(MAKE) --no-print-directory cells $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-line-released signoff-line-rev2 || status=1; \
 	$(MAKE) --no-print-directory signoff-line-after || status=1; \
@@ -271,9 +273,9 @@ help:
 	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
 	@echo "signoff-top-extra-drc     the kit's extra DRC rules at the top, on the top's GDS as built"
 	@echo "signoff-extra-drc-CONFIG  the same on the GDS of signoff/CONFIG.toml (release 1.2: track_finder_spare_cells)"
-	@echo "handoff HANDOFF_RELEASE=2.0  the views of release 2.0, not signed off (or 1.2, 1.1, 1.0) instead of 1.3"
-	@echo "hough_quadrant_rev2-STAGE   release 2.0's partition through a stage (synth to final, gds, views)"
-	@echo "track_finder_rev2-STAGE     release 2.0's top through a stage"
+	@echo "handoff HANDOFF_RELEASE=2.1  the views of release 2.1 (or 1.2, 1.1, 1.0) instead of 1.3; 2.0 from its commit"
+	@echo "hough_quadrant_rev2-STAGE   release 2.1's partition through a stage (synth to final, gds, views)"
+	@echo "track_finder_rev2-STAGE     release 2.1's top through a stage"
 	@echo "area-power-release, area-power-rev2  cells, area and power by unit, class and group"
 	@echo "segment_count-gds           release 1.1: the segment-count ECO on the released top, to GDS"
 	@echo "test-segment_count          the ECO's checks on bad inputs and a run of its repair branch"

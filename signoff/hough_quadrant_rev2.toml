@@ -1,6 +1,6 @@
-# Histogram partition of release 2.0: the second base revision, built again on the same RTL for area and power
+# Histogram partition of release 2.1: the second base revision with the register-area revision of its RTL
 include = "signoff/hough_quadrant_rev2.limits.toml"
-design = "designs/hough_quadrant.json"
+design = "designs/hough_quadrant_rev2.json"
 
 [files]
 synth = "build/hough_quadrant_rev2/synth/hough_quadrant.v"

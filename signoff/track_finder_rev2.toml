@@ -1,6 +1,6 @@
-# Track finder top of release 2.0: the second base revision, release 1.3's function built again for area and power
+# Track finder top of release 2.1: the second base revision, release 1.3's function with the register-area revision of its RTL
 include = ["signoff/track_finder_rev2.limits.toml", "signoff/track_finder_rev2.feed_points.toml"]
-design = "designs/track_finder_config_flag.json"
+design = "designs/track_finder_rev2.json"
 
 [files]
 synth = "build/track_finder_rev2/synth/track_finder.v"
