@@ -7,7 +7,12 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. The
 first set (R1 to R11) was found against the plan. The second set (S1 to S7)
 was found against the revised design. Every fix is part of the
-specification and of *Track finder interfaces*.
+specification and of *Track finder interfaces*. The third set (T1 to T8)
+was found against the plan of release 2.1's register-area revision
+(specification, *Release 2.1*), before its patch was written, by a reviewer
+with no part in the plan. That reviewer wrote both changes into a scratch
+copy of 1.3's RTL and compared every port of the block and of each partition
+with 1.3's in every cycle of the bench's tests.
 
 The review also confirmed, without a finding, the SRAM read path (about 1.1
 to 1.6 ns of slack at slow), a forwarding depth of three writes, that port B
@@ -203,3 +208,87 @@ testbench.
      - a scratch run of the model on such events (704 cycles an event),
        and stall and edges, which show that back-pressure on the peak link
        loses nothing
+   * - T1
+     - Change A rebuilds a queue entry's home bits from the registered
+       ``quad``. If ``quad_id`` moves from 1 to 2 while segments are queued,
+       the partition reports them as quadrant 2's (two peak words, two edge
+       words) where 1.3 reports none.
+     - low
+     - Outside the interface, which ties ``quad_id`` at the top. The
+       partition ports table now says that ``quad_id`` may change only in
+       reset, and the home bits come from the registered ``quad``, never
+       from the pin.
+     - the port comparison's partition runs with ``quad_id`` held at 0 to
+       3 (``make port-compare``)
+   * - T2
+     - With ``test_mode`` low, a one-cycle pulse of ``scan_en`` in RTL
+       simulation opens every clock gate, so the queue entries and the
+       core's configuration set load out of turn and the traces of 1.3 and
+       2.1 part.
+     - low
+     - None. ``scan_en`` is high only in shift mode, which is left through
+       both resets, and in a netlist it selects the scan inputs anyway.
+       Both releases fail the bench on such a pulse.
+     - test_exit
+   * - T3
+     - No test of the bench places a ring reset inside the four-cycle
+       check after a copy. The bench's ring resets land before the copy or
+       reach the core after the apply, and four mutants of the check (apply
+       without checking, apply without the acknowledge, a one-cycle check,
+       apply without the count) pass every test. Change B leaves a torn copy
+       in use until the retry, so a patch that let an event or a broadcast
+       start in that window would go unseen.
+     - medium
+     - An own check injects a ring reset one core cycle after chosen copies,
+       compares the ports with 1.3's and asserts that the core's set is
+       stable while an event is in flight or the input is open. The bench
+       is locked for this release, so the better test waits for its next
+       change.
+     - ``make port-compare`` (ring-reset injection), and its bad input
+       ``make test-port-compare``
+   * - T4
+     - After change B a ring reset in the copy cycle leaves a torn or
+       metastable sample in the set that the linker, the fitter and the
+       broadcast read, where 1.3 kept it one register further back.
+     - low
+     - None needed. Those units read the set only with a valid, none is
+       valid from the request to the apply, and the retry overwrites the
+       sample. The crossing item ``u_ring_node.u_committed.*`` to
+       ``u_cfg_xfer.u_holding.*`` names the same flops and stays true.
+     - sign-off crossings and rtl at the top
+   * - T5
+     - The plan's flop counts hold (386 at the partition, 235 and a gate at
+       the top), but they leave the top about 5,700 um2 under its goal,
+       within the spread between layout runs.
+     - low
+     - The linker's hand-off select registers (T8) were taken as well.
+     - sign-off goals at both levels
+   * - T6
+     - The specification's *Histogram partition* still gives 12-bit queue
+       entries, and *Register ring and configuration loads* a copy that is
+       kept apart until it is applied.
+     - low
+     - Those sections describe releases 1.0 to 2.0. *Release 2.1* gives
+       what the revision changes.
+     - a read of the documents
+   * - T7
+     - The plan promises the same port values in every cycle, but the bench
+       checks words, not their cycles, and equivalence with 2.0 cannot be
+       proved because state is removed. A one-cycle check makes every apply
+       two cycles earlier and still passes the bench.
+     - medium
+     - An own check runs 1.3's and 2.1's RTL on every test of the bench and
+       on partition-alone random runs and compares every block and
+       partition port in every cycle.
+     - ``make port-compare``, and its bad inputs ``make
+       test-port-compare``
+   * - T8
+     - Not a fault: the linker's hand-off select registers (95 flops) copy
+       the selected slot of the hand-off bank, which is stable from the
+       select step to the compute step.
+     - low
+     - Taken into the revision as change C. The slot is read through the
+       bank's multiplexer and the select step is kept, so every port keeps
+       its cycle.
+     - the bench, ``make port-compare``, sign-off mutants and coverage at
+       the top

@@ -428,7 +428,8 @@ Partition ports
    * - ``quad_id``
      - in
      - 2
-     - quadrant number, tied at the top
+     - quadrant number, tied at the top; it may change only while
+       ``core_rst_n`` is asserted
    * - ``bc_valid``, ``bc_kind``, ``bc_data``
      - in
      - 1, 2, 16
