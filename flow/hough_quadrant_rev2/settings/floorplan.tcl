@@ -15,11 +15,13 @@ set outer_banks {u_bank0.u_macro u_bank1.u_macro}
 set inner_banks {u_bank2.u_macro u_bank3.u_macro}
 set port_strip_height 200.0
 
-# The inner banks stand one halo (rounded up to whole sites) in from the
-# core's side edges. The gaps beside them then hold no rows and serve as
-# routing channels from the east end of the port strip into the middle
-# band. Flush with the core, those gaps were under 3 um wide and overflowed.
-set inner_bank_inset 8.16
+# The inner banks stand in from the core's side edges. The gaps beside them
+# then hold no rows and serve as routing channels from the east end of the
+# port strip into the middle band. Flush with the core, those gaps were
+# under 3 um wide and overflowed. One halo (8.16 um) served release 2.0, but
+# 2.1's placement sends two tracks more up the east gap than it holds, so the
+# gap is 26 sites wide.
+set inner_bank_inset 12.48
 
 # Keep-outs around the banks; the pin side gets less so that the forwarding
 # and hold buffers can sit beside the pins.
