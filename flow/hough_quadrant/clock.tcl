@@ -26,7 +26,13 @@ read_sdc [flow_env SDC]
 
 if {[info exists bank_clock_advance]} {
     estimate_parasitics -placement
-    tap_banks_early [macro_instances $bank_clock_pattern] $bank_clock_pins core_clk $bank_clock_advance $tree_cluster_size
+    set floor ""
+    if {[info exists bank_clock_skew_max]} {
+        set floor [expr {[latest_register_clock core_clk $clock_gate_pattern] - $bank_clock_skew_max}]
+        puts [format "bank clock: no tap earlier than %.3f ns" $floor]
+    }
+    tap_banks_early [macro_instances $bank_clock_pattern] $bank_clock_pins core_clk $bank_clock_advance $tree_cluster_size \
+        $floor
 }
 
 if {[file exists [flow_settings spares.tcl]]} {

@@ -88,7 +88,11 @@ set corridor [odb::dbBlockage_create $block \
     [expr {[$east_box xMin] - $side}] $corridor_top]
 $corridor setMaxDensity $corridor_max_density
 
-cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side
+set row_options {}
+if {[info exists row_min_width]} {
+    lappend row_options -row_min_width $row_min_width
+}
+cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side {*}$row_options
 
 # Pins
 # The group holds the ports in interface order from west to east and ends

@@ -27,7 +27,26 @@ proc bank_net_loads {net} {
     expr {[llength [$net getITerms]] - 1}
 }
 
-proc tap_banks_early {banks clock_pins clock advance fanout_limit} {
+# A tap may also be held to no earlier than `skew_max` ns before the latest register clock pin. Full
+# nets are passed over on the way up, so the first free net that is early enough can lie several levels
+# higher, and a bank whose leaf was early already then spends more than the block's flat skew budget.
+# Such a bank stays on the last free net that keeps the bound, or on its own leaf net.
+proc latest_register_clock {clock gate_pattern} {
+    set latest ""
+    foreach pin [all_registers -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match $gate_pattern [get_property $cell ref_name]]} continue
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+        if {$clock ni [lmap object [get_property $pin clocks] { get_full_name $object }]} continue
+        set arrival [late_clock_arrival $pin $clock slow]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+proc tap_banks_early {banks clock_pins clock advance fanout_limit {floor ""}} {
     set block [ord::get_db_block]
     foreach bank $banks {
         set pins [lmap name $clock_pins {$bank findITerm $name}]
@@ -69,9 +88,13 @@ proc tap_banks_early {banks clock_pins clock advance fanout_limit} {
                 set net $upper
                 continue
             }
-            set chosen $upper
             set driver_pin [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"]
-            if {[late_clock_arrival $driver_pin $clock slow] <= $arrival - $advance} {
+            set upper_arrival [late_clock_arrival $driver_pin $clock slow]
+            if {$floor ne "" && $upper_arrival < $floor} {
+                break
+            }
+            set chosen $upper
+            if {$upper_arrival <= $arrival - $advance} {
                 break
             }
             set net $upper

@@ -18,3 +18,7 @@ set skew_target 0.5
 set bank_clock_pattern {u_bank*u_macro}
 set bank_clock_pins {A_CLK B_CLK}
 set bank_clock_advance 0.35
+# No bank is tapped more than this much before the latest register clock pin. In release 2.1's first
+# tree one bank, whose leaf was early already, climbed past full nets to a level-3 net and took the
+# partition's own skew to 0.78 ns, over the block's flat budget of 0.7 ns.
+set bank_clock_skew_max 0.5

@@ -22,6 +22,11 @@ set port_strip_height 200.0
 # 2.1's placement sends two tracks more up the east gap than it holds, so the
 # gap is 26 sites wide.
 set inner_bank_inset 12.48
+# That leaves row pieces 4.5 um wide beside the banks' keep-outs. Their
+# rails reach no TopMetal1 strap, so the grid builder gave them short straps
+# of their own, whose vias broke the TopVia1 width and space rules. Pieces
+# that narrow hold no useful logic and are cut.
+set row_min_width 10.0
 
 # Keep-outs around the banks; the pin side gets less so that the forwarding
 # and hold buffers can sit beside the pins.
