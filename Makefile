@@ -61,9 +61,9 @@ include eco/config_flag/config_flag.mk
 include eco/area_revision/area_revision.mk
 include flow/rev2.mk
 
-# Metal-only stage on release 2.0's top
-# The stage's second fix of release 1.3 (the flag one cycle late in trailer bit 10) is made on the 2.0
-# top, whose function is 1.3's. That top was built with the 2.0 partition's views and with settings
+# Metal-only stage on the second revision's top (release 2.1)
+# The stage's second fix of release 1.3 (the flag one cycle late in trailer bit 10) is made on the 2.1
+# top, whose function is 1.3's. That top was built with the 2.1 partition's views and with settings
 # and synthesis settings of its own, and its spare list is the one that its place stage wrote.
 $(foreach name,RTL SDC BOXES RESETS CLOCKS MACROS FLOW,$(eval MO_$(name)_$(TF2) := $(MO_$(name)_$(TF))))
 MO_SETTINGS_$(TF2) := $(TF2_SETTINGS)
@@ -113,7 +113,7 @@ ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied
 	$(SIGNOFF) run signoff/track_finder_spare_cells.toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/track_finder_spare_cells
 	$(SIGNOFF) run $(CF_SIGNOFF) --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_config_flag
 	$(SIGNOFF) run signoff/$(HQ2).toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/$(HQ2)
-	$(SIGNOFF) run signoff/$(TF2).toml --only lock,design -j $(SIGNOFF_CORES) --out $(CI)/$(TF2)
+	$(SIGNOFF) run signoff/$(TF2).toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/$(TF2)
 .PHONY: ci-function
 
 ci-early: $(HQ_BUILD)/global_place.odb
@@ -131,14 +131,15 @@ ci-early: $(HQ_BUILD)/global_place.odb
 #    spare-cell ECOs on the released partition and on the segment-count top, then the configuration
 #    flag's metal-only ECO on the spare-cell top, then the project's own checks across the four
 #    hierarchies;
-#  - release 2.0: the partition, then the top.
-# Release 2.0's own checks and the metal-only stage's second fix on the 2.0 top follow once both lines
-# have ended, since the own checks of the two lines share their cell models. Every step runs even
+#  - release 2.1: the partition, then the top.
+# Release 2.1's own checks, the port comparison of its RTL with 1.3's (and its bad inputs) and the
+# metal-only stage's second fix on the 2.1 top follow once both lines have ended, since the own checks
+# of the two lines share their cell models. Every step runs even
 # after one fails, and the target fails if any did. SIGNOFF_LINES=1 runs every step in one line.
 SIGNOFF_STEPS_RELEASED := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
     signoff-config-flag own-checks own-checks-segment-count own-checks-spare-cells own-checks-config-flag
 SIGNOFF_STEPS_REV2 := signoff-rev2-partition signoff-rev2-top
-SIGNOFF_STEPS_AFTER := own-checks-rev2 $(MO)-rev2-fix-signoff
+SIGNOFF_STEPS_AFTER := own-checks-rev2 port-compare test-port-compare $(MO)-rev2-fix-signoff
 SIGNOFF_STEPS := $(SIGNOFF_STEPS_RELEASED) $(SIGNOFF_STEPS_REV2) $(SIGNOFF_STEPS_AFTER)
 SIGNOFF_LINES ?= 2
 
@@ -215,7 +216,7 @@ signoff-config-flag:
 	$(MAKE) --no-print-directory test-metal_eco
 .PHONY: signoff-config-flag
 
-# Release 2.0: both levels built again with settings of their own, the partition's sign-off first,
+# Release 2.1: both levels built again with settings of their own, the partition's sign-off first,
 # since the top's levels check reads its report. The top's outline is its own, and so are its feed points.
 signoff-rev2-partition:
 	$(MAKE) --no-print-directory $(HQ2)-gds
@@ -261,7 +262,7 @@ pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png fl
 	$(call draw_pictures,$(BUILD)/track_finder/final/track_finder.gds,$(HQ_BUILD)/routed.png,)
 .PHONY: pictures
 
-# Release 2.0's pictures; both levels are built by sub-makes
+# Release 2.1's pictures; both levels are built by sub-makes
 pictures-rev2:
 	$(MAKE) --no-print-directory $(TF2)-gds $(HQ2)-routed-picture
 	$(call draw_pictures,$(TF2_BUILD)/final/track_finder.gds,$(HQ2_BUILD)/routed.png,_rev2)
@@ -284,13 +285,16 @@ help:
 	@echo "own-checks-segment-count    own checks on the partition and the ECO's top"
 	@echo "own-checks-spare-cells      own checks on the 1.2 partition and top, the spare-cell plan check among them"
 	@echo "own-checks-config-flag      own checks on the 1.2 partition and the 1.3 top, the flag's spares from its mapping"
-	@echo "own-checks-rev2             own checks on the 2.0 partition and top, spares against each level's 2.0 plan"
-	@echo "signoff-rev2-partition      release 2.0: the partition to GDS and views, and its sign-off run"
-	@echo "signoff-rev2-top            release 2.0: the top to GDS, its feed points and their bad input, its sign-off run"
-	@echo "test-port-buffers           the port-buffer mend on the 2.0 top's placement, with two ports broken on purpose"
-	@echo "pictures-rev2               release 2.0's pictures in doc/images: the merged block GDS and the routed partition"
-	@echo "feed-points-rev2            the 2.0 top's feed points, written again from its routed DEF"
-	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.0 top, with frozen and equiv sign-off"
+	@echo "own-checks-rev2             own checks on the 2.1 partition and top, spares against each level's plan"
+	@echo "signoff-rev2-partition      release 2.1: the partition to GDS and views, and its sign-off run"
+	@echo "signoff-rev2-top            release 2.1: the top to GDS, its feed points and their bad input, its sign-off run"
+	@echo "test-port-buffers           the port-buffer mend on the 2.1 top's placement, with two ports broken on purpose"
+	@echo "pictures-rev2               release 2.1's pictures in doc/images: the merged block GDS and the routed partition"
+	@echo "feed-points-rev2            the 2.1 top's feed points, written again from its routed DEF"
+	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.1 top, with frozen and equiv sign-off"
+	@echo "area_revision-sources       release 2.1's RTL: release 1.3's with the register-area patch, and 1.3's bench"
+	@echo "port-compare                1.3's and 2.1's RTL compared at every block and partition port in every cycle"
+	@echo "test-port-compare           the port comparison on two bad copies of 2.1's RTL, each of which it must reject"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"
 	@echo "spare_cells-picture         README pictures of the spare clusters at both levels"
 	@echo "test-metal_eco              metal-only ECO on scratch changes at both levels: frozen and equiv sign-off, and the mapping's refusals"

@@ -510,3 +510,131 @@ on a patched copy of the sources:
        ``bench_cycles_per_event`` 367, 22.5 s for the twelve runs
 
 Gate-level runs of the new stimulus were not part of these runs.
+
+Release 2.1 port comparison
+---------------------------
+
+Release 2.1 removes state from release 1.3's RTL: the home bits of the
+partition's queue entries, the core's second copy of the configuration set
+and the linker's hand-off select registers. Equivalence with 1.3 therefore
+cannot be proved, and the revision promises instead that every port of the
+block and of each partition keeps its value in every cycle. ``make
+port-compare`` checks that promise in simulation, as findings T3 and T7 of
+*Track finder design review* ask.
+
+A wrapper bench instantiates the locked testbench unchanged. Once a core
+cycle it writes one trace line holding every port of ``track_finder`` and
+every port of the four partitions, inputs and outputs, leaving out only
+``core_clk``. The line is written at the end of the time step of each
+falling edge of ``core_clk``, once the bench's inputs have settled. Both
+releases run in the four-state simulator from X, two runs at a time. A pair
+of runs passes only if the two traces are identical line for line. A
+missing or unparsed trace, a crash or a run over 60 s fails the pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - part
+     - runs
+     - what must hold
+   * - block traces
+     - every test of the bench at seeds 1 to 3, and ring_reset at seeds 4
+       to 11 as well, because its ring clock phase repeats every 11 seeds
+       (44 pairs)
+     - identical traces, ``BENCH PASS`` in both runs, the core's set held
+       while busy
+   * - ring reset in the check
+     - a ring reset 1 ns after the core edge that follows copy 2 or 3 of
+       commit and copy 2, 3 or 5 of loads (counted from power-up), held for
+       four ring cycles, at seeds 1 to 3 (15 pairs)
+     - identical traces, the same count of bench failures after the reset,
+       the core's set held while busy
+   * - partition traces
+     - ``hough_quadrant`` alone with ``quad_id`` held at 0 to 3, at seeds 1
+       to 3, each run 150 random events with tracks placed mostly near a
+       quadrant edge, full configuration sequences between events, random
+       ``pk_ready`` and one core reset in mid-run (12 pairs)
+     - identical traces
+
+In the block runs the core's set (``cfg`` of ``u_cfg_xfer``) must not
+change across an edge at which ``in_flight`` is not 0, or ``in_event``,
+``seg_ready`` or ``config_busy`` of ``event_ctl`` is high, on either side
+of the edge. Edges in core reset, in scan shift and before the first reset
+are not judged.
+
+The bench does not know of the injected reset. The ring reset returns the
+committed set to its reset values, so the bench's checks fail from then on,
+in both releases alike. The wrapper takes the bench's failure count over at
+every falling edge, so that each run goes on to the end of its test. This
+reads the bench's own failure count and ring reset, so a change of the
+bench may need the wrapper changed as well.
+
+The check was run on commit ``dcf02f5``, in 2 min 41 s of wall time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - pairs
+     - core cycles per release
+     - result
+   * - block traces
+     - 44
+     - 654,122
+     - identical, the bench passed in all 88 runs
+   * - ring reset in the check
+     - 15
+     - 127,893
+     - identical, 3,110 to 7,508 cycles observed after each reset
+   * - partition traces
+     - 12
+     - 457,555
+     - identical
+
+The core's set itself may differ between the releases. In every load,
+2.1's set changes four cycles before 1.3's. After an injected reset, 2.1
+keeps the discarded copy until the retry's copy, for up to 54 cycles, while
+every port stays the same.
+
+``make test-port-compare`` runs the same check on two patched copies of
+2.1's RTL, in 4 min 33 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - block traces
+     - ring reset in the check
+     - partition traces
+   * - lower-class entries rebuilt with offset +1 instead of -1
+     - fail, 44 of 44 (workload from cycle 1161)
+     - fail, 15 of 15
+     - fail, 12 of 12
+   * - copy applied after the check without the acknowledge
+     - pass
+     - fail, 15 of 15 (an extra configuration broadcast six cycles
+       after the reset)
+     - pass
+
+The second bad input passes every test of the bench, which is why the
+injected resets are needed.
+
+The following are not covered:
+
+* Ring resets at other copies or other offsets from the copy, and core
+  resets inside the check, apart from those the bench makes itself.
+* A change of ``quad_id`` while ``core_rst_n`` is asserted, which the
+  interface allows, and ``scan_en`` pulses in functional operation
+  (finding T2).
+* The partition runs are only compared with each other, not with the
+  model.
+* The check on the core's set was not seen to fire on either bad input.
+  It fired in a scratch copy that raised the load request without waiting
+  for the pipeline to be idle, which is not among the committed bad inputs.
+* ring_reset at seed 9 starts its registers at 0. From X, the bench's own
+  check at cycle 22 falls on the same edge as the core reset and sees
+  ``seg_ready`` still unknown, in both releases.
+* Netlists, torn captures and metastability (see `Not covered by
+  simulation`_). The clock gate is a behavioural latch model, and the SRAMs
+  use the kit's behavioural model.
