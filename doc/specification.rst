@@ -1030,3 +1030,107 @@ At 52% starting utilization that gives the same outline as release 1.0's,
 1,600 x 1,000 um, so the partition keeps it. The block is smaller because
 its top's region east of the partitions is 640 um wide instead of 700:
 3,900 x 2,065 um (1.89:1).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's second revision of both levels with fewer
+registers. Release 2.0 missed its cell-area goals at both levels after four
+layout measures each (12,639 um2 over at the partition and 9,284 um2 at the
+top in the run record *Release 2.0 run*), and registers are 64% and 58% of
+the two levels' cell area (*Area and power of release 1.3*). Every flop is already the smallest scan flop
+with reset on the approved list (63.5 um2), so the remaining saving had to
+come from the number of flops. The revision is one RTL patch, applied to a
+copy after the segment-count and configuration-flag patches. Every port of
+the block and of the partition behaves as in release 1.3, in every cycle,
+and the targets and limits are 2.0's.
+
+Register decisions
+~~~~~~~~~~~~~~~~~~
+
+Each large register group of the area record was held against this
+specification and *Track finder interfaces*. Three can go with no change
+at any port. The savings count scan flops at 63.5 um2 and clock gates at
+31.8 um2, before the layout's buffers and clock tree.
+
+====================================  ===============================================  ==========  ==========
+group                                 decision                                         flops       um2
+====================================  ===============================================  ==========  ==========
+``u_bc_rx`` queue entries (2,304)     an entry keeps azimuth bits 9:0; bits 11:10      -386        -24,511
+                                      are the home quadrant, which the class fixes
+                                      (own ``quad``, lower ``quad - 1``, upper
+                                      ``quad + 1``), and are rebuilt on the way
+                                      out; the class register's bits 11:10 go too
+``u_cfg_xfer`` applied set (235)      removed; the copy is the set in use from the     -235        -14,954
+                                      moment it is taken (see below)                   and a gate
+``u_linker`` hand-off select (95)     removed; the fitter's offset and compute steps   -95         -6,064
+                                      read the selected slot through the hand-off      and a gate
+                                      bank's multiplexer
+``u_scan`` window and skid (960)      kept; the three rows of counts and the skid      0           0
+                                      buffer are what the scan pipeline holds
+fill engines (375 each)               kept; the read-modify-write loop's four stages   0           0
+                                      and the three writes in flight
+``u_bc_rx`` counts and flags          kept; the queue depth and overflow behaviour     0           0
+``u_ring_node`` staging, committed    kept; reads return the staging set and the core  0           0
+                                      must not see writes made after a commit
+``u_peak_merge`` lists, edge tables   kept; sized by "Candidates" and "Edge rule"      0           0
+``u_linker`` predictions, distances   kept; one per slot and superlayer                0           0
+``u_fitter`` pipeline                 kept; the multiplier's and divider's stages      0           0
+====================================  ===============================================  ==========  ==========
+
+The partition loses 386 flops and the top 330 flops and two clock gates.
+Neither level gains a clock gate, no flop leaves a scan chain, and the
+spare plan, the hold margins, the goals and the limits are unchanged.
+
+Why the ports keep their cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A queue entry is read only while its index is below its class's count,
+and the counts are cleared with the half, so an entry never written since
+the release of its half never reaches a bank. ``quad`` follows the tied
+``quad_id``, which may change only in reset (*Track finder interfaces*,
+partition ports). The fill engine's bin bits 9:3 come from the entry's low
+ten bits alone, so its group registers take the same values as before.
+
+The core's configuration set now changes at the copy, four cycles before
+the apply, and after a discarded copy it holds that copy until the retry.
+No unit reads it in between. The request rises only while the pipeline is
+idle, ``load_wanted`` stays high until the apply and keeps the input closed
+and every event out, and the broadcast sends the threshold and slopes to
+the partitions only after ``cfg_applied``, as before. The trailer flag is
+still set on ``cfg_applied``.
+
+The hand-off bank loads only while the hand-off is idle, and the slot
+index steps only when the fitter takes a slot, so the selected slot is
+stable from the select step to the compute step, which are the only steps
+that read it.
+
+Layout
+~~~~~~
+
+Both levels keep release 2.0's settings, outlines and measures, with three
+changes at the partition that 2.1's netlist needed:
+
+- The inner banks stand 12.48 um in from the core's sides instead of
+  8.16 um. The gap beside each inner bank carries the port strip's wires
+  into the middle band, and 2.1's first global route left the east gap two
+  tracks short on 20 gcell edges.
+- Row pieces narrower than 10 um are cut. The wider inset left 4.5 um row
+  pieces beside the banks' keep-outs, whose rails reached no TopMetal1
+  strap. The grid builder gave them short straps of their own, and their
+  vias failed the TopVia1 width and space rules.
+- An early bank tap may go no earlier than 0.5 ns before the latest
+  register clock pin. In one 2.1 tree a bank climbed past full nets to a
+  level-3 net and took the partition's own skew to 0.78 ns, over the
+  block's flat budget of 0.7 ns. In the final 2.1 tree no free net keeps
+  that bound, so all four banks stay on their own leaves and hold repair
+  puts more buffers before them (1,323 against 2.0's 1,189). Those buffers
+  took one global-routing edge at the corridor's north end a track over,
+  so Metal3 keeps 0.35 of its tracks instead of 0.4.
+
+The partition keeps release 1.0's outline of 1,600 x 1,000 um. Its start
+utilization is 50.2%, within the floorplan check's 52% +/- 2%. A
+partition 975 um tall would take the start back to about 52%, but the gaps
+and the corridor already needed the changes above at 1,000 um, and the
+block would need its pins, straps and feed points drawn again, so neither
+outline nor the ``die_area_um2`` goal moved.

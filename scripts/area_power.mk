@@ -32,7 +32,7 @@ area-power-release:
 	    --partition hough_quadrant=$(AREA_POWER_REL)/signoff/hough_quadrant_spare_cells \
 	    --signoff $(AREA_POWER_REL)/signoff/track_finder_config_flag --out $(AREA_POWER_OUT)/release_track_finder
 
-# Release 2.0
+# Second revision (release 2.1 in this checkout)
 area-power-rev2:
 	$(area_power) --build $(BUILD)/hough_quadrant_rev2 --stages $(AREA_POWER_PARTITION_STAGES) \
 	    --signoff $(BUILD)/signoff/hough_quadrant_rev2 --out $(AREA_POWER_OUT)/rev2_hough_quadrant
@@ -85,4 +85,25 @@ release-2-0-figures:
 	        $(RELEASE_2_0_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(TF) $(RELEASE_2_0_OWN) \
 	    --flat $(RELEASE_1_3_OWN) $(RELEASE_2_0_OWN)
 
-.PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures
+# Release 2.1's tables: 2.1 against 2.0 and against 1.3. The second revision's folders of one build hold
+# one release, so 2.0's files come from its own run's build folder, and 1.3's analysis from
+# area-power-release. RELEASE_2_1_FIGURES and RELEASE_2_1_SOURCE name the output and the runs.
+RELEASE_2_1_BUILD ?= $(BUILD)
+RELEASE_2_1_OWN = $(call release_own_results,$(RELEASE_2_1_BUILD),$(TF)_rev2)
+RELEASE_2_1_FIGURES ?= runs/release_2_1_figures.rst
+RELEASE_2_1_SOURCE ?= the release runs of 1.3 (commit 08b884d), 2.0 (commit f556154) and 2.1
+# $(call release_2_1_table,label before,report folder before,analysis before,own checks before,output)
+define release_2_1_table
+	python3 scripts/release_compare.py --labels $(1) 2.1 --out $(5) --source "$(RELEASE_2_1_SOURCE)" \
+	    --level $(HQ) $(2)/$(HQ)$(6)/report.json $(3)_$(HQ) $(4) \
+	        $(RELEASE_2_1_BUILD)/signoff/$(HQ)_rev2/report.json $(RELEASE_2_1_BUILD)/analysis/rev2_$(HQ) $(RELEASE_2_1_OWN) \
+	    --level $(TF) $(2)/$(TF)$(7)/report.json $(3)_$(TF) $(4) \
+	        $(RELEASE_2_1_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_1_BUILD)/analysis/rev2_$(TF) $(RELEASE_2_1_OWN) \
+	    --flat $(4) $(RELEASE_2_1_OWN)
+endef
+
+release-2-1-figures:
+	$(call release_2_1_table,2.0,$(RELEASE_2_0_BUILD)/signoff,$(RELEASE_2_0_BUILD)/analysis/rev2,$(RELEASE_2_0_OWN),$(RELEASE_2_1_FIGURES:.rst=_2_0.rst),_rev2,_rev2)
+	$(call release_2_1_table,1.3,$(RELEASE_1_3_BUILD)/signoff,$(AREA_POWER_OUT)/release,$(RELEASE_1_3_OWN),$(RELEASE_2_1_FIGURES:.rst=_1_3.rst),_spare_cells,_config_flag)
+
+.PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures release-2-1-figures
