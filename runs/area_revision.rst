@@ -240,6 +240,14 @@ Targets
      - 3,900 x 2,065 um
      - floorplan check, sign-off goals
 
+The kit's extra DRC rules passed at both levels on the development GDS
+(``make signoff-extra-drc-hough_quadrant_rev2``, 1,602 s, and ``make
+signoff-extra-drc-track_finder_rev2``, 1,920 s, at 3 cores each), and
+``make test-port-buffers`` passed on the 2.1 top's placement. With this
+checkout's stage scripts, release 1.0's partition and top rebuilt to their
+recorded DEFs (``9df810a8...`` and ``6e969df1...``). The ECO releases 1.1
+to 1.3 on top of them were not rebuilt here.
+
 What was not run or is open
 ---------------------------
 
