@@ -27,10 +27,11 @@ proc bank_net_loads {net} {
     expr {[llength [$net getITerms]] - 1}
 }
 
-# A tap may also be held to no earlier than `skew_max` ns before the latest register clock pin. Full
-# nets are passed over on the way up, so the first free net that is early enough can lie several levels
-# higher, and a bank whose leaf was early already then spends more than the block's flat skew budget.
-# Such a bank stays on the last free net that keeps the bound, or on its own leaf net.
+# A tap may also be held to a floor, an arrival that it must not beat (the caller takes the latest
+# register clock pin less a skew bound). Full nets are passed over on the way up, so the first free net
+# that is early enough can lie several levels higher, and a bank whose leaf was early already then
+# spends more than the block's flat skew budget. Such a bank stays on the last free net at or after the
+# floor, or on its own leaf net.
 proc latest_register_clock {clock gate_pattern} {
     set latest ""
     foreach pin [all_registers -clock_pins] {
