@@ -245,8 +245,10 @@ The kit's extra DRC rules passed at both levels on the development GDS
 signoff-extra-drc-track_finder_rev2``, 1,920 s, at 3 cores each), and
 ``make test-port-buffers`` passed on the 2.1 top's placement. With this
 checkout's stage scripts, release 1.0's partition and top rebuilt to their
-recorded DEFs (``9df810a8...`` and ``6e969df1...``). The ECO releases 1.1
-to 1.3 on top of them were not rebuilt here.
+recorded DEFs (``9df810a8...`` and ``6e969df1...``), and so did the ECO
+releases on them: 1.1's top (``cab90645...``), 1.2's partition and top
+(``61e9bd4e...``, ``ba6e8b18...``) and 1.3's top (``41bde3f5...``), on
+``f208db8``. None of the 1.x levels was signed off again here.
 
 What was not run or is open
 ---------------------------
