@@ -597,8 +597,8 @@ The core's set itself may differ between the releases. In every load,
 keeps the discarded copy until the retry's copy, for up to 54 cycles, while
 every port stays the same.
 
-``make test-port-compare`` runs the same check on two patched copies of
-2.1's RTL, in 4 min 33 s:
+``make test-port-compare`` runs the same check on three patched copies of
+2.1's RTL, in 4 min 21 s on commit ``f208db8`` with the third added:
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +616,12 @@ every port stays the same.
      - fail, 15 of 15 (an extra configuration broadcast six cycles
        after the reset)
      - pass
+   * - load request raised without waiting for the pipeline to be idle
+     - fail, 44 of 44, and 32 pairs over all parts name the held-set
+       assertion (first at cycle 4445 of commit, with three events in
+       flight)
+     - fail, 15 of 15
+     - pass
 
 The second bad input passes every test of the bench, which is why the
 injected resets are needed.
@@ -629,9 +635,6 @@ The following are not covered:
   (finding T2).
 * The partition runs are only compared with each other, not with the
   model.
-* The check on the core's set was not seen to fire on either bad input.
-  It fired in a scratch copy that raised the load request without waiting
-  for the pipeline to be idle, which is not among the committed bad inputs.
 * ring_reset at seed 9 starts its registers at 0. From X, the bench's own
   check at cycle 22 falls on the same edge as the core reset and sees
   ``seg_ready`` still unknown, in both releases.

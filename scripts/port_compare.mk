@@ -20,7 +20,7 @@ PORT_BLOCK_release_2_1 := designs/track_finder_rev2.json
 PORT_PARTITION_release_2_1 := designs/hough_quadrant_rev2.json
 PORT_DATA_release_2_1 := $(AR_SRC)/tests/cases
 PORT_NAME_release_2_1 := 2.1
-PORT_BAD := bad_a bad_b
+PORT_BAD := bad_a bad_b bad_c
 $(foreach bad,$(PORT_BAD),$(eval PORT_BLOCK_$(bad) := $(PORT_BLOCK_release_2_1)) \
     $(eval PORT_PARTITION_$(bad) := $(PORT_PARTITION_release_2_1)) $(eval PORT_DATA_$(bad) := $(PORT_DATA_release_2_1)) \
     $(eval PORT_RTL_$(bad) := $(PORT_TEST_BUILD)/source/$(bad)/rtl) $(eval PORT_NAME_$(bad) := 2.1 $(bad)))
@@ -148,8 +148,11 @@ port-compare: $(CF_BUILD)/src/applied $(AR_SRC)/applied
 
 # Bad inputs
 # Bad B passes every test of the locked bench and fails only where a ring reset lands in the check.
+# Bad C copies the configuration while events are in flight, which the held-set assertion must name in
+# a pair's result; the summary gives only the first reason of a part's first pairs.
 PORT_BAD_FAILS_bad_a := block traces: FAIL
 PORT_BAD_FAILS_bad_b := ring reset in the check: FAIL
+PORT_BAD_FAILS_bad_c := cfg changed [0-9]+ times while busy
 
 $(PORT_TEST_BUILD)/source/%/rtl/applied: $(AR_SRC)/applied $(PORT_CASES)/%.patch
 	rm -rf $(@D) && mkdir -p $(dir $(@D))
@@ -162,7 +165,7 @@ define port_expect_failure
 	@if $(call port_summary,$(PORT_TEST_BUILD),$(1)) > $(PORT_TEST_BUILD)/$(1).out; then \
 	    cat $(PORT_TEST_BUILD)/$(1).out; echo "test-port-compare: $(1) passed the check"; exit 1; fi
 	@cat $(PORT_TEST_BUILD)/$(1).out
-	@grep -q -E '$(PORT_BAD_FAILS_$(1))' $(PORT_TEST_BUILD)/$(1).out \
+	@grep -q -E '$(PORT_BAD_FAILS_$(1))' $(PORT_TEST_BUILD)/$(1).out $(PORT_TEST_BUILD)/compare_$(1)/*/*.result \
 	    || { echo "test-port-compare: $(1) failed, but not with $(PORT_BAD_FAILS_$(1))"; exit 1; }
 	@echo "test-port-compare: $(1) fails the check as it must"
 
