@@ -250,6 +250,12 @@ releases on them: 1.1's top (``cab90645...``), 1.2's partition and top
 (``61e9bd4e...``, ``ba6e8b18...``) and 1.3's top (``41bde3f5...``), on
 ``f208db8``. None of the 1.x levels was signed off again here.
 
+The hand-off default was tried before any of this, on ``97bbc71`` in a
+copy of release 2.0's release-run build: ``make handoff test-handoff``
+without ``HANDOFF_RELEASE`` wrote release 1.3, its read-back passed and
+each of the 13 bad inputs was rejected (``area_revision_handoff_default.txt``
+beside this record).
+
 What was not run or is open
 ---------------------------
 
