@@ -54,6 +54,7 @@ endef
 
 include flow/hough_quadrant/partition.mk
 -include flow/track_finder.mk
+include eco/sources.mk
 include eco/segment_count/eco.mk
 include eco/spare_cells/spare_cells.mk
 include eco/metal_only/metal_only.mk

@@ -98,23 +98,12 @@ $(4)/%: export FLOW_BUILD = $(abspath $(4))
 $(4)/%: export SDC = $(abspath $(MO_SDC_$(9)))
 $(4)/%: export FLOW_SETTINGS = $(abspath $(MO_SETTINGS_$(9)))
 
-# Patched sources
-# The released RTL, bench, model and vector generator are copied and patched, the level's base
-# patches first.
+# Patched sources, the level's base patches first
 $(4)/src.inputs: FORCE
-	$$(call stamp,$$@,$(SC_RELEASED_FILES) $(6) $(3) $(MO_DIR)/metal_only.mk,)
+	$$(call stamp,$$@,$(SC_RELEASED_FILES) $(6) $(3) $(MO_DIR)/metal_only.mk $(PATCH_SOURCES_MK),)
 
 $(4)/src/applied: $(4)/src.inputs
-	rm -rf $(4)/src.part
-	mkdir -p $(4)/src.part/tests
-	cp -r rtl tb model $(4)/src.part/
-	cp tests/gen_cases.py $(4)/src.part/tests/
-	for patch in $(6) $(3); do \
-	    patch -d $(4)/src.part -p1 --no-backup-if-mismatch --forward --batch < $$$$patch || exit 1; done
-	python3 $(4)/src.part/tests/gen_cases.py --out $(4)/src.part/tests/cases > $(4)/gen_cases.log 2>&1 \
-	    || { tail -20 $(4)/gen_cases.log; exit 1; }
-	printf '%s\n' $(notdir $(6) $(3)) > $(4)/src.part/applied
-	rm -rf $(4)/src && mv $(4)/src.part $(4)/src
+	$$(call patch_sources,$(4)/src,$(6) $(3),$(4),$(notdir $(6) $(3)))
 
 $(1)-sources: $(4)/src/applied
 .PHONY: $(1)-sources

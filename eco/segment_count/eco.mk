@@ -16,26 +16,11 @@ $(SC_BUILD)/%: export LIB_TYP = $(TF_LIB_TYP)
 $(SC_BUILD)/%: export LIB_FAST = $(TF_LIB_FAST)
 
 # Patched sources
-# The released RTL, bench, model and vector generator are copied under the build and patched there,
-# and the patched generator writes the vectors from the patched model.
 $(SC_BUILD)/src.inputs: FORCE
-	$(call stamp,$@,$(SC_RELEASED_FILES) $(SC_PATCHES) $(SC_DIR)/eco.mk,)
-
-# The copy is made beside the old one and takes its place only when complete, so that a run that
-# reads the old copy loses it only for the moment of the rename.
-SC_SRC_PART := $(SC_BUILD)/src.part
+	$(call stamp,$@,$(SC_RELEASED_FILES) $(SC_PATCHES) $(SC_DIR)/eco.mk $(PATCH_SOURCES_MK),)
 
 $(SC_SRC)/applied: $(SC_BUILD)/src.inputs
-	rm -rf $(SC_SRC_PART)
-	mkdir -p $(SC_SRC_PART)/tests
-	cp -r rtl tb model $(SC_SRC_PART)/
-	cp tests/gen_cases.py $(SC_SRC_PART)/tests/
-	for patch in $(SC_PATCHES); do \
-	    patch -d $(SC_SRC_PART) -p1 --no-backup-if-mismatch --forward --batch < $$patch || exit 1; done
-	python3 $(SC_SRC_PART)/tests/gen_cases.py --out $(SC_SRC_PART)/tests/cases > $(SC_BUILD)/gen_cases.log 2>&1 \
-	    || { tail -20 $(SC_BUILD)/gen_cases.log; exit 1; }
-	printf '%s\n' $(notdir $(SC_PATCHES)) > $(SC_SRC_PART)/applied
-	rm -rf $(SC_SRC) && mv $(SC_SRC_PART) $(SC_SRC)
+	$(call patch_sources,$(SC_SRC),$(SC_PATCHES),$(SC_BUILD),$(notdir $(SC_PATCHES)))
 
 $(SC)-sources: $(SC_SRC)/applied
 .PHONY: $(SC)-sources
