@@ -76,34 +76,33 @@ comma := ,
 release_own_results = $(subst $(eval) ,$(comma),$(sort $(wildcard $(1)/own_checks/$(2)/signoff/*/*.txt)))
 RELEASE_1_3_OWN = $(call release_own_results,$(RELEASE_1_3_BUILD),$(TF)_config_flag)
 RELEASE_2_0_OWN = $(call release_own_results,$(RELEASE_2_0_BUILD),$(TF)_rev2)
+# $(call release_table,label before,signoff folder before,partition run suffix before,top run suffix before,
+#     analysis prefix before,own checks before,label after,build after,output,source)
+# The release after is a second revision, read from its build's rev2 folders.
+define release_table
+	python3 scripts/release_compare.py --labels $(1) $(7) --out $(9) \
+	    --source "$(10)" \
+	    --level $(HQ) $(2)/$(HQ)$(3)/report.json $(5)_$(HQ) $(6) \
+	        $(8)/signoff/$(HQ)_rev2/report.json $(8)/analysis/rev2_$(HQ) $(call release_own_results,$(8),$(TF)_rev2) \
+	    --level $(TF) $(2)/$(TF)$(4)/report.json $(5)_$(TF) $(6) \
+	        $(8)/signoff/$(TF)_rev2/report.json $(8)/analysis/rev2_$(TF) $(call release_own_results,$(8),$(TF)_rev2) \
+	    --flat $(6) $(call release_own_results,$(8),$(TF)_rev2)
+endef
+
+RELEASE_2_0_SOURCE := the release runs of 1.3 (commit 08b884d) and 2.0 (commit f556154): sign-off reports, \
+    scripts/area_power.py on each run's files, and the own checks
 release-2-0-figures:
-	python3 scripts/release_compare.py --labels 1.3 2.0 --out runs/release_2_0_figures.rst \
-	    --source "the release runs of 1.3 (commit 08b884d) and 2.0 (commit f556154): sign-off reports, scripts/area_power.py on each run's files, and the own checks" \
-	    --level $(HQ) $(RELEASE_1_3_BUILD)/signoff/$(HQ)_spare_cells/report.json $(AREA_POWER_OUT)/release_$(HQ) $(RELEASE_1_3_OWN) \
-	        $(RELEASE_2_0_BUILD)/signoff/$(HQ)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(HQ) $(RELEASE_2_0_OWN) \
-	    --level $(TF) $(RELEASE_1_3_BUILD)/signoff/$(TF)_config_flag/report.json $(AREA_POWER_OUT)/release_$(TF) $(RELEASE_1_3_OWN) \
-	        $(RELEASE_2_0_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_0_BUILD)/analysis/rev2_$(TF) $(RELEASE_2_0_OWN) \
-	    --flat $(RELEASE_1_3_OWN) $(RELEASE_2_0_OWN)
+	$(call release_table,1.3,$(RELEASE_1_3_BUILD)/signoff,_spare_cells,_config_flag,$(AREA_POWER_OUT)/release,$(RELEASE_1_3_OWN),2.0,$(RELEASE_2_0_BUILD),runs/release_2_0_figures.rst,$(RELEASE_2_0_SOURCE))
 
 # Release 2.1's tables: 2.1 against 2.0 and against 1.3. The second revision's folders of one build hold
 # one release, so 2.0's files come from its own run's build folder, and 1.3's analysis from
 # area-power-release. RELEASE_2_1_FIGURES and RELEASE_2_1_SOURCE name the output and the runs.
 RELEASE_2_1_BUILD ?= $(BUILD)
-RELEASE_2_1_OWN = $(call release_own_results,$(RELEASE_2_1_BUILD),$(TF)_rev2)
 RELEASE_2_1_FIGURES ?= runs/release_2_1_figures.rst
 RELEASE_2_1_SOURCE ?= the release runs of 1.3 (commit 08b884d), 2.0 (commit f556154) and 2.1
-# $(call release_2_1_table,label before,report folder before,analysis before,own checks before,output)
-define release_2_1_table
-	python3 scripts/release_compare.py --labels $(1) 2.1 --out $(5) --source "$(RELEASE_2_1_SOURCE)" \
-	    --level $(HQ) $(2)/$(HQ)$(6)/report.json $(3)_$(HQ) $(4) \
-	        $(RELEASE_2_1_BUILD)/signoff/$(HQ)_rev2/report.json $(RELEASE_2_1_BUILD)/analysis/rev2_$(HQ) $(RELEASE_2_1_OWN) \
-	    --level $(TF) $(2)/$(TF)$(7)/report.json $(3)_$(TF) $(4) \
-	        $(RELEASE_2_1_BUILD)/signoff/$(TF)_rev2/report.json $(RELEASE_2_1_BUILD)/analysis/rev2_$(TF) $(RELEASE_2_1_OWN) \
-	    --flat $(4) $(RELEASE_2_1_OWN)
-endef
 
 release-2-1-figures:
-	$(call release_2_1_table,2.0,$(RELEASE_2_0_BUILD)/signoff,$(RELEASE_2_0_BUILD)/analysis/rev2,$(RELEASE_2_0_OWN),$(RELEASE_2_1_FIGURES:.rst=_2_0.rst),_rev2,_rev2)
-	$(call release_2_1_table,1.3,$(RELEASE_1_3_BUILD)/signoff,$(AREA_POWER_OUT)/release,$(RELEASE_1_3_OWN),$(RELEASE_2_1_FIGURES:.rst=_1_3.rst),_spare_cells,_config_flag)
+	$(call release_table,2.0,$(RELEASE_2_0_BUILD)/signoff,_rev2,_rev2,$(RELEASE_2_0_BUILD)/analysis/rev2,$(RELEASE_2_0_OWN),2.1,$(RELEASE_2_1_BUILD),$(RELEASE_2_1_FIGURES:.rst=_2_0.rst),$(RELEASE_2_1_SOURCE))
+	$(call release_table,1.3,$(RELEASE_1_3_BUILD)/signoff,_spare_cells,_config_flag,$(AREA_POWER_OUT)/release,$(RELEASE_1_3_OWN),2.1,$(RELEASE_2_1_BUILD),$(RELEASE_2_1_FIGURES:.rst=_1_3.rst),$(RELEASE_2_1_SOURCE))
 
 .PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures release-2-1-figures
