@@ -295,7 +295,7 @@ help:
 	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.1 top, with frozen and equiv sign-off"
 	@echo "area_revision-sources       release 2.1's RTL: release 1.3's with the register-area patch, and 1.3's bench"
 	@echo "port-compare                1.3's and 2.1's RTL compared at every block and partition port in every cycle"
-	@echo "test-port-compare           the port comparison on two bad copies of 2.1's RTL, each of which it must reject"
+	@echo "test-port-compare           the port comparison on three bad copies of 2.1's RTL, each of which it must reject"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"
 	@echo "spare_cells-picture         README pictures of the spare clusters at both levels"
 	@echo "test-metal_eco              metal-only ECO on scratch changes at both levels: frozen and equiv sign-off, and the mapping's refusals"

@@ -6,9 +6,9 @@
 # 1.0's routed top. Release 1.3 is the configuration flag, a metal-only fix on release 1.2's routed top
 # over the 1.2 partition. Release 2.0 is a second base revision of both levels with 1.3's function, built
 # by flow/rev2.mk, whose base flow places the spares, and release 2.1 is the same revision with fewer
-# registers in its RTL. The second-revision build folders now hold 2.1, so 2.0 is built from its commit. HANDOFF_SOURCE may name any folder that holds a
-# routed top as the final stage leaves it, and HANDOFF_PARTITION_SOURCE one that holds a routed partition
-# with its views.
+# registers in its RTL. The second-revision build folders now hold 2.1, so 2.0 is built from its commit.
+# HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it, and
+# HANDOFF_PARTITION_SOURCE one that holds a routed partition with its views.
 #
 # Without HANDOFF_RELEASE the hand-off is the newest release that signed off at every level. A release
 # that did not, such as 2.0 (cell area over its goals at both levels), is built only when it is named.
