@@ -33,18 +33,11 @@ proc bank_net_loads {net} {
 # spends more than the block's flat skew budget. Such a bank stays on the last free net at or after the
 # floor, or on its own leaf net.
 proc latest_register_clock {clock gate_pattern} {
-    set latest ""
-    foreach pin [all_registers -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[string match $gate_pattern [get_property $cell ref_name]]} continue
-        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
-        if {$clock ni [lmap object [get_property $pin clocks] { get_full_name $object }]} continue
-        set arrival [late_clock_arrival $pin $clock slow]
-        if {$latest eq "" || $arrival > $latest} {
-            set latest $arrival
-        }
+    set registers [lindex [clock_sink_arrivals $clock slow $gate_pattern] 0]
+    if {[llength $registers] == 0} {
+        error "bank clock: $clock reaches no register"
     }
-    return $latest
+    return [tcl::mathfunc::max {*}$registers]
 }
 
 proc tap_banks_early {banks clock_pins clock advance fanout_limit {floor ""}} {

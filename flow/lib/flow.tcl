@@ -123,21 +123,31 @@ proc late_clock_arrival {pin clock corner} {
     return $late
 }
 
-# Insertion and skew of one clock at one corner, over every register and
-# macro clock pin; clock gates are no sinks and are left out.
-proc report_clock_sinks {stage clock corner insertion_target skew_target gate_pattern} {
-    set arrivals {}
-    set macro_arrivals {}
+# Late arrivals of one clock at one corner at every register clock pin and
+# at every macro clock pin, as two lists; clock gates are no sinks and are
+# left out.
+proc clock_sink_arrivals {clock corner gate_pattern} {
+    set registers {}
+    set macros {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[string match $gate_pattern [get_property $cell ref_name]]} continue
         if {$clock ni [lmap object [get_property $pin clocks] { get_full_name $object }]} continue
         set arrival [late_clock_arrival $pin $clock $corner]
         if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
-            lappend macro_arrivals $arrival
+            lappend macros $arrival
+        } else {
+            lappend registers $arrival
         }
-        lappend arrivals $arrival
     }
+    return [list $registers $macros]
+}
+
+# Insertion and skew of one clock at one corner, over every register and
+# macro clock pin
+proc report_clock_sinks {stage clock corner insertion_target skew_target gate_pattern} {
+    lassign [clock_sink_arrivals $clock $corner $gate_pattern] registers macro_arrivals
+    set arrivals [concat $registers $macro_arrivals]
     if {[llength $arrivals] == 0} {
         error "clock: $clock reaches no register"
     }
