@@ -735,8 +735,9 @@ Both resets are active low, asserted asynchronously and released through a
 two-flop synchroniser in their own domain inside the block, so the chip
 needs no synchroniser of its own and may assert either reset alone. The
 top's synchronised core reset is registered once more at each partition's
-pin, so the top and the four partitions leave reset on the same cycle. The
-table summarizes "Resets" of *Track finder interfaces*.
+pin, so the partitions leave reset one cycle after the top's own units, and
+the top waits for their ready words. The table summarizes "Resets" of
+*Track finder interfaces*.
 
 .. list-table::
    :header-rows: 1

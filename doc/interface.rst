@@ -195,8 +195,9 @@ Register ring
 The ring is a daisy chain of byte-wide nodes on ``ring_clk``. The block is
 one node. Every byte that arrives with ``ring_in_valid`` high leaves on
 ``ring_out_*`` exactly one ``ring_clk`` cycle later, changed only as
-described below. A frame is three bytes in consecutive cycles: header,
-address and data. The byte counter goes back to the header after the third
+described below. ``ring_out_data`` is free while ``ring_out_valid`` is
+low. A frame is three bytes in consecutive cycles: header, address and
+data. The byte counter goes back to the header after the third
 byte and in every cycle in which ``ring_in_valid`` is low.
 
 .. list-table:: Header byte
@@ -216,8 +217,9 @@ bit clear and a hop count above 0 leaves with the count decreased by one. A
 header with the served bit clear and a hop count of 0 is served by this
 node. It leaves with the served bit set, the address byte passes unchanged,
 and the data byte is replaced by the register's value for a read, or passes
-unchanged and is written for a write. Reads of unmapped addresses return 0
-and writes to them or to status registers are ignored.
+unchanged and is written for a write. Reads of unmapped addresses return 0,
+and bits above a register's field read 0. Writes to unmapped addresses or
+to status registers are ignored.
 
 Configuration registers are written into a staging set. A write to the
 commit address copies the staging set into the committed set, which the
@@ -247,7 +249,7 @@ core uses. Reads of configuration registers return the staging value.
      - 4:0
      - 2 (i + 1)
      - Hough slope of superlayer ``i``, in azimuth units per half row; a
-       write above 16 stores 16
+       written byte above 16 stores 16
    * - 0x20 + i
      - ``window[i]``
      - 7:0
@@ -266,33 +268,39 @@ core uses. Reads of configuration registers return the staging value.
        16 azimuth units
    * - 0x40
      - ``commit``
-     - write only
+     - write only, reads 0
      -
      - copies the staging set into the committed set
    * - 0x50, 0x51
      - ``events``
      - 7:0 each
      - 0
-     - trailers sent since the last core reset, low byte then high byte
+     - trailers that have moved on ``trk_*`` since the last core reset,
+       low byte then high byte
    * - 0x52
      - ``dropped_segments``
      - 7:0
      - 0
-     - segment words beyond the 256th of an event, saturating
+     - segment words beyond the 256th of an event, since the last core
+       reset, saturating at 255
    * - 0x53
      - ``dropped_peaks``
      - 7:0
      - 0
-     - candidates that got no slot, saturating
+     - candidates that got no slot, since the last core reset, saturating
+       at 255
    * - 0x54
      - ``overflow_events``
      - 7:0
      - 0
-     - trailers with any bank queue or candidate list overflow, saturating
+     - trailers with any bank queue or candidate list overflow, since the
+       last core reset, saturating at 255
 
 The status registers (0x50 to 0x54) are copied from the core continuously.
 A read returns a value that is at most 2 us old. They read 0 after a ring
-reset until the first copy arrives.
+reset until the first copy arrives. The two bytes of ``events`` are read
+separately and neither is held, so a count that changes between the two
+reads can read mixed.
 
 Configuration loads
 -------------------
@@ -309,7 +317,9 @@ left on ``trk_*`` and every partition has sent its trailers, copies the
 committed set, sends it to the partitions and opens the input again. Every
 event is therefore processed with exactly one configuration: the events
 that arrived before the input closed use the old set and all later events
-use the new one.
+use the new one. An event whose first word moves more than six
+``core_clk`` cycles after the ``ring_clk`` edge that takes a commit's data
+byte uses the new set, unless the commit is held.
 
 Bit 9 of the trailer marks the first event that uses a newly loaded set.
 The linker sets the flag when a load is applied and clears it when the next
@@ -350,8 +360,9 @@ Resets
 
 Both resets are asserted asynchronously and released through a two-flop
 synchroniser in their own domain. The top's synchronised core reset is
-registered once more at each partition's pin, so the top and the four
-partitions leave reset on the same cycle. The minimum lengths cover these
+registered once more at each partition's pin, so the partitions leave reset
+one cycle after the top's own units, and the top waits for their ready
+words. The minimum lengths cover these
 stages with one cycle to spare. The load handshake needs no longer reset,
 because after a core reset the request stays low until the core has seen
 the acknowledge low, so the ring side always sees the request fall.

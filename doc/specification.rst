@@ -22,10 +22,10 @@ Event pipeline
 
 Events overlap. The block accepts one event every 512 core cycles (267,000 a
 second) although one event takes roughly 1,000 cycles from its first segment
-to its last track. The rate must hold with up to eight axial segments per
-superlayer whose azimuth lies in each quadrant. A partition also fills the
-edge rows of its two neighbours' segments, so one bank can receive 24
-segments an event. Every stage below does at most 512 cycles of work an
+to its last track. Only the rate is specified, and latency is free. The rate
+must hold with up to eight axial segments per superlayer whose azimuth lies
+in each quadrant. A partition also fills the edge rows of its two
+neighbours' segments, so one bank can receive 24 segments an event. Every stage below does at most 512 cycles of work an
 event, so none of them limits the rate.
 
 ========  =================  ==============================================  ==================
@@ -231,9 +231,10 @@ the approved list has none.
 Both resets are asserted asynchronously and released through a two-flop
 synchroniser in their own domain (``u_core_rst_sync`` and
 ``u_ring_rst_sync``). The top's synchronised core reset is registered once
-more at each partition's pin, so the top and the four partitions leave reset
-on the same cycle. Minimum lengths, what a reset of one domain does alone and
-the rule for leaving test mode are in "Resets". Leaving test mode takes both
+more at each partition's pin, so the partitions leave reset one cycle after
+the top's own units, and the top waits for their ready words. Minimum
+lengths, what a reset of one domain does alone and the rule for leaving test
+mode are in "Resets". Leaving test mode takes both
 resets, overlapping, because scan shifting also fills the ring's register
 set, which a core reset does not touch.
 
