@@ -42,8 +42,8 @@ extra_rules = true
 # Crossings between core_clk and ring_clk, and the asynchronous resets, as released
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_xfer.acknowledge", "u_cfg_xfer.request", "u_cfg_xfer.status_taken", "u_cfg_xfer.status_toggle", "u_ring_node.commit_toggle"]
-reason = "single-bit handshake levels and toggles, each through a two-flop synchroniser"
+from = ["u_cfg_xfer.acknowledge", "u_cfg_xfer.request", "u_cfg_xfer.status_taken", "u_cfg_xfer.status_toggle", "u_ring_node.commit_flag"]
+reason = "single-bit levels (request, acknowledge, commit flag) and the status toggle and its echo, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
@@ -55,13 +55,13 @@ reason = "the core copies the committed set only once the synchronised acknowled
 scheme = "qualified"
 from = ["u_cfg_xfer.u_status_hold.q"]
 to = ["u_cfg_xfer.u_status_ring.q"]
-reason = "the ring copies the status word when the synchronised toggle changes, and the core changes the word only after the echo of that toggle"
+reason = "the ring copies the status word when the synchronised toggle changes; the core loads the word a cycle before it flips the toggle and only after the echo of the last flip, and no reset clears the word"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through each domain's two-flop reset synchroniser"
+reason = "asserted asynchronously and released through each domain's two-flop reset synchroniser; ring_rst_n is also released on core_clk by u_status_rst_sync for the core side of the status loop"
 
 # Area and power goals, 5% under release 1.3's release run (664,965 um2 and 118.40 mW)
 [[goal]]
