@@ -297,7 +297,8 @@ core uses. Reads of configuration registers return the staging value.
        last core reset, saturating at 255
 
 The status registers (0x50 to 0x54) are copied from the core continuously.
-A read returns a value that is at most 2 us old. They read 0 after a ring
+A read returns a value that the core held, at most 2 us old, also across a
+core reset. They read 0 after a ring
 reset until the first copy arrives. The two bytes of ``events`` are read
 separately and neither is held, so a count that changes between the two
 reads can read mixed.
@@ -306,9 +307,12 @@ Configuration loads
 -------------------
 
 The committed set reaches the core in a load. A load happens after every
-core reset and after every commit. The ring side marks each commit by
-flipping a commit toggle, and flips it once more in its first cycle after
-its own reset, so a ring reset alone reads as a commit of the reset values.
+core reset and after every commit. The ring side raises a commit flag after
+each commit and in its first cycle after its own reset, and lowers it when
+it sees the core's request. A ring reset clears the flag, and a falling flag
+starts nothing, so a ring reset alone reads as exactly one commit of the
+reset values, after its release. Releases up to 2.1 differ here (see
+"Errata").
 
 A load is applied only while the block is empty. The input closes at the
 next event boundary (``seg_ready`` falls once the current event's
@@ -338,7 +342,10 @@ is high is held and applied after the request falls, so the committed set
 is stable whenever the core copies it. After the copy the core keeps the
 request high for four more cycles and applies the copy only if the
 acknowledge stayed high throughout. If it fell, which a ring reset during
-the copy causes, the copy is discarded and the load starts again.
+the copy causes, the copy is discarded and the load starts again. A request
+that no acknowledge has answered, with the flag gone and no load owed, is
+dropped, because only a ring reset causes that, and the input opens again
+with the set in use.
 
 Resets
 ------
@@ -356,7 +363,8 @@ Resets
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - the ring node, the staging and committed sets (back to their reset
-       values), the status copies and the ring side of the load handshake
+       values), the status copies, the ring side of the load handshake and
+       the status handshake's toggle on both sides
 
 Both resets are asserted asynchronously and released through a two-flop
 synchroniser in their own domain. The top's synchronised core reset is
@@ -380,8 +388,9 @@ reset and bytes that arrive then are lost. The node takes bytes from the
 first ``ring_clk`` edge at which its synchronised reset has been released,
 which is the third rising edge after ``ring_rst_n`` rises. The core keeps
 processing with its current set, and then loads the reset values at the
-next event boundary, because the ring flips the commit toggle once after
-its reset.
+next event boundary, because the ring raises its commit flag once after
+its reset. Events go on being accepted with the current set while the ring
+is in reset.
 
 Leaving test mode needs both resets. After ``test_mode`` falls, both
 ``core_rst_n`` and ``ring_rst_n`` must be asserted, overlapping in time,
@@ -631,9 +640,43 @@ rate when an event has 256 words in all, its end-of-event word included
 (255 segments), because such an event then arrives in exactly 512 cycles.
 
 The peak link limits the rate too. Each peak or edge word takes two beats,
-so the rate holds only while each quadrant reports at most about 250 words
-an event. Segments within the load above can still make more, when many of
+and a segment store holds its event from the first word until the linker
+starts on it, after the last partition's trailer and the merge. With input
+paced at one word every other cycle the event's own arrival takes half of
+the 1,024 cycles that each of the two stores allows, so the rate holds
+while each quadrant reports at most about 190 words an event. At full rate
+it holds up to about 220 words, where the busiest partition's link, two
+beats a word and about 60 idle cycles an event while the merger clears its
+tables, sets the bound. The figures are from the bench's ``paced_peaks``
+load, which repeats eight azimuths on all four axial superlayers near the
+quadrant edges. Segments within the load above can still make more, when many of
 their lines coincide (for example the same azimuths on all four axial
 superlayers near an edge, which gave up to 314 words a quadrant). Such
 events slow the input with nothing lost, because the scan pauses and the
 half stays busy until its words have left.
+
+Errata
+------
+
+Releases 1.0 to 2.1, and so the hand-off default 1.3, differ from this
+document in three places. Release 2.2 mends all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - releases 1.0 to 2.1
+   * - ring reset alone after an even number of commits (none included)
+     - the reset clears a commit toggle that stood at 1, which the core
+       takes as a commit, so ``seg_ready`` stays low from the next event
+       boundary until about 40 ``core_clk`` cycles after the release, and
+       the reset values are then loaded. After an odd number of commits
+       events go on as described.
+   * - input paced at one word every other cycle
+     - the scan waits for every fill of its event, so the rate holds up to
+       about 130 to 140 peak words a quadrant instead of 190 (2.2 changes no
+       other figure of "Throughput")
+   * - core reset while the ring side takes the status word
+     - the core reset clears the held word and the toggle, so a read between
+       that capture and the next can return a count that the core never
+       held

@@ -26,7 +26,11 @@ to its last track. Only the rate is specified, and latency is free. The rate
 must hold with up to eight axial segments per superlayer whose azimuth lies
 in each quadrant. A partition also fills the edge rows of its two
 neighbours' segments, so one bank can receive 24 segments an event. Every stage below does at most 512 cycles of work an
-event, so none of them limits the rate.
+event, but the stages from the first word to the linker's start run one
+after another on one of the two segment stores, which must therefore be
+free again 1,024 cycles after its event's first word. That chain, and the
+peak link's two beats a word, bound the peak words a quadrant may report
+(*Track finder interfaces*, Throughput).
 
 ========  =================  ==============================================  ==================
 stage     unit               worst-case work for one event                   cycles
@@ -117,8 +121,9 @@ match replaces the read data beside the pins. A word touched by both groups
 of a row is read back to back with its own write-back in flight, so this path
 is used in every busy event.
 
-``peak_scan`` (``u_scan``) starts on a half once every fill of that event has
-written back. It reads the same address in all four banks, counts the four
+``peak_scan`` (``u_scan``) follows the fills of its half row by row. Each fill
+engine reports how many leading rows of the half it has written back, and
+the scan reads a row only once all four engines have written it. It reads the same address in all four banks, counts the four
 bits of each bin, keeps the counts of the two previous rows and applies the
 rule of "Local maxima" in three stages (bit count, neighbour compare, peak
 encode). It clears each word three cycles after reading it. Interior bins
@@ -195,6 +200,9 @@ all that time. Otherwise it discards the copy and starts again.
 
 Status (event count and drop counters) crosses the other way as a word
 captured on a synchronised toggle, so the ring side never reads a torn word.
+The held word has no reset, and the toggle and its echo run on the ring
+reset, so a core reset never changes the word while the ring side takes
+it.
 
 Clocks, resets and modes
 ------------------------
@@ -1135,3 +1143,74 @@ partition 975 um tall would take the start back to about 52%, but the gaps
 and the corridor already needed the changes above at 1,000 um, and the
 block would need its pins, straps and feed points drawn again, so neither
 outline nor the ``die_area_um2`` goal moved.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with three faults mended, each found against
+*Track finder interfaces* after 2.1's development runs. The mends are one
+set of patches under ``eco/fault_fix``, applied after 2.1's, with the bench
+runs that show each fault. Both levels are built again with 2.1's settings.
+
+Commit flag
+~~~~~~~~~~~
+
+Up to 2.1 the ring side announced a commit by flipping a toggle and
+cleared the toggle in its own reset. A toggle that stood at 1 therefore
+flipped in the reset, the core took that as a commit and closed the input
+at the next event boundary, and the request then waited for an
+acknowledge that the ring side could not give until its reset ended. The
+flip after the release was a second commit, so a ring reset read as one
+commit or two depending on how many had gone before.
+
+The toggle is now a level. ``ring_node`` raises ``commit_flag`` with each
+commit and in its first cycle after reset, and lowers it at the edge that
+raises the acknowledge. A falling flag starts nothing, so only the release
+starts a load. In the core, ``load_wanted`` is a flop that owes a load
+after a core reset and after every copy (the copy replaces the set in use
+since 2.1), the synchronised flag, or the request itself, so the input
+stays closed once a handshake has begun. A request that no acknowledge has
+answered is dropped when the flag has been low for two cycles and nothing
+owes a load, which only a ring reset causes. The flag and the acknowledge
+change on the same ring edge, and their synchronisers differ by one core
+cycle at most, so a normal handshake never meets that condition. A ring
+reset inside the four cycles between a copy and its apply still keeps the
+input closed until the load after the release, because the copy has
+already replaced the set.
+
+The acknowledge's reset value only keeps the core waiting or aborts a
+check, and the status echo now resets together with its toggle (below), so
+no other ring-to-core signal reads a reset as an event.
+
+Status word
+~~~~~~~~~~~
+
+Up to 2.1 a core reset cleared the held status word and the toggle, so a
+core reset at the ring edge that loads the word could tear the ring's copy,
+and the ring loaded again a few cycles later. The held word now has no
+reset. The toggle and the core's copy of the echo run on the ring reset,
+released on ``core_clk`` by ``u_status_rst_sync``, so a core reset never
+flips the toggle. The toggle flips one cycle after each load of the word
+(``status_loaded``), and a core reset in that cycle clears
+``status_loaded``, so a word taken while ``status_core`` was being cleared is
+never announced and the next load replaces it. The word is unknown after
+power-up only until the first load, which comes before the first flip.
+
+Scan behind the fills
+~~~~~~~~~~~~~~~~~~~~~
+
+Up to 2.1 the scan of a half started once every fill of its event had
+written back, which put the whole fill (65 to 200 cycles) into the chain
+that must end within 1,024 cycles of an event's first word. The scan now
+follows the fills row by row, so only the first row's fill stays in the
+chain. With input paced at one word every other cycle the chain is about
+510 cycles of input, 31 to the first row and the scan pipeline, 2W for W
+peak words on the link, 5 for the trailer, about 55 for the merge and 36
+for the linker's predictions, which allows W of about 190. Even with the
+merge and predictions at zero the bound would be 238 words, so 250 needs a
+wider peak link, a third segment store or another split between the store
+and the linker, none of which this release changes.
+
+Each partition gains one flop (``rows_ready``), and the top three
+(``status_loaded`` and the two stages of ``u_status_rst_sync``) and a tie
+cell. No port, macro or limit changes.

@@ -641,3 +641,54 @@ The following are not covered:
 * Netlists, torn captures and metastability (see `Not covered by
   simulation`_). The clock gate is a behavioural latch model, and the SRAMs
   use the kit's behavioural model.
+
+Release 2.2 checks
+------------------
+
+Release 2.2 mends three faults of releases up to 2.1 (specification,
+Release 2.2). Each has a check that fails on 2.1's RTL and passes on 2.2's.
+The mends change what the ports do in those cases, so the port comparison
+stays a check of 2.1 against 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - fault
+     - check
+     - on 2.1
+   * - ring reset alone closes the input
+     - bench run ``loads`` ends with three ring resets of 591 ring cycles
+       in full-rate traffic, after 0, 1 and 2 commits. At least the reset's
+       length over 512 cycles, less two, events must start inside each
+       reset, exactly one load of the reset values must follow the release
+       at an event boundary, and every event must match one set. The same
+       phases run alone as ``ring_reset_traffic``.
+     - no event starts inside the reset after 0 and after 2 commits
+   * - paced events slow above about 130 peak words
+     - bench run ``paced_peaks``: 17 paced 256-word events with 180 to 190
+       peak words in the busiest quadrant, at most 512 cycles an event over
+       events 4 to 16. ``make throughput-sweep`` measures nine load bands
+       from 130 to 249 words, paced and at full rate, on both releases, and
+       fails if a result check fails, a run does not finish, or 2.2 exceeds
+       512 cycles paced up to 189 words or at full rate up to 219 words.
+     - 567 cycles an event
+   * - core reset tears the status word
+     - ``make status-hold-check``: ``cfg_xfer`` alone with both clocks free,
+       3,000 core resets a seed (three seeds) placed at and around the ring
+       edges that load the status word, with the status bits clearing up to
+       0.3 ns apart. The held word must be the same at every ring edge that
+       may load it as one ring cycle before, and every value that the ring
+       copy takes must be one that the core's status input held.
+     - the held word changes in the ring cycle before a load
+
+``make test-status-hold-check`` and ``make test-throughput-sweep`` run the
+two own checks on bad inputs (2.1's ``cfg_xfer``, and 2.1's bench, a wrong
+track word, a time-out and a lowered bound) and require each to fail.
+
+Not covered: a torn capture itself, which simulation cannot show (the
+status check shows that the word never changes when it may be sampled);
+the 240 to 249 word band paced, which runs at 565 cycles an event on 2.2
+and is reported, not judged; and a ring reset inside the four cycles
+between a copy and its apply, which keeps the input closed until the load
+after the release.
