@@ -26,10 +26,12 @@ sign-off at every level. ``make handoff`` writes its views into
 first. Release 2.0 did not sign off (its cell area is over the goals at
 both levels, see `Release 2.0`_), so its views are written only when it is
 named, from a checkout of its commit ``f556154``. Release 2.1, the same
-revision with fewer registers, has had no release run yet.
-``HANDOFF_RELEASE=2.1`` writes its views from ``build/hough_quadrant_rev2/``
-and ``build/track_finder_rev2/``; it becomes the default only once its
-release run signs off at every level. ``HANDOFF_RELEASE=1.2``,
+revision with fewer registers, was never released, and release 2.2 is 2.1
+with the three faults of the errata in *Track finder interfaces* mended.
+2.2 has had no release run yet. ``HANDOFF_RELEASE=2.2`` writes its views
+from ``build/hough_quadrant_rev2/`` and ``build/track_finder_rev2/``; it
+becomes the default only once its release run signs off at every level.
+Release 1.3 has those three faults. ``HANDOFF_RELEASE=1.2``,
 ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0`` writes an earlier
 release's views into the same folder instead, from a clean checkout after
 the layouts that it depends on (see `Release 1.3`_, `Release 1.2`_ and

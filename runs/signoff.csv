@@ -13,18 +13,18 @@ hough_quadrant,synth_cells,17352
 hough_quadrant,timed_endpoints,31944
 hough_quadrant,wire_length_um,1.45442e+06
 hough_quadrant_rev2,bench_cycles_per_event,367
-hough_quadrant_rev2,cell_area_um2,468598
+hough_quadrant_rev2,cell_area_um2,468875
 hough_quadrant_rev2,core_area_um2,1.57966e+06
 hough_quadrant_rev2,die_area_um2,1.6e+06
 hough_quadrant_rev2,excepted_endpoints,0
 hough_quadrant_rev2,exceptions,4
-hough_quadrant_rev2,hold_slack_ns,0.067154
+hough_quadrant_rev2,hold_slack_ns,0.060248
 hough_quadrant_rev2,period_ns,7.299
-hough_quadrant_rev2,power_mw,21.9099
-hough_quadrant_rev2,setup_slack_ns,0.674866
-hough_quadrant_rev2,synth_cells,15728
-hough_quadrant_rev2,timed_endpoints,29740
-hough_quadrant_rev2,wire_length_um,1.43142e+06
+hough_quadrant_rev2,power_mw,22.1798
+hough_quadrant_rev2,setup_slack_ns,0.689765
+hough_quadrant_rev2,synth_cells,16117
+hough_quadrant_rev2,timed_endpoints,29742
+hough_quadrant_rev2,wire_length_um,1.34679e+06
 hough_quadrant_spare_cells,bench_cycles_per_event,367
 hough_quadrant_spare_cells,cell_area_um2,513401
 hough_quadrant_spare_cells,core_area_um2,1.57966e+06
@@ -67,19 +67,19 @@ track_finder_config_flag,synth_cells,23230
 track_finder_config_flag,timed_endpoints,37432
 track_finder_config_flag,wire_length_um,1.71077e+06
 track_finder_rev2,bench_cycles_per_event,367
-track_finder_rev2,cell_area_um2,619066
+track_finder_rev2,cell_area_um2,625164
 track_finder_rev2,core_area_um2,8.04913e+06
 track_finder_rev2,die_area_um2,8.0535e+06
-track_finder_rev2,excepted_endpoints,1132
+track_finder_rev2,excepted_endpoints,1152
 track_finder_rev2,exceptions,11
-track_finder_rev2,hold_slack_ns,0.070636
+track_finder_rev2,hold_slack_ns,0.068854
 track_finder_rev2,max_delays_ns,47.299
 track_finder_rev2,period_ns,7.299
-track_finder_rev2,power_mw,108.989
-track_finder_rev2,setup_slack_ns,0.874683
-track_finder_rev2,synth_cells,22316
-track_finder_rev2,timed_endpoints,35236
-track_finder_rev2,wire_length_um,1.68459e+06
+track_finder_rev2,power_mw,110.629
+track_finder_rev2,setup_slack_ns,0.901717
+track_finder_rev2,synth_cells,22703
+track_finder_rev2,timed_endpoints,35173
+track_finder_rev2,wire_length_um,1.70526e+06
 track_finder_segment_count,bench_cycles_per_event,367
 track_finder_segment_count,cell_area_um2,648643
 track_finder_segment_count,core_area_um2,8.17296e+06
