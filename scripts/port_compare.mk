@@ -11,19 +11,23 @@ PORT_MODELS := scripts/scan_shift/sg13g2_slgcp_1.v $(SRAM)/verilog/$(SRAM_CELL).
     $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Sides
-# The bad inputs take 2.1's descriptions with a patched copy of its RTL.
+# The second-revision descriptions now name release 2.2's copy, so 2.1 takes 1.3's descriptions, whose
+# bench, model and vectors it keeps, with its own RTL folder. The bad inputs take patched copies of it.
 PORT_BLOCK_release_1_3 := designs/track_finder_config_flag.json
 PORT_PARTITION_release_1_3 := designs/hough_quadrant.json
 PORT_DATA_release_1_3 := $(CF_BUILD)/src/tests/cases
 PORT_NAME_release_1_3 := 1.3
-PORT_BLOCK_release_2_1 := designs/track_finder_rev2.json
-PORT_PARTITION_release_2_1 := designs/hough_quadrant_rev2.json
+PORT_BLOCK_release_2_1 := $(PORT_BLOCK_release_1_3)
+PORT_PARTITION_release_2_1 := $(PORT_PARTITION_release_1_3)
 PORT_DATA_release_2_1 := $(AR_SRC)/tests/cases
+PORT_RTL_release_2_1 := $(AR_SRC)/rtl
+PORT_READY_release_2_1 := $(AR_SRC)/applied
 PORT_NAME_release_2_1 := 2.1
 PORT_BAD := bad_a bad_b bad_c
 $(foreach bad,$(PORT_BAD),$(eval PORT_BLOCK_$(bad) := $(PORT_BLOCK_release_2_1)) \
     $(eval PORT_PARTITION_$(bad) := $(PORT_PARTITION_release_2_1)) $(eval PORT_DATA_$(bad) := $(PORT_DATA_release_2_1)) \
-    $(eval PORT_RTL_$(bad) := $(PORT_TEST_BUILD)/source/$(bad)/rtl) $(eval PORT_NAME_$(bad) := 2.1 $(bad)))
+    $(eval PORT_RTL_$(bad) := $(PORT_TEST_BUILD)/source/$(bad)/rtl) $(eval PORT_READY_$(bad) := $(PORT_RTL_$(bad))/applied) \
+    $(eval PORT_NAME_$(bad) := 2.1 $(bad)))
 
 # Runs
 # ring_reset's ring clock phase repeats every 11 seeds, so it runs them all. The copies are counted
@@ -77,12 +81,12 @@ PORT_PART_partition := partition traces
 # File lists
 # $(call port_lists,root,side)
 define port_lists
-$(1)/$(2)/block.f: FORCE $(if $(PORT_RTL_$(2)),$(PORT_RTL_$(2))/applied)
+$(1)/$(2)/block.f: FORCE $(PORT_READY_$(2))
 	@mkdir -p $$(@D)
 	@python3 $(PORT_DIR)/file_list.py --design $(PORT_BLOCK_$(2)) $(if $(PORT_RTL_$(2)),--rtl $(PORT_RTL_$(2))) --bench \
 	    $(foreach model,$(PORT_MODELS),--model $(model)) --harness $(PORT_DIR)/port_trace_tb.sv --output $$@
 
-$(1)/$(2)/partition.f: FORCE $(if $(PORT_RTL_$(2)),$(PORT_RTL_$(2))/applied)
+$(1)/$(2)/partition.f: FORCE $(PORT_READY_$(2))
 	@mkdir -p $$(@D)
 	@python3 $(PORT_DIR)/file_list.py --design $(PORT_PARTITION_$(2)) $(if $(PORT_RTL_$(2)),--rtl $(PORT_RTL_$(2))) \
 	    $(foreach model,$(PORT_MODELS),--model $(model)) --harness $(PORT_DIR)/partition_random_tb.sv --output $$@
