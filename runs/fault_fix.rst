@@ -157,6 +157,9 @@ all passed: flat setup +0.376 ns and hold +0.044 ns, flat insertion
 4.315 ns and skew 0.449 ns at slow, hold buffers 2.20% and 1.57% of cell
 area, spare reach 142.2 um and 114.3 um. The metal-only stage's second
 fix on the 2.2 top passed ``frozen`` (13 of 13) and ``equiv`` (6 of 6).
+The kit's extra DRC rules passed at both levels on the same GDS (``make
+signoff-extra-drc-hough_quadrant_rev2`` and ``-track_finder_rev2``, 584 s
+and 755 s, ``runs/fault_fix_extra_drc.txt``).
 
 The top's cell area grew by 6,094 um2 over 2.1, although its logic grew by
 three flops. The top's placed instances without spares are 29,609 against
@@ -192,6 +195,8 @@ What was not run or is open
 - The status mend assumes that a core reset reaches ``event_ctl``'s status
   registers and ``cfg_xfer`` within one core cycle of each other.
 - The top's placed-instance target is missed by 1,610 (2.1: by 999).
-- ``make port-compare`` and ``test-port-compare`` check 2.1 against 1.3
-  and were not run again here, since none of their inputs changed.
-- The kit's extra DRC rules were not run on the 2.2 GDS.
+- ``make port-compare`` checks 2.1 against 1.3, not 2.2, whose ports
+  differ by design in the three cases. Once the second-revision
+  descriptions named 2.2 it compared 1.3 with 2.2 and failed every pair;
+  with 2.1's own RTL folder (``d06241f``) it found all 71 pairs identical
+  again, and ``test-port-compare`` rejected its three bad inputs.
