@@ -686,6 +686,27 @@ stays a check of 2.1 against 1.3.
 two own checks on bad inputs (2.1's ``cfg_xfer``, and 2.1's bench, a wrong
 track word, a time-out and a lowered bound) and require each to fail.
 
+The scan's start on a half is checked by latency, because a scan that
+starts a cycle early or late changes no word. Once the edges run is done
+and the block idle, it sends one more event, in quadrant 0 alone, whose
+bank 1 writes row 0 last, and its trailer must leave exactly 408 cycles
+after its first word. The interfaces leave latency free, so this is 2.2's
+own figure, and a change that moves it must update the bench. It catches
+the two mutants of the scan's start condition that survived 2.2's first
+sign-off runs.
+
+Of the other survivors, three are equivalent, each shown by port traces
+identical to the unmutated design's from random starts and from X (24 to
+36 pairs each): ``u_scan``'s window row 6 without reset is reloaded before
+any compare result is registered, and the linker slot's prediction without
+reset and a quadrant's ready word inverted are as argued for 2.1. The
+partition reset synchroniser's ``test_mode`` inverted is not equivalent:
+in functional mode one partition leaves reset a cycle early, which only
+its own peak link shows, and in test mode after a core reset ``seg_ready``
+rises about six cycles later at five of eleven ring phases, but never at
+the phase the sign-off runs use. No bound on that rise holds at every
+phase for the design and fails the mutant, so it stays a survivor.
+
 Not covered: a torn capture itself, which simulation cannot show (the
 status check shows that the word never changes when it may be sampled);
 the 240 to 249 word band paced, which runs at 565 cycles an event on 2.2

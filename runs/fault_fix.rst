@@ -171,13 +171,44 @@ chased here, because every goal and limit is still met.
 Mutants
 -------
 
-The sign-off runs drew six survivors. Three are those of 2.0 and 2.1
-(``u_scan``'s window row 6 never reset, the linker slot's prediction never
-reset, ``merge_quadrant``'s ready word inverted). Three are new:
-``u_scan.started`` forced to 1 in two forms (partition and top), which lets
-the scan go active before the fills start and read row 0 a cycle earlier,
-and the partition reset synchroniser's ``test_mode`` inverted, which takes
-the partition's extra reset stage out in functional mode.
+The first sign-off runs of 2.2 (on ``31ecdc5``) drew six survivors. Three
+are those of 2.0 and 2.1 (``u_scan``'s window row 6 never reset, the linker
+slot's prediction never reset, ``merge_quadrant``'s ready word inverted).
+Three are new: ``u_scan.started`` forced to 1 in two forms (partition and
+top), which lets the scan go active before the fills start and read row 0 a
+cycle earlier, and the partition reset synchroniser's ``test_mode``
+inverted. Each was applied to the RTL (and from the sign-off command's own
+mutated netlist) and run through the bench and through port traces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - finding
+     - action
+   * - ``started`` forced to 1 (partition 97, top 101)
+     - the lone event of the edges run leaves 406 cycles after its first
+       word instead of 408; no word changes
+     - the edges run now checks that latency (``4_mutants_tb.patch``); both
+       mutants fail it, the design passes at seeds 1 to 11
+   * - window row 6 never reset (partition 0)
+     - equivalent: reloaded from the reset row 5 at the first shift, and no
+       compare result is registered before the sixth; 96 trace pairs
+       identical
+     - none
+   * - prediction never reset (top 1), ready word inverted (top 27)
+     - equivalent, as for 2.1 (the units are unchanged); 60 and 48 trace
+       pairs identical
+     - none
+   * - partition reset ``test_mode`` inverted (top 109)
+     - in functional mode quadrant 0 leaves reset a cycle early, seen only
+       on its own peak link; in test mode ``seg_ready`` rises about six
+       cycles late after a core reset at five of eleven ring phases
+     - stays a survivor: no bound holds at every phase for the design and
+       fails the mutant
+
+The sign-off runs were then made again on the bench with the new check
+(below).
 
 What was not run or is open
 ---------------------------
