@@ -126,7 +126,10 @@ Layout and development sign-off
 
 Both levels ran 2.1's settings unchanged on the 2.2 netlists, each in one
 run, and both were signed off in ``build/`` with ``--record`` on commit
-``31ecdc5`` (``runs/fault_fix_signoff_*.txt``):
+``31ecdc5``, and again on ``197d3b2`` once the bench had the edges latency
+check (see Mutants). The layouts did not change between the two, and every
+figure below was the same in both except the mutant scores, which are
+``197d3b2``'s (``runs/fault_fix_signoff_*.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -142,13 +145,13 @@ run, and both were signed off in ``build/`` with ``--record`` on commit
      - 468,880 um2 (goal 487,700; 2.1: 468,598)
      - 22.18 mW (goal 22.67; 2.1: 21.91)
      - +0.690, +0.060 ns
-     - 96.7%, 95%
+     - 96.7%, 100%
    * - ``track_finder_rev2``
      - SIGNOFF PASS, 30 checks with ``levels``
      - 625,160 um2 (goal 631,700; 2.1: 619,066)
      - 110.63 mW (goal 112.48; 2.1: 108.99)
      - +0.902, +0.069 ns
-     - 93.3%, 90%
+     - 93.3%, 95%
 
 IR drop was 0.042% in the partition and 0.091% at the top (limit 1.5%),
 and coverage 100% of lines and branches at both levels. Our own checks on
@@ -207,8 +210,9 @@ mutated netlist) and run through the bench and through port traces:
      - stays a survivor: no bound holds at every phase for the design and
        fails the mutant
 
-The sign-off runs were then made again on the bench with the new check
-(below).
+With the new check the second sign-off runs drew only the survivors
+recorded as equivalent and the ``test_mode`` one: 29 of 30 and 20 of 20 in
+the partition, 28 of 30 and 19 of 20 at the top.
 
 What was not run or is open
 ---------------------------
