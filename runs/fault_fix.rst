@@ -214,6 +214,19 @@ With the new check the second sign-off runs drew only the survivors
 recorded as equivalent and the ``test_mode`` one: 29 of 30 and 20 of 20 in
 the partition, 28 of 30 and 19 of 20 at the top.
 
+Hand-off
+--------
+
+On ``fa65732`` releases 1.0 to 1.3 were built again, as layouts only, and
+every DEF matched its recorded checksum (1.0 partition ``9df810a8`` and top
+``6e969df1``, 1.1 top ``cab90645``, 1.2 partition ``61e9bd4e`` and top
+``ba6e8b18``, 1.3 top ``41bde3f5``). ``make handoff HANDOFF_RELEASE=2.2``
+then wrote 2.2's views from the second-revision folders and read them back
+with no fault, every mask differing from 1.3's as a new base must, and
+``make test-handoff HANDOFF_RELEASE=2.2`` rejected every bad input
+(``runs/fault_fix_handoff.txt``). This is a development hand-off, not a
+release.
+
 What was not run or is open
 ---------------------------
 
