@@ -18,3 +18,17 @@ define patch_sources
 	rm -rf $(1) && mv $(1).part $(1)
 endef
 PATCH_SOURCES_MK := eco/sources.mk
+
+# A revision's copy: the released files with every patch in order, made again when a patch, the
+# released files or the revision's make include change
+# $(call revision_sources,name,build folder,patches in order,make include)
+define revision_sources
+$(2)/src.inputs: FORCE
+	$$(call stamp,$$@,$$(SC_RELEASED_FILES) $(3) $(4) $$(PATCH_SOURCES_MK),)
+
+$(2)/src/applied: $(2)/src.inputs
+	$$(call patch_sources,$(2)/src,$(3),$(2),$$(patsubst eco/%,%,$(3)))
+
+$(1)-sources: $(2)/src/applied
+.PHONY: $(1)-sources
+endef

@@ -11,11 +11,4 @@ FF_PATCHES := $(sort $(wildcard $(FF_DIR)/*.patch))
 FF_ALL_PATCHES := $(AR_ALL_PATCHES) $(FF_PATCHES)
 
 # Patched sources
-$(FF_BUILD)/src.inputs: FORCE
-	$(call stamp,$@,$(SC_RELEASED_FILES) $(FF_ALL_PATCHES) $(FF_DIR)/$(FF).mk $(PATCH_SOURCES_MK),)
-
-$(FF_SRC)/applied: $(FF_BUILD)/src.inputs
-	$(call patch_sources,$(FF_SRC),$(FF_ALL_PATCHES),$(FF_BUILD),$(patsubst eco/%,%,$(FF_ALL_PATCHES)))
-
-$(FF)-sources: $(FF_SRC)/applied
-.PHONY: $(FF)-sources
+$(eval $(call revision_sources,$(FF),$(FF_BUILD),$(FF_ALL_PATCHES),$(FF_DIR)/$(FF).mk))
