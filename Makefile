@@ -84,6 +84,7 @@ MO_REV2_FIX ?= $(MO_BUILD)/$(TF2)_fix
 $(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_REV2_FIX),$(TF2_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES) $(AR_PATCHES) $(FF_PATCHES),$(TF2_BUILD)/synth/$(TF).v,signoff/$(TF2).toml,$(TF2)))
 
 # Own checks, each shown to fail on a bad input
+BENCH_RANDOM := scripts/bench_lib/bench_random.sv
 include tests/cases/flow/tests.mk
 include scripts/own_checks.mk
 include scripts/feed_points.mk

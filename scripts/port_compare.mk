@@ -89,7 +89,8 @@ $(1)/$(2)/block.f: FORCE $(PORT_READY_$(2))
 $(1)/$(2)/partition.f: FORCE $(PORT_READY_$(2))
 	@mkdir -p $$(@D)
 	@python3 $(PORT_DIR)/file_list.py --design $(PORT_PARTITION_$(2)) $(if $(PORT_RTL_$(2)),--rtl $(PORT_RTL_$(2))) \
-	    $(foreach model,$(PORT_MODELS),--model $(model)) --harness $(PORT_DIR)/partition_random_tb.sv --output $$@
+	    $(foreach model,$(PORT_MODELS),--model $(model)) --harness $(BENCH_RANDOM) \
+	    --harness $(PORT_DIR)/partition_random_tb.sv --output $$@
 endef
 
 # One simulation

@@ -3,7 +3,7 @@
 STATUS_HOLD_BUILD := $(BUILD)/status_hold
 STATUS_HOLD_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 STATUS_HOLD_DIR := scripts/status_hold
-STATUS_HOLD_BENCH := $(STATUS_HOLD_DIR)/status_hold_tb.sv
+STATUS_HOLD_BENCH := $(BENCH_RANDOM) $(STATUS_HOLD_DIR)/status_hold_tb.sv
 STATUS_HOLD_RTL := tf_pkg sync_2ff reset_sync clock_gate cfg_register cfg_store cfg_xfer
 STATUS_HOLD_MODELS := scripts/scan_shift/sg13g2_slgcp_1.v
 STATUS_HOLD_SEEDS := 1 2 3

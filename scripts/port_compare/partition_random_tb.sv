@@ -4,6 +4,7 @@
 module partition_random_tb;
 
   import tf_pkg::*;
+  import bench_random::*;
 
   // Clock
   real core_half = 3.6495;
@@ -49,13 +50,6 @@ module partition_random_tb;
   // whatever order the two processes run in.
   int unsigned stimulus_state;
   int unsigned ready_state;
-
-  function automatic int unsigned xorshift(input int unsigned state);
-    int unsigned next;
-    next = state ^ (state << 13);
-    next = next ^ (next >> 17);
-    return next ^ (next << 5);
-  endfunction
 
   function automatic int draw(input int range);
     stimulus_state = xorshift(stimulus_state);

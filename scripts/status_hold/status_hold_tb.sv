@@ -4,6 +4,7 @@
 module status_hold_tb;
 
   import tf_pkg::*;
+  import bench_random::*;
 
   localparam int WIDTH = $bits(status_t);
   localparam int MAX_FAILS = 5;
@@ -19,13 +20,6 @@ module status_hold_tb;
   int skew_ps;
   int fails = 0;
   bit checking = 1'b0;
-
-  function automatic int unsigned xorshift(input int unsigned state);
-    int unsigned next;
-    next = state ^ (state << 13);
-    next = next ^ (next >> 17);
-    return next ^ (next << 5);
-  endfunction
 
   int unsigned random_state = 32'h2468_ACE1;
 
