@@ -61,11 +61,12 @@ include eco/metal_only/metal_only.mk
 include eco/config_flag/config_flag.mk
 include eco/area_revision/area_revision.mk
 include eco/fault_fix/fault_fix.mk
+include eco/peak_link/peak_link.mk
 include flow/rev2.mk
 
-# Metal-only stage on the second revision's top (release 2.2)
-# The stage's second fix of release 1.3 (the flag one cycle late in trailer bit 10) is made on the 2.2
-# top, whose trailers are 1.3's. That top was built with the 2.2 partition's views and with settings
+# Metal-only stage on the second revision's top (release 2.3)
+# The stage's second fix of release 1.3 (the flag one cycle late in trailer bit 10) is made on the 2.3
+# top, whose trailers are 1.3's. That top was built with the 2.3 partition's views and with settings
 # and synthesis settings of its own, and its spare list is the one that its place stage wrote.
 $(foreach name,RTL SDC BOXES RESETS CLOCKS MACROS FLOW,$(eval MO_$(name)_$(TF2) := $(MO_$(name)_$(TF))))
 MO_SETTINGS_$(TF2) := $(TF2_SETTINGS)
@@ -81,7 +82,7 @@ MO_FINAL_INPUTS_$(TF2) := $(TF2_SETTINGS)/clock.tcl $(TF2_SETTINGS)/final.tcl fl
 MO_SPARES_$(TF2) := $(TF2_BUILD)/spares/cells.tsv
 MO_REV2_FIX ?= $(MO_BUILD)/$(TF2)_fix
 
-$(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_REV2_FIX),$(TF2_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES) $(AR_PATCHES) $(FF_PATCHES),$(TF2_BUILD)/synth/$(TF).v,signoff/$(TF2).toml,$(TF2)))
+$(eval $(call metal_eco,$(MO)-rev2-fix,$(TF),$(MO_DIR)/scratch_config_flag.patch,$(MO_REV2_FIX),$(TF2_BUILD),$(MO_BASE_PATCHES_$(TF)) $(CF_PATCHES) $(AR_PATCHES) $(FF_PATCHES) $(PL_PATCHES),$(TF2_BUILD)/synth/$(TF).v,signoff/$(TF2).toml,$(TF2)))
 
 # Own checks, each shown to fail on a bad input
 BENCH_RANDOM := scripts/bench_lib/bench_random.sv
@@ -110,7 +111,7 @@ ci-own-checks: ci-early
 .PHONY: ci-own-checks
 .PHONY: ci
 
-ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied $(FF_SRC)/applied
+ci-function: $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied $(FF_SRC)/applied $(PL_SRC)/applied
 	$(SIGNOFF) run signoff/track_finder.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/track_finder
 	$(SIGNOFF) run signoff/hough_quadrant.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI)/hough_quadrant
 	$(SIGNOFF) run signoff/track_finder_segment_count.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI)/track_finder_segment_count
@@ -138,9 +139,9 @@ ci-early: $(HQ_BUILD)/global_place.odb
 #    spare-cell ECOs on the released partition and on the segment-count top, then the configuration
 #    flag's metal-only ECO on the spare-cell top, then the project's own checks across the four
 #    hierarchies;
-#  - release 2.2: the partition, then the top.
-# Release 2.2's own checks, the port comparison of 2.1's RTL with 1.3's (and its bad inputs) and the
-# metal-only stage's second fix on the 2.2 top follow once both lines have ended, since the own checks
+#  - release 2.3: the partition, then the top.
+# Release 2.3's own checks, the port comparison of 2.1's RTL with 1.3's (and its bad inputs) and the
+# metal-only stage's second fix on the 2.3 top follow once both lines have ended, since the own checks
 # of the two lines share their cell models. Every step runs even
 # after one fails, and the target fails if any did. SIGNOFF_LINES=1 runs every step in one line.
 SIGNOFF_STEPS_RELEASED := signoff-partition signoff-top signoff-segment-count signoff-spare-partition signoff-spare-top \
@@ -164,7 +165,8 @@ signoff:
 ifeq ($(SIGNOFF_LINES),1)
 	$(call signoff_steps,$(SIGNOFF_STEPS))
 else
-	$(MAKE) --no-print-directory cells $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied $(FF_SRC)/applied
+	$(MAKE) --no-print-directory cells $(SC_SRC)/applied $(CF_BUILD)/src/applied $(AR_SRC)/applied $(FF_SRC)/applied \
+	    $(PL_SRC)/applied
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-line-released signoff-line-rev2 || status=1; \
 	$(MAKE) --no-print-directory signoff-line-after || status=1; \
@@ -224,7 +226,7 @@ signoff-config-flag:
 	$(MAKE) --no-print-directory test-metal_eco
 .PHONY: signoff-config-flag
 
-# Release 2.2: both levels built again with settings of their own, the partition's sign-off first,
+# Release 2.3: both levels built again with settings of their own, the partition's sign-off first,
 # since the top's levels check reads its report. The top's outline is its own, and so are its feed points.
 signoff-rev2-partition:
 	$(MAKE) --no-print-directory $(HQ2)-gds
@@ -270,7 +272,7 @@ pictures: $(BUILD)/track_finder/final/track_finder.gds $(HQ_BUILD)/routed.png fl
 	$(call draw_pictures,$(BUILD)/track_finder/final/track_finder.gds,$(HQ_BUILD)/routed.png,)
 .PHONY: pictures
 
-# Release 2.2's pictures; both levels are built by sub-makes
+# Release 2.3's pictures; both levels are built by sub-makes
 pictures-rev2:
 	$(MAKE) --no-print-directory $(TF2)-gds $(HQ2)-routed-picture
 	$(call draw_pictures,$(TF2_BUILD)/final/track_finder.gds,$(HQ2_BUILD)/routed.png,_rev2)
@@ -282,9 +284,9 @@ help:
 	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
 	@echo "signoff-top-extra-drc     the kit's extra DRC rules at the top, on the top's GDS as built"
 	@echo "signoff-extra-drc-CONFIG  the same on the GDS of signoff/CONFIG.toml (release 1.2: track_finder_spare_cells)"
-	@echo "handoff HANDOFF_RELEASE=2.2  the views of release 2.2 (or 1.2, 1.1, 1.0) instead of 1.3; 2.0 and 2.1 from their commits"
-	@echo "hough_quadrant_rev2-STAGE   release 2.2's partition through a stage (synth to final, gds, views)"
-	@echo "track_finder_rev2-STAGE     release 2.2's top through a stage"
+	@echo "handoff HANDOFF_RELEASE=2.3  the views of release 2.3 (or 1.2, 1.1, 1.0) instead of 1.3; 2.0 to 2.2 from their commits"
+	@echo "hough_quadrant_rev2-STAGE   release 2.3's partition through a stage (synth to final, gds, views)"
+	@echo "track_finder_rev2-STAGE     release 2.3's top through a stage"
 	@echo "area-power-release, area-power-rev2  cells, area and power by unit, class and group"
 	@echo "segment_count-gds           release 1.1: the segment-count ECO on the released top, to GDS"
 	@echo "test-segment_count          the ECO's checks on bad inputs and a run of its repair branch"
@@ -293,19 +295,20 @@ help:
 	@echo "own-checks-segment-count    own checks on the partition and the ECO's top"
 	@echo "own-checks-spare-cells      own checks on the 1.2 partition and top, the spare-cell plan check among them"
 	@echo "own-checks-config-flag      own checks on the 1.2 partition and the 1.3 top, the flag's spares from its mapping"
-	@echo "own-checks-rev2             own checks on the 2.2 partition and top, spares against each level's plan"
-	@echo "signoff-rev2-partition      release 2.2: the partition to GDS and views, and its sign-off run"
-	@echo "signoff-rev2-top            release 2.2: the top to GDS, its feed points and their bad input, its sign-off run"
-	@echo "test-port-buffers           the port-buffer mend on the 2.2 top's placement, with two ports broken on purpose"
-	@echo "pictures-rev2               release 2.2's pictures in doc/images: the merged block GDS and the routed partition"
-	@echo "feed-points-rev2            the 2.2 top's feed points, written again from its routed DEF"
-	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.2 top, with frozen and equiv sign-off"
+	@echo "own-checks-rev2             own checks on the 2.3 partition and top, spares against each level's plan"
+	@echo "signoff-rev2-partition      release 2.3: the partition to GDS and views, and its sign-off run"
+	@echo "signoff-rev2-top            release 2.3: the top to GDS, its feed points and their bad input, its sign-off run"
+	@echo "test-port-buffers           the port-buffer mend on the 2.3 top's placement, with two ports broken on purpose"
+	@echo "pictures-rev2               release 2.3's pictures in doc/images: the merged block GDS and the routed partition"
+	@echo "feed-points-rev2            the 2.3 top's feed points, written again from its routed DEF"
+	@echo "metal_eco-rev2-fix-signoff  the metal-only stage's second fix on the 2.3 top, with frozen and equiv sign-off"
 	@echo "area_revision-sources       release 2.1's RTL: release 1.3's with the register-area patch, and 1.3's bench"
 	@echo "fault_fix-sources           release 2.2's RTL and bench: 2.1's with the three fault mends and their bench runs"
-	@echo "status-hold-check           the status word held through core resets at every ring load (2.2's cfg_xfer)"
+	@echo "peak_link-sources           release 2.3's RTL and bench: 2.2's with the one-beat peak link and the peak_load run"
+	@echo "status-hold-check           the status word held through core resets at every ring load (2.3's cfg_xfer, 2.2's mend)"
 	@echo "test-status-hold-check      the same check on 2.1's cfg_xfer, which it must reject"
-	@echo "throughput-sweep            cycles an event against peak words, paced and full rate, on 2.1's and 2.2's RTL"
-	@echo "test-throughput-sweep       the sweep's judgement on four bad inputs, each of which it must reject"
+	@echo "throughput-sweep            cycles an event against peak words, paced and full rate, on 2.2's and 2.3's RTL"
+	@echo "test-throughput-sweep       the sweep's judgement on five bad inputs, each of which it must reject"
 	@echo "port-compare                1.3's and 2.1's RTL compared at every block and partition port in every cycle"
 	@echo "test-port-compare           the port comparison on three bad copies of 2.1's RTL, each of which it must reject"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"

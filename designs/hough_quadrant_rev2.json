@@ -1,17 +1,17 @@
 {
   "top": "hough_quadrant",
   "files": [
-    "build/fault_fix/src/rtl/tf_pkg.sv",
-    "build/fault_fix/src/rtl/sync_2ff.sv",
-    "build/fault_fix/src/rtl/reset_sync.sv",
-    "build/fault_fix/src/rtl/clock_gate.sv",
-    "build/fault_fix/src/rtl/sram_2p_256x32.sv",
-    "build/fault_fix/src/rtl/bc_rx.sv",
-    "build/fault_fix/src/rtl/fill_engine.sv",
-    "build/fault_fix/src/rtl/peak_scan.sv",
-    "build/fault_fix/src/rtl/peak_tx.sv",
-    "build/fault_fix/src/rtl/quad_clear.sv",
-    "build/fault_fix/src/rtl/hough_quadrant.sv"
+    "build/peak_link/src/rtl/tf_pkg.sv",
+    "build/peak_link/src/rtl/sync_2ff.sv",
+    "build/peak_link/src/rtl/reset_sync.sv",
+    "build/peak_link/src/rtl/clock_gate.sv",
+    "build/peak_link/src/rtl/sram_2p_256x32.sv",
+    "build/peak_link/src/rtl/bc_rx.sv",
+    "build/peak_link/src/rtl/fill_engine.sv",
+    "build/peak_link/src/rtl/peak_scan.sv",
+    "build/peak_link/src/rtl/peak_tx.sv",
+    "build/peak_link/src/rtl/quad_clear.sv",
+    "build/peak_link/src/rtl/hough_quadrant.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,34 +29,34 @@
   "bench": {
     "top": "track_finder_tb",
     "files": [
-      "build/fault_fix/src/rtl/seg_input.sv",
-      "build/fault_fix/src/rtl/bcast.sv",
-      "build/fault_fix/src/rtl/event_ctl.sv",
-      "build/fault_fix/src/rtl/merge_quadrant.sv",
-      "build/fault_fix/src/rtl/peak_merge.sv",
-      "build/fault_fix/src/rtl/linker_slot.sv",
-      "build/fault_fix/src/rtl/linker.sv",
-      "build/fault_fix/src/rtl/fit_multiplier.sv",
-      "build/fault_fix/src/rtl/fit_divider.sv",
-      "build/fault_fix/src/rtl/fit_point.sv",
-      "build/fault_fix/src/rtl/fit_scale.sv",
-      "build/fault_fix/src/rtl/fitter.sv",
-      "build/fault_fix/src/rtl/trk_output.sv",
-      "build/fault_fix/src/rtl/cfg_register.sv",
-      "build/fault_fix/src/rtl/cfg_store.sv",
-      "build/fault_fix/src/rtl/ring_node.sv",
-      "build/fault_fix/src/rtl/cfg_xfer.sv",
-      "build/fault_fix/src/rtl/track_finder.sv",
-      "build/fault_fix/src/tb/track_finder_tb.sv"
+      "build/peak_link/src/rtl/seg_input.sv",
+      "build/peak_link/src/rtl/bcast.sv",
+      "build/peak_link/src/rtl/event_ctl.sv",
+      "build/peak_link/src/rtl/merge_quadrant.sv",
+      "build/peak_link/src/rtl/peak_merge.sv",
+      "build/peak_link/src/rtl/linker_slot.sv",
+      "build/peak_link/src/rtl/linker.sv",
+      "build/peak_link/src/rtl/fit_multiplier.sv",
+      "build/peak_link/src/rtl/fit_divider.sv",
+      "build/peak_link/src/rtl/fit_point.sv",
+      "build/peak_link/src/rtl/fit_scale.sv",
+      "build/peak_link/src/rtl/fitter.sv",
+      "build/peak_link/src/rtl/trk_output.sv",
+      "build/peak_link/src/rtl/cfg_register.sv",
+      "build/peak_link/src/rtl/cfg_store.sv",
+      "build/peak_link/src/rtl/ring_node.sv",
+      "build/peak_link/src/rtl/cfg_xfer.sv",
+      "build/peak_link/src/rtl/track_finder.sv",
+      "build/peak_link/src/tb/track_finder_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/fault_fix/src/tests/cases"
+      "build/peak_link/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=paced_peaks",
+      "+test=peak_load",
       "+test=backpressure",
       "+test=stall",
       "+test=limits",
@@ -71,7 +71,7 @@
     "instance": "dut.u_quad0"
   },
   "spec": "doc/specification.rst",
-  "model": "build/fault_fix/src/model/track_model.py",
+  "model": "build/peak_link/src/model/track_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],

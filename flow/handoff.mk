@@ -6,8 +6,8 @@
 # 1.0's routed top. Release 1.3 is the configuration flag, a metal-only fix on release 1.2's routed top
 # over the 1.2 partition. Release 2.0 is a second base revision of both levels with 1.3's function, built
 # by flow/rev2.mk, whose base flow places the spares. Release 2.1 is the same revision with fewer
-# registers in its RTL, and 2.2 is 2.1 with three faults mended. The second-revision build folders now
-# hold 2.2, so 2.0 and 2.1 are built from their commits.
+# registers in its RTL, 2.2 is 2.1 with three faults mended, and 2.3 is 2.2 with a peak link of one beat
+# a word. The second-revision build folders now hold 2.3, so 2.0 to 2.2 are built from their commits.
 # HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it, and
 # HANDOFF_PARTITION_SOURCE one that holds a routed partition with its views.
 #
@@ -16,10 +16,13 @@
 HANDOFF_SIGNED_OFF := 1.3
 HANDOFF_RELEASE ?= $(HANDOFF_SIGNED_OFF)
 ifeq ($(HANDOFF_RELEASE),2.0)
-$(error release 2.0 is built from its own commit, f556154; this checkout's second-revision folders hold 2.2)
+$(error release 2.0 is built from its own commit, f556154; this checkout's second-revision folders hold 2.3)
 endif
 ifeq ($(HANDOFF_RELEASE),2.1)
-$(error release 2.1 is built from its last commit, 4f2d0e9; this checkout's second-revision folders hold 2.2)
+$(error release 2.1 is built from its last commit, 4f2d0e9; this checkout's second-revision folders hold 2.3)
+endif
+ifeq ($(HANDOFF_RELEASE),2.2)
+$(error release 2.2 is built from its last commit, a2421dd; this checkout's second-revision folders hold 2.3)
 endif
 SPARE_BUILD ?= $(BUILD)/spare_cells
 SPARE_HQ_BUILD ?= $(SPARE_BUILD)/$(HQ)
@@ -29,31 +32,31 @@ HANDOFF_SOURCE_1.0 := $(TF_BUILD)
 HANDOFF_SOURCE_1.1 := $(SC_BUILD)
 HANDOFF_SOURCE_1.2 := $(SPARE_TF_BUILD)
 HANDOFF_SOURCE_1.3 := $(HANDOFF_CONFIG_FLAG_BUILD)
-HANDOFF_SOURCE_2.2 := $(TF2_BUILD)
+HANDOFF_SOURCE_2.3 := $(TF2_BUILD)
 HANDOFF_PARTITION_SOURCE_1.0 := $(HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.1 := $(HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.2 := $(SPARE_HQ_BUILD)
 HANDOFF_PARTITION_SOURCE_1.3 := $(SPARE_HQ_BUILD)
-HANDOFF_PARTITION_SOURCE_2.2 := $(HQ2_BUILD)
+HANDOFF_PARTITION_SOURCE_2.3 := $(HQ2_BUILD)
 HANDOFF_SOURCE ?= $(HANDOFF_SOURCE_$(HANDOFF_RELEASE))
 HANDOFF_PARTITION_SOURCE ?= $(HANDOFF_PARTITION_SOURCE_$(HANDOFF_RELEASE))
 ifeq ($(strip $(HANDOFF_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.2, or HANDOFF_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.3, or HANDOFF_SOURCE must name a build folder)
 endif
 ifeq ($(strip $(HANDOFF_PARTITION_SOURCE)),)
-$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.2, or HANDOFF_PARTITION_SOURCE must name a build folder)
+$(error HANDOFF_RELEASE must be 1.0, 1.1, 1.2, 1.3 or 2.3, or HANDOFF_PARTITION_SOURCE must name a build folder)
 endif
 
 # The top's settings: the final stage's capacitance scales, which the SPEF check reads, and the folder
 # that the view sessions of a revision with settings of its own are pointed at
-HANDOFF_SETTINGS_2.2 := $(TF2_SETTINGS)
+HANDOFF_SETTINGS_2.3 := $(TF2_SETTINGS)
 HANDOFF_SETTINGS ?= $(or $(HANDOFF_SETTINGS_$(HANDOFF_RELEASE)),$(TF_SETTINGS))
 HANDOFF_SPEF_SETTINGS := $(HANDOFF_SETTINGS)/final.tcl
 
 # Levels whose spare cells the hand-off lists
 HANDOFF_SPARE_LEVELS_1.2 := $(HQ) $(TF)
 HANDOFF_SPARE_LEVELS_1.3 := $(HQ) $(TF)
-HANDOFF_SPARE_LEVELS_2.2 := $(HQ) $(TF)
+HANDOFF_SPARE_LEVELS_2.3 := $(HQ) $(TF)
 HANDOFF_SPARE_LEVELS ?= $(HANDOFF_SPARE_LEVELS_$(HANDOFF_RELEASE))
 
 # Fixes of each level, as FIX=MAPPING, whose mappings (map/spares.tsv) name the spares that they take
@@ -71,10 +74,10 @@ HANDOFF_MASKS_ALLOWED_1.3 := Metal1 Via1 Metal2 Via2 Metal3
 # A new base is compared with the release that it replaces as well. Its cells and wires are all placed
 # again, so every mask must change, and a mask drawn alike in both would mean that the hand-off holds
 # the old layout on that layer.
-HANDOFF_MASK_RELEASE_2.2 := 1.3
-HANDOFF_MASK_BASE_2.2 := $(HANDOFF_CONFIG_FLAG_BUILD)/final/$(TF).gds
-HANDOFF_MASKS_ALLOWED_2.2 := all
-HANDOFF_MASKS_REQUIRED_2.2 := all
+HANDOFF_MASK_RELEASE_2.3 := 1.3
+HANDOFF_MASK_BASE_2.3 := $(HANDOFF_CONFIG_FLAG_BUILD)/final/$(TF).gds
+HANDOFF_MASKS_ALLOWED_2.3 := all
+HANDOFF_MASKS_REQUIRED_2.3 := all
 HANDOFF_MASK_RELEASE ?= $(HANDOFF_MASK_RELEASE_$(HANDOFF_RELEASE))
 HANDOFF_MASK_BASE ?= $(HANDOFF_MASK_BASE_$(HANDOFF_RELEASE))
 HANDOFF_MASKS_ALLOWED ?= $(HANDOFF_MASKS_ALLOWED_$(HANDOFF_RELEASE))
@@ -84,7 +87,7 @@ HANDOFF_MASKS_REQUIRED ?= $(HANDOFF_MASKS_REQUIRED_$(HANDOFF_RELEASE))
 # released top's stage stamps hash, are no prerequisite of its hand-off, and the earlier GDS that its
 # masks are compared with is read as it lies. A change to the released flow therefore never sends
 # releases 1.0 to 1.3 back through their stages from here.
-HANDOFF_NEW_BASE_2.2 := yes
+HANDOFF_NEW_BASE_2.3 := yes
 HANDOFF_NEW_BASE ?= $(HANDOFF_NEW_BASE_$(HANDOFF_RELEASE))
 HANDOFF_LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 

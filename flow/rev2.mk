@@ -1,4 +1,4 @@
-# Second revision (releases 2.0 to 2.2): both levels built again on release 1.3's function, each with
+# Second revision (releases 2.0 to 2.3): both levels built again on release 1.3's function, each with
 # settings of its own.
 # The stage scripts are the released ones; a sub-make points them at the revision's settings and
 # build folders, and the top at the revision's partition views and the ECOs' patched RTL.
@@ -15,11 +15,11 @@ include $(HQ2_SETTINGS)/synthesis.mk $(TF2_SETTINGS)/synthesis.mk
 HQ2_SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(HQ2))
 TF2_SYNTH_SETTINGS := $(SYNTH_SETTINGS_$(TF2))
 
-# Both levels build release 2.2's RTL: release 1.3's, which is the segment-count and configuration-flag
-# patches on a copy, then the register-area revision of 2.1 and the fault mends. Release 2.0, the same
-# settings on 1.3's RTL, is built from its own commit.
-HQ2_RTL := $(patsubst rtl/%,$(FF_SRC)/rtl/%,$(HQ_RTL))
-TF2_RTL := $(patsubst rtl/%,$(FF_SRC)/rtl/%,$(TF_RTL))
+# Both levels build release 2.3's RTL: release 1.3's, which is the segment-count and configuration-flag
+# patches on a copy, then the register-area revision of 2.1, the fault mends of 2.2 and the one-beat
+# peak link. Release 2.0, the same settings on 1.3's RTL, is built from its own commit.
+HQ2_RTL := $(patsubst rtl/%,$(PL_SRC)/rtl/%,$(HQ_RTL))
+TF2_RTL := $(patsubst rtl/%,$(PL_SRC)/rtl/%,$(TF_RTL))
 
 HQ2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) HQ_SETTINGS=$(HQ2_SETTINGS) HQ_SDC=$(HQ2_SDC) HQ_RTL='$(HQ2_RTL)' \
     HQ_SYNTH_SETTINGS='$(HQ2_SYNTH_SETTINGS)' REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2))
@@ -28,8 +28,8 @@ TF2_MAKE = $(MAKE) --no-print-directory HQ_BUILD=$(HQ2_BUILD) HQ_SETTINGS=$(HQ2_
     TF_RTL='$(TF2_RTL)' HQ_SYNTH_SETTINGS='$(HQ2_SYNTH_SETTINGS)' TF_SYNTH_SETTINGS='$(TF2_SYNTH_SETTINGS)' \
     REPAIR_HOOK=$(abspath $(REPAIR_HOOK_REV2)) TREE_BUILDER_OPTIONS_TOP='$(TREE_BUILDER_OPTIONS_TOP_REV2)'
 
-$(HQ2)-%: $(FF_SRC)/applied FORCE
+$(HQ2)-%: $(PL_SRC)/applied FORCE
 	$(HQ2_MAKE) $(HQ)-$*
 
-$(TF2)-%: $(FF_SRC)/applied FORCE
+$(TF2)-%: $(PL_SRC)/applied FORCE
 	$(TF2_MAKE) $(TF)-$*

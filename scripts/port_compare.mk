@@ -11,7 +11,7 @@ PORT_MODELS := scripts/scan_shift/sg13g2_slgcp_1.v $(SRAM)/verilog/$(SRAM_CELL).
     $(SRAM)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # Sides
-# The second-revision descriptions now name release 2.2's copy, so 2.1 takes 1.3's descriptions, whose
+# The second-revision descriptions now name release 2.3's copy, so 2.1 takes 1.3's descriptions, whose
 # bench, model and vectors it keeps, with its own RTL folder. The bad inputs take patched copies of it.
 PORT_BLOCK_release_1_3 := designs/track_finder_config_flag.json
 PORT_PARTITION_release_1_3 := designs/hough_quadrant.json

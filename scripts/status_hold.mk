@@ -22,9 +22,9 @@ define status_hold_run
 
 endef
 
-# Release 2.2's copy of the RTL
-status-hold-check: $(FF_SRC)/applied
-	$(foreach seed,$(STATUS_HOLD_SEEDS),$(call status_hold_run,$(FF_SRC),$(STATUS_HOLD_BUILD)/fault_fix,$(seed)))
+# Release 2.3's copy of the RTL, whose cfg_xfer is 2.2's
+status-hold-check: $(PL_SRC)/applied
+	$(foreach seed,$(STATUS_HOLD_SEEDS),$(call status_hold_run,$(PL_SRC),$(STATUS_HOLD_BUILD)/peak_link,$(seed)))
 	@echo "status-hold-check: PASS, seeds $(STATUS_HOLD_SEEDS)"
 
 # Release 2.1 clears the word in a core reset, which the check must find at a ring load

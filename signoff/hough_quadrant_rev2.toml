@@ -1,4 +1,4 @@
-# Histogram partition of release 2.1: the second base revision with the register-area revision of its RTL
+# Histogram partition of release 2.3: the second base revision with the register-area revision, the fault mends and the one-beat peak link
 include = "signoff/hough_quadrant_rev2.limits.toml"
 design = "designs/hough_quadrant_rev2.json"
 

@@ -1,4 +1,4 @@
-# Track finder top of release 2.1: the second base revision, release 1.3's function with the register-area revision of its RTL
+# Track finder top of release 2.3: the second base revision, release 1.3's function with the register-area revision, the fault mends and the one-beat peak link
 include = ["signoff/track_finder_rev2.limits.toml", "signoff/track_finder_rev2.feed_points.toml"]
 design = "designs/track_finder_rev2.json"
 
