@@ -12,7 +12,13 @@ was found against the plan of release 2.1's register-area revision
 (specification, *Release 2.1*), before its patch was written, by a reviewer
 with no part in the plan. That reviewer wrote both changes into a scratch
 copy of 1.3's RTL and compared every port of the block and of each partition
-with 1.3's in every cycle of the bench's tests.
+with 1.3's in every cycle of the bench's tests. The fourth set (U1 to U3) was found
+against the plan of release 2.3's peak link (specification, *Release 2.3*)
+by a reviewer with no part in it, who had only the requirements and the
+specification and worked the cases on paper. That reviewer also found sound
+the ready round trip (a queue of six words, full at exactly six, never
+over), a steady stream keeping ``pk_ready`` high, the full-rate bound, the
+14 new channel nets against the 4.4 ns port budget, and the resets.
 
 The review also confirmed, without a finding, the SRAM read path (about 1.1
 to 1.6 ns of slack at slow), a forwarding depth of three writes, that port B
@@ -292,3 +298,36 @@ testbench.
        its cycle.
      - the bench, ``make port-compare``, sign-off mutants and coverage at
        the top
+   * - U1
+     - The plan's paced chain for release 2.3 left out that a half's scan
+       shares the ports with its own fill since 2.2. With the port budget's
+       256-cycle fill, the last scan read comes at least 384 cycles after
+       the fill starts, and the chain is about 995 cycles before the words
+       of the last two rows. Fifteen such late words would pass 1,024.
+     - medium
+     - The specification now states the chain with the fill and scan on the
+       ports. A neighbour group reaches at most 62 bins, so a row costs at
+       most six read-modify-writes, the fill at most 192 cycles and fill
+       and scan 320, which leaves about 60 cycles for late words. The
+       *Bank port budget* section now says that a scan shares the ports with
+       its own fill. No run places many peaks in rows 30 and 31 at the
+       largest fill, so that margin rests on the derivation.
+     - bench run ``peak_load`` (240 to 250 words, 512 cycles an event
+       paced), ``make throughput-sweep``
+   * - U2
+     - The channel table left out the ``quad_id`` ties, and the plan gave no
+       basis for its capacity. With 98 nets the channel would not route if
+       the top's global routing reserved tracks on Metal3 and Metal5.
+     - medium
+     - The table counts the ties (98 nets). The specification states that
+       the top reserves tracks only on the vertical layers and gives the
+       tightest area that global routing of the 2.3 top reports.
+     - global and detailed routing of the 2.3 top (no overflow, no
+       violation), sign-off routing and drc at the top
+   * - U3
+     - *Track finder interfaces* still described the two-beat link
+       (``pk_data`` of 7 bits, ``pk_ready`` by beats, 190 and 220 words).
+     - low
+     - Updated with the change: one word a beat, the ready rule in words,
+       250 words paced and at full rate, and the errata by release.
+     - a read of the documents

@@ -456,8 +456,8 @@ Partition ports
      - broadcast word
    * - ``pk_valid``, ``pk_ready``, ``pk_data``
      - out, in, out
-     - 1, 1, 7
-     - peak beats, two to a word
+     - 1, 1, 14
+     - peak words, one a beat
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
@@ -495,8 +495,9 @@ event is in flight, all five at every load. The first event after a reset
 uses histogram half 0, and each partition alternates halves from then on,
 as the top does.
 
-A peak word has 14 bits. The first beat carries bits 13:7 and the second
-bits 6:0.
+A peak word has 14 bits and crosses whole on ``pk_data`` in one beat.
+Releases up to 2.2 had a 7-bit ``pk_data`` and sent each word as two beats,
+bits 13:7 first.
 
 .. list-table:: Peak word
    :header-rows: 1
@@ -521,16 +522,16 @@ bits 6:0.
      - not used
      -
 
-``pk_valid`` is high for every beat. The top takes every beat. The
-partition drives a beat in a cycle only if ``pk_ready`` was high two cycles
+``pk_valid`` is high for every word. The top takes every word. The
+partition drives a word in a cycle only if ``pk_ready`` was high two cycles
 earlier, and the top lowers ``pk_ready`` while it has room for fewer than
-four beats. A partition sends a ready word once after each reset, once its
+four words. A partition sends a ready word once after each reset, once its
 banks are clear, and then for each event its peak and edge words in scan
 order followed by one trailer. The trailer leaves after the last clear
 write of that event's half.
 The half is free again once its trailer has been sent, and the top sends
 a new event to that half only after it has received the trailer.
-``pk_data`` is 0 in cycles without a beat. Configuration items are taken
+``pk_data`` is 0 in cycles without a word. Configuration items are taken
 at any time, and items 5 to 15 are ignored. The top sends nothing before a
 partition's ready word.
 
@@ -639,44 +640,46 @@ within an event. Input paced at one word every other cycle also holds the
 rate when an event has 256 words in all, its end-of-event word included
 (255 segments), because such an event then arrives in exactly 512 cycles.
 
-The peak link limits the rate too. Each peak or edge word takes two beats,
-and a segment store holds its event from the first word until the linker
-starts on it, after the last partition's trailer and the merge. With input
-paced at one word every other cycle the event's own arrival takes half of
-the 1,024 cycles that each of the two stores allows, so the rate holds
-while each quadrant reports at most about 190 words an event. At full rate
-it holds up to about 220 words, where the busiest partition's link, two
-beats a word and about 60 idle cycles an event while the merger clears its
-tables, sets the bound. The figures are from the bench's ``paced_peaks``
-load, which repeats eight azimuths on all four axial superlayers near the
-quadrant edges. Segments within the load above can still make more, when many of
-their lines coincide (for example the same azimuths on all four axial
-superlayers near an edge, which gave up to 314 words a quadrant). Such
-events slow the input with nothing lost, because the scan pauses and the
-half stays busy until its words have left.
+The peak words limit the rate too. Each peak or edge word takes one cycle
+on the peak link, and a segment store holds its event from the first word
+until the linker starts on it, after the last partition's trailer and the
+merge. With input paced at one word every other cycle the event's own
+arrival takes half of the 1,024 cycles that each of the two stores allows.
+The rate holds, paced and at full rate, while each quadrant reports at most
+about 250 words an event. The figure is from the bench's ``peak_load``
+run, which repeats eight azimuths on all four axial superlayers near the
+quadrant edges and gives 240 to 250 words in the busiest quadrant.
+Segments within the load above can make more when many of their lines
+coincide (the same azimuths on all four axial superlayers near an edge gave
+up to 314 words a quadrant). The rate is not stated for such events. If
+they slow the input, nothing is lost, because the scan pauses and the half
+stays busy until its words have left.
 
 Errata
 ------
 
-Releases 1.0 to 2.1, and so the hand-off default 1.3, differ from this
-document in three places. Release 2.2 mends all three.
+Releases 1.0 to 2.2 differ from this document in the places below, and
+release 2.3 mends them all. Release 1.3 has all four.
 
 .. list-table::
    :header-rows: 1
 
    * - case
-     - releases 1.0 to 2.1
+     - releases
    * - ring reset alone after an even number of commits (none included)
-     - the reset clears a commit toggle that stood at 1, which the core
+     - 1.0 to 2.1: the reset clears a commit toggle that stood at 1, which the core
        takes as a commit, so ``seg_ready`` stays low from the next event
        boundary until about 40 ``core_clk`` cycles after the release, and
        the reset values are then loaded. After an odd number of commits
        events go on as described.
    * - input paced at one word every other cycle
-     - the scan waits for every fill of its event, so the rate holds up to
-       about 130 to 140 peak words a quadrant instead of 190 (2.2 changes no
-       other figure of "Throughput")
+     - 1.0 to 2.1: the scan waits for every fill of its event, so the rate
+       holds up to about 130 to 140 peak words a quadrant
+   * - peak words an event, paced and at full rate
+     - 1.0 to 2.2: each word takes two beats on the peak link, so the rate
+       holds up to about 190 words a quadrant paced (130 to 140 up to 2.1)
+       and 220 at full rate, instead of 250
    * - core reset while the ring side takes the status word
-     - the core reset clears the held word and the toggle, so a read between
+     - 1.0 to 2.1: the core reset clears the held word and the toggle, so a read between
        that capture and the next can return a count that the core never
        held

@@ -29,7 +29,7 @@ neighbours' segments, so one bank can receive 24 segments an event. Every stage 
 event, but the stages from the first word to the linker's start run one
 after another on one of the two segment stores, which must therefore be
 free again 1,024 cycles after its event's first word. That chain, and the
-peak link's two beats a word, bound the peak words a quadrant may report
+peak link's one word a cycle, bound the peak words a quadrant may report
 (*Track finder interfaces*, Throughput).
 
 ========  =================  ==============================================  ==================
@@ -67,9 +67,10 @@ end of the pass would run paced input at about 603 cycles an event.
 Bank port budget
 ~~~~~~~~~~~~~~~~
 
-In a partition the fill of one event and the scan of the previous one share
-each bank's two ports, on different halves (address bit 7). The scan has
-priority.
+In a partition the fills and scans share each bank's two ports. Since
+release 2.2 the scan of a half follows that half's fill row by row, so a
+fill shares the ports with its own event's scan as well as with the other
+half's. The scan has priority. Per event the ports carry:
 
 ======  ======================  =====================  =============
 port    fill                    scan                   busy of 512
@@ -133,8 +134,9 @@ count and a mark saying whether the bin is a local maximum inside the
 quadrant. The merger needs the unmarked entries too, to judge the
 neighbouring quadrant's candidates.
 
-``peak_tx`` (``u_peak_tx``) queues the words, sends each as two 7-bit beats
-on ``pk_*`` and sends the trailer after the last clear of the half. When its
+``peak_tx`` (``u_peak_tx``) queues the words, sends each whole on the 14-bit
+``pk_data``, one word a cycle, and sends the trailer after the last clear of
+the half. When its
 queue cannot take another word's peaks, the scan pauses, read and clear
 together, and the half stays busy.
 
@@ -154,7 +156,7 @@ mouth. ``event_ctl`` keeps the state of the halves and stores and holds
 ``seg_ready`` low after a core reset until all four ready words have arrived
 and the first configuration load has been sent.
 
-``peak_merge`` takes every beat from every partition as it comes. It keeps a
+``peak_merge`` takes every word from every partition as it comes. It keeps a
 candidate list of 16 entries and an edge table (32 rows by two sides) per
 quadrant, as "Candidates" defines, so a quadrant with many peaks never holds
 its own trailer back. Only after the fourth trailer of an event does it apply
@@ -386,24 +388,29 @@ port group                         side                   note
 Horizontal channel
 ~~~~~~~~~~~~~~~~~~
 
-The channel carries at most about 66 nets at any cut:
+The channel carries at most about 98 nets at any cut:
 
 ==========================  ======================================  ======
 group                       nets                                    count
 ==========================  ======================================  ======
 broadcast                   valid 1 + kind 2 + data 16              19
-peak buses                  4 x (valid 1 + ready 1 + data 7)        36
+peak buses                  4 x (valid 1 + ready 1 + data 14)       64
 scan chains                 in and out of four chains               8
 control                     reset, ``test_mode``, ``scan_en``       3
-total                                                               66
+partition number            ``quad_id`` ties of the west column     up to 4
+total                                                               98
 ==========================  ======================================  ======
 
 Metal3 and Metal5 both run horizontally at a pitch of 0.42 um (from the kit's
 technology LEF), so 25 um holds 59 tracks on each, 118 in all. The clock
 trunk on Metal5 at double width and spacing takes about three of them, and
-every TopMetal1 via stack takes a few more where it lands, which leaves
-roughly 90 to 100 usable tracks. The 66 nets fill about 70% of those. The
-channel holds no cell rows other than the clock trunk's buffers at the taps.
+every TopMetal1 via stack takes a few more where it lands. The top's global
+routing keeps the full track count of Metal3 and Metal5 (it reserves 30%
+only on the vertical layers), so the 98 nets fill about 85% of the tracks.
+They all cross the cut at the east end of the east partitions' pin groups,
+which is the block's tightest area (see `Release 2.3`_). Up to release 2.2
+the peak buses had 7 data bits and the channel 70 nets. The channel holds no cell rows other than the clock
+trunk's buffers at the taps.
 
 The ``bcast`` output register and ``peak_merge`` sit at the channel's mouth
 and the partitions' pins are grouped towards it, so no channel net is longer
@@ -1214,3 +1221,81 @@ and the linker, none of which this release changes.
 Each partition gains one flop (``rows_ready``), and the top three
 (``status_loaded`` and the two stages of ``u_status_rst_sync``) and a tie
 cell. No port, macro or limit changes.
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with a peak link that carries a whole peak word
+each cycle, so that one event every 512 cycles holds with about 250 peak
+and edge words in the busiest quadrant, paced and at full rate. The change
+is one set of patches under ``eco/peak_link``, applied after 2.2's, with
+the bench run that shows the rate. Both levels are built again with 2.2's
+settings.
+
+Peak link
+~~~~~~~~~
+
+Up to 2.2 ``pk_data`` was 7 bits wide and a word took two beats. For W words
+in the busiest quadrant the link then needed 2W cycles, and two bounds
+followed. With input paced at one word every other cycle, the chain from an
+event's first word to the linker's start on its store is about 510 cycles
+of input, 31 to the first row and the scan pipeline, 2W on the link, 5 for
+the trailer, about 55 for the merge and 36 for the predictions, and it must
+end within 1,024 cycles, so W was at most about 190. At full rate the
+busiest link needs 2W cycles and about 60 idle cycles an event while the
+merger clears its tables, so W was at most about 220.
+
+``pk_data`` is now 14 bits and carries the peak word of *Track finder
+interfaces* whole. ``peak_tx`` sends one word in each cycle that the
+two-cycle ready rule allows, and ``pk_data`` is still 0 in cycles without a
+word. The link then sends a word in every cycle in which the scan has one
+ready. The scan reads a word in a cycle and sends at most one peak word a
+cycle, so a read whose 32 bins hold several maxima pauses the scan for the
+extra cycles. With input paced at one word every other cycle, the chain
+from an event's first word to the linker's start on its store is now
+about 510 cycles of input, then the longer of the fill and scan on the
+ports (at most 384 cycles by the port budget, since the scan of a half
+runs beside its own fill) and 31 + W for the first row and the words, then
+3 for the last clear, 5 for the trailer, about 55 for the merge, 36 for
+the predictions and 2, plus one cycle for each word that the last two rows
+give after the last read. For W = 250 this is about 510 + 384 + 101 plus
+the late words, or about 1,000 with the port budget's 256-cycle fill. A
+neighbour group reaches at most 62 bins into the quadrant, so it touches
+at most two of a row's four words, and a row costs at most six
+read-modify-writes. That bounds the fill at 192 cycles and the fill and
+scan together at 320, which leaves about 60 cycles for the late words.
+At full rate the busiest link needs W + 60 <= 512 cycles. The bench's
+``peak_load`` run (240 to 250 words, rows spread over the quadrant) gives
+512 cycles an event paced and 427 at full rate, where 2.2 gives 563 and
+550.
+
+In the top, each quadrant's queue in ``peak_merge`` holds six 14-bit words
+in place of eight 7-bit beats, and a word is decoded from the head of the
+queue, since it no longer needs pairing. ``pk_ready`` still keeps four
+entries free for the words that may follow it (two under the partition's
+two-cycle rule and two in the registers on the way), so it is high while
+the queue holds at most two words. A quadrant takes one word a cycle from
+its queue, so a steady stream keeps one word queued and ``pk_ready`` stays
+high. The trailer is taken in the cycle that it reaches the head, and the
+quadrant reads nothing more until the walk has cleared its tables, as
+before.
+
+The other ways to reach 250 words were set aside. A third segment store
+would be a 19th SRAM, and the requirements fix 18. Releasing a store before
+the linker has loaded its slots would need the linker to start before the
+merge ends, and the slots are what it compares with. A link of 14 bits costs
+28 nets in the horizontal channel and 7 pins a partition. Narrower words,
+with the row sent once a row, would save 16 of those nets but change the
+word format on both sides.
+
+Channel and pins
+~~~~~~~~~~~~~~~~
+
+The partition's pin group keeps its order, pitch (1.92 um) and east end,
+and grows westward by seven pins. The channel's worst cut grows by 28 nets
+(see `Horizontal channel`_), all of them at the east end of the east
+partitions' pin groups. There the global router of the 2.3 top's
+development build reports its tightest area, (3,168, 1,022) to (3,197,
+1,051) um, at 116% of what the detailed router can fill, against 93% for
+2.2 a gcell further east, with no overflow left. Detailed routing ended
+with no violation after its repair passes, as it did for 2.2.

@@ -76,8 +76,8 @@ limits
 edges
   Peaks on quadrant edges, a wrap from bin 511 to bin 0, more candidates than
   slots (count 4 displacing count 3), and eight separate tracks in one
-  quadrant, which puts at least sixteen peak beats ahead of that quadrant's
-  trailer. It also includes a ridge of count-3 bins running diagonally across
+  quadrant, which puts at least eight peak words (sixteen beats up to
+  release 2.2) ahead of that quadrant's trailer. It also includes a ridge of count-3 bins running diagonally across
   an edge (quadrant 1 row c-1 bin 1, quadrant 1 row c bin 0, quadrant 0 row
   c+1 bin 127), which must give exactly one track.
 
@@ -690,8 +690,9 @@ The scan's start on a half is checked by latency, because a scan that
 starts a cycle early or late changes no word. Once the edges run is done
 and the block idle, it sends one more event, in quadrant 0 alone, whose
 bank 1 writes row 0 last, and its trailer must leave exactly 408 cycles
-after its first word. The interfaces leave latency free, so this is 2.2's
-own figure, and a change that moves it must update the bench. It catches
+after its first word (406 in release 2.3, whose link saves two cycles). The
+interfaces leave latency free, so this is the release's own figure, and a
+change that moves it must update the bench. It catches
 the two mutants of the scan's start condition that survived 2.2's first
 sign-off runs.
 
@@ -710,6 +711,42 @@ phase for the design and fails the mutant, so it stays a survivor.
 Not covered: a torn capture itself, which simulation cannot show (the
 status check shows that the word never changes when it may be sampled);
 the 240 to 249 word band paced, which runs at 565 cycles an event on 2.2
-and is reported, not judged; and a ring reset inside the four cycles
-between a copy and its apply, which keeps the input closed until the load
-after the release.
+and is reported, not judged (release 2.3 mends it); and a ring reset inside
+the four cycles between a copy and its apply, which keeps the input closed
+until the load after the release.
+
+Release 2.3 checks
+------------------
+
+Release 2.3 sends each peak word in one beat (specification, Release 2.3).
+Its check fails on 2.2's RTL and passes on 2.3's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - fault
+     - check
+     - on 2.2
+   * - events with about 250 peak words a quadrant miss 512 cycles, paced
+       and at full rate
+     - bench run ``peak_load``: 32 events of 256 words with 240 to 250 peak
+       and edge words in the busiest quadrant, the first 16 paced and, once
+       those are out, 16 at full rate. Each half must take at most 512
+       cycles an event over its events 4 to 15. ``make throughput-sweep``
+       measures ten bands from 130 to 249 words on 2.2 and 2.3, paced and at
+       full rate, and fails if a result check fails, a run does not finish,
+       or 2.3 exceeds 512 cycles an event in any band.
+     - 563 cycles an event paced, 550 at full rate
+
+``peak_load`` takes the place of ``paced_peaks`` in both second-revision
+sign-off lists, because the bench's list holds twelve runs and the new run
+carries more words in the same kind of event. ``make
+test-throughput-sweep`` runs the sweep on bad inputs (2.2's and 2.1's RTL in
+2.3's place, a wrong track word, a time-out and a lowered bound) and
+requires each to fail.
+
+Not covered: paced events whose fill is at its largest (six
+read-modify-writes in every row) with many peaks in rows 30 and 31. The
+specification bounds that case at about 60 cycles under the 1,024 that a
+store allows, and no run builds it.
