@@ -13,18 +13,18 @@ hough_quadrant,synth_cells,17352
 hough_quadrant,timed_endpoints,31944
 hough_quadrant,wire_length_um,1.45442e+06
 hough_quadrant_rev2,bench_cycles_per_event,367
-hough_quadrant_rev2,cell_area_um2,468875
+hough_quadrant_rev2,cell_area_um2,471517
 hough_quadrant_rev2,core_area_um2,1.57966e+06
 hough_quadrant_rev2,die_area_um2,1.6e+06
 hough_quadrant_rev2,excepted_endpoints,0
 hough_quadrant_rev2,exceptions,4
-hough_quadrant_rev2,hold_slack_ns,0.060248
+hough_quadrant_rev2,hold_slack_ns,0.069498
 hough_quadrant_rev2,period_ns,7.299
-hough_quadrant_rev2,power_mw,22.1798
-hough_quadrant_rev2,setup_slack_ns,0.689765
-hough_quadrant_rev2,synth_cells,16117
-hough_quadrant_rev2,timed_endpoints,29742
-hough_quadrant_rev2,wire_length_um,1.34679e+06
+hough_quadrant_rev2,power_mw,21.9327
+hough_quadrant_rev2,setup_slack_ns,0.643285
+hough_quadrant_rev2,synth_cells,16089
+hough_quadrant_rev2,timed_endpoints,29792
+hough_quadrant_rev2,wire_length_um,1.3573e+06
 hough_quadrant_spare_cells,bench_cycles_per_event,367
 hough_quadrant_spare_cells,cell_area_um2,513401
 hough_quadrant_spare_cells,core_area_um2,1.57966e+06
@@ -67,19 +67,19 @@ track_finder_config_flag,synth_cells,23230
 track_finder_config_flag,timed_endpoints,37432
 track_finder_config_flag,wire_length_um,1.71077e+06
 track_finder_rev2,bench_cycles_per_event,367
-track_finder_rev2,cell_area_um2,625164
+track_finder_rev2,cell_area_um2,623083
 track_finder_rev2,core_area_um2,8.04913e+06
 track_finder_rev2,die_area_um2,8.0535e+06
 track_finder_rev2,excepted_endpoints,1152
 track_finder_rev2,exceptions,11
-track_finder_rev2,hold_slack_ns,0.068854
+track_finder_rev2,hold_slack_ns,0.065598
 track_finder_rev2,max_delays_ns,47.299
 track_finder_rev2,period_ns,7.299
-track_finder_rev2,power_mw,110.629
-track_finder_rev2,setup_slack_ns,0.901717
-track_finder_rev2,synth_cells,22703
-track_finder_rev2,timed_endpoints,35173
-track_finder_rev2,wire_length_um,1.70526e+06
+track_finder_rev2,power_mw,109.411
+track_finder_rev2,setup_slack_ns,0.861458
+track_finder_rev2,synth_cells,22528
+track_finder_rev2,timed_endpoints,35437
+track_finder_rev2,wire_length_um,1.75617e+06
 track_finder_segment_count,bench_cycles_per_event,367
 track_finder_segment_count,cell_area_um2,648643
 track_finder_segment_count,core_area_um2,8.17296e+06
