@@ -369,3 +369,57 @@ records beside this table give causes and fixes.
      - 0
      - 500,845, 646,855, 648,643, 513,401, 664,965, 664,965
      - release_1_3.rst
+   * - release run of 2.0 (``f556154``)
+     - both second-revision levels
+     - SIGNOFF FAIL at the release bars on the cell-area goals alone; every
+       other check, own check and the hand-off pass
+     - +0.875, +0.887
+     - 0
+     - +0.028, +0.071
+     - 0
+     - 0
+     - 500,339, 640,984
+     - release_2_0.rst
+   * - development run of 2.1 (``312a616``)
+     - both second-revision levels
+     - SIGNOFF PASS at both levels with the 2.0 goals, own checks pass
+     - +0.675, +0.875
+     - 0
+     - +0.067, +0.071
+     - 0
+     - 0
+     - 468,598, 619,066
+     - area_revision.rst
+   * - development run of 2.2 (``31ecdc5``)
+     - both second-revision levels
+     - SIGNOFF PASS at both levels with the 2.0 goals, own checks pass
+     - +0.690, +0.902
+     - 0
+     - +0.060, +0.069
+     - 0
+     - 0
+     - 468,875, 625,164
+     - fault_fix.rst
+   * - development run of 2.3 (working tree before ``9a5e4c4``), first sign-off
+     - partition 2.3
+     - bench, coverage, mutants and gatesim fail on ``peak_load``: the
+       bench's default vector folder named 2.2's copy
+     - +0.643
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 471,517
+     - peak_link.rst
+   * - development run of 2.3 (``c7d4b96``, recorded on ``6270c05``)
+     - both second-revision levels
+     - SIGNOFF PASS at both levels; the top's ``record`` first failed on
+       the wire length (3% over 2.2's), then both were signed off with
+       ``--record``
+     - +0.643, +0.861
+     - 0
+     - +0.069, +0.066
+     - 0
+     - 0
+     - 471,517, 623,083
+     - peak_link.rst
