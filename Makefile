@@ -309,6 +309,7 @@ help:
 	@echo "test-status-hold-check      the same check on 2.1's cfg_xfer, which it must reject"
 	@echo "throughput-sweep            cycles an event against peak words, paced and full rate, on 2.2's and 2.3's RTL"
 	@echo "test-throughput-sweep       the sweep's judgement on five bad inputs, each of which it must reject"
+	@echo "throughput-probe            the worst paced load found by search (largest fill, late peaks), on 2.2's and 2.3's RTL"
 	@echo "port-compare                1.3's and 2.1's RTL compared at every block and partition port in every cycle"
 	@echo "test-port-compare           the port comparison on three bad copies of 2.1's RTL, each of which it must reject"
 	@echo "spare_cells-LEVEL-gds       release 1.2: spare-cell clusters on a level's routed database, to GDS"

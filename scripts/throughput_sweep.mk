@@ -151,3 +151,41 @@ test-throughput-sweep: $(AR_SRC)/applied $(FF_SRC)/applied $(PL_SRC)/applied
 	$(foreach bad,$(SWEEP_BAD),$(call sweep_expect_failure,$(bad)))
 
 .PHONY: throughput-sweep test-throughput-sweep
+
+# Worst-case probe
+# Two sets of 17 events found by search within the load rules: the largest fill that the load allows
+# with many peak words in rows 30 and 31 (255 words in the busiest quadrant), and a set pushed towards
+# the partition's longest scan (260 words). Both releases run both sets paced and at full rate, and
+# 2.3 is held to 512 cycles an event up to 259 words paced and 269 at full rate. The search is seeded,
+# so the sets come out the same on every run.
+PROBE_BUILD := $(BUILD)/throughput_probe
+PROBE_RECORD := runs/throughput_probe.txt
+PROBE_BANDS := 250-259 260-269
+PROBE_SEARCH_250-259 := --seed 1
+PROBE_SEARCH_260-269 := --seed 8 --weights 1,1,16 --warm-weights 64,8,0 --first-steps 20000 --steps 3000
+PROBE_SIDES := probe_2_2 probe_2_3
+SWEEP_COPY_probe_2_2 := release_2_2
+SWEEP_COPY_probe_2_3 := release_2_3
+SWEEP_VECTORS_probe_2_2 := $(PROBE_BUILD)/vectors
+SWEEP_VECTORS_probe_2_3 := $(PROBE_BUILD)/vectors
+
+$(PROBE_BUILD)/vectors/peaks_%_meta.hex: $(PL_SRC)/applied $(SWEEP_DIR)/gen_worst.py
+	@mkdir -p $(@D)
+	@python3 $(SWEEP_DIR)/gen_worst.py --source $(PL_SRC) --name peaks_$* --out $(@D) $(PROBE_SEARCH_$*) \
+	    > $(@D)/peaks_$*.log 2>&1 || { tail -5 $(@D)/peaks_$*.log; exit 1; }
+
+$(foreach side,$(PROBE_SIDES),$(foreach band,$(PROBE_BANDS),$(foreach mode,$(SWEEP_MODES),\
+    $(eval $(call sweep_run,$(PROBE_BUILD),$(side),$(band),$(mode))))))
+
+throughput-probe: $(FF_SRC)/applied $(PL_SRC)/applied
+	@rm -rf $(PROBE_BUILD)/runs && mkdir -p $(PROBE_BUILD)/runs
+	-@$(MAKE) --no-print-directory -f $(SWEEP_MAKEFILE) -k -j $(SWEEP_JOBS) \
+	    $(call sweep_statuses,$(PROBE_BUILD),$(PROBE_SIDES),$(PROBE_BANDS))
+	@python3 $(SWEEP_DIR)/table.py --bands $(PROBE_BANDS) --vectors $(PROBE_BUILD)/vectors \
+	    --old $(PROBE_BUILD)/runs/probe_2_2 --new $(PROBE_BUILD)/runs/probe_2_3 --names $(SWEEP_NAMES) \
+	    --limit $(SWEEP_LIMIT) --paced-words 259 --full-words 269 --target throughput-probe \
+	    --output $(PROBE_BUILD)/table.txt --output $(PROBE_RECORD) \
+	    --note "The sets are scripts/throughput_sweep/gen_worst.py's search on release 2.3's generator and model." \
+	    --note "Both copies run release 2.3's bench."
+
+.PHONY: throughput-probe
