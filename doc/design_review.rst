@@ -306,14 +306,17 @@ testbench.
        of the last two rows. Fifteen such late words would pass 1,024.
      - medium
      - The specification now states the chain with the fill and scan on the
-       ports. A neighbour group reaches at most 62 bins, so a row costs at
-       most six read-modify-writes, the fill at most 192 cycles and fill
-       and scan 320, which leaves about 60 cycles for late words. The
-       *Bank port budget* section now says that a scan shares the ports with
-       its own fill. No run places many peaks in rows 30 and 31 at the
-       largest fill, so that margin rests on the derivation.
+       ports, and *Bank port budget* says that a scan shares the ports with
+       its own fill. A row costs at most six read-modify-writes, since a
+       neighbour group reaches at most 62 bins. A search within the load
+       rules then built the worst case: the largest fill (five a row at
+       slope 12) with 26 words in rows 30 and 31 holds 512 cycles at 255
+       words, with about two cycles to spare, and a set built for the
+       longest scan runs at 520 cycles at 260 words. The scan's pauses for
+       several peaks in one read, more than the fill, set the bound, which
+       is about 250 words.
      - bench run ``peak_load`` (240 to 250 words, 512 cycles an event
-       paced), ``make throughput-sweep``
+       paced), ``make throughput-sweep``, ``make throughput-probe``
    * - U2
      - The channel table left out the ``quad_id`` ties, and the plan gave no
        basis for its capacity. With 98 nets the channel would not route if

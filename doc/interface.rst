@@ -648,10 +648,12 @@ arrival takes half of the 1,024 cycles that each of the two stores allows.
 The rate holds, paced and at full rate, while each quadrant reports at most
 about 250 words an event. The figure is from the bench's ``peak_load``
 run, which repeats eight azimuths on all four axial superlayers near the
-quadrant edges and gives 240 to 250 words in the busiest quadrant.
+quadrant edges and gives 240 to 250 words in the busiest quadrant, and
+from events built for the longest fill and scan that the load allows,
+which hold the rate at 255 words and run at 520 cycles an event at 260.
 Segments within the load above can make more when many of their lines
-coincide (the same azimuths on all four axial superlayers near an edge gave
-up to 314 words a quadrant). The rate is not stated for such events. If
+coincide (a search within the load found events with 400 words a
+quadrant). The rate is not stated for such events. If
 they slow the input, nothing is lost, because the scan pauses and the half
 stays busy until its words have left.
 

@@ -1249,25 +1249,28 @@ merger clears its tables, so W was at most about 220.
 interfaces* whole. ``peak_tx`` sends one word in each cycle that the
 two-cycle ready rule allows, and ``pk_data`` is still 0 in cycles without a
 word. The link then sends a word in every cycle in which the scan has one
-ready. The scan reads a word in a cycle and sends at most one peak word a
+ready. The scan reads one word a cycle and sends at most one peak word a
 cycle, so a read whose 32 bins hold several maxima pauses the scan for the
-extra cycles. With input paced at one word every other cycle, the chain
-from an event's first word to the linker's start on its store is now
-about 510 cycles of input, then the longer of the fill and scan on the
-ports (at most 384 cycles by the port budget, since the scan of a half
-runs beside its own fill) and 31 + W for the first row and the words, then
-3 for the last clear, 5 for the trailer, about 55 for the merge, 36 for
-the predictions and 2, plus one cycle for each word that the last two rows
-give after the last read. For W = 250 this is about 510 + 384 + 101 plus
-the late words, or about 1,000 with the port budget's 256-cycle fill. A
-neighbour group reaches at most 62 bins into the quadrant, so it touches
-at most two of a row's four words, and a row costs at most six
-read-modify-writes. That bounds the fill at 192 cycles and the fill and
-scan together at 320, which leaves about 60 cycles for the late words.
-At full rate the busiest link needs W + 60 <= 512 cycles. The bench's
-``peak_load`` run (240 to 250 words, rows spread over the quadrant) gives
-512 cycles an event paced and 427 at full rate, where 2.2 gives 563 and
-550.
+extra cycles, and a row that its fill has not yet written holds it back.
+With input paced at one word every other cycle, the chain from an event's
+first word to the linker's start on its store is then about 520 cycles to
+the end-of-event word, the busiest partition's fill and scan (its 128
+reads, one cycle for each peak word after the first of a read, and the
+rows that the fill still owes), about 40 cycles of pipeline and trailer,
+and about 92 from that trailer through the merge and the predictions.
+The fill costs at most six read-modify-writes a row, because a neighbour
+group reaches at most 62 bins into the quadrant and so touches at most two
+of its four words. The chain ends at 1,024 cycles with about 250 words, so
+that figure is the rate's bound and not only the link's. Measured on the
+bench (``make throughput-sweep`` and ``make throughput-probe``), 512 cycles
+an event hold at 240 to 250 words in the ``peak_load`` run and at 255 words
+in a set built for the largest fill that the load allows (five
+read-modify-writes a row at slope 12) with 26 words in rows 30 and 31,
+where the store is free about two cycles before it is needed. Above that
+the rate slips, to 520 cycles an event at 260 words in a set built for the
+longest scan. At full rate the busiest link needs W + 60 <= 512 cycles,
+and 240 to 260 words run at 427 to 435 cycles an event. On 2.2 the same
+sets give 563 to 590 cycles paced and 550 to 580 at full rate.
 
 In the top, each quadrant's queue in ``peak_merge`` holds six 14-bit words
 in place of eight 7-bit beats, and a word is decoded from the head of the

@@ -746,7 +746,15 @@ test-throughput-sweep`` runs the sweep on bad inputs (2.2's and 2.1's RTL in
 2.3's place, a wrong track word, a time-out and a lowered bound) and
 requires each to fail.
 
-Not covered: paced events whose fill is at its largest (six
-read-modify-writes in every row) with many peaks in rows 30 and 31. The
-specification bounds that case at about 60 cycles under the 1,024 that a
-store allows, and no run builds it.
+``make throughput-probe`` runs two sets of 17 events that a seeded search
+built within the load rules (``scripts/throughput_sweep/gen_worst.py``):
+the largest fill that the load allows with 26 peak words in rows 30 and 31
+(255 words in the busiest quadrant), and a set built for the longest scan
+(260 words). It holds 2.3 to 512 cycles an event up to 259 words paced and
+269 at full rate, so the first set is judged and the second only reported
+paced. The first runs at 512 cycles paced, the second at 520, which
+``runs/throughput_probe.txt`` records.
+
+Not covered: a bound on the paced rate above 255 words. The probe's search
+cost function stands in for a proof that no event within the load rules
+and at most 250 words runs above 512 cycles.

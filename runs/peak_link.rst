@@ -40,10 +40,8 @@ a reviewer with no part in it, before the layout (design review, U1 to U3).
 The review found that the specification's first paced chain left out the
 scan sharing the ports with its own fill, that the channel table left out
 the ``quad_id`` ties, and that the interface document still described two
-beats. All three were corrected in the documents. U1's worst case, a
-largest fill with many peaks in the last two rows, rests on the
-specification's derivation (about 60 cycles of margin) and is not in the
-bench.
+beats. All three were corrected in the documents, and U1's worst case was
+then built and run (below).
 
 Checks before and after
 -----------------------
@@ -77,6 +75,51 @@ The sweep's table is ``runs/throughput_sweep.txt`` (written by ``make
 throughput-sweep``), and ``make test-throughput-sweep`` rejected each of its
 five bad inputs, among them 2.2's RTL in 2.3's place (563 paced at 240 to
 249 words).
+
+Worst case
+----------
+
+The review's worst case, the largest fill with many peak words in the last
+rows, is not in ``peak_load``'s random events, so a seeded search within
+the load rules builds it (``scripts/throughput_sweep/gen_worst.py``, run by
+``make throughput-probe``). The search keeps eight segments per class and
+superlayer, checks every event against the model (no bank overflow, the
+target quadrant the busiest) and scores the fill's read-modify-writes, the
+words in rows 30 and 31 and a cycle model of the partition's fill and scan,
+which matched the bench's trailer cycle on 68 events. At slope 12 the fill
+reaches at most five read-modify-writes a row (160 an event). On 6270c05's
+sources (``runs/throughput_probe.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - set
+     - busiest bank's fill, words in rows 30 and 31
+     - 2.2 paced, full rate
+     - 2.3 paced, full rate
+   * - 255 peak words, largest fill
+     - 160, 26
+     - 576, 570
+     - 512, 435
+   * - 260 peak words, longest scan
+     - 155 to 158, 24 to 27
+     - 590, 580
+     - 520, 434
+
+A monitor bound into the bench's event control (not committed) showed where
+the time goes: the busiest trailer reaches the top about 520 cycles plus the
+partition's fill and scan after the event's first word, and the store is
+released about 92 cycles after that trailer. The scan pauses one cycle for
+each peak word after the first of a read, so the total of peak words sets
+the bound, and fill and late words count for less. At 255 words the store
+was free about two cycles before it was needed, and at 260 words it was
+held 1,035 to 1,039 cycles against the 1,024 allowed. The same search with
+the peak words left free (``gen_worst.py --seed 5 --peaks 200-400 --weights
+1,1,16 --warm-weights 64,8,0 --first-steps 4000 --steps 500``, run once by
+hand) reached 400 words a quadrant within the load rules, where 2.3 runs
+at 583 cycles an event and 2.2 at 860. The documents
+therefore give about 250 words as the bound, which the release meets and
+does not exceed by much.
 
 Development runs
 ----------------
