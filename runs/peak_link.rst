@@ -121,6 +121,12 @@ at 583 cycles an event and 2.2 at 860. The documents
 therefore give about 250 words as the bound, which the release meets and
 does not exceed by much.
 
+The probe's judgement is the sweep's table script, whose bad inputs ``make
+test-throughput-sweep`` runs. Its own bound was seen to fail once by hand
+on the probe's runs: raised to 269 words paced, it fails on "2.3 paced 520
+cycles an event at 260-269 words, above 512", and with 2.2's runs in 2.3's
+place it fails on every band.
+
 Development runs
 ----------------
 
