@@ -323,7 +323,8 @@ event is therefore processed with exactly one configuration: the events
 that arrived before the input closed use the old set and all later events
 use the new one. An event whose first word moves more than six
 ``core_clk`` cycles after the ``ring_clk`` edge that takes a commit's data
-byte uses the new set, unless the commit is held.
+byte uses the new set, unless the commit is held or a ring reset comes
+before its load is applied.
 
 Bit 9 of the trailer marks the first event that uses a newly loaded set.
 The linker sets the flag when a load is applied and clears it when the next
@@ -390,7 +391,9 @@ which is the third rising edge after ``ring_rst_n`` rises. The core keeps
 processing with its current set, and then loads the reset values at the
 next event boundary, because the ring raises its commit flag once after
 its reset. Events go on being accepted with the current set while the ring
-is in reset.
+is in reset, unless the reset falls in the four ``core_clk`` cycles between
+a load's copy and its apply, which keeps the input closed until the load
+after its release.
 
 Leaving test mode needs both resets. After ``test_mode`` falls, both
 ``core_rst_n`` and ``ring_rst_n`` must be asserted, overlapping in time,
