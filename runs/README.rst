@@ -423,3 +423,16 @@ records beside this table give causes and fixes.
      - 0
      - 471,517, 623,083
      - peak_link.rst
+   * - release run of 2.3 (``6270c05``)
+     - all eight levels
+     - SIGNOFF PASS at every level against the release bars, every own
+       check passes, hand-off of 2.3 written and read back; ``make
+       signoff`` ends on the metal-only stage's refused scratch fix
+     - +1.114, +0.919, +0.904, +1.119, +0.901, +0.900, +0.643, +0.861
+     - 0
+     - +0.080, +0.094, +0.082, +0.082, +0.082, +0.082, +0.069, +0.066
+     - 0
+     - 0
+     - 500,845, 646,855, 648,643, 513,401, 664,965, 664,965, 471,517,
+       623,083
+     - release_2_3.rst

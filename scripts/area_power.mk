@@ -105,4 +105,13 @@ release-2-1-figures:
 	$(call release_table,2.0,$(RELEASE_2_0_BUILD)/signoff,_rev2,_rev2,$(RELEASE_2_0_BUILD)/analysis/rev2,$(RELEASE_2_0_OWN),2.1,$(RELEASE_2_1_BUILD),$(RELEASE_2_1_FIGURES:.rst=_2_0.rst),$(RELEASE_2_1_SOURCE))
 	$(call release_table,1.3,$(RELEASE_1_3_BUILD)/signoff,_spare_cells,_config_flag,$(AREA_POWER_OUT)/release,$(RELEASE_1_3_OWN),2.1,$(RELEASE_2_1_BUILD),$(RELEASE_2_1_FIGURES:.rst=_1_3.rst),$(RELEASE_2_1_SOURCE))
 
-.PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures release-2-1-figures
+# Release 2.3's tables: 2.3 against 1.3, both from one release run's build folder, after
+# area-power-release and area-power-rev2 in that build
+RELEASE_2_3_BUILD ?= $(BUILD)
+RELEASE_2_3_SOURCE ?= the release run of 2.3 (commit 6270c05), which rebuilt 1.3 too: sign-off reports, \
+    scripts/area_power.py on its files, and the own checks
+
+release-2-3-figures:
+	$(call release_table,1.3,$(RELEASE_2_3_BUILD)/signoff,_spare_cells,_config_flag,$(RELEASE_2_3_BUILD)/analysis/release,$(call release_own_results,$(RELEASE_2_3_BUILD),$(TF)_config_flag),2.3,$(RELEASE_2_3_BUILD),runs/release_2_3_figures.rst,$(RELEASE_2_3_SOURCE))
+
+.PHONY: area-power-release area-power-rev2 test-area-power release-2-0-figures release-2-1-figures release-2-3-figures
