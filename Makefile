@@ -282,12 +282,12 @@ pictures-rev2:
 .PHONY: pictures-rev2
 
 help:
-	@echo "handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off release, 1.3"
+	@echo "handoff                   GDS, LEF, Liberty, netlist, SPEF and SDC of the signed-off release, 2.3"
 	@echo "pictures                  README pictures from the merged GDS and the routed partition"
 	@echo "signoff                   every level to GDS, sign-off runs, own checks (RELEASE=1: release bars)"
 	@echo "signoff-top-extra-drc     the kit's extra DRC rules at the top, on the top's GDS as built"
 	@echo "signoff-extra-drc-CONFIG  the same on the GDS of signoff/CONFIG.toml (release 1.2: track_finder_spare_cells)"
-	@echo "handoff HANDOFF_RELEASE=2.3  the views of release 2.3 (or 1.2, 1.1, 1.0) instead of 1.3; 2.0 to 2.2 from their commits"
+	@echo "handoff HANDOFF_RELEASE=1.3  the views of release 1.3 (or 1.2, 1.1, 1.0) instead of 2.3; 2.0 to 2.2 from their commits"
 	@echo "hough_quadrant_rev2-STAGE   release 2.3's partition through a stage (synth to final, gds, views)"
 	@echo "track_finder_rev2-STAGE     release 2.3's top through a stage"
 	@echo "area-power-release, area-power-rev2  cells, area and power by unit, class and group"

@@ -19,23 +19,21 @@ committed files. Each figure below says which run gave it.
 Deliverables
 ------------
 
-The signed-off hand-off is release 1.3, the newest release that passed
+The signed-off hand-off is release 2.3, the newest release that passed
 sign-off at every level. ``make handoff`` writes its views into
-``build/handoff/`` from the routed layouts of the 1.2 partition and the
-1.3 top. It does not build those layouts, so ``make signoff`` must come
-first. Release 2.0 did not sign off (its cell area is over the goals at
-both levels, see `Release 2.0`_), so its views are written only when it is
-named, from a checkout of its commit ``f556154``. Release 2.1, the same
-revision with fewer registers, was never released, and release 2.2 is 2.1
-with the three faults of the errata in *Track finder interfaces* mended.
-2.2 has had no release run yet. ``HANDOFF_RELEASE=2.2`` writes its views
-from ``build/hough_quadrant_rev2/`` and ``build/track_finder_rev2/``; it
-becomes the default only once its release run signs off at every level.
-Release 1.3 has those three faults. ``HANDOFF_RELEASE=1.2``,
-``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0`` writes an earlier
-release's views into the same folder instead, from a clean checkout after
-the layouts that it depends on (see `Release 1.3`_, `Release 1.2`_ and
-`Release 1.1`_). No view needs this
+``build/handoff/`` from the routed layouts in ``build/hough_quadrant_rev2/``
+and ``build/track_finder_rev2/``. It does not build those layouts, so
+``make signoff`` must come first. Release 2.3 mends every fault of the
+errata in *Track finder interfaces*, which release 1.3, the hand-off
+before it, still has (see `Release 2.3`_). ``HANDOFF_RELEASE=1.3``,
+``HANDOFF_RELEASE=1.2``, ``HANDOFF_RELEASE=1.1`` or ``HANDOFF_RELEASE=1.0``
+writes an earlier release's views into the same folder instead, from a
+clean checkout after the layouts that it depends on (see `Release 1.3`_,
+`Release 1.2`_ and `Release 1.1`_). Release 2.0 did not sign off (its cell
+area is over the goals at both levels, see `Release 2.0`_), so its views
+are written only when it is named, from a checkout of its commit
+``f556154``. Releases 2.1 and 2.2 were never released, and their views
+come from their last commits, ``4f2d0e9`` and ``a2421dd``. No view needs this
 repository or the sign-off installation.
 The folder also holds ``contents.txt``, which lists every file with its
 size, what wrote it, the commit and the release, and ``checks.txt`` with the
@@ -124,6 +122,122 @@ it shows the comparison failing on a mask table that claims every layer
 alike and, for release 1.3, on a top GDS with one box more on Activ. For
 release 2.0, where every mask must change, release 1.3's own GDS given as
 the new one must fail instead.
+
+Release 2.3
+-----------
+
+Release 2.3 is the second base revision with a smaller register set
+(release 2.1), the mends of release 2.2 and a peak link of one beat a word.
+The block keeps release 1.3's ports and function except where the errata
+of *Track finder interfaces* say that 1.3 differs: a ring reset alone no
+longer closes the segment input, the status word is held through a core
+reset, and one event every 512 cycles holds with about 250 peak words in a
+quadrant, paced and at full rate. Both levels were laid out again with
+2.2's settings, so every mask differs from 1.3's, and the chip orders a
+full mask set, as for release 2.0. The block keeps 2.0's outline of 3,900
+x 2,065 um and its TopMetal1 straps, and its 134 pins keep their names,
+directions, layers and edges. Because the flow places the pins beside the
+logic that they serve, pins on the north and south edges and the order of
+some bits on the east edge differ from 2.0's, so the chip must take every
+pin from the 2.3 LEF.
+
+The figures in this section come from the release run of commit
+``6270c05`` (*Release 2.3 run*), whose final DEFs are ``777441097a0c`` of
+the partition and ``582a18873378`` of the top, by SHA-256. ``make handoff``
+wrote the views from that run's layouts, and its read-back checks of the
+views, the partition's GDS, the spare list and the masks passed. The mask
+table compares the 2.3 top's GDS with release 1.3's: shapes differ on 35
+of the 36 layers, and all 16 masks change.
+
+.. list-table:: Block pin positions of release 2.3 against release 2.0 (pin centres, from the LEFs)
+   :header-rows: 1
+
+   * - ports
+     - edge, layer
+     - release 2.0 (um)
+     - release 2.3 (um)
+   * - ``core_clk``, ``core_rst_n``
+     - west, Metal3
+     - y = 5.88 and 12.18
+     - unchanged
+   * - ``seg_valid``, ``seg_ready``, ``seg_data``
+     - east, Metal3
+     - x = 3,899.64, y = 224 to 294
+     - unchanged range, bits in another order
+   * - ``trk_valid``, ``trk_ready``, ``trk_data``
+     - east, Metal3
+     - x = 3,899.64, y = 1,772 to 1,908
+     - unchanged range, bits in another order
+   * - ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north, Metal4
+     - x = 3,523 to 3,679
+     - x = 3,614 to 3,696
+   * - ``ring_clk``
+     - north, Metal4
+     - x = 3,613.92
+     - x = 3,628.32
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - south, Metal4
+     - x = 3,280 to 3,304
+     - unchanged range
+   * - ``test_mode``, ``scan_en``
+     - south, Metal4
+     - x = 3,306.72 and 3,481.92
+     - x = 3,481.92 and 3,477.12
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - south, Metal4
+     - x = 3,309.12 and 3,568.32
+     - x = 3,306.72 and 3,563.52
+
+The block's models keep 1.3's 134 pins, directions and kinds of arc, and
+their figures moved with the new layout, so the chip's timing must be run
+again on the 2.3 models and SDC files, and the test patterns generated
+again from the 2.3 netlist, as for 2.0.
+
+.. list-table:: Block models of release 2.3 against release 2.0 (slow corner, first table entry)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.3
+   * - ``core_clk`` clock tree path, minimum to maximum
+     - 3.132 to 3.768 ns
+     - 3.149 to 3.901 ns
+   * - ``core_clk`` minimum period
+     - 6.535 ns
+     - 6.473 ns
+   * - worst setup of the func SDC on the slow model and on the netlist
+     - +1.130 ns, +0.764 ns
+     - +1.049 ns, +0.826 ns
+
+The partition's ``pk_data`` grows from 7 to 14 bits, so its abstract gains
+seven pins. The pin group keeps its order, its pitch of 1.92 um, its layer
+(Metal4) and its east end at x = 1,560 um, and every pin west of
+``test_mode`` moves 13.44 um west. The partition's outline, grid and
+supply pins are unchanged. The chip sees the partition only inside the
+block, so this matters only to a flow that reads the partition abstract.
+
+.. list-table:: Partition pin centres of release 2.3 against release 2.2 (x on the south edge)
+   :header-rows: 1
+
+   * - pins
+     - release 2.2 (um)
+     - release 2.3 (um)
+   * - ``core_rst_n`` to ``bc_data[15]``
+     - 1,483.20 to 1,523.52
+     - 1,469.76 to 1,510.08
+   * - ``pk_valid``, ``pk_ready``
+     - 1,525.44, 1,527.36
+     - 1,512.00, 1,513.92
+   * - ``pk_data``
+     - 1,529.28 to 1,540.80 (7 pins)
+     - 1,515.84 to 1,540.80 (14 pins)
+   * - ``test_mode`` to ``scan_out[3]``
+     - 1,542.72 to 1,560.00
+     - unchanged
+   * - ``core_clk``
+     - 800.00
+     - unchanged
 
 Release 2.0
 -----------

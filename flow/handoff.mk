@@ -11,9 +11,10 @@
 # HANDOFF_SOURCE may name any folder that holds a routed top as the final stage leaves it, and
 # HANDOFF_PARTITION_SOURCE one that holds a routed partition with its views.
 #
-# Without HANDOFF_RELEASE the hand-off is the newest release that signed off at every level. A release
-# that did not, such as 2.0 (cell area over its goals at both levels), is built only when it is named.
-HANDOFF_SIGNED_OFF := 1.3
+# Without HANDOFF_RELEASE the hand-off is the newest release that signed off at every level, 2.3 since
+# its release run on 6270c05. A release that did not, such as 2.0 (cell area over its goals at both
+# levels), is built only when it is named.
+HANDOFF_SIGNED_OFF := 2.3
 HANDOFF_RELEASE ?= $(HANDOFF_SIGNED_OFF)
 ifeq ($(HANDOFF_RELEASE),2.0)
 $(error release 2.0 is built from its own commit, f556154; this checkout's second-revision folders hold 2.3)
