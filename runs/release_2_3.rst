@@ -307,8 +307,12 @@ figures from these views.
 The hand-off's contents name the commit ``6270c05...-dirty``, because
 ``make signoff`` had rewritten ``runs/throughput_sweep.txt`` in the
 checkout, a generated record whose figures were those committed and whose
-timing note differed (136 s against 113 s). That file was then committed
-from the run.
+timing note differed (136 s against 113 s), and Python had left
+``scripts/__pycache__/`` there, which no ignore rule covered. The record
+was then committed from the run, and ``.gitignore`` now covers every
+``__pycache__`` folder. ``make handoff`` with no release named, on
+``410f026`` in the same build, wrote release 2.3 and its checks passed
+(``release_2_3_handoff_default.txt``).
 
 Not run or left out
 -------------------
