@@ -1302,3 +1302,7 @@ development build reports its tightest area, (3,168, 1,022) to (3,197,
 1,051) um, at 116% of what the detailed router can fill, against 93% for
 2.2 a gcell further east, with no overflow left. Detailed routing ended
 with no violation after its repair passes, as it did for 2.2.
+
+Each partition gains six flops (the seven new pin register bits, less the
+beat flop) and the top 44. No macro or limit changes, and the partition's
+outline and grid stay as they were.
