@@ -3,6 +3,7 @@
 found by search within the load rules."""
 
 import argparse
+import functools
 import math
 import os
 import random
@@ -29,9 +30,10 @@ def load_source(source):
 # still cost the fill its words but give no peak words, so the search can trade peaks for fill.
 
 class Layout:
-    def __init__(self, quadrant, slope):
+    def __init__(self, quadrant, slope, peaks):
         self.quadrant = quadrant
         self.slope = slope
+        self.peaks = peaks
         reach = 31 * slope
         base = 1024 * quadrant
         self.ranges = {
@@ -54,7 +56,7 @@ class Layout:
         return result
 
     def copy(self):
-        other = Layout(self.quadrant, self.slope)
+        other = Layout(self.quadrant, self.slope, self.peaks)
         other.lines = {name: list(lines) for name, lines in self.lines.items()}
         return other
 
@@ -203,8 +205,8 @@ def partition_cycles(bank_groups, word_peaks):
 
 # Peak words
 #
-# The same histogram and local-maximum rule as model.scan_quadrant, over the axial lines only. The
-# final events are checked against the model itself.
+# The histogram of the axial lines alone, and the model's own scan of it. The final events are
+# checked against the model's whole pipeline.
 
 def histogram(layout):
     counts = {}
@@ -219,30 +221,11 @@ def histogram(layout):
     return counts
 
 
-def peak_cells(counts, quadrant, least=3):
-    """Row and local bin of every peak and edge word that the quadrant sends."""
-    base = 128 * quadrant
-
-    def count(row, local_bin):
-        if row < 0 or row >= ROWS or local_bin < 0 or local_bin >= 128:
-            return 0
-        return counts.get((row, base + local_bin), 0)
-
-    cells = []
-    for (row, global_bin), value in counts.items():
-        if global_bin >> 7 != quadrant or value < least:
-            continue
-        local_bin = global_bin - base
-        if local_bin in (0, 127):
-            cells.append((row, local_bin))
-            continue
-        before = (count(row - 1, local_bin - 1), count(row - 1, local_bin), count(row - 1, local_bin + 1),
-                  count(row, local_bin - 1))
-        after = (count(row, local_bin + 1), count(row + 1, local_bin - 1), count(row + 1, local_bin),
-                 count(row + 1, local_bin + 1))
-        if all(value > other for other in before) and all(value >= other for other in after):
-            cells.append((row, local_bin))
-    return cells
+def model_peak_cells(model, config, counts, quadrant):
+    """Row and local bin of every peak and edge word that the quadrant sends, by model.scan_quadrant."""
+    result = model.Result()
+    result.counts = counts
+    return [(row, local_bin) for _, row, local_bin, _, _ in model.scan_quadrant(result, config, quadrant)]
 
 
 # Search
@@ -255,7 +238,7 @@ class Figures:
         self.fill_least = min(writes for writes, _ in fills)
         self.fill_cycles = max(cycles for _, cycles in fills)
         counts = histogram(layout)
-        cells = {other: peak_cells(counts, other) for other in range(4)}
+        cells = {other: layout.peaks(counts, other) for other in range(4)}
         rows = [row for row, _ in cells[quadrant]]
         self.peaks = len(rows)
         self.others = max(len(cells[other]) for other in range(4) if other != quadrant)
@@ -283,8 +266,8 @@ def random_line(rng, layout, name):
     return rng.randint(low, high), 0
 
 
-def start_layout(rng, quadrant, slope):
-    layout = Layout(quadrant, slope)
+def start_layout(rng, quadrant, slope, peaks):
+    layout = Layout(quadrant, slope, peaks)
     for name in CLASSES:
         layout.lines[name] = [random_line(rng, layout, name) for _ in range(8)]
     return layout
@@ -331,14 +314,14 @@ def anneal(rng, layout, steps, heat, low, high, weights):
 
 def moved(layout, quadrant):
     """The same lines around another quadrant."""
-    other = Layout(quadrant, layout.slope)
+    other = Layout(quadrant, layout.slope, layout.peaks)
     step = 1024 * (quadrant - layout.quadrant)
     other.lines = {name: [(azimuth + step, shift) for azimuth, shift in lines]
                    for name, lines in layout.lines.items()}
     return other
 
 
-def search(rng, quadrant, slope, steps, low, high, weights, warm=None, previous=None):
+def search(rng, quadrant, slope, peaks, steps, low, high, weights, warm=None, previous=None):
     """Three random starts for the first event, each annealed under the warm weights first when they
     are given. Later events go on from the previous event's lines, moved to their own quadrant, so
     that the search time adds up over the case."""
@@ -347,7 +330,7 @@ def search(rng, quadrant, slope, steps, low, high, weights, warm=None, previous=
     best = None
     best_score = -math.inf
     for _ in range(3):
-        layout = start_layout(rng, quadrant, slope)
+        layout = start_layout(rng, quadrant, slope, peaks)
         if warm:
             layout = anneal(rng, layout, steps // 2, 30, low, high, warm)
             layout = anneal(rng, layout, steps // 2, 8, low, high, weights)
@@ -421,6 +404,7 @@ def main():
     slope = config.slope[0]
     if any(config.slope[layer] != slope for layer in AXIAL):
         sys.exit("gen_worst: PEAKS no longer has one axial slope")
+    peaks = functools.partial(model_peak_cells, gen_cases.model, config)
     low, high = (int(word) for word in arguments.peaks.split("-"))
     weights = [float(word) for word in arguments.weights.split(",")]
     warm = None
@@ -436,7 +420,7 @@ def main():
         quadrant = rng.randrange(4)
         for attempt in range(4):
             steps = arguments.first_steps if previous is None else arguments.steps
-            layout = search(rng, quadrant, slope, steps, low, high, weights, warm, previous)
+            layout = search(rng, quadrant, slope, peaks, steps, low, high, weights, warm, previous)
             figures = Figures(layout)
             event = build_event(gen_cases, rng, layout, config)
             problems, busiest = check_event(gen_cases, event, layout, figures, low, high)
